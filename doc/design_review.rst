@@ -1,0 +1,187 @@
+=========================
+Crochet-ORU design review
+=========================
+
+The plan was reviewed against the requirements alone before design work began,
+by working concrete cases through it and recomputing its budgets. A second
+review of the plan added three cases. Each fault below was shown with a failing
+case, and the specification now carries its fix. Bench runs are named as in the
+specification, section Verification.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Two copies of stream 9, sequence 103 arrive in consecutive cycles. Both
+       read the bitmap before the first write lands, both are taken, and the
+       first handle is lost. In the same way, an ingress write-back two cycles
+       old undoes a grant, and frame 101 is fetched and released twice.
+     - Serious
+     - Each writer of a stream's state applies a set, clear or increment,
+       merged into one next state per cycle. A descriptor sees the two
+       descriptors ahead of it on its stream.
+     - Murphi pipeline model, with each counterexample replayed. Run
+       ordering (copies back to back, a descriptor in the cycle of a grant and
+       of a skip).
+   * - 2
+     - Stream 9 is port 3's only eligible head and has 3 credits. Its request,
+       computed before the grant, is still set in the next cycle, and frame 100
+       is granted twice.
+     - Serious
+     - The matcher registers the requests, clears a granted stream's request
+       at the grant edge and masks it until the slice has seen the grant.
+     - Assertion in all runs that no handle is released twice. Run credits
+       (one stream, plenty of credits).
+   * - 3
+     - Port 5 has a class 6 window of 3000 bytes, 4 credits and four
+       1500-byte heads. Each head alone fits, and all four are granted, putting
+       6080 bytes into the window.
+     - Serious
+     - A released-bytes count per port is taken from the window, and a port
+       that granted waits until its heads see the new count.
+     - Run gates, checking that the bytes granted into a window never exceed
+       it.
+   * - 4
+     - Port 2 has a one-entry list of 4000 ns with all gates open. Current
+       entry and lookahead give at most 1000 bytes. A 1500-byte head is not
+       sent although its gate does not close.
+     - Serious
+     - A class open in every entry of the operational list has an unlimited
+       window. The one entry of lookahead stays, and the specification states
+       the rule that follows from it. A full run-ahead was not adopted, because
+       exact close times over runs of short entries need a queue of runs per
+       class and many more calendar reads.
+     - Run gates (one-entry list released, a list that breaks the rule held).
+   * - 5
+     - A 5 ms outage loses frames 100 to 139. Frame 140 and all later ones are
+       out of window, nothing enters the ring and the loss timer never runs. A
+       talker restart from 40,000 at 0 ends the same way.
+     - Serious
+     - The loss timer also runs after an out-of-window refusal. A timeout with
+       nothing held resynchronizes the stream, which then takes its next
+       descriptor in order, and the event is counted.
+     - Run loss (40-frame gap, sequence restart).
+   * - 6
+     - After an odd number of accesses both bridge toggles are 1. A core reset
+       alone clears the core side, which then replays the last access into
+       fresh registers, and the next AHB access completes at once with stale
+       data. An AHB reset alone is the mirror case.
+     - Serious
+     - Either reset clears both halves of the bridge, each through a
+       synchronizer on its own clock, and accesses end in ERROR until both
+       halves are up.
+     - Run resets (each reset alone in mid-access, then an access in the first
+       cycle after it ends).
+   * - 7
+     - Port 3 holds 2 credits, and the core reset is held for 1 µs while the
+       queue manager drains and pulses ``rel_credit[3]`` six times. Reset to 0,
+       the port is never granted again. Reset to the maximum, it overflows the
+       queue manager.
+     - Serious
+     - Credits reset to 0, and the new output ``rel_ready`` tells the queue
+       manager when to return its free slots. The queue manager is reset with
+       the core.
+     - Run resets (core reset alone in mid-traffic, ``rel_ready``, credits
+       resume).
+   * - 8
+     - The one-cycle loop from 64 requests through class select, round robin
+       and bank selection back to the grant bits is about 29 gate levels, 6.4
+       to 7.8 ns of logic and 0.5 to 1 ns of wire, against 7.05 ns available
+       at the slow corner.
+     - Serious
+     - Banks are given to ports a cycle ahead from registered summaries, and the
+       loop ends at the port winner (about 19 levels). A port grants only at its
+       top class, which keeps strict priority.
+     - Placed timing in ``func`` at the slow corner, with scan flops, OCV and
+       uncertainty, within 5% of the period on the request-to-grant paths.
+   * - 9
+     - A head sees a compensated window of 1520 bytes, but the grant comes two
+       cycles later with 1518 left, and the frame ends 16 ns after its gate
+       closes.
+     - Minor
+     - The whole delay from the time sample to the release edge is compensated,
+       and the specification gives the number of cycles.
+     - Run gates (a frame that fits exactly is released, one that misses by a
+       byte is held).
+   * - 10
+     - All eight operational lists sit in one calendar SRAM and change entry
+       together. The eighth walker's lookahead is then 80 ns late, and
+       walkers that read each cycle starve host writes.
+     - Minor
+     - Entries last at least 128 ns (16 cycles), and a host access that has
+       waited 8 cycles takes the next slot.
+     - Run gates (eight ports at the minimum interval changing together, with
+       a host write in the middle).
+   * - 11
+     - Scan flops (0.63 mm² alone), tie cells, hold delay cells on SRAM inputs
+       and the clock tree bring the standard cells to about 1.05 mm², not 0.95,
+       so the planned outline would be 59% used.
+     - Minor
+     - The estimate and the outline are restated (about 2.13 x 1.52 mm), and
+       the outline is set from the first full pass.
+     - Cell count of the first synthesis and area of the first placement, in
+       the run table.
+
+Field widths, the ring address, the 16-bit window with its epoch, the macro area
+and rows, pin counts per side, the SRAM read capture, the four-cycle successor
+path, the two-outcome credit check, the port budgets, scan shift at 40 ns, the
+grid crossings and one spare cluster per port for revision B were checked and
+found sound.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 12
+     - Frames 100 to 103 come in on a fast path and are released, leaving
+       ``E = 104`` with nothing held. The slow path's copies follow, further
+       apart than the loss timeout. Copy 100 is out of window and starts the
+       timer, the stream resynchronizes, and copies 101 to 103 are released a
+       second time. Treating all numbers behind ``E`` as duplicates fails
+       too, since a talker restarting at 0 from 20,000 is refused for
+       thousands of frames.
+     - Serious
+     - Numbers up to 1024 behind ``E`` (``HISTORY``) are late duplicates that
+       never start the timer. Only refusals beyond that or ahead of the window
+       do, and an accepted descriptor clears the condition.
+     - Run loss (late copies after release are returned), run ordering (late
+       copies within the history), Murphi message model.
+   * - 13
+     - A port has four credits and a backlog of 1500-byte frames in class 0,
+       which is open in every entry. Its released-bytes count stays between
+       4560 and 6080. Class 7, open for 4000 byte times a gate cycle, finds no
+       room for its 1520 bytes, and class 0 takes all the credits.
+     - Serious
+     - A port grants only while its count is at most 128. When class 7 opens
+       the count is then at most 2195, which leaves it 1805 bytes.
+     - Run gates (always-open backlog, the gated higher class gets its frame
+       out).
+   * - 14
+     - Class 5 is open in every entry of port 0's list, and its window is
+       unlimited. The admin list closes class 5 in its first entry, and the
+       change is due at ``T``. A 1500-byte class 5 head granted at
+       ``T - 80 ns`` runs about 12 µs into the new schedule. A limited window
+       fails the same way, because its end and lookahead come from the old
+       list.
+     - Serious
+     - While a change is pending, the window follows the schedule that will
+       run. The current entry ends at the base time, the lookahead is the admin
+       list's entry 0, and the unlimited window is suspended.
+     - Run gates (pending change, no grant overruns the change time).
