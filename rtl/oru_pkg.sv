@@ -38,6 +38,16 @@ package oru_pkg;
   localparam int CREDIT_NEED = 1;
   localparam int MIN_INTERVAL_NS = 128;
 
+  // gate calendar
+  localparam int ENTRY_W = 6;
+  localparam int INTERVAL_W = 24;
+
+  // Cycles from the edge that samples time_ns to the release edge, the edge
+  // at which rel_valid is first seen high: virtual time, walker state, matcher
+  // window, request, grant, rel_valid and the release edge itself. Every gate
+  // decision is made for the sample plus 8 ns times this count.
+  localparam int TIME_LEAD_CYCLES = 7;
+
   // register defaults
   localparam logic [31:0] ID_VALUE = 32'h4F52_5501;
   localparam logic [15:0] LOSS_TICK_RESET = 16'd1250;

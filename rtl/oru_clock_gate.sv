@@ -1,0 +1,18 @@
+// Clock gate
+
+module oru_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  // latch-based gate from the kit
+  sg13g2_slgcp_1 u_cell (
+    .CLK(clk),
+    .GATE(enable),
+    .SCE(test_enable),
+    .GCLK(gclk)
+  );
+
+endmodule
