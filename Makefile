@@ -1,0 +1,112 @@
+# Crochet-ORU build
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+include flow/config.mk
+
+THREADS := 8
+FLOW ?= build/flow
+PLACED ?= $(FLOW)/3_4_place.odb
+RTL ?= $(sort $(wildcard rtl/*.sv))
+
+export FLOW_BUILD := $(FLOW)
+export FLOW_THREADS := $(THREADS)
+export SYNTH_NETLIST := $(FLOW)/1_synth.v
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW)/synth NUM_CORES=$(THREADS) VERILOG_FILES="$(abspath $(RTL))"
+
+# Run one stage script in its own session, with its log and run time.
+define openroad
+	@mkdir -p $(FLOW)/logs
+	/usr/bin/time -f '$(1): %e s' $(OPENROAD) flow/scripts/$(1).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
+endef
+
+.PHONY: synth floorplan place route-estimate power-sources early check-floorplan ci-flow clean-flow FORCE
+
+synth: $(FLOW)/1_synth.v
+floorplan: $(FLOW)/2_4_pdn.odb
+place: $(FLOW)/3_4_place.odb $(FLOW)/reports/place.png
+
+# content stamps
+# A stamp is rewritten only when the files it lists change, so each stage
+# reruns after a real edit and not after a fresh checkout.
+COMMON := flow/config.mk flow/constraints/oru.sdc flow/scripts/common.tcl
+STAMP_synth := $(RTL) flow/config.mk flow/constraints/oru.sdc
+STAMP_floorplan := $(COMMON) flow/scripts/floorplan.tcl
+STAMP_pins := $(COMMON) flow/scripts/pins.tcl
+STAMP_scan_replace := $(COMMON) flow/scripts/scan_replace.tcl
+STAMP_pdn := $(COMMON) flow/scripts/pdn.tcl
+STAMP_global_place := $(COMMON) flow/scripts/global_place.tcl
+STAMP_spares := $(COMMON) flow/scripts/spares.tcl
+STAMP_scan_stitch := $(COMMON) flow/scripts/scan_stitch.tcl
+STAMP_place := $(COMMON) flow/scripts/place.tcl
+
+$(FLOW)/stamps/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis
+$(FLOW)/1_synth.v: $(FLOW)/stamps/synth.sum
+	@test -n "$(RTL)" || { echo "no RTL sources in rtl/"; exit 1; }
+	@mkdir -p $(FLOW)/logs
+	/usr/bin/time -f 'synth: %e s' $(ORFS) do-yosys-canonicalize do-yosys 2>&1 | tee $(FLOW)/logs/synth.log
+	cp $(FLOW)/synth/results/ihp-sg13g2/oru/base/1_2_yosys.v $@
+
+# floorplan, pins, scan flops and power grid
+$(FLOW)/2_1_floorplan.odb: $(FLOW)/1_synth.v $(FLOW)/stamps/floorplan.sum
+	$(call openroad,floorplan)
+
+$(FLOW)/2_2_pins.odb: $(FLOW)/2_1_floorplan.odb $(FLOW)/stamps/pins.sum
+	$(call openroad,pins)
+
+$(FLOW)/2_3_scan_replace.odb: $(FLOW)/2_2_pins.odb $(FLOW)/stamps/scan_replace.sum
+	$(call openroad,scan_replace)
+
+$(FLOW)/2_4_pdn.odb: $(FLOW)/2_3_scan_replace.odb $(FLOW)/stamps/pdn.sum
+	$(call openroad,pdn)
+
+# placement
+$(FLOW)/3_1_global_place.odb: $(FLOW)/2_4_pdn.odb $(FLOW)/stamps/global_place.sum
+	$(call openroad,global_place)
+
+$(FLOW)/3_2_spares.odb: $(FLOW)/3_1_global_place.odb $(FLOW)/stamps/spares.sum
+	$(call openroad,spares)
+
+$(FLOW)/3_3_scan_stitch.odb: $(FLOW)/3_2_spares.odb $(FLOW)/stamps/scan_stitch.sum
+	$(call openroad,scan_stitch)
+
+$(FLOW)/3_4_place.odb: $(FLOW)/3_3_scan_stitch.odb $(FLOW)/stamps/place.sum
+	$(call openroad,place)
+
+$(FLOW)/reports/place.png: $(FLOW)/3_4_place.odb flow/scripts/image.tcl
+	IMAGE_DB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -gui -exit flow/scripts/image.tcl
+
+# global route on the placed design, for overflow and wire-based timing
+route-estimate: $(FLOW)/3_4_place.odb
+	$(call openroad,route_estimate)
+
+# Write the supply feed points that the drop check uses from the grid.
+power-sources: $(FLOW)/2_4_pdn.odb
+	$(OPENROAD) flow/scripts/power_sources.tcl
+
+# checks
+early: $(PLACED)
+	signoff run signoff/oru.toml --early $(PLACED)
+
+check-floorplan: $(PLACED)
+	CHECK_DB=$(PLACED) $(OPENROAD) signoff/check_floorplan.tcl
+	CHECK_DB=$(PLACED) $(OPENROAD) tests/cases/floorplan_faults.tcl
+
+# CI runs the flow through global placement and stitching, then the checks.
+ci-flow:
+	$(MAKE) --keep-going check-floorplan early PLACED=$(FLOW)/3_3_scan_stitch.odb
+
+clean-flow:
+	rm -rf $(FLOW)

@@ -1,0 +1,50 @@
+# Floorplan check on faulty layouts
+
+set source $::env(CHECK_DB)
+set folder [file join [file dirname $source] cases]
+file mkdir $folder
+read_db $source
+set block [ord::get_db_block]
+
+# turn bank2 to the south row's orientation
+set bank [lindex [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![regexp {(?:bank|slice)\D*2} [$inst getName]]} continue
+  set inst
+}] 0]
+$bank setPlacementStatus PLACED
+$bank setOrient MX
+write_db [file join $folder rotated_macro.odb]
+$bank setOrient R0
+$bank setPlacementStatus FIRM
+
+# move a descriptor pin from the west to the east edge
+set die [$block getDieArea]
+set pin [lindex [[$block findBTerm desc_valid] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set width [expr {[$box xMax] - [$box xMin]}]
+set bottom [$box yMin]
+set top [$box yMax]
+set layer [$box getTechLayer]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer [expr {[$die xMax] - $width}] $bottom [$die xMax] $top
+write_db [file join $folder moved_pin.odb]
+
+# Each case must fail its own check, and the check must exit non-zero.
+set passed 0
+set failed 0
+foreach {case check} {rotated_macro macro_placement moved_pin pin_sides} {
+  set database [file join $folder $case.odb]
+  set status [catch {exec env CHECK_DB=$database openroad -no_init -no_splash -exit signoff/check_floorplan.tcl} output]
+  if {$status && [regexp -line "^FAIL $check:.*$" $output line]} {
+    incr passed
+    puts "case $case: failed as it must ($line)"
+  } else {
+    incr failed
+    puts "case $case: the check did not fail $check"
+    puts $output
+  }
+}
+puts "$passed passed, $failed failed"
+if {$failed} {
+  exit 1
+}
