@@ -99,7 +99,7 @@ module oru_bist
   logic                done_q;
   logic                fail_out_q;
 
-  // element shape
+  // decode the element shape
   assign two_ops = (element_q != ELEMENT_W0) & (element_q != ELEMENT_R0);
   assign descending = (element_q == ELEMENT_R0_W1_DOWN) | (element_q == ELEMENT_R1_W0_DOWN);
   assign last_op = pass_q & (element_q == ELEMENT_R0) & (&index_q);
@@ -107,8 +107,7 @@ module oru_bist
   // read first, then write, at each address
   assign op_read = (element_q == ELEMENT_R0) | (two_ops & ~phase_q);
 
-  // Reads of 1 and writes of 1 share one data bit, which is both the write
-  // background and the expected word of the read.
+  // One data bit is the write background and the expected word of a read.
   always_comb begin
     case (element_q)
       ELEMENT_R0_W1_UP: op_value = phase_q;
@@ -219,7 +218,8 @@ module oru_bist
     endcase
   end
 
-  // mode and guard state
+  // The hold rises at the first edge of bist_mode, taken from the pin, so
+  // that grants stop at once. BIST_EN moves two cycles later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= STATE_OFF;
@@ -234,7 +234,7 @@ module oru_bist
     end
   end
 
-  // march position
+  // advance the march position during a run
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_q <= 1'b0;

@@ -381,14 +381,14 @@ module oru_calendar
     assign switch_second = skip & slot_switch_q[2];
     assign switching = switch_first | switch_second;
 
-    // entry numbers after one and two steps
+    // number the entries after one and two steps
     assign wrap_first = ~slot_switch_q[1] & (entry_q == last_q);
     assign entry_first = slot_switch_q[1] ? '0 : next_entry(entry_q, last_q);
     assign last_first = slot_switch_q[1] ? admin_last_here : last_q;
     assign wrap_second = ~slot_switch_q[2] & (entry_first == last_first);
     assign entry_second = slot_switch_q[2] ? '0 : next_entry(entry_first, last_first);
 
-    // completions of this port's fetch
+    // decode this port's fetch completions
     assign loaded = rem_load & (s3_port_q == PORT_W'(p));
     assign done = s4_hit_q[p] & ~kill[p];
     assign fill = done & s4_store_q;
@@ -397,7 +397,7 @@ module oru_calendar
     assign shift_valid = skip ? (slot_valid_q >> 2) : (advance ? (slot_valid_q >> 1) : slot_valid_q);
     assign fill_slot = {3{fill}} & ~shift_valid & {shift_valid[2:1], 1'b1};
 
-    // lookahead slots
+    // shift and fill the lookahead slots
     always_comb begin
       slot_switch_d = slot_switch_q;
       slot_gates_d = slot_gates_q;
@@ -431,7 +431,7 @@ module oru_calendar
       slot_valid_d = change_here ? '0 : (shift_valid | fill_slot);
     end
 
-    // current entry
+    // step the current entry
     always_comb begin
       if (change_here & ~valid_q) begin
         rem_d = REM_INIT;
@@ -454,7 +454,7 @@ module oru_calendar
       end
     end
 
-    // entry, list and change
+    // follow the entry, list and change
     always_comb begin
       gates_d = gates_q;
       entry_d = entry_q;
@@ -482,7 +482,7 @@ module oru_calendar
       armed_d = ~change_here & ~switching & (armed_q | (done & s4_arm_q));
     end
 
-    // fetch cursor
+    // aim the fetch cursor
     assign cursor_last = cursor_new_q ? admin_last_here : last_q;
 
     always_comb begin
@@ -507,10 +507,10 @@ module oru_calendar
       end
     end
 
-    // one fetch in flight per port
+    // keep one fetch in flight per port
     assign busy_d = ~kill[p] & ((busy_q & ~done) | (engine_take & (pick == PORT_W'(p))));
 
-    // control state
+    // register the control state
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         valid_q <= 1'b0;
@@ -553,18 +553,18 @@ module oru_calendar
       end
     end
 
-    // lookahead data, qualified by the valid bits
+    // register the lookahead data, qualified by the valid bits
     always_ff @(posedge clk) begin
       slot_end_q <= slot_end_d;
       slot_switch_q <= slot_switch_d;
       slot_gates_q <= slot_gates_d;
     end
 
-    // requests to the fetch engine
+    // request fetches and base checks
     assign fetch_want[p] = (valid_q | armed_q) & ~(&slot_valid_q) & ~busy_q;
     assign check_want[p] = pending_q & ~valid_q & ~armed_q & ~busy_q;
 
-    // state for the engine
+    // show the state to the engine
     assign valid_all[p] = valid_q;
     assign sel_all[p] = sel_q;
     assign pending_all[p] = pending_q;
@@ -574,17 +574,17 @@ module oru_calendar
     assign cursor_side_all[p] = cursor_side_q;
     assign cursor_first_all[p] = cursor_first_q;
 
-    // end of the last known entry, which the next fetch follows
+    // find the end of the last known entry, which the next fetch follows
     assign tail_all[p] = slot_valid_q[2] ? slot_end_q[2] : (slot_valid_q[1] ? slot_end_q[1] : rem_q);
 
-    // list status
+    // report the list status
     assign change_pending[p] = pending_q;
     assign oper_valid[p] = valid_q;
     assign oper_sel[p] = sel_q;
     assign oper_last[p] = last_q;
     assign oper_entry[p] = entry_q;
 
-    // window of each class
+    // drive the window of each class
     for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_class
       assign gate_open[p][c] = gates_q[c];
       assign gate_unlimited[p][c] = ~pending_q & (~valid_q | (full_q & umask_q[c]));
@@ -597,7 +597,7 @@ module oru_calendar
   assign want_fetch = |fetch_want;
   assign want = want_fetch ? fetch_want : check_want;
 
-  // round robin from the port after the last one served
+  // pick round robin from the port after the last one served
   always_comb begin
     want_above = '0;
     for (int q = 0; q < NUM_PORTS; q++) begin
@@ -625,7 +625,7 @@ module oru_calendar
   assign host_take = host_new & ~host_bad & (host_wait_q[3] | ~want_fetch);
   assign engine_take = ~hold & ~host_take & pick_found;
 
-  // host wait and round robin
+  // count the host wait and remember the last port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_wait_q <= '0;
@@ -677,7 +677,7 @@ module oru_calendar
   assign cal_din[0] = host_wdata;
   assign cal_din[1] = host_wdata;
 
-  // host access: address, macro, capture, acknowledge
+  // step a host access through address, macro, capture and acknowledge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_s1_q <= 1'b0;
@@ -702,7 +702,7 @@ module oru_calendar
   assign host_error = host_error_q;
   assign host_rdata = cal_dout_q[host_side3_q];
 
-  // fetch pipeline valid and port
+  // carry the fetch pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid_q <= 1'b0;

@@ -7,7 +7,7 @@ module oru_clock_gate (
   output logic gclk
 );
 
-  // latch-based gate from the kit
+  // use the latch-based gate of the kit
   sg13g2_slgcp_1 u_cell (
     .CLK(clk),
     .GATE(enable),

@@ -42,11 +42,11 @@ package oru_pkg;
   localparam int ENTRY_W = 6;
   localparam int INTERVAL_W = 24;
 
-  // Cycles from the edge that samples time_ns to the release edge, the edge
-  // at which rel_valid is first seen high: virtual time, walker state, matcher
-  // window, request, grant, rel_valid and the release edge itself. Every gate
-  // decision is made for the sample plus 8 ns times this count.
-  localparam int TIME_LEAD_CYCLES = 7;
+  // Edges from the one that samples time_ns to the release edge, at which
+  // rel_valid rises: virtual time, walker state, matcher window, request,
+  // grant and rel_valid. Every gate decision is made for the sample plus 8 ns
+  // times this count.
+  localparam int TIME_LEAD_CYCLES = 6;
 
   // register defaults
   localparam logic [31:0] ID_VALUE = 32'h4F52_5501;
