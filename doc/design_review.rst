@@ -4,9 +4,12 @@ Crochet-ORU design review
 
 The plan was reviewed against the requirements alone before design work began,
 by working concrete cases through it and recomputing its budgets. A second
-review of the plan added three cases. Each fault below was shown with a failing
-case, and the specification now carries its fix. Bench runs are named as in the
-specification, section Verification.
+review of the plan added three cases. The first synthesis then showed the design
+far over its cell budget, and the architecture was changed. That change was
+reviewed in the same way, against the requirements, the plan and the change
+alone. Each fault below was shown with a failing case, and the specification now
+carries its fix. Bench runs are named as in the specification, section
+Verification.
 
 First review
 ============
@@ -185,3 +188,83 @@ Second review
        run. The current entry ends at the base time, the lookahead is the admin
        list's entry 0, and the unlimited window is suspended.
      - Run gates (pending change, no grant overruns the change time).
+
+Architecture change
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 15
+     - The first synthesis gave 365,458 cells and 4.37 mm² of cell area,
+       against about 32,000 cells and 1.05 mm². Most of it was the eligibility
+       of the 64 heads. Each head chose its window from all 64 (port, class)
+       pairs, and requests for any port converged from all 64 heads on each of
+       the eight arbiters.
+     - Serious
+     - A stream's port is fixed by its number, and the calendar gives one
+       window state per port with a window selection per class. Each slice
+       shares one datapath for the work that only one stream does in a cycle.
+     - Yosys count of each unit against its size target, and the cell count
+       and area of the next synthesis of the full design, in the run table.
+   * - 16
+     - With the port taken from ``s[4:2]``, 40 streams give ports 0 and 1
+       eight streams each and ports 2 to 7 four each, and no port can ever
+       take a ninth stream.
+     - Serious
+     - The port is ``s[2:0]`` and the bank stays ``s[1:0]``. At any multiple
+       of 8 every port owns the same number of streams. Ports ``b`` and
+       ``b + 4`` share bank ``b``, which costs no throughput because a port
+       releases at most one frame about every 84 cycles. The interface and
+       integration documents state the numbering rule, and the specification
+       states eight streams per port as a limit of the block.
+     - Run ahb (``STREAM[s].PORT`` reads ``s[2:0]``), run workload (all eight
+       ports), run credits (four releases in one cycle on ports 0 to 3).
+   * - 17
+     - A class open in every entry loses its unlimited window while a change
+       is pending. With the base 1 s ahead it has at most 231 bytes of window
+       for 1 s, larger frames wait and the ring overflows. The same happens
+       again during the first pass of the new list.
+     - Serious
+     - While a change is pending, such a class uses the window up to the base.
+       The walker scans the admin list while the change is pending, so the new
+       list's always-open classes are known at the change.
+     - Run gates (an always-open class with full-size frames while a change
+       is pending and right after it).
+   * - 18
+     - The width of the released-bytes count was not stated. If grants of an
+       unlimited class could push it past 4095, it would wrap.
+     - Serious as posed
+     - Not a fault of the design. A port grants only while the count is at
+       most 128, so it never exceeds 2195, and 12 bits hold it. The
+       specification states the bound.
+     - Run gates (the backlog case with an always-open class).
+   * - 19
+     - The size targets of the change lay below their own floors, a slice at
+       least about 3,466 cells and the release unit at least 480.
+     - Minor
+     - The targets were set again (4,000 per slice, 600 for the release
+       unit). ``NUM_STREAMS`` is set at the first synthesis of the changed
+       design to come nearest 32,000 cells.
+     - Yosys count of each unit, and the synthesis of the full design.
+   * - 20
+     - A skip and a resynchronizing descriptor can need the shared load of
+       ``E`` in one slice in the same cycle, and no winner was named.
+     - Minor
+     - The descriptor goes first, and the skip moves ``E`` a cycle later with
+       its bitmap rotation kept.
+     - Run ordering (a resynchronizing descriptor in the cycle of a skip in
+       the same slice).
+
+The window encoding (a head is eligible when ``L < max(0, W - R - 19)``, which
+holds exactly when ``L + 20 <= W - R``), per-port windows against the former
+windows per port and class, the arbitration (never a lower class while a higher
+one requests), four releases in one cycle, the successor bound, the credit check
+with revision B's two credits (about 24 to 40 gates of spare logic in the
+matcher) and the spare budget were checked and found sound.

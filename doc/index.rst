@@ -12,6 +12,6 @@ TSN switch, in IHP SG13G2 at 125 MHz. Its documents are:
 * `Crochet-ORU model checking <model_checking.html>`_, the Murphi models of the
   ordering rules and the slice pipeline
 * `Crochet-ORU design review <design_review.html>`_, the faults found in the
-  plan and what covers them
+  plan and in its later change of architecture, and what covers them
 * `Crochet-ORU integration notes <integration.html>`_, what the chip team needs
   to place, power, clock, reset and test the block

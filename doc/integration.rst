@@ -9,6 +9,16 @@ and the time-sync block, the AHB fabric, BIST control and scan on its north
 side. Its LEF gives the exact outline and pin positions.
 
 
+Stream numbers
+==============
+
+A stream's release port is fixed by its number. Stream ``s`` leaves on port
+``s[2:0]``, and no register changes that. The processing cluster must therefore
+number the streams so that the low three bits of each number are the port that
+the stream is to leave on. Port ``p`` can own the streams ``p``, ``p + 8``,
+``p + 16`` and so on below ``NUM_STREAMS``, which is at most eight streams.
+
+
 Pins and layers
 ===============
 
@@ -69,9 +79,10 @@ Resets
 
 Either reset can be asserted on its own, at any time, and asserts
 asynchronously. ``core_rst_n`` may also be released asynchronously, since the
-block synchronizes it. Release ``hresetn`` synchronously to ``hclk``, as is usual
-for an AHB bus reset, because the AHB slave answers from the first ``hclk`` edge
-after ``hresetn`` rises.
+block synchronizes it. ``hresetn`` must be released synchronously to ``hclk``,
+as the AHB system does for ``HRESETn``. The AHB slave's own flops take
+``hresetn`` without a synchronizer so that they answer from the first ``hclk``
+edge after the release, and an asynchronous release could break their timing.
 
 A core reset forgets the handles and credits that the block held. Reset the buffer
 manager and the queue manager together with the core, so that no handle is lost

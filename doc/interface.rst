@@ -336,7 +336,8 @@ Descriptor (``desc_data``):
      - Meaning
    * - 49:44
      - stream
-     - Stream number, 0 to 63
+     - Stream number, 0 to ``NUM_STREAMS - 1``. The stream is released on
+       port ``stream[2:0]``.
    * - 43:28
      - sequence
      - Sequence number of the frame in its stream
@@ -374,6 +375,16 @@ Release (``rel_data[34p+33:34p]`` for port ``p``):
 
 ``free_handle`` is the 14-bit handle of a refused or flushed descriptor.
 
+Stream numbers
+--------------
+
+The release port of a stream is fixed by its number. Stream ``s`` leaves on port
+``s[2:0]``, so port ``p`` owns the streams ``p``, ``p + 8``, ``p + 16`` and so on
+below ``NUM_STREAMS``. The processing cluster must give each stream a number
+whose low three bits are the port it is to leave on. The number of streams of
+each port is tabled in the Crochet-ORU specification, section Streams and
+ports.
+
 
 Handshakes
 ==========
@@ -404,9 +415,11 @@ Releases
 A release on port ``p`` is ``rel_valid[p]`` high for one cycle, with the port's
 field of ``rel_data`` valid in that cycle. A port's field is undefined while its
 ``rel_valid`` bit is low. There is no ready per port. The queue manager must
-take all releases, and credits are the flow control. At most one release per
-port and one per bank (``stream[1:0]``) come out in one cycle (at most four).
-The releases of one stream come out in sequence order.
+take all releases, and credits are the flow control. Port ``p`` releases only
+streams with ``stream[2:0] = p``. Ports ``b`` and ``b + 4`` (``b`` from 0 to 3)
+share a ring bank and never release in the same cycle, so at most four
+releases come out in one cycle. The releases of one stream come out in sequence
+order.
 
 Credits
 -------
@@ -440,7 +453,8 @@ BIST control
 ``bist_start`` is high in BIST mode and no run is active, and ``bist_start``
 must stay high until ``bist_done`` rises. ``bist_done`` then stays high until
 ``bist_start`` or ``bist_mode`` falls. ``bist_fail`` is valid while ``bist_done``
-is high. A run takes about 10,250 cycles (82 µs).
+is high. With ``bist_mode`` and ``bist_start`` raised together, ``bist_done``
+rises 10,250 cycles (82 µs) later.
 
 AHB-Lite transfers
 ------------------
@@ -451,11 +465,11 @@ SEQ transfers are handled like NONSEQ ones, one word at a time, and there are no
 ``hburst``, ``hprot`` or ``hmastlock`` ports.
 
 Only word transfers are legal (``hsize = 2``, ``haddr[1:0] = 0``). Each legal
-access is carried to the core domain and back, one at a time. ``hreadyout``
-therefore stays low for about 8 to 12 ``hclk`` cycles, and up to 8 ``core_clk`` cycles
-more while a calendar SRAM is busy. A write has taken effect when its OKAY
-response ends, and a read returns ``hrdata`` in the last cycle of its OKAY
-response.
+access is carried to the core domain and back, one at a time. A register access
+therefore has about 6 wait states and a list access about 10. A list access
+can wait up to 8 ``core_clk`` cycles more while its calendar SRAM is busy. A
+write has taken effect when its OKAY response ends, and a read returns
+``hrdata`` in the last cycle of its OKAY response.
 
 An ERROR response takes two cycles, the first with ``hreadyout`` low and
 ``hresp`` high, the second with both high. You get it for:
@@ -695,8 +709,8 @@ Fields
    * -
      - 6:4
      - ``PORT``
-     - RW
-     - Release port of the stream
+     - RO
+     - Release port of the stream, ``s[2:0]``
    * -
      - 31:16
      - ``EXPECTED``
@@ -780,9 +794,13 @@ is as follows.
        one.
    * - A credit pulse and a release on one port in one cycle
      - The count is unchanged, and a pulse at 63 is not lost.
-   * - A ``STREAM[s]`` write and a grant of that stream
-     - Either order. A release made before the write takes effect goes out on
-       the old port with that port's credit and window.
+   * - A ``STREAM[s]`` write that clears ``ENABLE`` and a grant of that
+       stream
+     - Either order. A frame granted before the write reaches the stream is
+       released.
+   * - Eligible heads on both ports of one bank (``b`` and ``b + 4``)
+     - One port releases per cycle. While both keep asking, the port that did
+       not have the bank last goes first.
    * - A host access and a walker read on one calendar SRAM
      - The walker goes first. A host access that has waited 8 ``core_clk``
        cycles takes the next slot. Both get correct data, and the order cannot

@@ -32,11 +32,11 @@ reorder ring. A copy of a frame already held or already released, a frame
 outside the window, and a descriptor for a disabled stream are refused, and
 their handle leaves on the free-buffer port.
 
-Each head that may be sent requests its port's arbiter in the matcher. The
-calendar tells the matcher, per port and class, whether the gate is open and how
-many bytes the window still holds. A grant sends the head to its release port on
-the east side, and the slice reads the stream's next frame from the ring into
-the head.
+Stream ``s`` is always released on port ``s[2:0]``. Each head that may be sent
+requests its port's arbiter in the matcher. The calendar tells the matcher, for
+each port, which classes are open and how many bytes each class may still send.
+A grant sends the head to its release port on the east side, and the slice reads
+the stream's next frame from the ring into the head.
 
 The block takes one descriptor every cycle and gives up to four releases a cycle,
 one per bank and one per port. A stream count below 64 leaves ring words unused
@@ -78,7 +78,7 @@ Units
      - Port grants, head data of the four banks, ``rel_valid``, ``rel_data``
    * - ``oru_calendar``
      - ``u_calendar``
-     - Time register, eight gate walkers, config change, per-class window of
+     - Time register, eight gate walkers, config change, window state of
        each port, calendar SRAM scheduling
      - ``time_ns``, list control and host channel from the registers,
        gate state to the matcher, both calendar SRAMs
@@ -118,11 +118,11 @@ Constants
      - Meaning
    * - ``NUM_STREAMS``
      - 64
-     - Streams, a parameter of ``oru`` (40 to 64). It is set after the first
-       synthesis to come nearest 32,000 cells.
+     - Streams, a parameter of ``oru`` (40 to 64). It is set from the
+       synthesis of the full design to come nearest 32,000 cells.
    * - ``NUM_PORTS``
      - 8
-     - Release ports
+     - Release ports. Stream ``s`` is released on port ``s[2:0]``.
    * - ``NUM_CLASSES``
      - 8
      - Traffic classes, 7 being the highest priority
@@ -241,6 +241,46 @@ forwards the written word into the head load instead of trusting the read.
 Streams
 =======
 
+Streams and ports
+-----------------
+
+The release port of a stream is fixed by its number. Stream ``s`` is released
+on port ``s[2:0]`` and lives in bank ``s[1:0]``, so port ``p`` owns the streams
+``p``, ``p + 8``, ``p + 16`` and so on, all in bank ``p[1:0]``. Ports ``b`` and
+``b + 4`` share bank ``b`` and its slice. The processing cluster must number the
+streams to match, since no register changes a stream's port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``NUM_STREAMS``
+     - Streams of ports 0 to ``r - 1``
+     - Streams of ports ``r`` to 7
+   * - 40 to 47
+     - 6
+     - 5
+   * - 48 to 55
+     - 7
+     - 6
+   * - 56 to 63
+     - 8
+     - 7
+   * - 64
+     -
+     - 8
+
+Here ``r`` is ``NUM_STREAMS mod 8``. At a multiple of 8 every port owns the same
+number of streams. Otherwise the ports below ``r`` own one more (at 44 streams,
+ports 0 to 3 own 6 and ports 4 to 7 own 5). A port never owns more than eight
+streams, which is a limit of the block.
+
+Sharing a bank between two ports costs no throughput. A frame of at least 64
+bytes adds at least 84 to its port's released-bytes count, which falls by one a
+cycle, and a port grants only while the count is at most 128. A port therefore
+releases on average at most one frame every 84 cycles. Four releases in one
+cycle need four ports in four different banks (ports 0 to 3, for example).
+
 Stream state
 ------------
 
@@ -250,7 +290,7 @@ Stream state
 
    * - State
      - Meaning
-   * - enabled, port
+   * - enabled
      - Configuration from the ``STREAM`` register
    * - ``E``
      - Expected sequence number, 16 bits
@@ -336,11 +376,33 @@ A descriptor is accepted at the ``core_clk`` edge at which ``desc_valid`` and
 ``desc_ready`` are both high. A descriptor accepted at edge ``k`` is classified
 against its stream's state after all earlier descriptors and after exactly
 those releases of the stream whose ``rel_valid`` is high at edge ``k + 1`` or
-earlier. In the pipeline, the ingress register loads at ``k`` and the slice
-register at ``k + 1``. The descriptor is classified on the live stream state in
-the following cycle, and the new state is written at ``k + 2``. A grant
+earlier. This offset comes from the pipeline below, in which the descriptor is
+classified on the live stream state in the cycle after ``k + 1``, while a grant
 registered at edge ``g`` moves ``E`` at ``g + 1``, the edge at which
 ``rel_valid`` rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Descriptor accepted at edge ``k``
+   * - ``k``
+     - The ingress register loads.
+   * - ``k + 1``
+     - The slice register loads, and the descriptor is classified in the
+       following cycle.
+   * - ``k + 2``
+     - The new stream state is written. A descriptor with ``d = 0`` is now the
+       head.
+   * - ``k + 3``
+     - The SRAM samples the ring write. The request of a new head is in the
+       matcher's request register.
+   * - ``k + 4``
+     - A refused handle is on ``free_handle`` with ``free_valid`` high, at
+       the earliest. A new head is granted, at the earliest.
+   * - ``k + 5``
+     - A new head is released (``rel_valid``), at the earliest.
 
 Each writer of a stream's ``E``, bitmap, head, flags and timer (classification,
 grant, skip, resync, flush and head load) is applied as a set, clear or
@@ -366,6 +428,16 @@ When a head is granted, its slice advances ``E``, clears the released bit and
 the head, and reads the next slot through port B if its bit is set. The word is
 captured beside the bank, loaded into the head in the following cycle, and the
 head's new request reaches the matcher's request register one cycle after that.
+With the grant registered at edge ``g``, port B samples the address at
+``g + 1``, the capture flops hold the word at ``g + 2``, the head loads at
+``g + 3`` and the request register at ``g + 4``. The successor is granted at
+``g + 5`` and released at ``g + 6``. The two releases are 5 cycles apart, and
+the successor interval (the interval less one) is 4, against a bound of 5.
+
+The bound holds for a successor that is held when its predecessor is granted.
+A successor whose descriptor arrives in the grant cycle of its predecessor
+misses the successor read. It is written to the ring and fetched by a refill
+read, and its successor interval can then reach 6.
 
 Refill reads take port B only in cycles without a successor read. They fetch
 the head after a skip, the ring words of a flushed stream, and a frame that was
@@ -406,19 +478,48 @@ after ``T``.
 Window
 ------
 
-The window of class ``c`` on port ``p`` at time ``T`` is found as follows:
+The current entry is the entry in force at ``T``, and the lookahead entry is
+the one after it. While a change is pending, both come from the schedule that
+will actually run (see Config change).
 
-1. Without an operational list, and with no change pending, the class is open
-   with an unlimited window.
-2. If class ``c`` is closed in the entry current at ``T``, the class is closed.
-3. If class ``c`` was open in every entry of the operational list during one
-   whole pass of the list since it became operational, and no change is
-   pending, the window is unlimited. Until the first pass is complete, the next
-   rule applies.
-4. Otherwise the window is ``W = min(4095, floor((remaining + lookahead) / 8))``
-   bytes, where ``remaining`` is the end of the current entry less ``T`` in ns,
-   and ``lookahead`` is the interval of the next entry if that entry keeps class
-   ``c`` open, and 0 if it does not.
+The window state of a port is shared by its eight classes. For the release edge
+at time ``T`` the calendar gives each port the values below. The windows are
+in bytes and saturate at 4095.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Value
+     - Meaning
+   * - open bits
+     - Bit ``c`` set when class ``c`` is open in the current entry
+   * - short window
+     - ``floor(remaining / 8)``, where ``remaining`` is the end of the current
+       entry less ``T`` in ns
+   * - long window
+     - ``floor((remaining + lookahead) / 8)``, where ``lookahead`` is the
+       interval of the lookahead entry
+   * - base window
+     - ``floor((ADMIN_BASE - T) / 8)`` while a change is pending, 4095
+       otherwise
+   * - selection
+     - For each class, which of the three windows it uses, or unlimited
+
+A class that is closed in the current entry is closed. An open class ``c``
+takes its window from the first of these rules that applies:
+
+1. Unlimited, if no change is pending, and the port has no operational list or
+   class ``c`` is open in every entry of its operational list.
+2. The base window, if a change is pending, class ``c`` is open in every entry
+   of the operational list, and the current entry ends before ``ADMIN_BASE``.
+3. The long window, if class ``c`` is also open in the lookahead entry.
+4. The short window.
+
+The block knows that a class is open in every entry of a list after one whole
+pass of the list since it became operational, or from the scan of the list
+while it waited as an admin list (see Config change). Until then, rules 3 and 4
+apply.
 
 The block looks one entry ahead and no further. A class that carries frames of
 ``L`` bytes and is not open in every entry therefore needs two consecutive open
@@ -434,7 +535,8 @@ granted when all of the following hold at its release edge:
 
 * the head is valid and stream ``s`` is enabled,
 * class ``c`` is open at ``T``,
-* the window is unlimited, or ``W - R >= L + 20``,
+* the window ``W`` that class ``c`` selects is unlimited, or
+  ``W - R >= L + 20``,
 * ``R <= 128``,
 * the port holds at least ``CREDIT_NEED`` credits,
 
@@ -444,6 +546,11 @@ safe side, because ``R`` only falls between grants. With ``R = 0`` the rule is
 exact. A head that has been waiting with its class closed, and that nothing else
 holds back, is released at the first release edge at which its class is open and
 ``W >= L + 20``.
+
+In the design the matcher hands each port's windows to the heads as
+``max(0, W - R - 19)``, and a head compares only its length, being eligible when
+``L`` is below that value. This is an exact form of ``W - R >= L + 20``, because
+``L < W - R - 19`` holds exactly when ``L + 20 <= W - R``.
 
 Config change
 -------------
@@ -456,19 +563,30 @@ At the change the admin list becomes operational, with entry 0 starting at
 ``ADMIN_BASE``, or at the moment of the change if the base had passed.
 ``OPER_SEL`` flips, ``OPER_LAST`` takes ``ADMIN_LAST``, and ``OPER_VALID``
 becomes 1. The SRAM of the old operational list becomes the admin side, and the
-port's admin window then shows the list that was operational before.
+port's ``ADMIN_LIST`` addresses then show the list that was operational before.
 
-While a change is pending, the window follows the schedule that will actually
-run. That is the old list (or, without one, a single open entry without end) up
-to ``ADMIN_BASE``, and the admin list from entry 0 after it:
+While a change is pending, the current and lookahead entries follow the
+schedule that will actually run. That is the old list (or, without one, a single
+open entry without end) up to ``ADMIN_BASE``, and the admin list from its
+entry 0 on:
 
 * the current entry ends at the earlier of its own end and ``ADMIN_BASE``,
-* if it ends at ``ADMIN_BASE``, the lookahead entry is the admin list's entry 0,
-* otherwise the lookahead entry is the old list's next entry, cut at
-  ``ADMIN_BASE``,
-* the unlimited window of rules 1 and 3 is suspended.
+* if it ends before ``ADMIN_BASE``, the lookahead entry is the old list's next
+  entry, cut at ``ADMIN_BASE``,
+* if it ends at ``ADMIN_BASE``, the lookahead entry is the admin list's entry 0.
 
-After the change, rule 3 again needs one whole pass of the new list.
+A class that is open in every entry of the old list uses the base window
+(rule 2) and stays open up to the change. Its window does not reach past
+``ADMIN_BASE`` into the admin list's entry 0. Because the window saturates at
+4095 anyway, this makes it shorter than the true one only in the last 4095 byte
+times before the change. Once the current entry ends at ``ADMIN_BASE``, rules 3
+and 4 apply, with the admin list's entry 0 as the lookahead entry.
+
+While a change is pending, the port's walker also scans the admin list. It reads
+entries 0 to ``ADMIN_LAST`` in free cycles of the calendar SRAM and finds the
+classes that are open in every entry, so that these classes have an unlimited
+window from the change on. If the change takes effect before the scan has
+finished, the classes are found during the first pass of the new list instead.
 
 While a change is pending on a port, the port's admin list and its
 ``ADMIN_LAST`` and ``ADMIN_BASE`` are frozen. A host write to the admin list
@@ -482,8 +600,10 @@ Walkers and host accesses
 Each walker reads the entry after its next one once per entry. Around a config
 change it also reads the admin list's entry 0, which lies in the other SRAM.
 Walker reads win over host accesses on a calendar SRAM, and a host access that
-has waited 8 cycles takes the next slot. In BIST mode the walkers are stopped
-and host accesses to the lists end in ERROR.
+has waited 8 cycles takes the next slot. The scan of a pending admin list uses
+only free SRAM cycles, so it delays no walker read and leaves the bound of 8
+cycles on a host access as it is. In BIST mode the walkers are stopped and host
+accesses to the lists end in ERROR.
 
 
 Matcher and releases
@@ -497,19 +617,20 @@ register starts the block's critical loop. The path from the registered
 requests to the registered grant, credit check included, takes one cycle,
 because each grant changes the next cycle's requests.
 
-Each cycle the matcher first gives each bank to at most one port. It decides
-from registered per-port, per-bank summaries of the previous cycle, and rotates
-so that no port waits more than 8 cycles for a bank that it keeps asking for.
-Each port arbiter then takes its highest requesting class among all of its
-requests and grants round robin within that class, starting from the stream
-after the one it granted last, but only in the banks that it was given. If none
-of its top-class requests lies in those banks, it waits. A port does not grant a
-lower class while a higher one is requesting.
+A port's requests come only from its own streams, which all lie in its bank.
+Each port arbiter takes its highest requesting class and grants round robin
+within that class, starting from the stream after the one it granted last. A
+port does not grant a lower class while a higher one is requesting.
 
-At most one grant per port and one per bank are made each cycle, which makes at most four.
-A granted stream's request is masked until its slice has seen the grant. A port
-that granted does not grant again until its new released-bytes count has
-reached its heads.
+Ports ``b`` and ``b + 4`` share bank ``b``, and each cycle the bank goes to at
+most one of them. When both ports have a grant to make, the one that did not
+have the bank last goes first, and the other waits. A bank whose refill read
+has waited 8 cycles is given to neither port for one cycle.
+
+At most one grant per port and one per bank are made each cycle, which makes at
+most four. A granted stream's request is masked until its slice has seen the
+grant. A port that granted does not grant again until its new released-bytes
+count has reached its heads.
 
 Released-bytes count
 --------------------
@@ -565,22 +686,19 @@ Pipeline bounds
      - 1 cycle
    * - Grants in one cycle
      - 4, one per bank and one per port
-   * - Release of a stream to the release of its held successor,
-       interval less one
-     - 5 cycles at most (4 planned)
+   * - Release of a stream to the release of its successor, interval less
+       one, nothing competing, successor held at the grant
+     - 5 cycles at most (4 in the design)
+   * - The same, successor arriving in its predecessor's grant cycle
+     - 6 cycles at most
+   * - Skip, from the timeout to the new ``E``
+     - 33 cycles per stream, one stream at a time in each slice
    * - Wait of a requesting port for a bank
      - 8 cycles
    * - Wait of a refill read before its bank is left unassigned
      - 8 cycles
    * - Wait of a host access for a calendar SRAM slot
      - 8 cycles
-
-The successor path is counted from the grant register at edge ``g``. Port B
-samples the address at ``g + 1``, the capture flop holds the word at ``g + 2``,
-the head loads at ``g + 3``, and the matcher's request register at ``g + 4``,
-with the eligibility compare and the wire to the matcher in that last cycle.
-The successor is granted at ``g + 5``. The two releases have ``rel_valid`` at
-``g + 1`` and ``g + 6``, an interval of 5 cycles, and the figure is 4.
 
 
 Loss, skip and flush
@@ -596,8 +714,9 @@ another bit of ``B`` is set or the stray flag is set. It is cleared whenever
 that condition is false. The stream times out at the tick that brings its timer
 to ``LOSS_LIMIT``, where a limit of 0 counts as 1. A timeout therefore comes
 between ``(LOSS_LIMIT - 1) x LOSS_TICK + 1`` and ``LOSS_LIMIT x LOSS_TICK``
-cycles after the condition began, plus up to 4 cycles of processing. With the
-reset values this is 11,251 to 12,500 cycles (90 to 100 us).
+cycles after the condition began. With the reset values this is 11,251 to
+12,500 cycles (90 to 100 µs). A resynchronization takes effect up to 4 cycles
+after its timeout, and a skip takes longer (see below).
 
 Skip and resynchronization
 --------------------------
@@ -606,6 +725,14 @@ A timeout with some bit of ``B`` set is a skip. ``E`` moves to the oldest held
 frame, which is the first set bit after ``E``, the ``k`` numbers passed are
 added to ``CNT_SKIPPED``, the stray flag is cleared, and the head is refilled
 from the ring.
+
+The slice finds the oldest held frame by rotating the stream's bitmap one slot a
+cycle, so ``E`` moves up to 33 cycles after the timeout. Each slice skips one
+stream at a time, and a timeout of another stream in the same slice waits for
+the skip ahead of it. Until ``E`` moves, descriptors of the stream are
+classified against the state before the skip. A resynchronizing descriptor in
+the same slice that loads its stream's ``E`` in the cycle of the move goes
+first, and the skip moves ``E`` a cycle later.
 
 A timeout with ``B`` empty can only follow an out-of-window refusal. The stream
 enters resync, ``CNT_RESYNC`` counts one, and the stray flag is cleared. The
@@ -633,15 +760,19 @@ The BIST controller runs March C-, as described in the article "March 알고리�
 The elements are ⇕(w0), ⇑(r0,w1), ⇑(r1,w0), ⇓(r0,w1), ⇓(r1,w0) and ⇕(r0),
 ten operations per word, over all 512 words of the six macros in parallel. The
 backgrounds are the solid words ``0x00000000`` and ``0xFFFFFFFF``, with all
-byte-mask bits set. The two-port macros are tested twice, first with all
-operations through port A and then through port B. Each read is compared with the
-expected word one cycle later, on the capture flops.
+byte-mask bits set. The run makes two passes. The first pass drives every
+macro through port A, and the second drives the two-port macros through port B.
+The calendar macros have only port A and are tested in the first pass only.
+Each read is compared with the expected word one cycle later, on the capture
+flops.
 
 While ``bist_mode`` is high, ``desc_ready`` is low, nothing is granted, the
 walkers and host list accesses are stopped, and the functional ports of all
-SRAMs are idle. The SRAM datasheet forbids any access in the cycle before and
-after a change of ``BIST_EN``. The controller therefore keeps all functional
-and BIST ports of a macro idle for at least one cycle around each change.
+SRAMs are idle. ``BIST_EN`` of every macro rises when BIST mode begins and
+stays high for the whole of BIST mode, across any number of runs. The SRAM
+datasheet forbids any access in the cycle before and after a change of
+``BIST_EN``, so the controller keeps every functional and BIST port idle for
+two cycles on each side of each change.
 
 A run starts when ``bist_start`` is high in BIST mode and no run is active.
 ``bist_start`` is a level and must stay high until ``bist_done`` rises.
@@ -652,9 +783,10 @@ result until the next run starts or the core is reset. If ``bist_mode`` falls
 during a run, the run is aborted with ``bist_done`` and ``bist_fail`` low, and
 the guard cycles are still kept.
 
-A run takes 2 passes of 10 x 512 operations plus the guard cycles, about 10,250
-cycles (82 us). BIST destroys the rings and the calendars, and the core
-domain must be reset after it.
+With ``bist_mode`` and ``bist_start`` raised together, ``bist_done`` rises
+10,250 cycles (82 µs) later. This covers the two passes of 10 x 512 operations,
+the guard cycles at the start and the last compares. BIST destroys the rings and
+the calendars, and the core domain must be reset after it.
 
 
 Clocks, resets and modes
@@ -681,14 +813,17 @@ The two clocks are asynchronous. The bridge carries one access at a time with a
 toggle handshake through two-flop synchronizers, and its data stays stable while
 the toggle crosses.
 
-``core_rst_n`` and ``hresetn`` assert asynchronously and release through
-two-flop reset synchronizers on their own clock, which ``test_mode`` bypasses.
-The AHB slave's address and response registers are the exception. They leave
-reset at the first ``hclk`` edge after ``hresetn`` rises, and an access in that
-cycle is answered rather than lost. Either reset clears both halves of the
-bridge, each through a synchronizer on its own clock, and the toggles stay in
-step. An AHB access ends in ERROR until both halves and the core domain
-are out of reset.
+``core_rst_n`` and ``hresetn`` assert asynchronously. Every flop releases
+through a two-flop reset synchronizer on its own clock, which ``test_mode``
+bypasses, except the AHB slave's own transfer and response flops. These take
+``hresetn`` directly, because the AHB system releases ``HRESETn`` synchronously
+to ``hclk`` and a master may start a transfer in the first cycle after it.
+
+Either reset clears both halves of the bridge, and each half releases through a
+synchronizer on its own clock, so that the toggles stay in step. An access in
+the first cycle after ``hresetn`` rises therefore reaches the slave and ends in
+ERROR until the bridge is up. In general an AHB access ends in ERROR until both
+halves of the bridge and the core domain are out of reset.
 
 A core reset alone clears all stream state, configuration, counters, credits
 and list state, and forgets the handles that the block held. The buffer manager and
@@ -892,39 +1027,42 @@ the pin. The single-port macros leave 0.17 ns more.
 Successor path
 --------------
 
-The successor path is four cycles from grant to grant, as counted under Pipeline
-bounds, against a bound of five. The fifth cycle is left for the RTL, for
-example if the head load and its forwarding mux need their own stage. The
-bench's ``successor_cycles`` figure must stay at or below 5.
+The successor path takes four cycles from grant to grant (see Heads and
+successors), one less than the bound of five, and the bench's
+``successor_cycles`` figure must stay at or below 5. A port that granted at edge
+``g`` is held until its new released-bytes count has reached its heads. The
+count takes the frame at ``g + 1``, the windows carry it at ``g + 2``, and the
+requests built on them reach the request register at ``g + 3``, before the
+successor's own request at ``g + 4``. The hold therefore costs the successor
+nothing.
 
 Window compensation
 -------------------
 
 The block samples ``time_ns`` in its time register and decides for the release
-edge that follows some cycles later. The compensation added to the sample is
-that delay times 8 ns.
+edge that follows six cycles later. Every gate decision is therefore made for
+the sampled time plus 48 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 20 80
 
-   * - Stage
-     - Cycles
-   * - Time register to the calendar's gate state register
-     - value from the RTL, to be entered
-   * - Calendar gate state to the matcher's window register
-     - 1
-   * - Window register to the matcher's request register
-     - 1
-   * - Request register to grant register
-     - 1
-   * - Grant register to ``rel_valid``
-     - 1
-   * - Compensation
-     - 8 ns x (first row + 4)
+   * - Edge
+     - Register loaded
+   * - 0
+     - Time register
+   * - 1, 2
+     - Calendar state, then the calendar's gate state registers
+   * - 3
+     - Matcher's window registers
+   * - 4
+     - Matcher's request register
+   * - 5
+     - Grant register
+   * - 6
+     - ``rel_valid`` and ``rel_data`` (the release edge)
 
-A step in ``time_ns`` reaches the gate decisions after the same number of
-cycles.
+A step in ``time_ns`` reaches the gate decisions after the same six cycles.
 
 Minimum entry interval
 ----------------------
@@ -940,8 +1078,10 @@ Backlog count range
 -------------------
 
 A port grants only with ``R <= 128``, and a grant adds at most ``2047 + 20 =
-2067``. ``R`` therefore stays at or below 2195, and 12 bits hold it. The window is
-also 12 bits, saturating at 4095.
+2067``. ``R`` therefore stays at or below ``128 + 2067 = 2195`` bytes, and 12
+bits hold it without wrapping, whatever class the grants are in. The windows
+are also 12 bits, saturating at 4095. The matcher subtracts ``R + 19`` from them
+at full width and floors the result at 0.
 
 Credit counter
 --------------
@@ -1026,14 +1166,16 @@ testbench compares the design against it in the runs below.
    * - ordering
      - In order, out of order, copies back to back, late copies within the
        history, out of window, descriptors in the cycle of a grant and of a
-       skip
+       skip, a resynchronizing descriptor in the cycle of a skip in the same
+       slice, a successor arriving in its predecessor's grant cycle
    * - loss
      - Skip at timeout, a 40-frame gap, a sequence restart, late copies after
        release
    * - gates
      - Exact fit and a miss by one byte, the one-entry list, the lookahead
        rule, bytes never exceeding a window, the always-open backlog, a pending
-       change, eight ports changing together
+       change, an always-open class while a change is pending and right after
+       it, eight ports changing together
    * - credits
      - ``rel_ready``, credits from 0, pulse with release, overflow, the release
        peak and the successor interval
