@@ -6,6 +6,8 @@ SHELL := bash
 .DEFAULT_GOAL := place
 
 include flow/config.mk
+include tb/bench.mk
+-include model/model.mk
 
 THREADS := 8
 FLOW ?= build/flow
@@ -26,7 +28,7 @@ define openroad
 	/usr/bin/time -f '$(1): %e s' $(OPENROAD) flow/scripts/$(1).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
 endef
 
-.PHONY: synth floorplan place route-estimate power-sources early check-floorplan ci-flow clean-flow FORCE
+.PHONY: synth floorplan place route-estimate power-sources early check-floorplan ci-flow ci signoff-function clean-flow FORCE
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_4_pdn.odb
@@ -107,6 +109,23 @@ check-floorplan: $(PLACED)
 # CI runs the flow through global placement and stitching, then the checks.
 ci-flow:
 	$(MAKE) --keep-going check-floorplan early PLACED=$(FLOW)/3_3_scan_stitch.odb
+
+# the function checks that CI runs on every landing
+SIGNOFF_FUNCTION := lock,design,bench,mutants
+
+signoff-function:
+	signoff run signoff/oru.toml --only $(SIGNOFF_FUNCTION)
+
+# every landing: function checks, then the flow through global placement and its checks
+ci:
+	@passed=0; failed=0; \
+	for step in signoff-function ci-flow; do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -1,0 +1,1136 @@
+// ORU reference model
+
+package oru_model;
+
+  import oru_tb_pkg::*;
+
+  typedef struct {
+    int handle;
+    int length;
+    int class_id;
+    int seq;
+  } frame_t;
+
+  typedef struct {
+    bit open;
+    bit unlimited;
+    int bytes;
+  } window_t;
+
+  typedef enum int {
+    HANDLE_POOL,
+    HANDLE_OFFERED,
+    HANDLE_IN_DUT,
+    HANDLE_RELEASED
+  } handle_state_e;
+
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  // One stream's state, as the specification defines it. A stream whose loss timeout
+  // falls in an uncertain cycle is carried as two copies until the DUT shows which holds.
+  class stream_state;
+    int id;
+    bit enabled;
+    int port;
+    int expected;
+    bit [31:0] held;
+    frame_t slot[32];
+    bit resync;
+    bit stray;
+    bit timer_on;
+    longint timer_start;
+    longint timeout_early;
+    longint timeout_late;
+    longint head_since;
+    int loose_free[$];
+    int accepted;
+    int duplicate;
+    int out_of_window;
+    int refused;
+    int skipped;
+    int resyncs;
+    int released;
+
+    function new(int id);
+      this.id = id;
+      enabled = 0;
+      port = 0;
+      expected = 0;
+      held = '0;
+      resync = 1;
+      stray = 0;
+      timer_on = 0;
+      timer_start = 0;
+      timeout_early = NEVER;
+      timeout_late = NEVER;
+      head_since = 0;
+      accepted = 0;
+      duplicate = 0;
+      out_of_window = 0;
+      refused = 0;
+      skipped = 0;
+      resyncs = 0;
+      released = 0;
+    endfunction
+
+    function stream_state copy();
+      stream_state twin = new(id);
+      twin.enabled = enabled;
+      twin.port = port;
+      twin.expected = expected;
+      twin.held = held;
+      twin.slot = slot;
+      twin.resync = resync;
+      twin.stray = stray;
+      twin.timer_on = timer_on;
+      twin.timer_start = timer_start;
+      twin.timeout_early = timeout_early;
+      twin.timeout_late = timeout_late;
+      twin.head_since = head_since;
+      twin.loose_free = loose_free;
+      twin.accepted = accepted;
+      twin.duplicate = duplicate;
+      twin.out_of_window = out_of_window;
+      twin.refused = refused;
+      twin.skipped = skipped;
+      twin.resyncs = resyncs;
+      twin.released = released;
+      return twin;
+    endfunction
+
+    function bit head_held();
+      return held[expected[4:0]];
+    endfunction
+
+    function frame_t head();
+      return slot[expected[4:0]];
+    endfunction
+
+    function int held_count();
+      return $countones(held);
+    endfunction
+
+    // distance from the expected number to the oldest held frame
+    function int oldest_offset();
+      for (int k = 1; k < 32; k++)
+        if (held[(expected + k) % 32])
+          return k;
+      return 0;
+    endfunction
+
+    function bit timer_condition();
+      return enabled && !resync && !head_held() && (held != '0 || stray);
+    endfunction
+
+    function void apply_timeout(longint now);
+      int k;
+      k = oldest_offset();
+      if (k > 0) begin
+        skipped += k;
+        expected = (expected + k) % 65536;
+        head_since = now;
+      end
+      else begin
+        resync = 1;
+        resyncs++;
+      end
+      stray = 0;
+      timer_on = 0;
+      timeout_early = NEVER;
+      timeout_late = NEVER;
+    endfunction
+  endclass
+
+  // One port's gate calendar: the operational list, a pending change and the time base.
+  class port_calendar;
+    bit oper_valid;
+    int oper_count;
+    bit [7:0] oper_gates[64];
+    longint oper_length[64];
+    longint oper_cycle;
+    longint oper_base;
+    bit [7:0] open_always;
+    longint learned_ns;
+    bit pending;
+    longint pending_base;
+    longint pending_from_ns;
+    longint pending_sure_ns;
+    int admin_count;
+    bit [7:0] admin_gates[64];
+    longint admin_length[64];
+    bit unknown;
+    longint cached_time;
+    int cached_entry;
+    longint cached_start;
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      oper_valid = 0;
+      oper_count = 0;
+      oper_cycle = 0;
+      oper_base = 0;
+      open_always = '1;
+      learned_ns = 0;
+      pending = 0;
+      pending_base = 0;
+      unknown = 0;
+      cached_time = -1;
+    endfunction
+
+    static function longint entry_length(logic [31:0] word);
+      longint interval = longint'(word[23:0]);
+      return interval < MIN_INTERVAL_NS ? MIN_INTERVAL_NS : interval;
+    endfunction
+
+    function void request(logic [31:0] words[64], int last, longint base, longint from_ns, longint sure_ns);
+      admin_count = last + 1;
+      for (int i = 0; i < admin_count; i++) begin
+        admin_gates[i] = words[i][31:24];
+        admin_length[i] = entry_length(words[i]);
+      end
+      pending = 1;
+      pending_base = base;
+      pending_from_ns = from_ns;
+      pending_sure_ns = sure_ns;
+      if (base < sure_ns)
+        unknown = 1;
+    endfunction
+
+    // Make the admin list operational once time has reached its base.
+    function bit advance(longint time_ns);
+      if (!pending || time_ns < pending_base)
+        return 0;
+      oper_valid = 1;
+      oper_count = admin_count;
+      oper_cycle = 0;
+      open_always = '1;
+      for (int i = 0; i < oper_count; i++) begin
+        oper_gates[i] = admin_gates[i];
+        oper_length[i] = admin_length[i];
+        oper_cycle += admin_length[i];
+        open_always &= admin_gates[i];
+      end
+      oper_base = pending_base;
+      learned_ns = pending_base + oper_cycle;
+      pending = 0;
+      cached_time = -1;
+      return 1;
+    endfunction
+
+    function void locate(longint time_ns);
+      longint offset;
+      if (time_ns == cached_time)
+        return;
+      offset = (time_ns - oper_base) % oper_cycle;
+      if (offset < 0)
+        offset += oper_cycle;
+      cached_start = time_ns - offset;
+      cached_entry = 0;
+      while (offset >= oper_length[cached_entry]) begin
+        offset -= oper_length[cached_entry];
+        cached_start += oper_length[cached_entry];
+        cached_entry++;
+      end
+      cached_time = time_ns;
+    endfunction
+
+    function int entry_at(longint time_ns);
+      if (!oper_valid)
+        return 0;
+      locate(time_ns);
+      return cached_entry;
+    endfunction
+
+    // 0: not pending, 1: may be pending, 2: pending
+    function int pending_state(longint time_ns);
+      if (!pending || time_ns < pending_from_ns)
+        return 0;
+      if (time_ns < pending_sure_ns)
+        return 1;
+      return 2;
+    endfunction
+
+    // The window of class c at the release edge, under one reading of each uncertain event.
+    function window_t window(int class_id, longint time_ns, bit assume_pending, bit assume_learned);
+      window_t result;
+      longint current_end;
+      bit next_open;
+      longint next_length;
+      int entry;
+      longint total;
+
+      result.open = 1;
+      result.unlimited = 0;
+      result.bytes = 0;
+
+      // no operational list
+      if (!oper_valid && !assume_pending) begin
+        result.unlimited = 1;
+        return result;
+      end
+
+      if (!oper_valid) begin
+        current_end = pending_base;
+        next_open = admin_gates[0][class_id];
+        next_length = admin_length[0];
+      end
+      else begin
+        locate(time_ns);
+        entry = cached_entry;
+        if (!oper_gates[entry][class_id]) begin
+          result.open = 0;
+          return result;
+        end
+        if (!assume_pending && open_always[class_id] && time_ns >= learned_ns + (assume_learned ? 0 : LEARN_SLACK_NS)) begin
+          result.unlimited = 1;
+          return result;
+        end
+        current_end = cached_start + oper_length[entry];
+        if (assume_pending && pending_base <= current_end) begin
+          current_end = pending_base;
+          next_open = admin_gates[0][class_id];
+          next_length = admin_length[0];
+        end
+        else begin
+          next_open = oper_gates[(entry + 1) % oper_count][class_id];
+          next_length = oper_length[(entry + 1) % oper_count];
+          if (assume_pending && current_end + next_length > pending_base)
+            next_length = pending_base - current_end;
+        end
+      end
+
+      total = (current_end - time_ns) + (next_open ? next_length : 0);
+      result.bytes = total / NS_PER_CYCLE > WINDOW_MAX ? WINDOW_MAX : int'(total / NS_PER_CYCLE);
+      return result;
+    endfunction
+
+    // Is a frame of this size allowed under some reading (lenient) or every reading?
+    function bit allows(int class_id, longint time_ns, int backlog, int bytes_needed, bit lenient);
+      int state;
+      bit any;
+      bit all;
+      window_t w;
+      state = pending_state(time_ns);
+      any = 0;
+      all = 1;
+      for (int p = 0; p < 2; p++) begin
+        if (p == 0 && state == 2)
+          continue;
+        if (p == 1 && state == 0)
+          continue;
+        for (int l = 0; l < 2; l++) begin
+          w = window(class_id, time_ns, p[0], l[0]);
+          if (w.open && (w.unlimited || w.bytes - backlog >= bytes_needed))
+            any = 1;
+          else
+            all = 0;
+        end
+      end
+      return lenient ? any : all;
+    endfunction
+
+    function bit gate_open(int class_id, longint time_ns);
+      if (!oper_valid)
+        return 1;
+      locate(time_ns);
+      return oper_gates[cached_entry][class_id];
+    endfunction
+  endclass
+
+  class oru_model;
+    int num_streams;
+    stream_state streams[64];
+    stream_state alternate[64];
+    port_calendar calendars[8];
+
+    // calendar SRAM contents as the host sees them
+    logic [31:0] cal_word[2][512];
+    bit cal_known[2][512];
+    bit oper_select[8];
+
+    // ports
+    int credits[8];
+    int backlog[8];
+    bit credit_overflow;
+    longint last_release[8];
+    int credit_run[8];
+    int starve[8];
+    int elig_run[64];
+    bit settled[64];
+
+    // handles
+    handle_state_e handle_state[NUM_HANDLES];
+    int pool[$];
+    int free_order[$];
+    bit flush_pending[int];
+    int released_count;
+    int freed_count;
+    int global_refused;
+
+    // loss timer settings
+    int loss_tick;
+    int loss_limit;
+
+    // descriptor accepted at the previous edge, waiting for its classification
+    bit carried_valid;
+    descriptor_t carried;
+
+    // figures
+    int peak_releases;
+
+    bit checking;
+    int first_edge_misses;
+
+    function new();
+      for (int s = 0; s < 64; s++)
+        streams[s] = new(s);
+      for (int p = 0; p < 8; p++)
+        calendars[p] = new();
+      for (int h = 0; h < NUM_HANDLES; h++) begin
+        handle_state[h] = HANDLE_POOL;
+        pool.push_back(h);
+      end
+      pool.shuffle();
+      num_streams = 64;
+      peak_releases = 0;
+      first_edge_misses = 0;
+      reset_core();
+    endfunction
+
+    // Forget everything the core domain held, as a core reset does.
+    function void reset_core();
+      for (int s = 0; s < 64; s++) begin
+        streams[s] = new(s);
+        alternate[s] = null;
+        elig_run[s] = 0;
+        settled[s] = 0;
+      end
+      for (int p = 0; p < 8; p++) begin
+        calendars[p].clear();
+        credits[p] = 0;
+        backlog[p] = 0;
+        last_release[p] = 0;
+        credit_run[p] = 0;
+        starve[p] = 0;
+        oper_select[p] = 0;
+      end
+      for (int b = 0; b < 2; b++)
+        for (int a = 0; a < 512; a++)
+          cal_known[b][a] = 0;
+      for (int h = 0; h < NUM_HANDLES; h++)
+        if (handle_state[h] == HANDLE_IN_DUT) begin
+          handle_state[h] = HANDLE_POOL;
+          pool.push_back(h);
+        end
+      free_order.delete();
+      flush_pending.delete();
+      credit_overflow = 0;
+      released_count = 0;
+      freed_count = 0;
+      global_refused = 0;
+      loss_tick = LOSS_TICK_RESET;
+      loss_limit = LOSS_LIMIT_RESET;
+      carried_valid = 0;
+    endfunction
+
+    // counters as the registers should read them
+    function int counter(counter_e which);
+      int total = 0;
+      case (which)
+        CNT_REFUSED: total = global_refused;
+        CNT_RELEASED: return released_count;
+        CNT_FREED: return freed_count;
+        default: total = 0;
+      endcase
+      for (int s = 0; s < 64; s++)
+        case (which)
+          CNT_ACCEPTED: total += streams[s].accepted;
+          CNT_DUPLICATE: total += streams[s].duplicate;
+          CNT_OUT_OF_WINDOW: total += streams[s].out_of_window;
+          CNT_REFUSED: total += streams[s].refused;
+          CNT_SKIPPED: total += streams[s].skipped;
+          CNT_RESYNC: total += streams[s].resyncs;
+          default: ;
+        endcase
+      return total;
+    endfunction
+
+    function void clear_counter(counter_e which);
+      case (which)
+        CNT_REFUSED: global_refused = 0;
+        CNT_RELEASED: released_count = 0;
+        CNT_FREED: freed_count = 0;
+        default: ;
+      endcase
+      for (int s = 0; s < 64; s++) begin
+        case (which)
+          CNT_ACCEPTED: streams[s].accepted = 0;
+          CNT_DUPLICATE: streams[s].duplicate = 0;
+          CNT_OUT_OF_WINDOW: streams[s].out_of_window = 0;
+          CNT_REFUSED: streams[s].refused = 0;
+          CNT_SKIPPED: streams[s].skipped = 0;
+          CNT_RESYNC: streams[s].resyncs = 0;
+          default: ;
+        endcase
+        if (alternate[s] != null)
+          case (which)
+            CNT_ACCEPTED: alternate[s].accepted = 0;
+            CNT_DUPLICATE: alternate[s].duplicate = 0;
+            CNT_OUT_OF_WINDOW: alternate[s].out_of_window = 0;
+            CNT_REFUSED: alternate[s].refused = 0;
+            CNT_SKIPPED: alternate[s].skipped = 0;
+            CNT_RESYNC: alternate[s].resyncs = 0;
+            default: ;
+          endcase
+      end
+    endfunction
+
+    // configuration seen by the host
+    function void set_stream(int s, bit enable, int port);
+      streams[s].enabled = enable;
+      streams[s].port = port;
+      if (alternate[s] != null) begin
+        alternate[s].enabled = enable;
+        alternate[s].port = port;
+      end
+    endfunction
+
+    // A running timer keeps the ticks it has counted, which the old settings bound.
+    function void set_loss(int tick, int limit);
+      int old_tick = loss_tick;
+      loss_tick = tick;
+      loss_limit = limit;
+      for (int s = 0; s < 64; s++) begin
+        restart_bounds(streams[s], old_tick);
+        if (alternate[s] != null)
+          restart_bounds(alternate[s], old_tick);
+      end
+    endfunction
+
+    function void restart_bounds(stream_state state, int old_tick);
+      longint counted_most;
+      longint counted_least;
+      longint left_least;
+      longint left_most;
+      int limit;
+      if (!state.timer_on)
+        return;
+      limit = loss_limit == 0 ? 1 : loss_limit;
+      counted_most = old_tick == 0 ? limit : (cycle - state.timer_start) / old_tick + 1;
+      counted_least = old_tick == 0 ? 0 : (cycle - state.timer_start) / old_tick - 1;
+      if (counted_least < 0)
+        counted_least = 0;
+      left_least = limit - counted_most;
+      left_most = limit - counted_least;
+      if (left_most < 1)
+        left_most = 1;
+      state.timeout_early = left_least <= 1 ? cycle - TIMER_SLACK : cycle + (left_least - 1) * loss_tick + 1 - TIMER_SLACK;
+      state.timeout_late = loss_tick == 0 ? NEVER : cycle + left_most * loss_tick + 4 + TIMER_SLACK;
+      state.timer_start = cycle;
+    endfunction
+
+    function void admin_write(int port, int entry, logic [31:0] word);
+      int bank = oper_select[port] ? 0 : 1;
+      cal_word[bank][port * 64 + entry] = word;
+      cal_known[bank][port * 64 + entry] = 1;
+    endfunction
+
+    function void request_change(int port, int last, longint base, longint from_ns, longint sure_ns);
+      logic [31:0] words[64];
+      int bank = oper_select[port] ? 0 : 1;
+      for (int e = 0; e < 64; e++) begin
+        if (e <= last && !cal_known[bank][port * 64 + e])
+          report_error($sformatf("bench: port %0d admin entry %0d used but never written", port, e));
+        words[e] = cal_word[bank][port * 64 + e];
+      end
+      calendars[port].request(words, last, base, from_ns, sure_ns);
+    endfunction
+
+    function void forget_calendars();
+      for (int b = 0; b < 2; b++)
+        for (int a = 0; a < 512; a++)
+          cal_known[b][a] = 0;
+    endfunction
+
+    // Each held frame of a disabled stream goes back, in any order, and the stream resynchronizes.
+    function void flush(int s);
+      stream_state state = streams[s];
+      if (state.enabled || alternate[s] != null)
+        return;
+      for (int i = 0; i < 32; i++)
+        if (state.held[i])
+          flush_pending[state.slot[i].handle] = 1;
+      state.held = '0;
+      state.resync = 1;
+      state.stray = 0;
+      state.timer_on = 0;
+      state.timeout_early = NEVER;
+      state.timeout_late = NEVER;
+    endfunction
+
+    function int flush_left();
+      return flush_pending.num();
+    endfunction
+
+    // handles, drawn from the buffer manager's pool
+    function int take_handle();
+      int handle;
+      if (pool.size() == 0) begin
+        report_error("bench: no free handle left");
+        return 0;
+      end
+      handle = pool.pop_front();
+      handle_state[handle] = HANDLE_OFFERED;
+      return handle;
+    endfunction
+
+    function void withdraw(int handle);
+      if (handle_state[handle] == HANDLE_OFFERED) begin
+        handle_state[handle] = HANDLE_POOL;
+        pool.push_back(handle);
+      end
+    endfunction
+
+    function void transmitted(int handle);
+      if (handle_state[handle] == HANDLE_RELEASED) begin
+        handle_state[handle] = HANDLE_POOL;
+        pool.push_back(handle);
+      end
+    endfunction
+
+    // classification of one descriptor against one copy of its stream
+    function void classify_in(stream_state state, descriptor_t d, bit loose);
+      int distance;
+      bit refused_now;
+      frame_t frame;
+
+      frame.handle = d.handle;
+      frame.length = d.length;
+      frame.class_id = d.class_id;
+      frame.seq = d.seq;
+      refused_now = 0;
+      distance = (d.seq - state.expected + 65536) % 65536;
+
+      if (!state.enabled) begin
+        state.refused++;
+        refused_now = 1;
+      end
+      else if (state.resync) begin
+        state.expected = d.seq;
+        state.held = '0;
+        state.held[d.seq % 32] = 1;
+        state.slot[d.seq % 32] = frame;
+        state.resync = 0;
+        state.stray = 0;
+        state.head_since = cycle;
+        state.accepted++;
+      end
+      else if (distance < RING_SLOTS && !state.held[d.seq % 32]) begin
+        state.held[d.seq % 32] = 1;
+        state.slot[d.seq % 32] = frame;
+        state.stray = 0;
+        if (distance == 0)
+          state.head_since = cycle;
+        state.accepted++;
+      end
+      else if (distance < RING_SLOTS) begin
+        state.duplicate++;
+        refused_now = 1;
+      end
+      else if (distance >= 65536 - HISTORY) begin
+        state.duplicate++;
+        refused_now = 1;
+      end
+      else begin
+        state.out_of_window++;
+        state.stray = 1;
+        refused_now = 1;
+      end
+
+      if (refused_now) begin
+        if (loose)
+          state.loose_free.push_back(d.handle);
+        else
+          free_order.push_back(d.handle);
+      end
+    endfunction
+
+    function bit timeout_possible(stream_state state);
+      return state.timer_on && cycle >= state.timeout_early;
+    endfunction
+
+    // close to a timeout whose cycle is uncertain
+    function bit timeout_near(int s, int margin);
+      stream_state state = streams[s];
+      return alternate[s] != null || state.timer_on && cycle + margin >= state.timeout_early;
+    endfunction
+
+    function bit timeout_certain(stream_state state);
+      return state.timer_on && cycle >= state.timeout_late;
+    endfunction
+
+    function void classify(descriptor_t d);
+      stream_state state;
+      stream_state twin;
+      if (d.stream >= num_streams) begin
+        global_refused++;
+        free_order.push_back(d.handle);
+        return;
+      end
+      state = streams[d.stream];
+
+      // A descriptor inside the timeout's uncertain cycles is classified both ways.
+      if (timeout_possible(state) && !timeout_certain(state) && state.enabled) begin
+        if (alternate[d.stream] != null) begin
+          report_error($sformatf("bench: stream %0d has two descriptors in one uncertain timeout", d.stream));
+          return;
+        end
+        twin = state.copy();
+        twin.apply_timeout(cycle);
+        alternate[d.stream] = twin;
+        classify_in(state, d, 1);
+        classify_in(twin, d, 1);
+        note($sformatf("model: stream %0d seq %0d arrived inside its timeout bounds, both outcomes kept", d.stream, d.seq));
+        return;
+      end
+
+      if (alternate[d.stream] != null) begin
+        classify_in(state, d, 1);
+        classify_in(alternate[d.stream], d, 1);
+        return;
+      end
+      classify_in(state, d, 0);
+    endfunction
+
+    // Keep only the copy of a stream that the DUT has shown to be right.
+    function void settle_stream(int s, bit keep_alternate);
+      stream_state kept;
+      kept = keep_alternate ? alternate[s] : streams[s];
+      streams[s] = kept;
+      alternate[s] = null;
+      foreach (kept.loose_free[i])
+        flush_pending[kept.loose_free[i]] = 1;
+      kept.loose_free.delete();
+      note($sformatf("model: stream %0d resolved (%0s)", s, keep_alternate ? "timed out first" : "timeout later"));
+    endfunction
+
+    // Does this release fit one copy of the stream, allowing a timeout that may have happened?
+    function int release_match(stream_state state, release_t r);
+      int k;
+      if (state.head_held() && state.head().handle == r.handle)
+        return 1;
+      if (!state.head_held() && timeout_possible(state)) begin
+        k = state.oldest_offset();
+        if (k > 0 && state.slot[(state.expected + k) % 32].handle == r.handle)
+          return 2;
+      end
+      return 0;
+    endfunction
+
+    function void release_from(stream_state state, release_t r, int how);
+      frame_t frame;
+      if (how == 2) begin
+        note($sformatf("model: stream %0d skips at its loss timeout", state.id));
+        state.apply_timeout(cycle);
+      end
+      frame = state.head();
+      if (frame.length != r.length || frame.class_id != r.class_id)
+        report_error($sformatf("port %0d released stream %0d seq %0d with length %0d class %0d, expected %0d %0d",
+                               r.port, r.stream, frame.seq, r.length, r.class_id, frame.length, frame.class_id));
+      state.held[state.expected % 32] = 0;
+      state.expected = (state.expected + 1) % 65536;
+      state.released++;
+      state.head_since = cycle;
+    endfunction
+
+    // one observed release, checked against every rule that applies at its edge
+    function void check_release(release_t r, longint time_ns);
+      stream_state state;
+      int how;
+      int how_alternate;
+      int need;
+      int slack_backlog;
+
+      if (r.stream >= num_streams) begin
+        report_error($sformatf("port %0d released stream %0d beyond the stream count", r.port, r.stream));
+        return;
+      end
+      state = streams[r.stream];
+
+      // handle ownership
+      if (handle_state[r.handle] != HANDLE_IN_DUT)
+        report_error($sformatf("port %0d released handle %0d, which the DUT does not hold (state %0s)",
+                               r.port, r.handle, handle_state[r.handle].name()));
+      else
+        handle_state[r.handle] = HANDLE_RELEASED;
+      released_count++;
+
+      // stream and port
+      if (!state.enabled)
+        report_error($sformatf("port %0d released disabled stream %0d", r.port, r.stream));
+      if (state.port != r.port)
+        report_error($sformatf("port %0d released stream %0d, which belongs to port %0d", r.port, r.stream, state.port));
+
+      // credit
+      if (credits[r.port] < CREDIT_NEED)
+        report_error($sformatf("port %0d released stream %0d without a credit", r.port, r.stream));
+      credits[r.port]--;
+
+      // gate, window and backlog, with two bytes of slack for the count's own cycle offset
+      need = r.length + FRAME_OVERHEAD;
+      slack_backlog = backlog[r.port] > 2 ? backlog[r.port] - 2 : 0;
+      if (slack_backlog > BACKLOG_LIMIT)
+        report_error($sformatf("port %0d granted with %0d bytes released and unsent", r.port, backlog[r.port]));
+      if (!calendars[r.port].unknown && !calendars[r.port].allows(r.class_id, time_ns, slack_backlog, need, 1)) begin
+        window_t w;
+        w = calendars[r.port].window(r.class_id, time_ns, 0, 1);
+        report_error($sformatf("port %0d released class %0d (%0d bytes) at T=%0d outside its window (open %0d, unlimited %0d, %0d bytes, backlog %0d)",
+                               r.port, r.class_id, need, time_ns, w.open, w.unlimited, w.bytes, backlog[r.port]));
+      end
+
+      // order
+      how = release_match(state, r);
+      how_alternate = alternate[r.stream] == null ? 0 : release_match(alternate[r.stream], r);
+      if (alternate[r.stream] != null) begin
+        if (how == 0 && how_alternate != 0)
+          settle_stream(r.stream, 1);
+        else if (how != 0 && how_alternate == 0)
+          settle_stream(r.stream, 0);
+        else if (how != 0)
+          release_from(alternate[r.stream], r, how_alternate);
+        state = streams[r.stream];
+        how = how == 0 ? how_alternate : how;
+      end
+      if (how == 0) begin
+        report_error($sformatf("port %0d released stream %0d handle %0d out of order: expected seq %0d (%0s)",
+                               r.port, r.stream, r.handle, state.expected,
+                               state.head_held() ? $sformatf("handle %0d", state.head().handle) : "not held"));
+      end
+      else
+        release_from(state, r, how);
+
+      // strict priority against settled heads of higher classes
+      for (int s = 0; s < num_streams; s++)
+        if (settled[s] && streams[s].port == r.port && streams[s].head().class_id > r.class_id)
+          report_error($sformatf("port %0d released class %0d while stream %0d of class %0d was waiting",
+                                 r.port, r.class_id, s, streams[s].head().class_id));
+
+      backlog[r.port] += r.length + FRAME_OVERHEAD;
+      last_release[r.port] = cycle;
+    endfunction
+
+    // a handle on the free-buffer port
+    function void freed(int handle);
+      freed_count++;
+      if (handle_state[handle] != HANDLE_IN_DUT)
+        report_error($sformatf("free port returned handle %0d, which the DUT does not hold (state %0s)",
+                               handle, handle_state[handle].name()));
+      else begin
+        handle_state[handle] = HANDLE_POOL;
+        pool.push_back(handle);
+      end
+
+      if (free_order.size() > 0 && free_order[0] == handle) begin
+        void'(free_order.pop_front());
+        return;
+      end
+      if (flush_pending.exists(handle)) begin
+        flush_pending.delete(handle);
+        return;
+      end
+      for (int s = 0; s < 64; s++) begin
+        if (alternate[s] == null)
+          continue;
+        foreach (streams[s].loose_free[i])
+          if (streams[s].loose_free[i] == handle) begin
+            streams[s].loose_free.delete(i);
+            if (!has_loose(alternate[s], handle))
+              settle_stream(s, 0);
+            else
+              remove_loose(alternate[s], handle);
+            return;
+          end
+        foreach (alternate[s].loose_free[i])
+          if (alternate[s].loose_free[i] == handle) begin
+            alternate[s].loose_free.delete(i);
+            settle_stream(s, 1);
+            return;
+          end
+      end
+      report_error($sformatf("free port returned handle %0d out of order (expected %s)", handle,
+                             free_order.size() > 0 ? $sformatf("%0d", free_order[0]) : "nothing"));
+    endfunction
+
+    function bit has_loose(stream_state state, int handle);
+      foreach (state.loose_free[i])
+        if (state.loose_free[i] == handle)
+          return 1;
+      return 0;
+    endfunction
+
+    function void remove_loose(stream_state state, int handle);
+      foreach (state.loose_free[i])
+        if (state.loose_free[i] == handle) begin
+          state.loose_free.delete(i);
+          return;
+        end
+    endfunction
+
+    function bit same_state(stream_state a, stream_state b);
+      if (a.expected != b.expected || a.held != b.held || a.resync != b.resync || a.stray != b.stray)
+        return 0;
+      if (a.timer_on != b.timer_on || a.loose_free.size() != 0 || b.loose_free.size() != 0)
+        return 0;
+      if (a.accepted != b.accepted || a.duplicate != b.duplicate || a.out_of_window != b.out_of_window)
+        return 0;
+      if (a.skipped != b.skipped || a.resyncs != b.resyncs || a.released != b.released || a.refused != b.refused)
+        return 0;
+      for (int i = 0; i < 32; i++)
+        if (a.held[i] && a.slot[i].handle != b.slot[i].handle)
+          return 0;
+      return 1;
+    endfunction
+
+    // loss timers of one copy
+    function void update_timer(stream_state state);
+      int limit;
+      if (!state.timer_condition() || loss_tick == 0 && !state.timer_on) begin
+        state.timer_on = 0;
+        state.timeout_early = NEVER;
+        state.timeout_late = NEVER;
+        return;
+      end
+      if (!state.timer_on) begin
+        limit = loss_limit == 0 ? 1 : loss_limit;
+        state.timer_on = 1;
+        state.timer_start = cycle;
+        state.timeout_early = cycle + longint'(limit - 1) * loss_tick + 1 - TIMER_SLACK;
+        state.timeout_late = cycle + longint'(limit) * loss_tick + 4 + TIMER_SLACK;
+      end
+      if (loss_tick == 0) begin
+        state.timeout_early = NEVER;
+        state.timeout_late = NEVER;
+      end
+      if (timeout_certain(state)) begin
+        note($sformatf("model: stream %0d times out (%0s)", state.id, state.held != '0 ? "skip" : "resync"));
+        state.apply_timeout(cycle);
+      end
+    endfunction
+
+    // A head is settled when every reading allows it, with margin, over several cycles.
+    function bit head_eligible(int s, longint time_ns);
+      stream_state state = streams[s];
+      frame_t frame;
+      int p;
+      if (alternate[s] != null || !state.enabled || state.resync || !state.head_held())
+        return 0;
+      p = state.port;
+      if (calendars[p].unknown || backlog[p] + SETTLE_CYCLES > BACKLOG_LIMIT)
+        return 0;
+      frame = state.head();
+      return calendars[p].allows(frame.class_id, time_ns, backlog[p] + SETTLE_CYCLES,
+                                 frame.length + FRAME_OVERHEAD, 0);
+    endfunction
+
+    // A head that might request now, under some reading of the rules.
+    function bit may_request(int s, longint time_ns);
+      stream_state state = streams[s];
+      frame_t frame;
+      int p;
+      if (alternate[s] != null)
+        return 1;
+      if (!state.enabled || state.resync || !state.head_held())
+        return 0;
+      p = state.port;
+      if (credits[p] < CREDIT_NEED || backlog[p] > BACKLOG_LIMIT + 2)
+        return 0;
+      frame = state.head();
+      return calendars[p].unknown || calendars[p].allows(frame.class_id, time_ns, 0, frame.length + FRAME_OVERHEAD, 1);
+    endfunction
+
+    // A head that waited with its class closed, and that nothing else holds back, goes out at
+    // the first release edge at which its class is open and its window covers it.
+    function void check_first_edge(release_t releases[$], longint time_ns, bit grant_allowed);
+      stream_state state;
+      frame_t frame;
+      int p;
+      bit released;
+      bit blocked;
+      if (!grant_allowed)
+        return;
+      for (int s = 0; s < num_streams; s++) begin
+        state = streams[s];
+        if (alternate[s] != null || !state.enabled || state.resync || !state.head_held())
+          continue;
+        p = state.port;
+        frame = state.head();
+        if (calendars[p].unknown || cycle - state.head_since < SETTLE_CYCLES || cycle - last_release[p] < SETTLE_CYCLES)
+          continue;
+        if (backlog[p] != 0 || credit_run[p] < SETTLE_CYCLES || calendars[p].pending_state(time_ns) == 1)
+          continue;
+        if (calendars[p].oper_valid && time_ns - NS_PER_CYCLE < calendars[p].oper_base)
+          continue;
+        if (calendars[p].gate_open(frame.class_id, time_ns - NS_PER_CYCLE))
+          continue;
+        if (!calendars[p].allows(frame.class_id, time_ns, 0, frame.length + FRAME_OVERHEAD, 0))
+          continue;
+        blocked = 0;
+        for (int other = 0; other < num_streams; other++)
+          if (other != s && (streams[other].port == p || other % 4 == s % 4) && may_request(other, time_ns))
+            blocked = 1;
+        if (blocked)
+          continue;
+        released = 0;
+        foreach (releases[i])
+          if (releases[i].stream == s)
+            released = 1;
+        if (!released) begin
+          first_edge_misses++;
+          if (first_edge_misses <= 4)
+            report_error($sformatf("port %0d did not release stream %0d (class %0d, %0d bytes) at T=%0d, the first edge its class is open and fits",
+                                   p, s, frame.class_id, frame.length + FRAME_OVERHEAD, time_ns));
+        end
+      end
+    endfunction
+
+    // one rising edge of core_clk, observed half a cycle later
+    function void clock_edge(release_t releases[$], bit [7:0] credit_pulses, bit rel_ready,
+                             bit desc_taken, descriptor_t desc, bit free_taken, int free_handle,
+                             longint time_ns, bit grant_allowed);
+      int bank_used[4];
+      bit waiting[8];
+
+      // released-bytes count
+      for (int p = 0; p < 8; p++)
+        if (backlog[p] > 0)
+          backlog[p]--;
+
+      // configuration changes due at this edge
+      for (int p = 0; p < 8; p++)
+        if (calendars[p].advance(time_ns)) begin
+          oper_select[p] = !oper_select[p];
+          note($sformatf("model: port %0d list change at T=%0d", p, time_ns));
+        end
+
+      // releases
+      check_first_edge(releases, time_ns, grant_allowed);
+      for (int b = 0; b < 4; b++)
+        bank_used[b] = -1;
+      if (releases.size() > peak_releases)
+        peak_releases = releases.size();
+      foreach (releases[i]) begin
+        int bank = releases[i].stream % 4;
+        if (bank_used[bank] >= 0)
+          report_error($sformatf("ports %0d and %0d released from bank %0d in one cycle", bank_used[bank], releases[i].port, bank));
+        bank_used[bank] = releases[i].port;
+        if (!grant_allowed)
+          report_error($sformatf("port %0d released while releases are not allowed", releases[i].port));
+        check_release(releases[i], time_ns);
+      end
+
+      // credits
+      for (int p = 0; p < 8; p++)
+        if (credit_pulses[p] && rel_ready) begin
+          if (credits[p] >= CREDIT_MAX)
+            credit_overflow = 1;
+          else
+            credits[p]++;
+        end
+
+      // classification of the descriptor accepted one edge earlier
+      if (carried_valid)
+        classify(carried);
+      carried_valid = desc_taken;
+      carried = desc;
+      if (desc_taken) begin
+        if (handle_state[desc.handle] != HANDLE_OFFERED)
+          report_error($sformatf("bench: accepted handle %0d was not offered", desc.handle));
+        handle_state[desc.handle] = HANDLE_IN_DUT;
+      end
+
+      // free-buffer port
+      if (free_taken)
+        freed(free_handle);
+
+      // timers
+      for (int s = 0; s < 64; s++) begin
+        update_timer(streams[s]);
+        if (alternate[s] != null)
+          update_timer(alternate[s]);
+        if (alternate[s] != null && same_state(streams[s], alternate[s]))
+          alternate[s] = null;
+      end
+
+      // settled heads, priority and starvation
+      for (int p = 0; p < 8; p++) begin
+        credit_run[p] = credits[p] >= CREDIT_NEED ? credit_run[p] + 1 : 0;
+        waiting[p] = 0;
+      end
+      for (int s = 0; s < num_streams; s++) begin
+        int p = streams[s].port;
+        elig_run[s] = head_eligible(s, time_ns + NS_PER_CYCLE) ? elig_run[s] + 1 : 0;
+        settled[s] = grant_allowed && elig_run[s] >= SETTLE_CYCLES && credit_run[p] >= SETTLE_CYCLES
+                     && cycle - streams[s].head_since >= SETTLE_CYCLES && cycle - last_release[p] >= SETTLE_CYCLES;
+        if (settled[s])
+          waiting[p] = 1;
+      end
+      for (int p = 0; p < 8; p++) begin
+        starve[p] = waiting[p] ? starve[p] + 1 : 0;
+        if (checking && starve[p] == STARVE_CYCLES)
+          report_error($sformatf("port %0d granted nothing for %0d cycles with an eligible head waiting", p, STARVE_CYCLES));
+      end
+    endfunction
+
+    // handles the DUT holds that no part of the model accounts for
+    function int unaccounted();
+      bit known[int];
+      int missing = 0;
+      for (int s = 0; s < 64; s++) begin
+        for (int i = 0; i < 32; i++)
+          if (streams[s].held[i])
+            known[streams[s].slot[i].handle] = 1;
+        foreach (streams[s].loose_free[i])
+          known[streams[s].loose_free[i]] = 1;
+        if (alternate[s] != null) begin
+          for (int i = 0; i < 32; i++)
+            if (alternate[s].held[i])
+              known[alternate[s].slot[i].handle] = 1;
+          foreach (alternate[s].loose_free[i])
+            known[alternate[s].loose_free[i]] = 1;
+        end
+      end
+      foreach (free_order[i])
+        known[free_order[i]] = 1;
+      foreach (flush_pending[h])
+        known[h] = 1;
+      if (carried_valid)
+        known[carried.handle] = 1;
+      for (int h = 0; h < NUM_HANDLES; h++)
+        if (handle_state[h] == HANDLE_IN_DUT && !known.exists(h)) begin
+          missing++;
+          if (missing <= 5)
+            report_error($sformatf("handle %0d was accepted and neither released nor freed, and the model does not hold it", h));
+        end
+      return missing;
+    endfunction
+
+    function int held_total();
+      int total = 0;
+      for (int s = 0; s < 64; s++)
+        total += streams[s].held_count();
+      return total;
+    endfunction
+
+    function int ambiguous_streams();
+      int total = 0;
+      for (int s = 0; s < 64; s++)
+        if (alternate[s] != null)
+          total++;
+      return total;
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,1949 @@
+// ORU top-level testbench
+
+`timescale 1ns / 1ps
+
+module oru_tb;
+
+  import oru_tb_pkg::*;
+  import oru_model::*;
+
+  // clocks and resets
+  real core_period_ns = 8.0;
+  real hclk_period_ns = 10.0;
+  logic core_clk = 1'b0;
+  logic hclk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  // descriptors and free buffers
+  logic desc_valid = 1'b0;
+  logic [49:0] desc_data = '0;
+  logic desc_ready;
+  logic free_valid;
+  logic free_ready = 1'b1;
+  logic [13:0] free_handle;
+
+  // releases and time
+  logic [7:0] rel_valid;
+  logic [271:0] rel_data;
+  logic rel_ready;
+  logic [7:0] rel_credit = '0;
+  logic [63:0] time_ns = '0;
+
+  // AHB-Lite
+  logic hsel = 1'b0;
+  logic [15:0] haddr = '0;
+  logic [1:0] htrans = 2'b00;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = 3'd2;
+  logic [31:0] hwdata = '0;
+  logic hready;
+  logic hreadyout;
+  logic hresp;
+  logic [31:0] hrdata;
+
+  // BIST and test
+  logic bist_mode = 1'b0;
+  logic bist_start = 1'b0;
+  logic bist_done;
+  logic bist_fail;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  // one slave on the bus
+  assign hready = hreadyout;
+
+  oru dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .desc_valid (desc_valid),
+    .desc_ready (desc_ready),
+    .desc_data  (desc_data),
+    .free_valid (free_valid),
+    .free_ready (free_ready),
+    .free_handle(free_handle),
+    .rel_valid  (rel_valid),
+    .rel_data   (rel_data),
+    .rel_ready  (rel_ready),
+    .rel_credit (rel_credit),
+    .time_ns    (time_ns),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hwdata     (hwdata),
+    .hready     (hready),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp),
+    .hrdata     (hrdata),
+    .bist_mode  (bist_mode),
+    .bist_start (bist_start),
+    .bist_done  (bist_done),
+    .bist_fail  (bist_fail),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  oru_model model;
+  string test_name = "workload";
+  int num_streams = 64;
+
+  // Start below 2^32 ns, so that most runs carry into the upper word of time_ns.
+  localparam longint TIME_START = 64'd4294967296 - 64'd80000;
+
+  // core-side stimulus for the coming edge
+  descriptor_t descriptor_queue[$];
+  bit offer_valid = 0;
+  descriptor_t offer;
+  bit driven_desc_valid = 0;
+  descriptor_t driven_desc;
+  bit driven_free_ready = 1;
+  logic [7:0] driven_credit = '0;
+  longint driven_time = 0;
+
+  // outputs seen in the cycle before the coming edge
+  bit seen_desc_ready = 0;
+  bit seen_free_valid = 0;
+  int seen_free_handle = 0;
+  bit seen_rel_ready = 0;
+
+  // conditions for the generic checks
+  bit monitors_on = 0;
+  bit reset_seen = 0;
+  int core_up_cycles = 0;
+  int bist_high_cycles = 0;
+  int func_mode_cycles = 0;
+  int free_ready_cycles = 0;
+  int flush_cycles = 0;
+  bit flush_running = 0;
+  int free_ready_mode = 0;
+
+  // queue manager
+  typedef struct {
+    longint due;
+    int port;
+    int handle;
+  } credit_return_t;
+  credit_return_t credit_returns[$];
+  int credits_owed[8];
+  int credits_forced[8];
+  bit return_credits[8];
+  longint line_busy_until[8];
+
+  // figures and logs
+  bit measure_ingress = 0;
+  int ingress_cycles = 0;
+  int ingress_accepted = 0;
+  int release_peak = 0;
+  int total_releases = 0;
+  int pulse_meets_release = 0;
+  bit early_pulses[8];
+  typedef struct {
+    longint cycle;
+    longint time_ns;
+    release_t item;
+    int backlog;
+  } logged_release_t;
+  logged_release_t release_log[$];
+  bit log_releases = 0;
+
+  // workload generator
+  bit generator_on = 0;
+  int next_seq[64];
+  int unsent[64][$];
+  int stream_cap[64];
+  int stream_class[64];
+  bit stream_started[64];
+  typedef struct {
+    longint due;
+    descriptor_t item;
+  } later_t;
+  later_t later_copies[$];
+
+  // AHB
+  bit ahb_active = 0;
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 8.0;
+    hclk_period_ns = core_period_ns * 1.25;
+    fork
+      forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+      begin
+        // Offset hclk so that no edge of it meets an edge of core_clk.
+        #1.3;
+        forever #(hclk_period_ns / 2.0) hclk = ~hclk;
+      end
+    join_none
+  end
+
+  // core-side driver, monitor and scoreboard
+
+  function automatic longint now_ns();
+    return driven_time;
+  endfunction
+
+  always @(negedge core_clk)
+    core_step();
+
+  task automatic core_step();
+    release_t releases[$];
+    bit desc_taken;
+    bit free_taken;
+    bit grant_allowed;
+    int backlog_before[8];
+
+    cycle++;
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (rel_valid[p] === 1'b1)
+        releases.push_back(unpack_release(p, rel_data[34 * p +: 34]));
+
+    if (core_rst_n !== 1'b1) begin
+      // outputs low while the core domain is in reset
+      if (monitors_on && (desc_ready !== 1'b0 || free_valid !== 1'b0 || rel_valid !== 8'h00 || rel_ready !== 1'b0))
+        report_error($sformatf("outputs not low in core reset: desc_ready %b free_valid %b rel_valid %b rel_ready %b",
+                               desc_ready, free_valid, rel_valid, rel_ready));
+      if (!reset_seen) begin
+        model.reset_core();
+        queue_manager_reset();
+        reset_seen = 1;
+      end
+      core_up_cycles = 0;
+    end
+    else begin
+      reset_seen = 0;
+      core_up_cycles++;
+
+      // no unknown control outputs
+      if (monitors_on && $isunknown({desc_ready, free_valid, rel_valid, rel_ready, bist_done, bist_fail}))
+        report_error("unknown value on a control output");
+
+      desc_taken = driven_desc_valid && seen_desc_ready;
+      free_taken = seen_free_valid && driven_free_ready;
+      grant_allowed = bist_high_cycles < 4;
+      for (int p = 0; p < NUM_PORTS; p++)
+        backlog_before[p] = model.backlog[p] > 0 ? model.backlog[p] - 1 : 0;
+
+      model.clock_edge(releases, driven_credit, seen_rel_ready, desc_taken, driven_desc,
+                 free_taken, seen_free_handle, driven_time, grant_allowed);
+      if (desc_taken)
+        offer_valid = 0;
+      queue_manager_take(releases);
+
+      // figures
+      if (measure_ingress) begin
+        ingress_cycles++;
+        if (desc_taken)
+          ingress_accepted++;
+      end
+      if (releases.size() > release_peak)
+        release_peak = releases.size();
+      foreach (releases[i])
+        if (driven_credit[releases[i].port])
+          pulse_meets_release++;
+      total_releases += releases.size();
+      if (log_releases)
+        foreach (releases[i]) begin
+          logged_release_t entry;
+          entry.cycle = cycle;
+          entry.time_ns = driven_time;
+          entry.item = releases[i];
+          entry.backlog = backlog_before[releases[i].port];
+          release_log.push_back(entry);
+        end
+
+      // ingress readiness
+      if (bist_high_cycles >= 2 && desc_ready !== 1'b0)
+        report_error("desc_ready high in BIST mode");
+      if (monitors_on && free_ready_cycles > 24 && core_up_cycles > 24 && func_mode_cycles > 24
+          && !flush_running && flush_cycles > 24 && desc_ready !== 1'b1)
+        report_error("desc_ready low with free_ready high and no flush running");
+    end
+
+    // track mode and readiness
+    bist_high_cycles = bist_mode ? bist_high_cycles + 1 : 0;
+    func_mode_cycles = bist_mode ? 0 : func_mode_cycles + 1;
+    flush_cycles = flush_running ? 0 : flush_cycles + 1;
+    free_ready_cycles = driven_free_ready ? free_ready_cycles + 1 : 0;
+
+    // sample outputs for the coming edge
+    seen_desc_ready = desc_ready === 1'b1;
+    seen_free_valid = free_valid === 1'b1;
+    seen_free_handle = int'(free_handle);
+    seen_rel_ready = rel_ready === 1'b1;
+
+    // offer the next descriptor
+    if (!offer_valid) begin
+      descriptor_t next;
+      if (descriptor_queue.size() > 0) begin
+        next = descriptor_queue.pop_front();
+        if (next.stream >= 0) begin
+          offer = next;
+          offer.handle = model.take_handle();
+          offer_valid = 1;
+        end
+      end
+      else if (generator_on && generate_descriptor(next)) begin
+        offer = next;
+        offer.handle = model.take_handle();
+        offer_valid = 1;
+      end
+    end
+    driven_desc_valid = offer_valid;
+    driven_desc = offer;
+    desc_valid = offer_valid;
+    desc_data = offer_valid ? pack_descriptor(offer) : '0;
+
+    // drive free-buffer back-pressure
+    case (free_ready_mode)
+      0: driven_free_ready = 1;
+      1: driven_free_ready = 0;
+      default: driven_free_ready = $urandom_range(0, 1);
+    endcase
+    free_ready = driven_free_ready;
+
+    // drive credits and time
+    driven_credit = queue_manager_pulses();
+    rel_credit = driven_credit;
+    driven_time = driven_time + NS_PER_CYCLE;
+    time_ns = driven_time;
+  endtask
+
+  // Queue manager. It returns a credit once a released frame has left the port.
+
+  function automatic void queue_manager_reset();
+    foreach (credit_returns[i])
+      model.transmitted(credit_returns[i].handle);
+    credit_returns.delete();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      credits_owed[p] = 0;
+      line_busy_until[p] = 0;
+    end
+  endfunction
+
+  function automatic void queue_manager_take(release_t releases[$]);
+    foreach (releases[i]) begin
+      credit_return_t entry;
+      int p = releases[i].port;
+      if (!return_credits[p]) begin
+        model.transmitted(releases[i].handle);
+        continue;
+      end
+      if (line_busy_until[p] < cycle)
+        line_busy_until[p] = cycle;
+      line_busy_until[p] += releases[i].length + FRAME_OVERHEAD;
+      entry.due = line_busy_until[p] + $urandom_range(2, 12);
+      entry.port = p;
+      entry.handle = releases[i].handle;
+      credit_returns.push_back(entry);
+    end
+  endfunction
+
+  function automatic logic [7:0] queue_manager_pulses();
+    logic [7:0] pulses = '0;
+    for (int i = credit_returns.size() - 1; i >= 0; i--)
+      if (credit_returns[i].due <= cycle) begin
+        credits_owed[credit_returns[i].port]++;
+        model.transmitted(credit_returns[i].handle);
+        credit_returns.delete(i);
+      end
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (early_pulses[p] && !seen_rel_ready) begin
+        pulses[p] = 1'b1;
+      end
+      else if (credits_forced[p] > 0) begin
+        pulses[p] = 1'b1;
+        credits_forced[p]--;
+      end
+      else if (credits_owed[p] > 0 && seen_rel_ready) begin
+        pulses[p] = 1'b1;
+        credits_owed[p]--;
+      end
+    return pulses;
+  endfunction
+
+  task automatic give_credits(int port, int count);
+    credits_owed[port] += count;
+  endtask
+
+  function automatic bit credits_idle();
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (credits_owed[p] > 0 || credits_forced[p] > 0)
+        return 0;
+    return credit_returns.size() == 0;
+  endfunction
+
+  // workload generator
+
+  function automatic void generator_reset();
+    for (int s = 0; s < MAX_STREAMS; s++) begin
+      next_seq[s] = $urandom_range(0, 65535);
+      unsent[s].delete();
+      stream_cap[s] = 2 + (s % 6) * 2;
+      stream_class[s] = (s / 8) % 8;
+      stream_started[s] = 0;
+    end
+    later_copies.delete();
+  endfunction
+
+  // Stop the generator and send what it still owes, so that no stream is left with a gap.
+  task automatic generator_stop();
+    generator_on = 0;
+    for (int s = 0; s < MAX_STREAMS; s++)
+      while (unsent[s].size() > 0) begin
+        send(s, unsent[s].pop_front(), frame_length(s % 8), stream_class[s]);
+      end
+    foreach (later_copies[i])
+      descriptor_queue.push_back(later_copies[i].item);
+    later_copies.delete();
+  endtask
+
+  function automatic int frame_length(int port);
+    if (port >= 5)
+      return $urandom_range(46, 400);
+    if ($urandom_range(0, 9) == 0)
+      return $urandom_range(129, 1500);
+    return $urandom_range(46, 128);
+  endfunction
+
+  function automatic bit generate_descriptor(output descriptor_t d);
+    int s;
+    int pick;
+    int outstanding;
+    stream_state state;
+
+    // send a redundant copy that is due
+    foreach (later_copies[i])
+      if (later_copies[i].due <= cycle && !model.timeout_near(later_copies[i].item.stream, 8)) begin
+        d = later_copies[i].item;
+        later_copies.delete(i);
+        return 1;
+      end
+
+    // send a new or reordered frame where the window has room
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      s = $urandom_range(0, num_streams - 1);
+      state = model.streams[s];
+      if (model.timeout_near(s, 8) || !state.enabled)
+        continue;
+      if (stream_started[s] && state.resync)
+        continue;
+      outstanding = stream_started[s] ? (next_seq[s] - state.expected + 65536) % 65536 : 0;
+      while (unsent[s].size() < 4 && outstanding < stream_cap[s]) begin
+        unsent[s].push_back(next_seq[s]);
+        next_seq[s] = (next_seq[s] + 1) % 65536;
+        outstanding++;
+      end
+      if (unsent[s].size() == 0)
+        continue;
+      pick = stream_started[s] ? $urandom_range(0, unsent[s].size() - 1) : 0;
+      d.stream = s;
+      d.seq = unsent[s][pick];
+      unsent[s].delete(pick);
+      d.length = frame_length(s % 8);
+      d.class_id = $urandom_range(0, 9) == 0 ? $urandom_range(0, 7) : stream_class[s];
+      d.handle = 0;
+      stream_started[s] = 1;
+      if ($urandom_range(0, 1)) begin
+        later_t copy;
+        copy.item = d;
+        copy.due = cycle + ($urandom_range(0, 3) == 0 ? 0 : $urandom_range(1, 60));
+        later_copies.push_back(copy);
+      end
+      return 1;
+    end
+
+    // else send a late copy
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      s = $urandom_range(0, num_streams - 1);
+      state = model.streams[s];
+      if (!stream_started[s] || state.resync || model.timeout_near(s, 8))
+        continue;
+      d.stream = s;
+      d.seq = (state.expected - 1 - $urandom_range(0, 40) + 65536) % 65536;
+      d.length = frame_length(s % 8);
+      d.class_id = stream_class[s];
+      d.handle = 0;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // AHB-Lite master
+
+  always @(negedge hclk)
+    if (monitors_on && !ahb_active && (hreadyout !== 1'b1 || hresp !== 1'b0))
+      report_error($sformatf("AHB: idle bus shows hreadyout %b hresp %b", hreadyout, hresp));
+
+  int ahb_most_waits = 0;
+  int ahb_last_waits = 0;
+
+  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                              input logic [2:0] size, output logic [31:0] rdata, output bit error,
+                              input bit align = 1, input logic [1:0] kind = 2'b10);
+    int waits;
+    bit error_first;
+
+    if (align)
+      @(negedge hclk);
+    ahb_active = 1;
+    hsel = 1'b1;
+    htrans = kind;
+    haddr = address;
+    hwrite = write;
+    hsize = size;
+    while (hreadyout !== 1'b1)
+      @(negedge hclk);
+
+    // wait out the data phase
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = wdata;
+    waits = 0;
+    error_first = 0;
+    while (hreadyout !== 1'b1) begin
+      if (hresp === 1'b1)
+        error_first = 1;
+      else if (error_first)
+        report_error($sformatf("AHB: ERROR response withdrawn at %h", address));
+      waits++;
+      if (waits > 400) begin
+        report_error($sformatf("AHB: no response at %h", address));
+        break;
+      end
+      @(negedge hclk);
+    end
+    error = hresp === 1'b1;
+    rdata = hrdata;
+    if (waits > ahb_most_waits && hresetn === 1'b1)
+      ahb_most_waits = waits;
+    ahb_last_waits = waits;
+    if (error && !error_first)
+      report_error($sformatf("AHB: one-cycle ERROR response at %h", address));
+    @(posedge hclk);
+    ahb_active = 0;
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    bit error;
+    ahb_transfer(0, address, '0, 3'd2, data, error);
+    if (error)
+      report_error($sformatf("AHB: read of %h ended in ERROR", address));
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    bit error;
+    logic [31:0] ignored;
+    ahb_transfer(1, address, data, 3'd2, ignored, error);
+    if (error)
+      report_error($sformatf("AHB: write of %h ended in ERROR", address));
+  endtask
+
+  task automatic expect_reg(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      report_error($sformatf("%s: register %h reads %s, expected %s (mask %s)", what, address,
+                             hex32(data), hex32(expected), hex32(mask)));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [15:0] address, input logic [2:0] size, input string what);
+    bit error;
+    logic [31:0] data;
+    ahb_transfer(write, address, 32'hA5A5_5A5A, size, data, error);
+    if (!error)
+      report_error($sformatf("%s: access to %h with size %0d ended OKAY, expected ERROR", what, address, size));
+  endtask
+
+  // common steps
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic send(int stream, int seq, int length, int class_id);
+    descriptor_t d;
+    d.stream = stream;
+    d.seq = seq % 65536;
+    d.handle = 0;
+    d.length = length;
+    d.class_id = class_id;
+    descriptor_queue.push_back(d);
+  endtask
+
+  task automatic send_idle(int count);
+    descriptor_t d;
+    d.stream = -1;
+    d.seq = 0;
+    d.handle = 0;
+    d.length = 0;
+    d.class_id = 0;
+    repeat (count) descriptor_queue.push_back(d);
+  endtask
+
+  task automatic wait_sent();
+    int limit = 0;
+    while ((descriptor_queue.size() > 0 || offer_valid || model.carried_valid) && limit < 20000) begin
+      @(negedge core_clk);
+      limit++;
+    end
+    wait_cycles(3);
+  endtask
+
+  // wait for every refusal
+  task automatic wait_returns(int limit = 2000);
+    int count = 0;
+    wait_sent();
+    while ((model.free_order.size() > 0 || model.flush_left() > 0) && count < limit) begin
+      @(negedge core_clk);
+      count++;
+    end
+    if (count >= limit)
+      report_error($sformatf("free port still owes %0d handles after %0d cycles",
+                             model.free_order.size() + model.flush_left(), limit));
+  endtask
+
+  // wait until every frame is out
+  task automatic wait_drained(int limit);
+    int count = 0;
+    wait_returns();
+    if (model.held_total() > 16)
+      note($sformatf("draining %0d held frames", model.held_total()));
+    while ((model.held_total() > 0 || model.ambiguous_streams() > 0) && count < limit) begin
+      @(negedge core_clk);
+      count++;
+    end
+    if (count >= limit)
+      report_error($sformatf("%0d frames still held after %0d cycles", model.held_total(), limit));
+  endtask
+
+  task automatic wait_held(int stream, int count, int limit);
+    int waited = 0;
+    while (model.streams[stream].held_count() > count && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= limit)
+      report_error($sformatf("stream %0d still holds %0d frames after %0d cycles", stream,
+                             model.streams[stream].held_count(), limit));
+  endtask
+
+  task automatic wait_credits_idle(int limit = 20000);
+    int count = 0;
+    while (!credits_idle() && count < limit) begin
+      @(negedge core_clk);
+      count++;
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic enable_stream(int stream, int port);
+    reg_write(REG_STREAM + 16'(4 * stream), 32'(port << 4) | 32'h1);
+    model.set_stream(stream, 1, port);
+  endtask
+
+  task automatic disable_stream(int stream);
+    logic [31:0] data;
+    reg_read(REG_STREAM + 16'(4 * stream), data);
+    reg_write(REG_STREAM + 16'(4 * stream), data & 32'h70);
+    model.set_stream(stream, 0, model.streams[stream].port);
+  endtask
+
+  task automatic set_loss(int tick, int limit);
+    reg_write(REG_LOSS_TICK, 32'(tick));
+    reg_write(REG_LOSS_LIMIT, 32'(limit));
+    model.set_loss(tick, limit);
+  endtask
+
+  // program an admin list and its change
+  task automatic program_list(int port, logic [31:0] words[$], longint base_ns);
+    longint from_ns;
+    int last = words.size() - 1;
+    foreach (words[e]) begin
+      reg_write(REG_ADMIN_LIST + 16'(4 * (64 * port + e)), words[e]);
+      model.admin_write(port, e, words[e]);
+    end
+    reg_write(REG_GATE_CTRL + 16'(16 * port), 32'(last));
+    reg_write(REG_ADMIN_BASE_LO + 16'(16 * port), base_ns[31:0]);
+    reg_write(REG_ADMIN_BASE_HI + 16'(16 * port), base_ns[63:32]);
+    from_ns = now_ns();
+    reg_write(REG_GATE_CTRL + 16'(16 * port), 32'h100 | 32'(last));
+    model.request_change(port, last, base_ns, from_ns, now_ns() + 64);
+  endtask
+
+  task automatic check_counters(string what);
+    logic [31:0] data;
+    counter_e which;
+    for (int c = 0; c < NUM_COUNTERS; c++) begin
+      which = counter_e'(c);
+      reg_read(REG_CNT_ACCEPTED + 16'(4 * c), data);
+      if (data !== 32'(model.counter(which)))
+        report_error($sformatf("%s: %s reads %0d, model %0d", what, which.name(), data, model.counter(which)));
+    end
+  endtask
+
+  task automatic check_credits(string what);
+    logic [31:0] data;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_read(REG_CREDITS + 16'(4 * p), data);
+      if (data[5:0] !== 6'(model.credits[p]))
+        report_error($sformatf("%s: CREDITS[%0d] reads %0d, model %0d", what, p, data[5:0], model.credits[p]));
+    end
+  endtask
+
+  task automatic check_expected(int stream, string what);
+    logic [31:0] data;
+    reg_read(REG_STREAM + 16'(4 * stream), data);
+    if (!model.streams[stream].resync && int'(data[31:16]) != model.streams[stream].expected)
+      report_error($sformatf("%s: STREAM[%0d] expected number reads %0d, model %0d", what, stream, data[31:16],
+                             model.streams[stream].expected));
+  endtask
+
+  task automatic power_on();
+    logic [31:0] data;
+    note($sformatf("test %s, core_clk %0.2f ns, hclk %0.2f ns", test_name, core_period_ns, hclk_period_ns));
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait_cycles(12);
+    monitors_on = 1;
+    sram_checks_on = 1;
+    model.checking = 1;
+    #(core_period_ns * 0.3);
+    core_rst_n = 1'b1;
+    #(hclk_period_ns * 0.7);
+    hresetn = 1'b1;
+    wait_rel_ready();
+    wait_bridge();
+    reg_read(REG_CONFIG, data);
+    num_streams = int'(data[7:0]);
+    if (num_streams < 40 || num_streams > 64) begin
+      report_error($sformatf("CONFIG reports %0d streams", num_streams));
+      num_streams = 64;
+    end
+    model.num_streams = num_streams;
+    note($sformatf("out of reset, %0d streams", num_streams));
+  endtask
+
+  // Accesses end in ERROR until both halves of the bridge are out of reset.
+  task automatic wait_bridge();
+    logic [31:0] data;
+    bit error;
+    int tries = 0;
+    realtime start = $realtime;
+    do begin
+      ahb_transfer(0, REG_ID, '0, 3'd2, data, error);
+      tries++;
+    end while (error && tries < 20);
+    if (error)
+      report_error("AHB still answers ERROR after reset");
+    else if (tries > 1 && $realtime - start > hclk_period_ns * 24)
+      report_error($sformatf("AHB answered ERROR for %0.0f ns after reset, bound 16 hclk cycles", $realtime - start));
+    else if (data !== ID_VALUE)
+      report_error($sformatf("ID reads %s after reset", hex32(data)));
+  endtask
+
+  // wait for the release side after a core reset
+  task automatic wait_rel_ready();
+    int count = 0;
+    while (rel_ready !== 1'b1 && count < 64) begin
+      @(negedge core_clk);
+      count++;
+    end
+    if (rel_ready !== 1'b1)
+      report_error("rel_ready did not rise after reset");
+    else if (count > 9)
+      report_error($sformatf("rel_ready rose %0d cycles after reset, bound 8", count));
+    if (desc_ready !== 1'b1 && bist_mode !== 1'b1)
+      report_error("desc_ready not high together with rel_ready after reset");
+  endtask
+
+  // Assert the core reset between edges, as an outside reset would.
+  task automatic core_reset(int cycles, real release_delay_ns = 2.4);
+    @(negedge core_clk);
+    #(core_period_ns * 0.2);
+    core_rst_n = 1'b0;
+    #0.1;
+    if (desc_ready !== 1'b0 || free_valid !== 1'b0 || rel_valid !== 8'h00 || rel_ready !== 1'b0)
+      report_error("outputs did not fall at once with core_rst_n");
+    wait_cycles(cycles);
+    #(release_delay_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  // flush one stream
+  task automatic flush_stream(int stream);
+    logic [31:0] data;
+    int polls = 0;
+    disable_stream(stream);
+    flush_running = 1;
+    reg_write(REG_FLUSH, 32'h8000_0000 | 32'(stream));
+    model.flush(stream);
+    do begin
+      reg_read(REG_FLUSH, data);
+      polls++;
+    end while (data[31] && polls < 100 && !stop_request);
+    if (data[31])
+      report_error($sformatf("FLUSH of stream %0d still busy", stream));
+    wait_returns(500);
+    flush_running = 0;
+  endtask
+
+  task automatic configure_streams(int first, int count, int port_base);
+    for (int s = first; s < first + count; s++)
+      enable_stream(s, (port_base + s) % NUM_PORTS);
+  endtask
+
+  task automatic finish_run();
+    wait_cycles(20);
+    void'(model.unaccounted());
+    if (model.first_edge_misses > 4)
+      report_error($sformatf("%0d heads in all were not released at the first edge their class opened", model.first_edge_misses));
+    if (sram_violations > 0)
+      report_error($sformatf("%0d SRAM guard-cycle violations", sram_violations));
+    note($sformatf("%0d releases, peak %0d in one cycle, at most %0d AHB wait states, %0d errors", total_releases,
+                   release_peak, ahb_most_waits, error_count));
+    if (error_count > 0)
+      $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // stop after too many errors
+  always @(negedge core_clk)
+    if (stop_request) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", test_name, error_count);
+      $finish;
+    end
+
+  // watchdog
+  initial begin
+    #(core_period_ns * 400000);
+    report_error("watchdog expired");
+    $display("BENCH FAIL %s: watchdog", test_name);
+    $finish;
+  end
+
+  // workload run
+
+  task automatic test_workload();
+    logic [31:0] list5[$];
+    logic [31:0] list6[$];
+    logic [31:0] list7[$];
+    longint base;
+    int sustained = 3000;
+    int rate;
+
+    // set up streams, three gate lists and credits
+    configure_streams(0, num_streams, 0);
+    list5 = '{gate_word(8'h0F, 20000), gate_word(8'hF0, 12000), gate_word(8'hFF, 8000)};
+    list6 = '{gate_word(8'h7F, 30000), gate_word(8'h80, 10000)};
+    list7 = '{gate_word(8'hFF, 50000)};
+    base = now_ns() + 12000;
+    program_list(5, list5, base);
+    program_list(6, list6, base + 1000);
+    program_list(7, list7, base + 2000);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      return_credits[p] = 1;
+      give_credits(p, 8);
+    end
+    wait_credits_idle();
+
+    // offer one descriptor every cycle
+    note("workload: sustained traffic");
+    generator_reset();
+    generator_on = 1;
+    wait_cycles(200);
+    measure_ingress = 1;
+    wait_cycles(sustained);
+    measure_ingress = 0;
+    generator_stop();
+    rate = ingress_cycles > 0 ? (100 * ingress_accepted) / ingress_cycles : 0;
+    note($sformatf("workload: %0d descriptors accepted in %0d cycles", ingress_accepted, ingress_cycles));
+    $display("FIGURE ingress_rate_pct %0d", rate);
+    if (rate < 100)
+      report_error($sformatf("ingress took %0d descriptors per 100 cycles, expected 100", rate));
+
+    // drain and compare the counts
+    note("workload: draining");
+    wait_drained(40000);
+    wait_credits_idle();
+    note($sformatf("workload: drained, %0d releases", total_releases));
+    check_counters("workload");
+    check_credits("workload");
+    for (int s = 0; s < num_streams; s += 7)
+      check_expected(s, "workload");
+  endtask
+
+  // ordering run
+
+  task automatic test_ordering();
+    int e;
+    int round_robin[$];
+
+    configure_streams(0, 16, 0);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      return_credits[p] = p != 4;
+      if (p != 4)
+        give_credits(p, 16);
+    end
+
+    // send in order
+    note("ordering: in order");
+    for (int q = 100; q < 112; q++)
+      send(1, q, q - 60, 3);
+    wait_drained(3000);
+
+    // reorder inside the window
+    note("ordering: out of order inside the window");
+    send(2, 0, 40, 1);
+    send(2, 5, 41, 1);
+    send(2, 3, 42, 1);
+    send(2, 1, 43, 1);
+    send(2, 4, 44, 1);
+    send(2, 2, 45, 1);
+    send(2, 31, 46, 1);
+    send(2, 30, 47, 1);
+    for (int q = 6; q < 30; q++)
+      send(2, q, 10 + q, 1);
+    wait_drained(4000);
+
+    // send copies back to back
+    note("ordering: back-to-back copies");
+    send(9, 102, 100, 2);
+    wait_drained(500);
+    send(9, 103, 100, 2);
+    send(9, 103, 100, 2);
+    send(9, 106, 100, 2);
+    send(9, 106, 100, 2);
+    send(9, 105, 100, 2);
+    send_idle(1);
+    send(9, 105, 100, 2);
+    send(9, 104, 100, 2);
+    send_idle(2);
+    send(9, 104, 100, 2);
+    wait_drained(1000);
+
+    // send late copies, which start no timer
+    note("ordering: late copies start no timer");
+    set_loss(8, 2);
+    for (int q = 0; q < 5; q++)
+      send(3, q, 70, 0);
+    wait_drained(1000);
+    for (int q = 0; q < 5; q++) begin
+      send(3, q, 70, 0);
+      send_idle(40);
+    end
+    send(3, 65535 - 1000, 70, 0);
+    wait_returns();
+    wait_cycles(100);
+
+    // send out of window, then resynchronize
+    note("ordering: out of window and resynchronization");
+    send(3, 5 + 40, 70, 0);
+    wait_returns();
+    wait_cycles(80);
+    send(3, 46, 70, 0);
+    send(3, 47, 70, 0);
+    wait_drained(1000);
+    set_loss(LOSS_TICK_RESET, LOSS_LIMIT_RESET);
+
+    // meet the stream's grant at each offset
+    note("ordering: descriptors meeting their stream's grant");
+    for (int variant = 0; variant < 3; variant++)
+      for (int offset = 0; offset < 9; offset++) begin
+        e = 1000 + 40 * (9 * variant + offset);
+        send(4, e, 60, 4);
+        wait_returns();
+        wait_cycles(12);
+        give_credits(4, 1);
+        wait_cycles(offset);
+        case (variant)
+          0: send(4, e + 32, 61, 4);
+          1: send(4, e, 62, 4);
+          default: send(4, e + 1, 63, 4);
+        endcase
+        wait_returns();
+        wait_cycles(12);
+        flush_stream(4);
+        enable_stream(4, 4);
+      end
+
+    // check round robin within a class
+    note("ordering: round robin");
+    enable_stream(20, 4);
+    enable_stream(36, 4);
+    for (int q = 0; q < 3; q++) begin
+      send(4, model.streams[4].expected + q, 10, 5);
+      send(20, 10 + q, 10, 5);
+      send(36, 20 + q, 10, 5);
+    end
+    wait_returns();
+    wait_cycles(20);
+    release_log.delete();
+    log_releases = 1;
+    give_credits(4, 9);
+    wait_drained(500);
+    log_releases = 0;
+    foreach (release_log[i])
+      round_robin.push_back(release_log[i].item.stream);
+    if (round_robin.size() != 9)
+      report_error($sformatf("round robin: %0d releases, expected 9", round_robin.size()));
+    else
+      for (int i = 3; i < 9; i++)
+        if (round_robin[i] != round_robin[i - 3])
+          report_error($sformatf("round robin: release %0d went to stream %0d, expected %0d", i, round_robin[i],
+                                 round_robin[i - 3]));
+    for (int i = 1; i < 3 && round_robin.size() >= 3; i++)
+      if (round_robin[i] == round_robin[i - 1])
+        report_error("round robin: one stream granted twice in a row");
+
+    // pile up refusals against back-pressure
+    note("ordering: free-buffer back-pressure");
+    send(12, 500, 60, 4);
+    wait_returns();
+    free_ready_mode = 1;
+    for (int i = 0; i < 30; i++)
+      send(12, 500, 60, 4);
+    wait_cycles(60);
+    free_ready_mode = 2;
+    wait_cycles(60);
+    free_ready_mode = 0;
+    wait_returns();
+    give_credits(4, 1);
+    wait_drained(500);
+
+    // send to refused streams
+    note("ordering: refused streams");
+    send(30, 7, 60, 0);
+    if (num_streams < MAX_STREAMS)
+      send(MAX_STREAMS - 1, 7, 60, 0);
+    wait_returns();
+
+    wait_credits_idle();
+    check_counters("ordering");
+    check_credits("ordering");
+    check_expected(2, "ordering");
+    check_expected(9, "ordering");
+  endtask
+
+  // loss run
+
+  task automatic test_loss();
+    int resyncs;
+
+    configure_streams(0, 32, 0);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      return_credits[p] = 1;
+      give_credits(p, 16);
+    end
+    set_loss(32, 4);
+
+    // skip missing frames at the timeout
+    note("loss: skip at timeout");
+    send(10, 0, 100, 2);
+    send(10, 1, 100, 2);
+    wait_drained(500);
+    send(10, 3, 100, 2);
+    send(10, 4, 100, 2);
+    send(10, 5, 100, 2);
+    wait_drained(1000);
+    send(14, 0, 100, 2);
+    send(14, 5, 100, 2);
+    send(14, 8, 100, 2);
+    send(14, 6, 100, 2);
+    wait_drained(1000);
+    expect_reg(REG_CNT_SKIPPED, 32'(model.counter(CNT_SKIPPED)), '1, "loss: skipped numbers");
+
+    // lose 40 frames in a row
+    note("loss: 40-frame gap");
+    for (int q = 0; q < 10; q++)
+      send(11, q, 90, 1);
+    wait_drained(1000);
+    send(11, 50, 90, 1);
+    send_idle(5);
+    send(11, 51, 90, 1);
+    wait_returns();
+    wait_cycles(200);
+    for (int q = 52; q < 58; q++)
+      send(11, q, 90, 1);
+    wait_drained(1000);
+
+    // restart talkers at 0
+    note("loss: sequence restarts");
+    for (int q = 40000; q < 40005; q++)
+      send(12, q, 90, 1);
+    for (int q = 20000; q < 20005; q++)
+      send(13, q, 90, 1);
+    wait_drained(1000);
+    send(12, 0, 90, 1);
+    send(13, 0, 90, 1);
+    wait_returns();
+    wait_cycles(200);
+    for (int q = 1; q < 5; q++) begin
+      send(12, q, 90, 1);
+      send(13, q, 90, 1);
+    end
+    wait_drained(1000);
+
+    // send late copies wider apart than the timeout
+    note("loss: late copies after release");
+    for (int q = 100; q < 104; q++)
+      send(15, q, 90, 1);
+    wait_drained(1000);
+    resyncs = model.counter(CNT_RESYNC);
+    for (int q = 100; q < 104; q++) begin
+      send(15, q, 90, 1);
+      wait_returns();
+      wait_cycles(200);
+    end
+    if (model.counter(CNT_RESYNC) != resyncs)
+      report_error("loss: late copies led the model to a resynchronization");
+    expect_reg(REG_CNT_RESYNC, 32'(resyncs), '1, "loss: late copies");
+
+    // sweep a late arrival across the timeout bounds
+    note("loss: arrivals meeting the skip");
+    for (int s = 16; s < 24; s++) begin
+      stream_state state;
+      longint early;
+      longint late;
+      longint target;
+      send(s, 0, 80, 6);
+      wait_drained(500);
+      send(s, 2, 80, 6);
+      send(s, 3, 80, 6);
+      wait_returns();
+      state = model.streams[s];
+      early = state.timeout_early;
+      late = state.timeout_late;
+      target = early + (late - early) * (s - 16) / 7 - 2;
+      while (cycle < target)
+        @(negedge core_clk);
+      send(s, 1, 80, 6);
+      wait_returns();
+      wait_cycles(150);
+      wait_drained(500);
+    end
+
+    // time out with a limit of 0
+    note("loss: limit 0");
+    set_loss(32, 0);
+    send(24, 0, 80, 6);
+    wait_drained(500);
+    send(24, 2, 80, 6);
+    wait_drained(300);
+
+    // stop the timers with a tick of 0
+    note("loss: tick 0");
+    set_loss(0, 4);
+    send(25, 0, 80, 6);
+    wait_drained(500);
+    send(25, 2, 80, 6);
+    wait_returns();
+    wait_cycles(2000);
+    if (!model.streams[25].held[2])
+      report_error("loss: frame 2 left a stream whose timers are stopped");
+    set_loss(32, 4);
+    wait_drained(1000);
+
+    wait_credits_idle();
+    check_counters("loss");
+    check_expected(10, "loss");
+    check_expected(11, "loss");
+  endtask
+
+  // gates run
+
+  task automatic test_gates();
+    longint base;
+    longint opening;
+    longint window_start;
+    int window_bytes;
+    int class7_seen;
+
+    configure_streams(0, 16, 0);
+    for (int p = 0; p < NUM_PORTS; p++)
+      return_credits[p] = 1;
+
+    // end an unlimited window at a pending change
+    note("gates: pending change against an unlimited window");
+    enable_stream(8, 0);
+    enable_stream(15, 7);
+    give_credits(0, 4);
+    give_credits(7, 4);
+    base = now_ns() + 20000;
+    program_list(0, '{gate_word(8'hFF, 8000)}, base);
+    program_list(7, '{gate_word(8'hFF, 40000), gate_word(8'hDF, 4000)}, base);
+    while (now_ns() < base + 10000)
+      wait_cycles(10);
+    base = now_ns() + 30000;
+    program_list(0, '{gate_word(8'hDF, 4000), gate_word(8'hFF, 20000)}, base);
+    program_list(7, '{gate_word(8'hDF, 4000), gate_word(8'hFF, 20000)}, base);
+    while (now_ns() < base - 2200)
+      wait_cycles(1);
+    send(8, 0, 1500, 5);
+    send(15, 0, 1500, 5);
+    while (now_ns() < base - 200)
+      wait_cycles(1);
+    send(8, 1, 1500, 5);
+    wait_drained(6000);
+
+    // fit a frame exactly, and one a byte too long
+    note("gates: exact fit and a miss by one byte");
+    give_credits(1, 4);
+    give_credits(2, 4);
+    base = now_ns() + 30000;
+    program_list(1, '{gate_word(8'h08, 1600), gate_word(8'hF7, 2400)}, base);
+    program_list(2, '{gate_word(8'h08, 1600), gate_word(8'hF7, 2400)}, base);
+
+    // hold a long frame until a one-entry list has passed once
+    give_credits(3, 4);
+    program_list(3, '{gate_word(8'hFF, 4000)}, base);
+
+    // break the lookahead rule
+    give_credits(4, 4);
+    program_list(4, '{gate_word(8'h04, 5000), gate_word(8'h04, 5000), gate_word(8'h04, 5000), gate_word(8'hFB, 2000)}, base);
+
+    // offer four long heads to a 3000-byte window
+    enable_stream(28, 5);
+    enable_stream(29, 5);
+    enable_stream(30, 5);
+    enable_stream(31, 5);
+    return_credits[5] = 0;
+    give_credits(5, 4);
+    program_list(5, '{gate_word(8'h40, 24000), gate_word(8'hBF, 2000)}, base);
+
+    // back up an always-open class below a gated one
+    enable_stream(22, 6);
+    give_credits(6, 4);
+    program_list(6, '{gate_word(8'h81, 28000), gate_word(8'h01, 4000)}, base);
+
+    while (now_ns() < base + 200)
+      wait_cycles(2);
+    send(1, 0, 180, 3);
+    send(2, 0, 181, 3);
+    send(3, 0, 1500, 0);
+    send(4, 0, 1500, 2);
+    for (int s = 28; s < 32; s++)
+      send(s, 0, 1500, 6);
+    for (int q = 0; q < 4; q++)
+      send(6, q, 1500, 0);
+    send(22, 0, 1500, 7);
+
+    // feed the backlog for three gate cycles
+    release_log.delete();
+    log_releases = 1;
+    class7_seen = 0;
+    while (now_ns() < base + 3 * 32000 + 4000 && !stop_request) begin
+      wait_returns();
+      if (model.streams[6].held_count() < 3)
+        send(6, model.streams[6].expected + model.streams[6].held_count(), 1500, 0);
+      if (model.streams[22].held_count() == 0 && class7_seen < 4) begin
+        send(22, model.streams[22].expected, 1500, 7);
+        class7_seen++;
+      end
+      wait_cycles(20);
+    end
+    log_releases = 0;
+
+    // check each port
+    if (model.streams[1].held_count() != 0)
+      report_error("gates: the exact-fit frame was not released");
+    if (model.streams[2].held_count() != 1)
+      report_error("gates: the frame one byte too long left its port");
+    if (model.streams[3].held_count() != 0)
+      report_error("gates: the one-entry list held its 1500-byte frame");
+    if (model.streams[4].held_count() != 1)
+      report_error("gates: a frame left under a list that breaks the lookahead rule");
+    window_start = -1;
+    window_bytes = 0;
+    class7_seen = 0;
+    foreach (release_log[i]) begin
+      longint offset;
+      if (release_log[i].item.port == 3 && release_log[i].time_ns < base + 4000)
+        report_error("gates: the one-entry list released before its first pass ended");
+      if (release_log[i].item.port == 5) begin
+        offset = (release_log[i].time_ns - base) % 26000;
+        opening = release_log[i].time_ns - offset;
+        if (opening != window_start) begin
+          window_start = opening;
+          window_bytes = 0;
+        end
+        window_bytes += release_log[i].item.length + FRAME_OVERHEAD;
+        if (window_bytes > 3000)
+          report_error($sformatf("gates: %0d bytes granted into a 3000-byte window", window_bytes));
+      end
+      if (release_log[i].item.port == 6 && release_log[i].item.class_id == 7) begin
+        class7_seen++;
+      end
+      if (release_log[i].item.port <= 3 || release_log[i].item.class_id == 7 || release_log[i].item.port == 5)
+        note($sformatf("gates: port %0d class %0d released at base + %0d ns", release_log[i].item.port,
+                       release_log[i].item.class_id, release_log[i].time_ns - base));
+    end
+    if (class7_seen < 2)
+      report_error($sformatf("gates: the gated class got %0d frames out past an always-open backlog", class7_seen));
+
+    // clear the held frames
+    base = now_ns() + 20000;
+    program_list(2, '{gate_word(8'h08, 1608), gate_word(8'hF7, 2400)}, base);
+    flush_stream(4);
+    enable_stream(4, 4);
+    wait_drained(30000);
+
+    // change eight short lists together under host accesses
+    note("gates: eight walkers at the shortest interval");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      return_credits[p] = 1;
+      enable_stream(32 + p, p);
+    end
+    wait_credits_idle();
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (model.credits[p] < 4)
+        give_credits(p, 4 - model.credits[p]);
+    base = now_ns() + 16000;
+    for (int p = 0; p < NUM_PORTS; p++)
+      program_list(p, '{gate_word(8'h0F, 128), gate_word(8'h0F, 50), gate_word(8'hF0, 128), gate_word(8'hF0, 0)}, base);
+    while (now_ns() < base + 300)
+      wait_cycles(2);
+    for (int q = 0; q < 6; q++)
+      for (int p = 0; p < NUM_PORTS; p++)
+        send(32 + p, q, 4 + (q + p) % 9, (p + q) % 8);
+    release_log.delete();
+    log_releases = 1;
+    reg_write(REG_ADMIN_LIST + 16'(4 * (64 * 3 + 10)), 32'h1234_5678);
+    model.admin_write(3, 10, 32'h1234_5678);
+    for (int i = 0; i < 4; i++)
+      expect_reg(REG_OPER_LIST + 16'(4 * (64 * 5 + 1)), gate_word(8'h0F, 50), '1, "gates: operational list read");
+    expect_reg(REG_ADMIN_LIST + 16'(4 * (64 * 3 + 10)), 32'h1234_5678, '1, "gates: admin list write");
+    wait_drained(5000);
+    log_releases = 0;
+    foreach (release_log[i])
+      note($sformatf("gates: port %0d stream %0d handle %0d class %0d length %0d released at cycle %0d, base + %0d ns (list offset %0d)",
+                     release_log[i].item.port, release_log[i].item.stream, release_log[i].item.handle,
+                     release_log[i].item.class_id, release_log[i].item.length, release_log[i].cycle,
+                     release_log[i].time_ns - base, (release_log[i].time_ns - base) % 512));
+    expect_reg(REG_GATE_CTRL + 16'(16 * 5), 32'h0003_0000 | 32'h200 | 32'h3, 32'h003F_033F, "gates: port 5 state");
+    check_counters("gates");
+  endtask
+
+  // credits run
+
+  task automatic test_credits();
+    int successor;
+    int pairs;
+
+    // hold frames without credits
+    note("credits: from zero");
+    configure_streams(0, 16, 0);
+    for (int p = 0; p < NUM_PORTS; p++)
+      return_credits[p] = 0;
+    check_credits("credits after reset");
+    send(0, 0, 60, 0);
+    wait_returns();
+    wait_cycles(300);
+    if (model.streams[0].held_count() != 1)
+      report_error("credits: a frame left without a credit");
+    give_credits(0, 1);
+    wait_drained(100);
+    check_credits("credits: one used");
+
+    // pulse credits while releases go out
+    note("credits: pulses meeting releases");
+    for (int q = 0; q < 20; q++)
+      send(1, q, 1, 1);
+    wait_returns();
+    give_credits(1, 30);
+    wait_drained(2000);
+    wait_credits_idle();
+    check_credits("credits: pulses meeting releases");
+    note($sformatf("credits: %0d releases met a credit pulse in their cycle", pulse_meets_release));
+    if (pulse_meets_release == 0)
+      report_error("credits: no release met a credit pulse in the same cycle");
+
+    // pulse credits before rel_ready
+    note("credits: pulses around a core reset");
+    for (int p = 0; p < NUM_PORTS; p++)
+      early_pulses[p] = 1;
+    core_reset(16);
+    wait_rel_ready();
+    for (int p = 0; p < NUM_PORTS; p++)
+      early_pulses[p] = 0;
+    wait_bridge();
+    check_credits("credits: pulses before rel_ready");
+    configure_streams(0, 16, 0);
+
+    // overflow the count at 63
+    note("credits: overflow");
+    give_credits(7, 63);
+    wait_credits_idle();
+    check_credits("credits: 63 held");
+    expect_reg(REG_STATUS, 32'h0, 32'h2, "credits: no overflow at 63");
+    give_credits(7, 1);
+    wait_credits_idle();
+    if (!model.credit_overflow)
+      report_error("credits: the model saw no overflow");
+    expect_reg(REG_CREDITS + 16'(4 * 7), 32'd63, 32'h3F, "credits: count stays at 63");
+    expect_reg(REG_STATUS, 32'h2, 32'h2, "credits: overflow flag");
+    reg_write(REG_STATUS, 32'h0);
+    expect_reg(REG_STATUS, 32'h2, 32'h2, "credits: overflow flag after writing 0");
+    reg_write(REG_STATUS, 32'h2);
+    expect_reg(REG_STATUS, 32'h0, 32'h2, "credits: overflow flag cleared");
+
+    // credit four ports in one cycle
+    note("credits: peak releases");
+    release_peak = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 4; i++) begin
+        enable_stream(4 * round + 16 + i, 2 + i);
+        send(4 * round + 16 + i, 0, 60, 3);
+      end
+      wait_returns();
+      wait_cycles(20);
+      for (int i = 0; i < 4; i++)
+        give_credits(2 + i, 1);
+      wait_drained(200);
+    end
+    $display("FIGURE release_peak %0d", release_peak);
+    if (release_peak < 4)
+      report_error($sformatf("at most %0d releases in one cycle, expected 4", release_peak));
+
+    // measure the successor interval
+    note("credits: successor interval");
+    enable_stream(8, 6);
+    for (int q = 0; q < 10; q++)
+      send(8, q, 20, 2);
+    wait_returns();
+    wait_cycles(30);
+    release_log.delete();
+    log_releases = 1;
+    give_credits(6, 10);
+    wait_drained(1000);
+    log_releases = 0;
+    successor = 0;
+    pairs = 0;
+    for (int i = 1; i < release_log.size(); i++)
+      if (release_log[i].backlog <= BACKLOG_LIMIT - 16) begin
+        int gap = int'(release_log[i].cycle - release_log[i - 1].cycle) - 1;
+        pairs++;
+        if (gap > successor)
+          successor = gap;
+      end
+    note($sformatf("credits: %0d successor pairs measured", pairs));
+    if (pairs == 0)
+      report_error("credits: no successor pair could be measured");
+    $display("FIGURE successor_cycles %0d", successor);
+    if (successor > SUCCESSOR_BOUND)
+      report_error($sformatf("successor released %0d cycles after its predecessor, bound %0d", successor, SUCCESSOR_BOUND));
+
+    check_credits("credits");
+    check_counters("credits");
+  endtask
+
+  // resets run
+
+  task automatic test_resets();
+    logic [31:0] data;
+    bit error;
+    int releases_before;
+
+    // start traffic on every port
+    configure_streams(0, num_streams, 0);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      return_credits[p] = 1;
+      give_credits(p, 4);
+    end
+    generator_reset();
+    generator_on = 1;
+    wait_cycles(600);
+
+    // reset the core alone and pulse credits into it
+    note("resets: core reset in mid-traffic");
+    reg_write(REG_ADMIN_BASE_LO + 16'(16 * 7), 32'h1234_5678);
+    fork
+      core_reset(125);
+      begin
+        wait_cycles(20);
+        credits_forced[3] = 6;
+        wait_cycles(20);
+        ahb_transfer(0, REG_ID, '0, 3'd2, data, error);
+        if (!error)
+          report_error("resets: AHB access during core reset ended OKAY");
+      end
+    join
+    generator_on = 0;
+    descriptor_queue.delete();
+    later_copies.delete();
+
+    // access in the first cycle after it
+    ahb_transfer(0, REG_ADMIN_BASE_LO + 16'(16 * 7), '0, 3'd2, data, error, 0);
+    if (!error && data !== 32'h0)
+      report_error($sformatf("resets: first access after core reset read ADMIN_BASE_LO %s", hex32(data)));
+    wait_rel_ready();
+    wait_bridge();
+    expect_reg(REG_ADMIN_BASE_LO + 16'(16 * 7), 32'h0, '1, "resets: ADMIN_BASE_LO after core reset");
+    expect_reg(REG_LOSS_TICK, 32'(LOSS_TICK_RESET), '1, "resets: LOSS_TICK after core reset");
+    check_credits("resets: credits after core reset");
+    check_counters("resets: counters after core reset");
+    expect_reg(REG_STREAM, 32'h0, '1, "resets: stream configuration after core reset");
+    expect_reg(REG_GATE_CTRL + 16'(16 * 5), 32'h0, 32'h0000_0700, "resets: gate state after core reset");
+
+    // resume traffic
+    note("resets: resume");
+    configure_streams(0, num_streams, 0);
+    for (int p = 0; p < NUM_PORTS; p++)
+      give_credits(p, 4);
+    generator_reset();
+    generator_on = 1;
+    wait_cycles(400);
+
+    // reset hclk alone in mid-access
+    note("resets: hclk reset in mid-access");
+    releases_before = total_releases;
+    fork
+      begin
+        ahb_transfer(1, REG_ADMIN_BASE_LO + 16'(16 * 7), 32'd555, 3'd2, data, error);
+        if (error)
+          report_error("resets: access cut by hresetn ended in ERROR");
+      end
+      begin
+        repeat (3) @(negedge hclk);
+        hresetn = 1'b0;
+      end
+    join
+    repeat (100) begin
+      @(negedge hclk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        report_error("resets: AHB not idle and OKAY while hresetn is low");
+    end
+    if (total_releases == releases_before)
+      report_error("resets: no release while hresetn was low");
+
+    // access in the first cycle after it
+    hresetn = 1'b1;
+    ahb_transfer(0, REG_ADMIN_BASE_LO + 16'(16 * 7), '0, 3'd2, data, error, 0);
+    if (!error && data !== 32'd555 && data !== 32'd0)
+      report_error($sformatf("resets: first access after hresetn read ADMIN_BASE_LO %0d", data));
+    wait_bridge();
+    reg_read(REG_ADMIN_BASE_LO + 16'(16 * 7), data);
+    if (data !== 32'd555 && data !== 32'd0)
+      report_error($sformatf("resets: ADMIN_BASE_LO reads %0d after hresetn", data));
+
+    // repeat hclk resets at both parities and several phases
+    note("resets: no replay of the last access");
+    for (int parity = 0; parity < 2; parity++)
+      for (int phase = 0; phase < 4; phase++) begin
+        reg_write(REG_STREAM + 16'(4 * 1), 32'h11);
+        if (parity == 1)
+          reg_read(REG_ID, data);
+        @(negedge hclk);
+        hresetn = 1'b0;
+        repeat (4) @(negedge hclk);
+        #(0.2 + 1.1 * phase);
+        hresetn = 1'b1;
+        ahb_transfer(0, REG_STREAM + 16'(4 * 1), '0, 3'd2, data, error, 0);
+        if (!error && data[15:0] !== 16'h11)
+          report_error($sformatf("resets: first access after hresetn (%0s access before it, release phase %0d) read %s with OKAY after %0d wait states, at %0t",
+                                 parity ? "a read of ID" : "a write", phase, hex32(data), ahb_last_waits, $realtime));
+        wait_bridge();
+        expect_reg(REG_STREAM + 16'(4 * 1), 32'h11, 32'hFFFF, "resets: stream 1 after hresetn");
+      end
+    generator_stop();
+    wait_drained(20000);
+    wait_credits_idle();
+    check_counters("resets: after hresetn");
+
+    // repeat core resets at both parities and several phases
+    note("resets: quiet core resets");
+    for (int parity = 0; parity < 2; parity++)
+      for (int phase = 0; phase < 5; phase++) begin
+        reg_write(REG_ADMIN_BASE_LO + 16'(16 * 6), 32'hCAFE_0000 | 32'(phase));
+        if (parity == 1)
+          reg_read(REG_ID, data);
+        core_reset(20, 0.3 + 1.9 * phase);
+        ahb_transfer(0, REG_ADMIN_BASE_LO + 16'(16 * 6), '0, 3'd2, data, error, 0);
+        if (!error && data !== 32'h0)
+          report_error($sformatf("resets: first access after a quiet core reset (%0s access before it, release phase %0d) read %s with OKAY after %0d wait states, at %0t",
+                                 parity ? "a read of ID" : "a write", phase, hex32(data), ahb_last_waits, $realtime));
+        wait_rel_ready();
+        wait_bridge();
+        expect_reg(REG_ADMIN_BASE_LO + 16'(16 * 6), 32'h0, '1, "resets: no replay into the core");
+      end
+  endtask
+
+  // AHB run
+
+  task automatic test_ahb();
+    logic [31:0] data;
+    logic [31:0] words[8];
+    logic [15:0] unmapped[8] = '{16'h001C, 16'h0060, 16'h00FC, 16'h020C, 16'h0280, 16'h0FFC, 16'h2000, 16'hFFFC};
+    bit error;
+
+    // read the constant registers
+    note("ahb: read-only registers");
+    expect_reg(REG_ID, ID_VALUE, '1, "ahb: ID");
+    reg_write(REG_ID, 32'h0);
+    expect_reg(REG_ID, ID_VALUE, '1, "ahb: ID after a write");
+    expect_reg(REG_CONFIG, 32'h0020_0800 | 32'(num_streams), 32'h00FF_FFFF, "ahb: CONFIG");
+    expect_reg(REG_STATUS, 32'h0, 32'h3F, "ahb: STATUS after reset");
+    expect_reg(REG_BIST_RESULT, 32'h0, 32'h3F, "ahb: BIST_RESULT after reset");
+    reg_write(REG_BIST_RESULT, 32'h3F);
+    expect_reg(REG_BIST_RESULT, 32'h0, 32'h3F, "ahb: BIST_RESULT after a write");
+
+    // write the loss timer and flush registers
+    note("ahb: read-write registers");
+    expect_reg(REG_LOSS_TICK, 32'(LOSS_TICK_RESET), '1, "ahb: LOSS_TICK reset");
+    expect_reg(REG_LOSS_LIMIT, 32'(LOSS_LIMIT_RESET), '1, "ahb: LOSS_LIMIT reset");
+    reg_write(REG_LOSS_TICK, 32'hFFFF_ABCD);
+    expect_reg(REG_LOSS_TICK, 32'h0000_ABCD, '1, "ahb: LOSS_TICK");
+    reg_write(REG_LOSS_LIMIT, 32'hFFFF_FFF3);
+    expect_reg(REG_LOSS_LIMIT, 32'h3, '1, "ahb: LOSS_LIMIT");
+    model.set_loss(16'hABCD, 3);
+    expect_reg(REG_FLUSH, 32'h0, '1, "ahb: FLUSH reset");
+    reg_write(REG_FLUSH, 32'h0000_0015);
+    expect_reg(REG_FLUSH, 32'h0000_0015, 32'h8000_003F, "ahb: FLUSH stream");
+
+    // write the stream table
+    for (int s = 0; s < MAX_STREAMS; s++)
+      reg_write(REG_STREAM + 16'(4 * s), 32'hFFFF_FF00 | 32'((s % 8) << 4));
+    for (int s = 0; s < MAX_STREAMS; s++)
+      expect_reg(REG_STREAM + 16'(4 * s), s < num_streams ? 32'((s % 8) << 4) : 32'h0, '1, $sformatf("ahb: STREAM[%0d]", s));
+    for (int s = 0; s < num_streams; s++)
+      model.set_stream(s, 0, s % 8);
+    enable_stream(5, 2);
+    expect_reg(REG_STREAM + 16'(4 * 5), 32'h21, '1, "ahb: STREAM[5] enabled");
+
+    // count and clear
+    note("ahb: counters");
+    send(6, 3, 64, 0);
+    send(5, 9, 64, 0);
+    send(5, 9, 64, 0);
+    wait_returns();
+    check_counters("ahb");
+    reg_write(REG_CNT_REFUSED, 32'h0);
+    model.clear_counter(CNT_REFUSED);
+    reg_write(REG_CNT_DUPLICATE, 32'hFFFF_FFFF);
+    model.clear_counter(CNT_DUPLICATE);
+    check_counters("ahb: after clearing");
+    reg_write(REG_CREDITS + 16'(4 * 2), 32'h3F);
+    check_credits("ahb: credits after a write");
+    expect_reg(REG_STREAM + 16'(4 * 5), 32'h0009_0021, '1, "ahb: STREAM[5] expected number");
+
+    // write the gate registers and lists
+    note("ahb: gate registers and lists");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      expect_reg(REG_GATE_CTRL + 16'(16 * p), 32'h0, 32'h0000_07FF, $sformatf("ahb: GATE_CTRL[%0d] reset", p));
+      reg_write(REG_ADMIN_BASE_LO + 16'(16 * p), 32'hDEAD_0000 | 32'(p));
+      reg_write(REG_ADMIN_BASE_HI + 16'(16 * p), 32'h0000_BEEF ^ 32'(p << 24));
+      expect_reg(REG_ADMIN_BASE_LO + 16'(16 * p), 32'hDEAD_0000 | 32'(p), '1, "ahb: ADMIN_BASE_LO");
+      expect_reg(REG_ADMIN_BASE_HI + 16'(16 * p), 32'h0000_BEEF ^ 32'(p << 24), '1, "ahb: ADMIN_BASE_HI");
+      foreach (words[e]) begin
+        words[e] = $urandom;
+        reg_write(REG_ADMIN_LIST + 16'(4 * (64 * p + e * 9)), words[e]);
+      end
+      foreach (words[e])
+        expect_reg(REG_ADMIN_LIST + 16'(4 * (64 * p + e * 9)), words[e], '1, $sformatf("ahb: ADMIN_LIST[%0d][%0d]", p, e * 9));
+      expect_error(1, REG_OPER_LIST + 16'(4 * (64 * p + p)), 3'd2, "ahb: write to an operational list");
+    end
+
+    // change a list with a past base
+    program_list(2, '{gate_word(8'h5A, 1000), gate_word(8'hA5, 3000), gate_word(8'hFF, 700)}, 64'd1000);
+    wait_cycles(40);
+    expect_reg(REG_GATE_CTRL + 16'(16 * 2), 32'h0002_0602, 32'h003F_07FF, "ahb: GATE_CTRL[2] after the change");
+    expect_reg(REG_OPER_LIST + 16'(4 * (64 * 2 + 1)), gate_word(8'hA5, 3000), '1, "ahb: OPER_LIST[2][1]");
+    expect_reg(REG_OPER_LIST + 16'(4 * (64 * 2 + 2)), gate_word(8'hFF, 700), '1, "ahb: OPER_LIST[2][2]");
+
+    // write to a port with a pending change
+    program_list(3, '{gate_word(8'h11, 5000)}, now_ns() + 64'd1_000_000_000);
+    expect_reg(REG_GATE_CTRL + 16'(16 * 3), 32'h100, 32'h0000_0700, "ahb: GATE_CTRL[3] pending");
+    expect_error(1, REG_ADMIN_LIST + 16'(4 * (64 * 3)), 3'd2, "ahb: admin write while pending");
+    expect_reg(REG_ADMIN_LIST + 16'(4 * (64 * 3)), gate_word(8'h11, 5000), '1, "ahb: admin list kept while pending");
+    reg_write(REG_GATE_CTRL + 16'(16 * 3), 32'h100);
+    expect_reg(REG_GATE_CTRL + 16'(16 * 3), 32'h100, 32'h0000_073F, "ahb: second change request");
+
+    // provoke each ERROR
+    note("ahb: errors");
+    expect_error(0, REG_ID, 3'd0, "ahb: byte read");
+    expect_error(0, REG_ID, 3'd1, "ahb: halfword read");
+    expect_error(1, REG_LOSS_TICK, 3'd0, "ahb: byte write");
+    expect_error(0, REG_ID, 3'd3, "ahb: doubleword read");
+    expect_error(0, 16'h0002, 3'd2, "ahb: unaligned read");
+    expect_error(1, REG_LOSS_TICK + 16'h1, 3'd2, "ahb: unaligned write");
+    foreach (unmapped[i]) begin
+      expect_error(0, unmapped[i], 3'd2, "ahb: unmapped read");
+      expect_error(1, unmapped[i], 3'd2, "ahb: unmapped write");
+    end
+    expect_reg(REG_LOSS_TICK, 32'h0000_ABCD, '1, "ahb: LOSS_TICK after refused writes");
+
+    // read with SEQ
+    ahb_transfer(0, REG_ID, '0, 3'd2, data, error, 1, 2'b11);
+    if (error || data !== ID_VALUE)
+      report_error($sformatf("ahb: SEQ read of ID gave %s, error %0d", hex32(data), error));
+
+    // send IDLE and unselected transfers
+    @(negedge hclk);
+    hsel = 1'b1;
+    htrans = 2'b00;
+    haddr = REG_ID;
+    @(negedge hclk);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      report_error("ahb: IDLE transfer not answered with a zero-wait OKAY");
+    hsel = 1'b0;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    haddr = REG_LOSS_TICK;
+    @(negedge hclk);
+    hwdata = 32'h1;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    @(negedge hclk);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      report_error("ahb: unselected transfer answered");
+    expect_reg(REG_LOSS_TICK, 32'h0000_ABCD, '1, "ahb: LOSS_TICK after an unselected write");
+
+    // access the lists in BIST mode
+    note("ahb: BIST mode and core reset");
+    bist_mode = 1'b1;
+    wait_cycles(8);
+    expect_error(0, REG_ADMIN_LIST, 3'd2, "ahb: admin list read in BIST mode");
+    expect_error(1, REG_ADMIN_LIST, 3'd2, "ahb: admin list write in BIST mode");
+    expect_error(0, REG_OPER_LIST + 16'(4 * 64 * 2), 3'd2, "ahb: operational list read in BIST mode");
+    expect_reg(REG_ID, ID_VALUE, '1, "ahb: ID in BIST mode");
+    bist_mode = 1'b0;
+    wait_cycles(8);
+
+    // access while the core is in reset
+    fork
+      core_reset(200);
+      begin
+        wait_cycles(10);
+        expect_error(0, REG_ID, 3'd2, "ahb: read in core reset");
+        expect_error(1, REG_LOSS_TICK, 3'd2, "ahb: write in core reset");
+      end
+    join
+    wait_rel_ready();
+    wait_bridge();
+    expect_reg(REG_LOSS_TICK, 32'(LOSS_TICK_RESET), '1, "ahb: LOSS_TICK after core reset");
+    expect_reg(REG_ID, ID_VALUE, '1, "ahb: ID after core reset");
+  endtask
+
+  // flush run
+
+  task automatic test_flush();
+    logic [31:0] data;
+    int order[10] = '{0, 3, 1, 2, 5, 4, 9, 7, 8, 6};
+    int freed_before;
+
+    configure_streams(16, 4, 0);
+    for (int p = 0; p < NUM_PORTS; p++)
+      return_credits[p] = 0;
+
+    // flush a disabled stream
+    note("flush: disabled stream");
+    foreach (order[i])
+      send(16, order[i], 100 + i, 2);
+    wait_returns();
+    wait_cycles(20);
+    freed_before = model.counter(CNT_FREED);
+    disable_stream(16);
+    flush_running = 1;
+    reg_write(REG_FLUSH, 32'h8000_0000 | 32'd16);
+    model.flush(16);
+    do
+      reg_read(REG_FLUSH, data);
+    while (data[31] && !stop_request);
+    flush_running = 0;
+    wait_returns(200);
+    if (model.counter(CNT_FREED) - freed_before != 10)
+      report_error($sformatf("flush: %0d handles returned, expected 10", model.counter(CNT_FREED) - freed_before));
+    check_counters("flush");
+
+    // resynchronize after the flush
+    enable_stream(16, 0);
+    send(16, 700, 90, 2);
+    send(16, 701, 90, 2);
+    wait_returns();
+    give_credits(0, 2);
+    wait_drained(200);
+    check_expected(16, "flush: resynchronized");
+
+    // try to flush an enabled stream
+    note("flush: enabled stream");
+    for (int q = 0; q < 5; q++)
+      send(17, q, 90, 2);
+    wait_returns();
+    reg_write(REG_FLUSH, 32'h8000_0000 | 32'd17);
+    wait_cycles(50);
+    expect_reg(REG_FLUSH, 32'h0, 32'h8000_0000, "flush: enabled stream not flushed");
+    if (model.streams[17].held_count() != 5)
+      report_error("flush: model lost the enabled stream's frames");
+    give_credits(1, 5);
+    wait_drained(500);
+
+    // flush against refusals and back-pressure
+    note("flush: against refusals and back-pressure");
+    for (int q = 0; q < 16; q++)
+      send(18, q, 90, 2);
+    send(19, 0, 90, 2);
+    wait_returns();
+    wait_cycles(20);
+    disable_stream(18);
+    free_ready_mode = 2;
+    for (int i = 0; i < 30; i++)
+      send(19, 0, 90, 2);
+    wait_cycles(10);
+    flush_running = 1;
+    reg_write(REG_FLUSH, 32'h8000_0000 | 32'd18);
+    model.flush(18);
+    wait_cycles(40);
+    free_ready_mode = 1;
+    wait_cycles(30);
+    free_ready_mode = 0;
+    do
+      reg_read(REG_FLUSH, data);
+    while (data[31] && !stop_request);
+    wait_returns(500);
+    flush_running = 0;
+    give_credits(3, 1);
+    wait_drained(200);
+    check_counters("flush: end");
+  endtask
+
+  // BIST run
+
+  task automatic run_bist(output bit fail, output int cycles);
+    bist_start = 1'b1;
+    cycles = 0;
+    while (bist_done !== 1'b1 && cycles < 15000) begin
+      @(negedge core_clk);
+      cycles++;
+      if (rel_valid !== 8'h00)
+        report_error("bist: release in BIST mode");
+    end
+    if (bist_done !== 1'b1)
+      report_error("bist: bist_done did not rise");
+    fail = bist_fail === 1'b1;
+    wait_cycles(5);
+    if (bist_done !== 1'b1 || bist_fail !== fail)
+      report_error("bist: done or fail did not hold while bist_start was high");
+  endtask
+
+  task automatic test_bist();
+    bit fail;
+    int cycles;
+
+    // pass ordinary traffic
+    configure_streams(0, 4, 0);
+    give_credits(0, 2);
+    send(0, 0, 64, 0);
+    send(0, 1, 64, 0);
+    wait_drained(200);
+
+    // run BIST
+    note("bist: passing run");
+    bist_mode = 1'b1;
+    wait_cycles(4);
+    if (desc_ready !== 1'b0)
+      report_error("bist: desc_ready high in BIST mode");
+    run_bist(fail, cycles);
+    note($sformatf("bist: done after %0d cycles, fail %0d", cycles, fail));
+    if (fail)
+      report_error("bist: a fault-free run failed");
+    expect_reg(REG_STATUS, 32'h10, 32'h30, "bist: STATUS after a passing run");
+    expect_reg(REG_BIST_RESULT, 32'h0, 32'h3F, "bist: BIST_RESULT after a passing run");
+    bist_start = 1'b0;
+    wait_cycles(4);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      report_error("bist: done or fail stayed high after bist_start fell");
+
+    // run BIST against a stuck-at cell
+    note("bist: run against a stuck-at cell in bank 2");
+    fault_macro = "u_bank2";
+    fault_word = 9'h0A5;
+    fault_bit = 13;
+    fault_value = 1'b1;
+    fault_enable = 1;
+    wait_cycles(4);
+    run_bist(fail, cycles);
+    note($sformatf("bist: done after %0d cycles, fail %0d", cycles, fail));
+    if (!fail)
+      report_error("bist: the stuck-at cell was not found");
+    expect_reg(REG_STATUS, 32'h30, 32'h30, "bist: STATUS after a failing run");
+    expect_reg(REG_BIST_RESULT, 32'h4, 32'h3F, "bist: BIST_RESULT names bank 2");
+    bist_start = 1'b0;
+    fault_enable = 0;
+    wait_cycles(4);
+
+    // abort a run
+    note("bist: aborted run");
+    bist_start = 1'b1;
+    wait_cycles(200);
+    bist_mode = 1'b0;
+    wait_cycles(2);
+    bist_start = 1'b0;
+    repeat (50) begin
+      @(negedge core_clk);
+      if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+        report_error("bist: done or fail after an aborted run");
+    end
+
+    // recover with a core reset
+    note("bist: recovery");
+    core_reset(10);
+    wait_rel_ready();
+    wait_bridge();
+    configure_streams(0, 8, 0);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      return_credits[p] = 1;
+      give_credits(p, 4);
+    end
+    for (int q = 0; q < 6; q++)
+      for (int s = 0; s < 8; s++)
+        send(s, 300 + q, 64 + s, s);
+    wait_drained(2000);
+    check_counters("bist: after recovery");
+  endtask
+
+  // run selection
+
+  initial begin
+    model = new();
+    driven_time = TIME_START;
+    time_ns = TIME_START;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      credits_owed[p] = 0;
+      credits_forced[p] = 0;
+      early_pulses[p] = 0;
+      return_credits[p] = 0;
+      line_busy_until[p] = 0;
+    end
+    generator_reset();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    power_on();
+    case (test_name)
+      "workload": test_workload();
+      "ordering": test_ordering();
+      "loss": test_loss();
+      "gates": test_gates();
+      "credits": test_credits();
+      "resets": test_resets();
+      "ahb": test_ahb();
+      "flush": test_flush();
+      "bist": test_bist();
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
