@@ -129,7 +129,6 @@ module oru
   logic [LEN_W-1:0]                   ing_len;
   logic [CLASS_W-1:0]                 ing_class;
   logic [NUM_BANKS-1:0]               ret_valid;
-  logic [NUM_BANKS-1:0][HANDLE_W-1:0] ret_handle;
   logic [NUM_BANKS-1:0]               flush_valid;
   logic [NUM_BANKS-1:0][HANDLE_W-1:0] flush_handle;
   logic [NUM_BANKS-1:0]               flush_ready;
@@ -147,25 +146,21 @@ module oru
   logic [NUM_BANKS-1:0]             ev_integrity;
 
   // stream configuration and state
-  logic [MAX_STREAMS-1:0]                              cfg_enable;
-  logic [MAX_STREAMS-1:0][PORT_W-1:0]                  cfg_port;
-  logic [MAX_STREAMS-1:0][SEQ_W-1:0]                   expected;
-  logic [NUM_BANKS-1:0][LOCAL_STREAMS-1:0]             bank_cfg_enable;
-  logic [NUM_BANKS-1:0][LOCAL_STREAMS-1:0][PORT_W-1:0] bank_cfg_port;
-  logic [NUM_BANKS-1:0][LOCAL_STREAMS-1:0][SEQ_W-1:0]  bank_expected;
-  logic                                                loss_tick;
-  logic [3:0]                                          loss_limit;
-  logic [NUM_BANKS-1:0]                                flush_start;
-  logic [LOCAL_W-1:0]                                  flush_local;
-  logic [NUM_BANKS-1:0]                                flush_busy;
+  logic [MAX_STREAMS-1:0]                             cfg_enable;
+  logic [MAX_STREAMS-1:0][SEQ_W-1:0]                  expected;
+  logic [NUM_BANKS-1:0][LOCAL_STREAMS-1:0]            bank_cfg_enable;
+  logic [NUM_BANKS-1:0][LOCAL_STREAMS-1:0][SEQ_W-1:0] bank_expected;
+  logic                                               loss_tick;
+  logic [3:0]                                         loss_limit;
+  logic [NUM_BANKS-1:0]                               flush_start;
+  logic [LOCAL_W-1:0]                                 flush_local;
+  logic [NUM_BANKS-1:0]                               flush_busy;
 
   // requests and grants
   logic [MAX_STREAMS-1:0]                               req_valid;
   logic [MAX_STREAMS-1:0][CLASS_W-1:0]                  req_class;
-  logic [MAX_STREAMS-1:0][PORT_W-1:0]                   req_port;
   logic [NUM_BANKS-1:0][LOCAL_STREAMS-1:0]              bank_req_valid;
   logic [NUM_BANKS-1:0][LOCAL_STREAMS-1:0][CLASS_W-1:0] bank_req_class;
-  logic [NUM_BANKS-1:0][LOCAL_STREAMS-1:0][PORT_W-1:0]  bank_req_port;
   logic [NUM_BANKS-1:0]                                 refill_urgent;
   logic [NUM_BANKS-1:0]                                 bank_grant_valid;
   logic [NUM_BANKS-1:0][LOCAL_W-1:0]                    bank_grant_local;
@@ -177,16 +172,20 @@ module oru
   logic [NUM_BANKS-1:0][STREAM_W-1:0]                   bank_rel_stream;
 
   // windows and credits
-  logic [NUM_PORTS-1:0][NUM_CLASSES-1:0]            gate_open;
-  logic [NUM_PORTS-1:0][NUM_CLASSES-1:0]            gate_unlimited;
-  logic [NUM_PORTS-1:0][NUM_CLASSES-1:0][WIN_W-1:0] gate_bytes;
-  logic [NUM_PORTS-1:0][NUM_CLASSES-1:0]            win_open;
-  logic [NUM_PORTS-1:0][NUM_CLASSES-1:0]            win_unlimited;
-  logic [NUM_PORTS-1:0][NUM_CLASSES-1:0][WIN_W-1:0] win_bytes;
-  logic [NUM_PORTS-1:0]                             port_ok;
-  logic [NUM_PORTS-1:0][CREDIT_W-1:0]               credits;
-  logic                                             ev_credit_overflow;
-  logic [NUM_PORTS-1:0]                             ev_release;
+  logic [NUM_PORTS-1:0][NUM_CLASSES-1:0]      gate_open;
+  logic [NUM_PORTS-1:0][NUM_CLASSES-1:0][1:0] gate_sel;
+  logic [NUM_PORTS-1:0][WIN_W-1:0]            gate_short;
+  logic [NUM_PORTS-1:0][WIN_W-1:0]            gate_long;
+  logic [NUM_PORTS-1:0][WIN_W-1:0]            gate_base;
+  logic [NUM_PORTS-1:0][NUM_CLASSES-1:0]      win_open;
+  logic [NUM_PORTS-1:0][NUM_CLASSES-1:0][1:0] win_sel;
+  logic [NUM_PORTS-1:0][WIN_W-1:0]            win_short;
+  logic [NUM_PORTS-1:0][WIN_W-1:0]            win_long;
+  logic [NUM_PORTS-1:0][WIN_W-1:0]            win_base;
+  logic [NUM_PORTS-1:0]                       port_ok;
+  logic [NUM_PORTS-1:0][CREDIT_W-1:0]         credits;
+  logic                                       ev_credit_overflow;
+  logic [NUM_PORTS-1:0]                       ev_release;
 
   // calendar control and host channel
   logic [NUM_PORTS-1:0][ENTRY_W-1:0] admin_last;
@@ -259,11 +258,9 @@ module oru
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_map
     for (genvar l = 0; l < LOCAL_STREAMS; l++) begin : g_local_map
       assign bank_cfg_enable[b][l] = cfg_enable[NUM_BANKS * l + b];
-      assign bank_cfg_port[b][l] = cfg_port[NUM_BANKS * l + b];
       assign expected[NUM_BANKS * l + b] = bank_expected[b][l];
       assign req_valid[NUM_BANKS * l + b] = bank_req_valid[b][l];
       assign req_class[NUM_BANKS * l + b] = bank_req_class[b][l];
-      assign req_port[NUM_BANKS * l + b] = bank_req_port[b][l];
     end
 
     assign bank_rel_stream[b] = {bank_grant_local[b], BANK_W'(b)};
@@ -276,6 +273,7 @@ module oru
     .clk(core_clk),
     .rst_n(core_reset_n),
     .block(func_hold),
+    .scan_en(clock_gate_test),
     .desc_valid(desc_valid),
     .desc_data(desc_data),
     .desc_ready(desc_ready),
@@ -289,7 +287,6 @@ module oru
     .ing_len(ing_len),
     .ing_class(ing_class),
     .ret_valid(ret_valid),
-    .ret_handle(ret_handle),
     .flush_valid(flush_valid),
     .flush_handle(flush_handle),
     .flush_ready(flush_ready),
@@ -313,7 +310,6 @@ module oru
     .ing_len(ing_len),
     .ing_class(ing_class),
     .ret_valid(ret_valid[0]),
-    .ret_handle(ret_handle[0]),
     .ev_accept(ev_accept[0]),
     .ev_duplicate(ev_duplicate[0]),
     .ev_out_of_window(ev_out_of_window[0]),
@@ -329,16 +325,16 @@ module oru
     .flush_local(flush_local),
     .flush_busy(flush_busy[0]),
     .cfg_enable(bank_cfg_enable[0]),
-    .cfg_port(bank_cfg_port[0]),
     .loss_tick(loss_tick),
     .loss_limit(loss_limit),
     .win_open(win_open),
-    .win_unlimited(win_unlimited),
-    .win_bytes(win_bytes),
+    .win_sel(win_sel),
+    .win_short(win_short),
+    .win_long(win_long),
+    .win_base(win_base),
     .port_ok(port_ok),
     .req_valid(bank_req_valid[0]),
     .req_class(bank_req_class[0]),
-    .req_port(bank_req_port[0]),
     .grant_valid(bank_grant_valid[0]),
     .grant_local(bank_grant_local[0]),
     .rel_handle(bank_rel_handle[0]),
@@ -371,7 +367,6 @@ module oru
     .ing_len(ing_len),
     .ing_class(ing_class),
     .ret_valid(ret_valid[1]),
-    .ret_handle(ret_handle[1]),
     .ev_accept(ev_accept[1]),
     .ev_duplicate(ev_duplicate[1]),
     .ev_out_of_window(ev_out_of_window[1]),
@@ -387,16 +382,16 @@ module oru
     .flush_local(flush_local),
     .flush_busy(flush_busy[1]),
     .cfg_enable(bank_cfg_enable[1]),
-    .cfg_port(bank_cfg_port[1]),
     .loss_tick(loss_tick),
     .loss_limit(loss_limit),
     .win_open(win_open),
-    .win_unlimited(win_unlimited),
-    .win_bytes(win_bytes),
+    .win_sel(win_sel),
+    .win_short(win_short),
+    .win_long(win_long),
+    .win_base(win_base),
     .port_ok(port_ok),
     .req_valid(bank_req_valid[1]),
     .req_class(bank_req_class[1]),
-    .req_port(bank_req_port[1]),
     .grant_valid(bank_grant_valid[1]),
     .grant_local(bank_grant_local[1]),
     .rel_handle(bank_rel_handle[1]),
@@ -429,7 +424,6 @@ module oru
     .ing_len(ing_len),
     .ing_class(ing_class),
     .ret_valid(ret_valid[2]),
-    .ret_handle(ret_handle[2]),
     .ev_accept(ev_accept[2]),
     .ev_duplicate(ev_duplicate[2]),
     .ev_out_of_window(ev_out_of_window[2]),
@@ -445,16 +439,16 @@ module oru
     .flush_local(flush_local),
     .flush_busy(flush_busy[2]),
     .cfg_enable(bank_cfg_enable[2]),
-    .cfg_port(bank_cfg_port[2]),
     .loss_tick(loss_tick),
     .loss_limit(loss_limit),
     .win_open(win_open),
-    .win_unlimited(win_unlimited),
-    .win_bytes(win_bytes),
+    .win_sel(win_sel),
+    .win_short(win_short),
+    .win_long(win_long),
+    .win_base(win_base),
     .port_ok(port_ok),
     .req_valid(bank_req_valid[2]),
     .req_class(bank_req_class[2]),
-    .req_port(bank_req_port[2]),
     .grant_valid(bank_grant_valid[2]),
     .grant_local(bank_grant_local[2]),
     .rel_handle(bank_rel_handle[2]),
@@ -487,7 +481,6 @@ module oru
     .ing_len(ing_len),
     .ing_class(ing_class),
     .ret_valid(ret_valid[3]),
-    .ret_handle(ret_handle[3]),
     .ev_accept(ev_accept[3]),
     .ev_duplicate(ev_duplicate[3]),
     .ev_out_of_window(ev_out_of_window[3]),
@@ -503,16 +496,16 @@ module oru
     .flush_local(flush_local),
     .flush_busy(flush_busy[3]),
     .cfg_enable(bank_cfg_enable[3]),
-    .cfg_port(bank_cfg_port[3]),
     .loss_tick(loss_tick),
     .loss_limit(loss_limit),
     .win_open(win_open),
-    .win_unlimited(win_unlimited),
-    .win_bytes(win_bytes),
+    .win_sel(win_sel),
+    .win_short(win_short),
+    .win_long(win_long),
+    .win_base(win_base),
     .port_ok(port_ok),
     .req_valid(bank_req_valid[3]),
     .req_class(bank_req_class[3]),
-    .req_port(bank_req_port[3]),
     .grant_valid(bank_grant_valid[3]),
     .grant_local(bank_grant_local[3]),
     .rel_handle(bank_rel_handle[3]),
@@ -537,7 +530,6 @@ module oru
     .enable(matcher_enable),
     .req_valid(req_valid),
     .req_class(req_class),
-    .req_port(req_port),
     .refill_urgent(refill_urgent),
     .bank_grant_valid(bank_grant_valid),
     .bank_grant_local(bank_grant_local),
@@ -545,11 +537,15 @@ module oru
     .port_grant_bank(port_grant_bank),
     .bank_rel_len(bank_rel_len),
     .gate_open(gate_open),
-    .gate_unlimited(gate_unlimited),
-    .gate_bytes(gate_bytes),
+    .gate_sel(gate_sel),
+    .gate_short(gate_short),
+    .gate_long(gate_long),
+    .gate_base(gate_base),
     .win_open(win_open),
-    .win_unlimited(win_unlimited),
-    .win_bytes(win_bytes),
+    .win_sel(win_sel),
+    .win_short(win_short),
+    .win_long(win_long),
+    .win_base(win_base),
     .port_ok(port_ok),
     .rel_credit(rel_credit),
     .credits(credits),
@@ -595,8 +591,10 @@ module oru
     .host_rdata(host_rdata),
     .host_error(host_error),
     .gate_open(gate_open),
-    .gate_unlimited(gate_unlimited),
-    .gate_bytes(gate_bytes),
+    .gate_sel(gate_sel),
+    .gate_short(gate_short),
+    .gate_long(gate_long),
+    .gate_base(gate_base),
     .cal_men(cal_men),
     .cal_wen(cal_wen),
     .cal_addr(cal_addr),
@@ -621,7 +619,6 @@ module oru
     .resp_error(resp_error),
     .core_up(core_up),
     .cfg_enable(cfg_enable),
-    .cfg_port(cfg_port),
     .expected(expected),
     .loss_tick(loss_tick),
     .loss_limit(loss_limit),

@@ -100,6 +100,7 @@ module oru_ahb (
         end
         DATA: begin
           state <= WAIT;
+          hrdata <= hwdata;
         end
         WAIT: begin
           // A bridge reset also makes the toggles match, so test core_up_sync first.
@@ -140,9 +141,10 @@ module oru_ahb (
       req_addr <= haddr;
       req_write <= hwrite;
     end
-    if (state == DATA) begin
-      req_wdata <= hwdata;
-    end
   end
+
+  // hrdata holds the write data while the request crosses, since a master
+  // reads it only at the end of a read.
+  assign req_wdata = hrdata;
 
 endmodule

@@ -22,7 +22,6 @@ module oru_regs
 
   // streams
   output logic [MAX_STREAMS-1:0]             cfg_enable,
-  output logic [MAX_STREAMS-1:0][PORT_W-1:0] cfg_port,
   input  logic [MAX_STREAMS-1:0][SEQ_W-1:0]  expected,
 
   // loss timer and flush
@@ -85,6 +84,8 @@ module oru_regs
   localparam int CNT_RESYNC = 5;
   localparam int CNT_RELEASED = 6;
   localparam int CNT_FREED = 7;
+  localparam int EVENT_W = 7;
+  localparam int LOW_MIN = 4;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -92,43 +93,67 @@ module oru_regs
     CALENDAR
   } state_t;
 
-  function automatic logic [7:0] count_ones(input logic [7:0] bits);
-    logic [7:0] total;
+  // Each counter is split into low bits, which add the events every cycle,
+  // and high bits, which take the carry out of the low bits on a shared
+  // incrementer. Every counter gets the incrementer at least every 10
+  // cycles, because the rotation waits only for host accesses and those are
+  // several cycles apart. The low bits are wide enough that they
+  // cannot carry twice in 10 cycles of the most events per cycle.
+  function automatic int low_width(input int index);
+    case (index)
+      CNT_REFUSED: return 5;
+      CNT_SKIPPED: return 11;
+      CNT_RESYNC: return 6;
+      CNT_RELEASED: return 7;
+      default: return LOW_MIN;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] count_ones(input logic [7:0] bits);
+    logic [3:0] total;
     total = '0;
     for (int i = 0; i < 8; i++) begin
-      total = total + {7'd0, bits[i]};
+      total = total + {3'd0, bits[i]};
     end
     return total;
   endfunction
 
   state_t state;
-  logic              core_live;
   logic              req_toggle_sync;
   logic              request;
   logic [15:0]       cmd_addr;
   logic              cmd_write;
-  logic [WORD_W-1:0] cmd_wdata;
+  logic [WORD_W-1:0] cmd_data;
 
   logic [5:0]          word;
   logic                low_hit;
+  logic                misc_hit;
+  logic                counter_hit;
+  logic                credit_hit;
   logic                stream_hit;
   logic                gate_hit;
   logic                calendar_hit;
   logic                calendar_access;
   logic [STREAM_W-1:0] stream_index;
   logic                stream_exists;
+  logic                flush_hit;
+  logic [STREAM_W-1:0] enable_index;
+  logic                enable_read;
   logic [PORT_W-1:0]   gate_port;
   logic                mapped;
-  logic [WORD_W-1:0]   read_data;
 
-  logic                    write_enable;
-  logic                    status_write;
-  logic                    loss_tick_write;
-  logic                    loss_limit_write;
-  logic                    flush_write;
-  logic                    stream_write;
-  logic                    gate_write;
-  logic [NUM_COUNTERS-1:0] counter_clear;
+  logic [WORD_W-1:0] misc_data;
+  logic [WORD_W-1:0] stream_data;
+  logic [WORD_W-1:0] gate_data;
+  logic [WORD_W-1:0] read_data;
+
+  logic write_enable;
+  logic status_write;
+  logic loss_tick_write;
+  logic loss_limit_write;
+  logic flush_write;
+  logic stream_write;
+  logic gate_write;
 
   logic                integrity;
   logic                credit_overflow;
@@ -138,35 +163,25 @@ module oru_regs
   logic                flush_active;
   logic                flush_go;
 
-  logic [NUM_BANKS-1:0]             accept_q;
-  logic [NUM_BANKS-1:0]             duplicate_q;
-  logic [NUM_BANKS-1:0]             out_of_window_q;
-  logic [NUM_BANKS-1:0]             refused_q;
-  logic                             ingress_refused_q;
-  logic [NUM_BANKS-1:0][SLOT_W-1:0] skip_count_q;
-  logic [NUM_BANKS-1:0]             resync_q;
-  logic [NUM_BANKS-1:0]             integrity_q;
-  logic                             freed_q;
-  logic                             credit_overflow_q;
-  logic [NUM_PORTS-1:0]             release_q;
-  logic [7:0]                       skip_total;
-  logic [NUM_COUNTERS-1:0][7:0]     counter_add;
-  logic [NUM_COUNTERS-1:0][31:0]    counter;
+  logic [NUM_COUNTERS-1:0][EVENT_W-1:0] counter_event;
+  logic [NUM_COUNTERS-1:0][WORD_W-1:0]  counter;
+  logic [NUM_COUNTERS-1:0]              carry;
+  logic [2:0]                           rotation;
+  logic                                 counter_clear;
+  logic [2:0]                           commit_index;
+  logic [NUM_COUNTERS-1:0]              commit;
+  logic [WORD_W-1:0]                    carry_weight;
+  logic [WORD_W-1:0]                    counter_sum;
+  logic [WORD_W-1:LOW_MIN]              counter_next;
 
   // core side status
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_live <= 1'b0;
-    end else begin
-      core_live <= 1'b1;
-    end
-  end
-
+  // The bridge reset includes the core reset, so core_up also tells that the
+  // registers behind the bridge are out of reset.
   always_ff @(posedge clk or negedge bridge_rst_n) begin
     if (!bridge_rst_n) begin
       core_up <= 1'b0;
     end else begin
-      core_up <= core_live;
+      core_up <= 1'b1;
     end
   end
 
@@ -185,95 +200,6 @@ module oru_regs
   // its acknowledge. The next request waits for it, so that acknowledge is
   // never taken for a new access.
   assign request = (req_toggle_sync != resp_toggle) & ~host_req;
-
-  // capture the request
-  always_ff @(posedge clk) begin
-    if (state == IDLE && request) begin
-      cmd_addr <= req_addr;
-      cmd_write <= req_write;
-      cmd_wdata <= req_wdata;
-    end
-  end
-
-  // decode the address
-  assign word = cmd_addr[7:2];
-  assign low_hit = (cmd_addr[15:8] == 8'h00) & (cmd_addr[1:0] == 2'b00);
-  assign stream_hit = (cmd_addr[15:8] == 8'h01) & (cmd_addr[1:0] == 2'b00);
-  assign gate_hit = (cmd_addr[15:7] == 9'h004) & (cmd_addr[1:0] == 2'b00);
-  assign calendar_hit = (cmd_addr[15:12] == 4'h1) & (cmd_addr[1:0] == 2'b00);
-  assign calendar_access = calendar_hit & ~bist_mode;
-  assign stream_index = cmd_addr[7:2];
-  assign stream_exists = {2'b00, stream_index} < STREAM_COUNT;
-  assign gate_port = cmd_addr[6:4];
-
-  // select the read data
-  always_comb begin
-    read_data = '0;
-    mapped = calendar_hit;
-
-    if (low_hit && word[5:3] == 3'd0) begin
-      mapped = (word[2:0] != 3'd7);
-      case (word[2:0])
-        3'd0: read_data = ID_VALUE;
-        3'd1: read_data = {8'd0, 8'(RING_SLOTS), 4'd0, 4'(NUM_PORTS), STREAM_COUNT};
-        3'd2: read_data = {26'd0, bist_fail, bist_done, 2'b00, credit_overflow, integrity};
-        3'd3: read_data = {16'd0, loss_tick_cycles};
-        3'd4: read_data = {28'd0, loss_limit};
-        3'd5: read_data = {flush_active, 25'd0, flush_stream};
-        3'd6: read_data = {26'd0, bist_result};
-        default: read_data = '0;
-      endcase
-    end
-
-    if (low_hit && word[5:3] == 3'd1) begin
-      mapped = 1'b1;
-      read_data = counter[word[2:0]];
-    end
-
-    if (low_hit && word[5:3] == 3'd2) begin
-      mapped = 1'b1;
-      read_data = {26'd0, credits[word[2:0]]};
-    end
-
-    if (stream_hit) begin
-      mapped = 1'b1;
-      if (stream_exists) begin
-        read_data = {expected[stream_index], 9'd0, cfg_port[stream_index], 3'd0, cfg_enable[stream_index]};
-      end
-    end
-
-    if (gate_hit) begin
-      mapped = (cmd_addr[3:2] != 2'd3);
-      case (cmd_addr[3:2])
-        2'd0: read_data = {2'd0, oper_entry[gate_port], 2'd0, oper_last[gate_port], 5'd0, oper_sel[gate_port],
-                           oper_valid[gate_port], change_pending[gate_port], 2'd0, admin_last[gate_port]};
-        2'd1: read_data = admin_base[gate_port][31:0];
-        2'd2: read_data = admin_base[gate_port][63:32];
-        default: read_data = '0;
-      endcase
-    end
-  end
-
-  // decode the write strobes
-  assign write_enable = (state == EXECUTE) & cmd_write;
-  assign status_write = write_enable & low_hit & (word == 6'h02);
-  assign loss_tick_write = write_enable & low_hit & (word == 6'h03);
-  assign loss_limit_write = write_enable & low_hit & (word == 6'h04);
-  assign flush_write = write_enable & low_hit & (word == 6'h05);
-  assign stream_write = write_enable & stream_hit & stream_exists;
-  assign gate_write = write_enable & gate_hit;
-
-  // Counter clears are registered to keep the address decode off the
-  // counters' carry chains.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      counter_clear <= '0;
-    end else begin
-      for (int i = 0; i < NUM_COUNTERS; i++) begin
-        counter_clear[i] <= write_enable & low_hit & (word == 6'(8 + i));
-      end
-    end
-  end
 
   // sequence the access
   always_ff @(posedge clk or negedge bridge_rst_n) begin
@@ -308,17 +234,98 @@ module oru_regs
     end
   end
 
-  // hold the response while its toggle crosses
+  // capture the request
+  always_ff @(posedge clk) begin
+    if (state == IDLE && request) begin
+      cmd_addr <= req_addr;
+      cmd_write <= req_write;
+    end
+  end
+
+  // One register carries the write data in and the read data back. A
+  // calendar access keeps its write data until the acknowledge.
+  always_ff @(posedge clk) begin
+    if (state == IDLE && request) begin
+      cmd_data <= req_wdata;
+    end else if (state == EXECUTE && !calendar_access) begin
+      cmd_data <= read_data;
+    end else if (state == CALENDAR && host_ack) begin
+      cmd_data <= host_rdata;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == EXECUTE && !calendar_access) begin
-      resp_rdata <= read_data;
       resp_error <= ~mapped | calendar_hit;
-    end
-    if (state == CALENDAR && host_ack) begin
-      resp_rdata <= host_rdata;
+    end else if (state == CALENDAR && host_ack) begin
       resp_error <= host_error;
     end
   end
+
+  assign resp_rdata = cmd_data;
+
+  // decode the address
+  assign word = cmd_addr[7:2];
+  assign low_hit = (cmd_addr[15:8] == 8'h00) & (cmd_addr[1:0] == 2'b00);
+  assign misc_hit = low_hit & (word[5:3] == 3'd0);
+  assign counter_hit = low_hit & (word[5:3] == 3'd1);
+  assign credit_hit = low_hit & (word[5:3] == 3'd2);
+  assign stream_hit = (cmd_addr[15:8] == 8'h01) & (cmd_addr[1:0] == 2'b00);
+  assign gate_hit = (cmd_addr[15:7] == 9'h004) & (cmd_addr[1:0] == 2'b00);
+  assign calendar_hit = (cmd_addr[15:12] == 4'h1) & (cmd_addr[1:0] == 2'b00);
+  assign calendar_access = calendar_hit & ~bist_mode;
+  assign stream_index = cmd_addr[7:2];
+  assign stream_exists = {2'b00, stream_index} < STREAM_COUNT;
+  assign flush_hit = misc_hit & (word[2:0] == 3'd5);
+  assign gate_port = cmd_addr[6:4];
+
+  assign mapped = (misc_hit & (word[2:0] != 3'd7)) | counter_hit | credit_hit | stream_hit |
+                  (gate_hit & (cmd_addr[3:2] != 2'd3)) | calendar_hit;
+
+  // select the read data of each group
+  always_comb begin
+    case (word[2:0])
+      3'd0: misc_data = ID_VALUE;
+      3'd1: misc_data = {8'd0, 8'(RING_SLOTS), 4'd0, 4'(NUM_PORTS), STREAM_COUNT};
+      3'd2: misc_data = {26'd0, bist_fail, bist_done, 2'b00, credit_overflow, integrity};
+      3'd3: misc_data = {16'd0, loss_tick_cycles};
+      3'd4: misc_data = {28'd0, loss_limit};
+      3'd5: misc_data = {flush_active, 25'd0, flush_stream};
+      3'd6: misc_data = {26'd0, bist_result};
+      default: misc_data = '0;
+    endcase
+  end
+
+  // A FLUSH write borrows the enable read to check its own stream.
+  assign enable_index = flush_hit ? cmd_data[5:0] : stream_index;
+  assign enable_read = cfg_enable[enable_index];
+
+  assign stream_data = {expected[stream_index], 9'd0, stream_index[2:0], 3'd0, enable_read};
+
+  always_comb begin
+    if (cmd_addr[3:2] == 2'd0) begin
+      gate_data = {2'd0, oper_entry[gate_port], 2'd0, oper_last[gate_port], 5'd0, oper_sel[gate_port],
+                   oper_valid[gate_port], change_pending[gate_port], 2'd0, admin_last[gate_port]};
+    end else begin
+      gate_data = admin_base[gate_port][cmd_addr[3] * 32 +: 32];
+    end
+  end
+
+  // merge the groups
+  assign read_data = ({WORD_W{misc_hit}} & misc_data) |
+                     ({WORD_W{counter_hit}} & counter_sum) |
+                     ({WORD_W{credit_hit}} & {26'd0, credits[word[2:0]]}) |
+                     ({WORD_W{stream_hit & stream_exists}} & stream_data) |
+                     ({WORD_W{gate_hit}} & gate_data);
+
+  // decode the write strobes
+  assign write_enable = (state == EXECUTE) & cmd_write;
+  assign status_write = write_enable & misc_hit & (word[2:0] == 3'd2);
+  assign loss_tick_write = write_enable & misc_hit & (word[2:0] == 3'd3);
+  assign loss_limit_write = write_enable & misc_hit & (word[2:0] == 3'd4);
+  assign flush_write = write_enable & flush_hit;
+  assign stream_write = write_enable & stream_hit & stream_exists;
+  assign gate_write = write_enable & gate_hit;
 
   // calendar host channel
   always_ff @(posedge clk or negedge rst_n) begin
@@ -335,29 +342,24 @@ module oru_regs
   assign host_oper = cmd_addr[11];
   assign host_port = cmd_addr[10:8];
   assign host_entry = cmd_addr[7:2];
-  assign host_wdata = cmd_wdata;
+  assign host_wdata = cmd_data;
 
-  // stream configuration
+  // stream enables
   for (genvar s = 0; s < MAX_STREAMS; s++) begin : g_stream
     if (s < NUM_STREAMS) begin : g_used
-      logic              enable_q;
-      logic [PORT_W-1:0] port_q;
+      logic enable_q;
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           enable_q <= 1'b0;
-          port_q <= '0;
         end else if (stream_write && stream_index == 6'(s)) begin
-          enable_q <= cmd_wdata[0];
-          port_q <= cmd_wdata[6:4];
+          enable_q <= cmd_data[0];
         end
       end
 
       assign cfg_enable[s] = enable_q;
-      assign cfg_port[s] = port_q;
     end else begin : g_absent
       assign cfg_enable[s] = 1'b0;
-      assign cfg_port[s] = '0;
     end
   end
 
@@ -365,9 +367,11 @@ module oru_regs
   // Writes to ADMIN_LAST and ADMIN_BASE are ignored while a change is pending,
   // so the change takes effect with the values it was requested with.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_gate
-    logic port_write;
-    logic base_low_clk;
-    logic base_high_clk;
+    logic              port_write;
+    logic              base_low_clk;
+    logic              base_high_clk;
+    logic [WORD_W-1:0] base_low_q;
+    logic [WORD_W-1:0] base_high_q;
 
     assign port_write = gate_write & (gate_port == PORT_W'(p)) & ~change_pending[p];
 
@@ -376,9 +380,9 @@ module oru_regs
         admin_last[p] <= '0;
         change_req[p] <= 1'b0;
       end else begin
-        change_req[p] <= port_write & (cmd_addr[3:2] == 2'd0) & cmd_wdata[8];
+        change_req[p] <= port_write & (cmd_addr[3:2] == 2'd0) & cmd_data[8];
         if (port_write && cmd_addr[3:2] == 2'd0) begin
-          admin_last[p] <= cmd_wdata[ENTRY_W-1:0];
+          admin_last[p] <= cmd_data[ENTRY_W-1:0];
         end
       end
     end
@@ -400,19 +404,21 @@ module oru_regs
 
     always_ff @(posedge base_low_clk or negedge rst_n) begin
       if (!rst_n) begin
-        admin_base[p][31:0] <= '0;
+        base_low_q <= '0;
       end else begin
-        admin_base[p][31:0] <= cmd_wdata;
+        base_low_q <= cmd_data;
       end
     end
 
     always_ff @(posedge base_high_clk or negedge rst_n) begin
       if (!rst_n) begin
-        admin_base[p][63:32] <= '0;
+        base_high_q <= '0;
       end else begin
-        admin_base[p][63:32] <= cmd_wdata;
+        base_high_q <= cmd_data;
       end
     end
+
+    assign admin_base[p] = {base_high_q, base_low_q};
   end
 
   // status bits
@@ -423,8 +429,8 @@ module oru_regs
       integrity <= 1'b0;
       credit_overflow <= 1'b0;
     end else begin
-      integrity <= (integrity & ~(status_write & cmd_wdata[0])) | (|integrity_q);
-      credit_overflow <= (credit_overflow & ~(status_write & cmd_wdata[1])) | credit_overflow_q;
+      integrity <= (integrity & ~(status_write & cmd_data[0])) | (|ev_integrity);
+      credit_overflow <= (credit_overflow & ~(status_write & cmd_data[1])) | ev_credit_overflow;
     end
   end
 
@@ -435,10 +441,10 @@ module oru_regs
       loss_limit <= LOSS_LIMIT_RESET;
     end else begin
       if (loss_tick_write) begin
-        loss_tick_cycles <= cmd_wdata[15:0];
+        loss_tick_cycles <= cmd_data[15:0];
       end
       if (loss_limit_write) begin
-        loss_limit <= cmd_wdata[3:0];
+        loss_limit <= cmd_data[3:0];
       end
     end
   end
@@ -451,7 +457,7 @@ module oru_regs
       tick_count <= '0;
       loss_tick <= 1'b0;
     end else if (loss_tick_write) begin
-      tick_count <= cmd_wdata[15:0] - 16'd1;
+      tick_count <= cmd_data[15:0] - 16'd1;
       loss_tick <= 1'b0;
     end else if (loss_tick_cycles == 16'd0) begin
       tick_count <= '0;
@@ -467,89 +473,124 @@ module oru_regs
 
   // flush control
   // A flush counts as active from its start pulse, before the slice raises
-  // flush_busy, and a FLUSH write while one is active is ignored.
+  // flush_busy. FLUSH writes while one is active, and go writes for an
+  // enabled or absent stream, are ignored, which also keeps flush_local
+  // stable for the slice.
   assign flush_active = (|flush_busy) | (|flush_start);
-  assign flush_go = cmd_wdata[31] & ({2'b00, cmd_wdata[5:0]} < STREAM_COUNT) & ~cfg_enable[cmd_wdata[5:0]];
+  assign flush_local = flush_stream[5:2];
+  assign flush_go = ({2'b00, cmd_data[5:0]} < STREAM_COUNT) & ~enable_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_stream <= '0;
       flush_start <= '0;
-      flush_local <= '0;
     end else begin
       flush_start <= '0;
-      if (flush_write && !flush_active) begin
-        flush_stream <= cmd_wdata[5:0];
-        if (flush_go) begin
-          flush_start[cmd_wdata[1:0]] <= 1'b1;
-          flush_local <= cmd_wdata[5:2];
-        end
+      if (flush_write && !flush_active && !cmd_data[31]) begin
+        flush_stream <= cmd_data[5:0];
+      end
+      if (flush_write && !flush_active && cmd_data[31] && flush_go) begin
+        flush_stream <= cmd_data[5:0];
+        flush_start[cmd_data[1:0]] <= 1'b1;
       end
     end
   end
 
-  // register events
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      accept_q <= '0;
-      duplicate_q <= '0;
-      out_of_window_q <= '0;
-      refused_q <= '0;
-      ingress_refused_q <= 1'b0;
-      skip_count_q <= '0;
-      resync_q <= '0;
-      integrity_q <= '0;
-      freed_q <= 1'b0;
-      credit_overflow_q <= 1'b0;
-      release_q <= '0;
-    end else begin
-      accept_q <= ev_accept;
-      duplicate_q <= ev_duplicate;
-      out_of_window_q <= ev_out_of_window;
-      refused_q <= ev_refused;
-      ingress_refused_q <= ev_ingress_refused;
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        skip_count_q[b] <= ev_skip[b] ? ev_skip_count[b] : 5'd0;
-      end
-      resync_q <= ev_resync;
-      integrity_q <= ev_integrity;
-      freed_q <= ev_freed;
-      credit_overflow_q <= ev_credit_overflow;
-      release_q <= ev_release;
-    end
-  end
-
-  // add up the events of each counter
+  // count the events of this cycle
+  // The slices classify one descriptor a cycle, all with the same latency, so
+  // at most one of them reports an acceptance, a duplicate, a refusal or an
+  // out-of-window descriptor in a cycle.
   always_comb begin
-    skip_total = '0;
+    counter_event = '0;
+    counter_event[CNT_ACCEPTED] = EVENT_W'(|ev_accept);
+    counter_event[CNT_DUPLICATE] = EVENT_W'(|ev_duplicate);
+    counter_event[CNT_OUT_OF_WINDOW] = EVENT_W'(|ev_out_of_window);
+    counter_event[CNT_REFUSED] = EVENT_W'(ev_ingress_refused) + EVENT_W'(|ev_refused);
+    counter_event[CNT_RESYNC] = EVENT_W'(count_ones({4'd0, ev_resync}));
+    counter_event[CNT_RELEASED] = EVENT_W'(count_ones(ev_release));
+    counter_event[CNT_FREED] = EVENT_W'(ev_freed);
     for (int b = 0; b < NUM_BANKS; b++) begin
-      skip_total = skip_total + {3'd0, skip_count_q[b]};
+      if (ev_skip[b]) begin
+        counter_event[CNT_SKIPPED] = counter_event[CNT_SKIPPED] + EVENT_W'(ev_skip_count[b]);
+      end
     end
   end
 
-  assign counter_add[CNT_ACCEPTED] = count_ones({4'd0, accept_q});
-  assign counter_add[CNT_DUPLICATE] = count_ones({4'd0, duplicate_q});
-  assign counter_add[CNT_OUT_OF_WINDOW] = count_ones({4'd0, out_of_window_q});
-  assign counter_add[CNT_REFUSED] = count_ones({3'd0, ingress_refused_q, refused_q});
-  assign counter_add[CNT_SKIPPED] = skip_total;
-  assign counter_add[CNT_RESYNC] = count_ones({4'd0, resync_q});
-  assign counter_add[CNT_RELEASED] = count_ones(release_q);
-  assign counter_add[CNT_FREED] = {7'd0, freed_q};
+  // pick the counter for the shared incrementer
+  // Every access takes the incrementer in its EXECUTE cycle for the counter
+  // that its address would select, and the rotation waits a cycle. The
+  // choice is registered to keep the select off the adder path.
+  assign counter_clear = (state == EXECUTE) & counter_hit & cmd_write;
 
-  // counters, cleared by any write
-  // A clearing write keeps the events of its own cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      counter <= '0;
+      rotation <= '0;
+      commit_index <= '0;
+    end else if (state == IDLE && request) begin
+      commit_index <= req_addr[4:2];
     end else begin
-      for (int i = 0; i < NUM_COUNTERS; i++) begin
-        if (counter_clear[i]) begin
-          counter[i] <= {24'd0, counter_add[i]};
-        end else begin
-          counter[i] <= counter[i] + {24'd0, counter_add[i]};
-        end
+      rotation <= rotation + 3'd1;
+      commit_index <= rotation;
+    end
+  end
+
+  // add the held carry at the counter's split
+  always_comb begin
+    carry_weight = '0;
+    for (int i = 0; i < NUM_COUNTERS; i++) begin
+      if (commit_index == 3'(i)) begin
+        carry_weight[low_width(i)] = carry[i];
       end
     end
+  end
+
+  assign counter_sum = counter[commit_index] + carry_weight;
+  assign counter_next = counter_clear ? '0 : counter_sum[WORD_W-1:LOW_MIN];
+
+  for (genvar i = 0; i < NUM_COUNTERS; i++) begin : g_counter
+    localparam int LOW_W = low_width(i);
+
+    logic [LOW_W-1:0]      low_q;
+    logic [WORD_W-1:LOW_W] high_q;
+    logic                  carry_q;
+    logic [LOW_W:0]        low_sum;
+    logic                  high_clk;
+
+    assign commit[i] = (commit_index == 3'(i));
+    assign low_sum = {1'b0, low_q} + (LOW_W + 1)'(counter_event[i]);
+
+    // A clearing write keeps the events of its own cycle, so they are counted
+    // after the clear.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        low_q <= '0;
+        carry_q <= 1'b0;
+      end else if (commit[i] && counter_clear) begin
+        low_q <= LOW_W'(counter_event[i]);
+        carry_q <= 1'b0;
+      end else begin
+        low_q <= low_sum[LOW_W-1:0];
+        carry_q <= (carry_q & ~commit[i]) | low_sum[LOW_W];
+      end
+    end
+
+    oru_clock_gate u_high_gate (
+      .clk(clk),
+      .enable(commit[i]),
+      .test_enable(clock_gate_test),
+      .gclk(high_clk)
+    );
+
+    always_ff @(posedge high_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        high_q <= '0;
+      end else begin
+        high_q <= counter_next[WORD_W-1:LOW_W];
+      end
+    end
+
+    assign counter[i] = {high_q, low_q};
+    assign carry[i] = carry_q;
   end
 
 endmodule
