@@ -76,15 +76,13 @@ module oru_bist
   logic                descending;
   logic                last_op;
 
-  // operation registers
-  logic                op_men_a_q;
-  logic                op_men_b_q;
-  logic                op_wen_q;
-  logic                op_ren_q;
-  logic [ADDR_W-1:0]   op_addr_q;
-  logic                op_data_q;
+  // operation of this cycle
+  logic                running;
+  logic                op_men_a;
+  logic                op_men_b;
   logic                op_read;
   logic                op_value;
+  logic [ADDR_W-1:0]   op_addr;
 
   // compare pipeline
   logic                check1_a_q;
@@ -95,7 +93,6 @@ module oru_bist
   logic                expect2_q;
   logic [NUM_MACROS-1:0] mismatch;
   logic [NUM_MACROS-1:0] fail_q;
-  logic [NUM_MACROS-1:0] result_q;
   logic                done_q;
   logic                fail_out_q;
 
@@ -254,24 +251,12 @@ module oru_bist
     end
   end
 
-  // issue one operation per cycle of the run
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      op_men_a_q <= 1'b0;
-      op_men_b_q <= 1'b0;
-      op_wen_q <= 1'b0;
-      op_ren_q <= 1'b0;
-      op_addr_q <= '0;
-      op_data_q <= 1'b0;
-    end else begin
-      op_men_a_q <= (state_q == STATE_RUN) & bist_mode & ~pass_q;
-      op_men_b_q <= (state_q == STATE_RUN) & bist_mode & pass_q;
-      op_wen_q <= ~op_read;
-      op_ren_q <= op_read;
-      op_addr_q <= descending ? ~index_q : index_q;
-      op_data_q <= op_value;
-    end
-  end
+  // Issue one operation per cycle of the run, straight from the march
+  // position. Pass 0 uses port A of every macro, pass 1 port B of the banks.
+  assign running = state_q == STATE_RUN;
+  assign op_men_a = running & ~pass_q;
+  assign op_men_b = running & pass_q;
+  assign op_addr = descending ? ~index_q : index_q;
 
   // follow each read to its capture flops
   always_ff @(posedge clk or negedge rst_n) begin
@@ -283,9 +268,9 @@ module oru_bist
       check2_b_q <= 1'b0;
       expect2_q <= 1'b0;
     end else begin
-      check1_a_q <= op_men_a_q & op_ren_q;
-      check1_b_q <= op_men_b_q & op_ren_q;
-      expect1_q <= op_data_q;
+      check1_a_q <= op_men_a & op_read;
+      check1_b_q <= op_men_b & op_read;
+      expect1_q <= op_value;
       check2_a_q <= check1_a_q;
       check2_b_q <= check1_b_q;
       expect2_q <= expect1_q;
@@ -309,23 +294,18 @@ module oru_bist
     assign mismatch[NUM_BANKS + c] = check2_a_q & a_bad;
   end
 
-  // collect failures and report at the end of the run
+  // Collect failures from the start of a run. The failing macros stay
+  // visible until the next run starts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_q <= '0;
-      result_q <= '0;
       done_q <= 1'b0;
       fail_out_q <= 1'b0;
     end else begin
       if ((state_q == STATE_READY) & (state_d == STATE_RUN)) begin
         fail_q <= '0;
-        result_q <= '0;
       end else if ((state_q == STATE_RUN) | (state_q == STATE_DRAIN)) begin
         fail_q <= fail_q | mismatch;
-      end
-
-      if ((state_q == STATE_DRAIN) & (state_d == STATE_DONE)) begin
-        result_q <= fail_q;
       end
 
       done_q <= (state_d == STATE_DONE);
@@ -335,31 +315,31 @@ module oru_bist
 
   assign bist_done = done_q;
   assign bist_fail = fail_out_q;
-  assign bist_result = result_q;
+  assign bist_result = fail_q;
   assign func_hold = func_hold_q;
 
   // fan the operation out to every macro
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_ports
     assign bank_bist_en[b] = bist_en_q;
-    assign bank_a_bist_men[b] = op_men_a_q;
-    assign bank_a_bist_wen[b] = op_wen_q;
-    assign bank_a_bist_ren[b] = op_ren_q;
-    assign bank_a_bist_addr[b] = op_addr_q;
-    assign bank_a_bist_din[b] = {WORD_W{op_data_q}};
-    assign bank_b_bist_men[b] = op_men_b_q;
-    assign bank_b_bist_wen[b] = op_wen_q;
-    assign bank_b_bist_ren[b] = op_ren_q;
-    assign bank_b_bist_addr[b] = op_addr_q;
-    assign bank_b_bist_din[b] = {WORD_W{op_data_q}};
+    assign bank_a_bist_men[b] = op_men_a;
+    assign bank_a_bist_wen[b] = ~op_read;
+    assign bank_a_bist_ren[b] = op_read;
+    assign bank_a_bist_addr[b] = op_addr;
+    assign bank_a_bist_din[b] = {WORD_W{op_value}};
+    assign bank_b_bist_men[b] = op_men_b;
+    assign bank_b_bist_wen[b] = ~op_read;
+    assign bank_b_bist_ren[b] = op_read;
+    assign bank_b_bist_addr[b] = op_addr;
+    assign bank_b_bist_din[b] = {WORD_W{op_value}};
   end
 
   for (genvar c = 0; c < 2; c++) begin : g_cal_ports
     assign cal_bist_en[c] = bist_en_q;
-    assign cal_bist_men[c] = op_men_a_q;
-    assign cal_bist_wen[c] = op_wen_q;
-    assign cal_bist_ren[c] = op_ren_q;
-    assign cal_bist_addr[c] = op_addr_q;
-    assign cal_bist_din[c] = {WORD_W{op_data_q}};
+    assign cal_bist_men[c] = op_men_a;
+    assign cal_bist_wen[c] = ~op_read;
+    assign cal_bist_ren[c] = op_read;
+    assign cal_bist_addr[c] = op_addr;
+    assign cal_bist_din[c] = {WORD_W{op_value}};
   end
 
 endmodule

@@ -3,69 +3,85 @@
 module oru_calendar
   import oru_pkg::*;
 (
-  input  logic                                             clk,
-  input  logic                                             rst_n,
-  input  logic                                             hold,
+  input  logic                                        clk,
+  input  logic                                        rst_n,
+  input  logic                                        hold,
 
   // time
-  input  logic [63:0]                                      time_ns,
+  input  logic [63:0]                                 time_ns,
 
   // list control
-  input  logic [NUM_PORTS-1:0][ENTRY_W-1:0]                admin_last,
-  input  logic [NUM_PORTS-1:0][63:0]                       admin_base,
-  input  logic [NUM_PORTS-1:0]                             change_req,
-  output logic [NUM_PORTS-1:0]                             change_pending,
-  output logic [NUM_PORTS-1:0]                             oper_valid,
-  output logic [NUM_PORTS-1:0]                             oper_sel,
-  output logic [NUM_PORTS-1:0][ENTRY_W-1:0]                oper_last,
-  output logic [NUM_PORTS-1:0][ENTRY_W-1:0]                oper_entry,
+  input  logic [NUM_PORTS-1:0][ENTRY_W-1:0]           admin_last,
+  input  logic [NUM_PORTS-1:0][63:0]                  admin_base,
+  input  logic [NUM_PORTS-1:0]                        change_req,
+  output logic [NUM_PORTS-1:0]                        change_pending,
+  output logic [NUM_PORTS-1:0]                        oper_valid,
+  output logic [NUM_PORTS-1:0]                        oper_sel,
+  output logic [NUM_PORTS-1:0][ENTRY_W-1:0]           oper_last,
+  output logic [NUM_PORTS-1:0][ENTRY_W-1:0]           oper_entry,
 
   // host list access
-  input  logic                                             host_req,
-  input  logic                                             host_write,
-  input  logic                                             host_oper,
-  input  logic [PORT_W-1:0]                                host_port,
-  input  logic [ENTRY_W-1:0]                               host_entry,
-  input  logic [WORD_W-1:0]                                host_wdata,
-  output logic                                             host_ack,
-  output logic [WORD_W-1:0]                                host_rdata,
-  output logic                                             host_error,
+  input  logic                                        host_req,
+  input  logic                                        host_write,
+  input  logic                                        host_oper,
+  input  logic [PORT_W-1:0]                           host_port,
+  input  logic [ENTRY_W-1:0]                          host_entry,
+  input  logic [WORD_W-1:0]                           host_wdata,
+  output logic                                        host_ack,
+  output logic [WORD_W-1:0]                           host_rdata,
+  output logic                                        host_error,
 
   // gate state to the matcher
-  output logic [NUM_PORTS-1:0][NUM_CLASSES-1:0]            gate_open,
-  output logic [NUM_PORTS-1:0][NUM_CLASSES-1:0]            gate_unlimited,
-  output logic [NUM_PORTS-1:0][NUM_CLASSES-1:0][WIN_W-1:0] gate_bytes,
+  output logic [NUM_PORTS-1:0][NUM_CLASSES-1:0]       gate_open,
+  output logic [NUM_PORTS-1:0][NUM_CLASSES-1:0][1:0]  gate_sel,
+  output logic [NUM_PORTS-1:0][WIN_W-1:0]             gate_short,
+  output logic [NUM_PORTS-1:0][WIN_W-1:0]             gate_long,
+  output logic [NUM_PORTS-1:0][WIN_W-1:0]             gate_base,
 
   // calendar memories
-  output logic [1:0]                                       cal_men,
-  output logic [1:0]                                       cal_wen,
-  output logic [1:0][ADDR_W-1:0]                           cal_addr,
-  output logic [1:0][WORD_W-1:0]                           cal_din,
-  input  logic [1:0][WORD_W-1:0]                           cal_dout_q
+  output logic [1:0]                                  cal_men,
+  output logic [1:0]                                  cal_wen,
+  output logic [1:0][ADDR_W-1:0]                      cal_addr,
+  output logic [1:0][WORD_W-1:0]                      cal_din,
+  input  logic [1:0][WORD_W-1:0]                      cal_dout_q
 );
 
-  // remaining time of an entry in ns, signed
-  localparam int REM_W = 26;
+  // entry ends in ns from the schedule time, signed
+  localparam int REM_W = 27;
 
-  // virtual time step per cycle
+  // The base distance is kept in bytes up to twice the window, so that a
+  // count of the window's maximum is still exact when it starts to fall.
+  localparam int BYTES_W = WIN_W + 1;
+
+  // base distance in ns, signed and saturated
+  localparam int GAP_W = 28;
+
+  // virtual time step per cycle, and the bits of time_ns that show a step
   localparam int DELTA_W = 4;
+  localparam int STEADY_W = 12;
+  localparam int LOW_W = 8;
   localparam logic [DELTA_W-1:0] DELTA_MAX = 4'd12;
 
-  // distance from an entry end to the admin base, saturated
-  localparam int GAP_W = 28;
-  localparam int DIST_W = 29;
+  // operations of the shared read path
+  localparam logic [1:0] OP_FETCH = 2'd0;
+  localparam logic [1:0] OP_CHECK = 2'd1;
+  localparam logic [1:0] OP_SCAN = 2'd2;
 
   // compensation of the decision pipeline
   localparam int LEAD_NS = 8 * TIME_LEAD_CYCLES;
 
-  // A port without a list has one open entry without end. While its change is
-  // pending, that entry is cut to the base once the base is less than 8 ms
-  // away, and held at 8 ms before, which keeps its window at the maximum.
-  localparam logic [REM_W-1:0] REM_INIT = REM_W'(1 << 23);
+  // A port without a list has one open entry without end. While its change
+  // is pending, that entry ends at the base once the base is this close, and
+  // is held this long before.
+  localparam logic [REM_W-1:0] REM_CAP = REM_W'(1 << 24);
+
+  // A walker asks for the entry after its lookahead this long before the
+  // current entry ends, so that the word arrives at the edge of the change.
+  localparam logic [REM_W-1:0] EARLY_NS = REM_W'(48);
 
   localparam logic [INTERVAL_W-1:0] MIN_INTERVAL = INTERVAL_W'(MIN_INTERVAL_NS);
 
-  // saturate remaining ns to window bytes
+  // saturate ns to window bytes
   function automatic logic [WIN_W-1:0] window_bytes(input logic [REM_W-1:0] ns);
     if (ns[REM_W-1]) begin
       return '0;
@@ -76,171 +92,225 @@ module oru_calendar
     end
   endfunction
 
-  // next entry of a list
-  function automatic logic [ENTRY_W-1:0] next_entry(input logic [ENTRY_W-1:0] entry, input logic [ENTRY_W-1:0] last);
-    if (entry == last) begin
-      return '0;
-    end else begin
-      return entry + 1'b1;
-    end
-  endfunction
-
   // time register and virtual time
   logic [63:0]        time_q;
   logic [63:0]        virtual_q;
-  logic [63:0]        virtual_d;
   logic [DELTA_W-1:0] delta_q;
+  logic [DELTA_W-1:0] delta_prev_q;
   logic [DELTA_W-1:0] delta_d;
-  logic               lag_borrow;
-  logic [63:6]        lag_high;
   logic [7:0]         lag_low;
-  logic               lag_negative;
   logic               lag_small;
-  logic [DELTA_W-1:0] lag_step;
   logic               near_q;
   logic               ahead_q;
   logic               active;
-  logic [DELTA_W:0]   virtual_low;
-  logic [63:DELTA_W]  virtual_high_next;
-  logic [63:0]        virtual_stepped;
-  logic [DELTA_W-1:0] delta_prev_q;
-  logic [DELTA_W-1:0] delta_next;
-  logic [DELTA_W:0]   delta_pair;
+  logic               synced_d;
+  logic [STEADY_W-1:0] time_low_q;
+  logic [STEADY_W-1:0] time_step;
+  logic               steady;
+  logic               synced_q;
+  logic               synced_walk_q;
+  logic [LOW_W:0]     virtual_low;
+  logic [63:LOW_W]    high_next_q;
+  logic [1:0]         high_moved_q;
+  logic               low_full_q;
+  logic               carry_wait;
+  logic [1:0]         byte_step;
 
-  // walker state seen by the fetch engine
-  logic [NUM_PORTS-1:0]             valid_all;
-  logic [NUM_PORTS-1:0]             sel_all;
-  logic [NUM_PORTS-1:0]             pending_all;
-  logic [NUM_PORTS-1:0]             armed_all;
-  logic [NUM_PORTS-1:0]             la1_valid_all;
-  logic [NUM_PORTS-1:0][REM_W-1:0]  tail_all;
-  logic [NUM_PORTS-1:0][ENTRY_W-1:0] cursor_entry_all;
-  logic [NUM_PORTS-1:0]             cursor_side_all;
-  logic [NUM_PORTS-1:0]             cursor_first_all;
-  logic [NUM_PORTS-1:0]             fetch_want;
-  logic [NUM_PORTS-1:0]             check_want;
-  logic [NUM_PORTS-1:0]             change;
-  logic [NUM_PORTS-1:0]             kill;
+  // walker state seen by the engine
+  logic [NUM_PORTS-1:0]              valid_all;
+  logic [NUM_PORTS-1:0]              sel_all;
+  logic [NUM_PORTS-1:0]              pending_all;
+  logic [NUM_PORTS-1:0]              checked_all;
+  logic [NUM_PORTS-1:0]              sdone_all;
+  logic [NUM_PORTS-1:0]              cut_all;
+  logic [NUM_PORTS-1:0]              next_valid_all;
+  logic [NUM_PORTS-1:0]              next_cut_all;
+  logic [NUM_PORTS-1:0]              next_first_all;
+  logic [NUM_PORTS-1:0][ENTRY_W-1:0] entry_all;
+  logic [NUM_PORTS-1:0][ENTRY_W-1:0] next_entry_all;
+  logic [NUM_PORTS-1:0][ENTRY_W-1:0] last_all;
+  logic [NUM_PORTS-1:0][REM_W-1:0]   rem_all;
+  logic [NUM_PORTS-1:0][REM_W-1:0]   next_end_all;
+  logic [NUM_PORTS-1:0]              fetch_want;
+  logic [NUM_PORTS-1:0]              check_want;
+  logic [NUM_PORTS-1:0]              place_want;
+  logic [NUM_PORTS-1:0]              change;
+  logic [NUM_PORTS-1:0]              kill;
 
   // slot arbitration
-  logic [PORT_W-1:0]   rr_q;
+  logic [PORT_W-1:0]    rr_q;
   logic [NUM_PORTS-1:0] want;
-  logic                want_fetch;
+  logic                 want_fetch;
+  logic                 want_check;
+  logic                 want_place;
   logic [NUM_PORTS-1:0] want_above;
-  logic [PORT_W-1:0]   pick_above;
-  logic [PORT_W-1:0]   pick_any;
-  logic                pick_found;
-  logic [PORT_W-1:0]   pick;
-  logic                engine_take;
-  logic                host_new;
-  logic                host_side;
-  logic                host_bad;
-  logic                host_take;
-  logic [3:0]          host_wait_q;
+  logic [PORT_W-1:0]    pick_above;
+  logic [PORT_W-1:0]    pick_any;
+  logic [PORT_W-1:0]    pick;
+  logic                 check_slot_q;
+  logic                 fetch_take;
+  logic                 scan_take;
+  logic                 check_take;
+  logic                 engine_take;
+  logic                 host_new;
+  logic                 host_side;
+  logic                 host_bad;
+  logic                 host_take;
+  logic [3:0]           host_wait_q;
+
+  // read target of the issued operation
+  logic [ENTRY_W-1:0]   tail_entry;
+  logic                 tail_cut;
+  logic                 tail_first;
+  logic [ENTRY_W-1:0]   target_entry;
+  logic                 target_side;
+  logic                 target_first;
+  logic                 target_check;
+
+  // admin list scan
+  logic                 scan_active_q;
+  logic                 scan_final_q;
+  logic [PORT_W-1:0]    scan_port_q;
+  logic [ENTRY_W-1:0]   scan_entry_q;
+  logic                 scan_want;
+  logic [NUM_PORTS-1:0] scan_need;
+  logic [PORT_W-1:0]    scan_next;
+  logic                 scan_last;
+
+  // issue stage
+  logic                 issue_valid_q;
+  logic                 issue_host_q;
+  logic [1:0]           issue_op_q;
+  logic [PORT_W-1:0]    issue_port_q;
+  logic [ENTRY_W-1:0]   issue_entry_q;
+  logic                 issue_last_q;
+  logic                 issue_read;
 
   // memory registers
-  logic [1:0]          mem_men_q;
-  logic [1:0]          mem_wen_q;
-  logic [ADDR_W-1:0]   mem_addr_q;
+  logic [1:0]           mem_men_q;
+  logic [1:0]           mem_wen_q;
+  logic [ADDR_W-1:0]    mem_addr_q;
 
   // host pipeline
-  logic                host_s1_q;
-  logic                host_s2_q;
-  logic                host_ack_q;
-  logic                host_error_q;
-  logic                host_side1_q;
-  logic                host_side2_q;
-  logic                host_side3_q;
+  logic                 host_s1_q;
+  logic                 host_s2_q;
+  logic                 host_ack_q;
+  logic                 host_error_q;
+  logic                 host_side1_q;
+  logic                 host_side2_q;
+  logic                 host_side3_q;
 
-  // fetch pipeline
-  logic                s1_valid_q;
-  logic [PORT_W-1:0]   s1_port_q;
-  logic                s1_check_q;
-  logic                s1_side_q;
-  logic                s1_first_q;
-  logic                s2_valid_q;
-  logic [PORT_W-1:0]   s2_port_q;
-  logic                s2_check_q;
-  logic                s2_side_q;
-  logic                s2_first_q;
-  logic                s3_valid_q;
-  logic [PORT_W-1:0]   s3_port_q;
-  logic                s3_check_q;
-  logic                s3_side_q;
-  logic                s3_first_q;
-  logic [NUM_PORTS-1:0] s4_hit_q;
-  logic                s4_store_q;
-  logic                s4_arm_q;
-  logic                s4_switch_q;
+  // engine pipeline
+  logic                 s1_valid_q;
+  logic [1:0]           s1_op_q;
+  logic [PORT_W-1:0]    s1_port_q;
+  logic [ENTRY_W-1:0]   s1_entry_q;
+  logic                 s1_side_q;
+  logic                 s1_first_q;
+  logic                 s1_check_q;
+  logic                 s1_last_q;
+  logic                 s2_valid_q;
+  logic [1:0]           s2_op_q;
+  logic [PORT_W-1:0]    s2_port_q;
+  logic [ENTRY_W-1:0]   s2_entry_q;
+  logic                 s2_side_q;
+  logic                 s2_first_q;
+  logic                 s2_check_q;
+  logic                 s2_last_q;
+  logic                 s3_valid_q;
+  logic [1:0]           s3_op_q;
+  logic [PORT_W-1:0]    s3_port_q;
+  logic [ENTRY_W-1:0]   s3_entry_q;
+  logic                 s3_side_q;
+  logic                 s3_first_q;
+  logic                 s3_check_q;
+  logic                 s3_last_q;
+  logic                 s4_valid_q;
+  logic [1:0]           s4_op_q;
+  logic [PORT_W-1:0]    s4_port_q;
+  logic [ENTRY_W-1:0]   s4_entry_q;
+  logic                 s4_first_q;
+  logic                 s4_last_q;
+  logic                 s4_cut_q;
+  logic                 s4_load_q;
+  logic                 s4_base_q;
   logic [NUM_CLASSES-1:0] s4_gates_q;
-  logic [INTERVAL_W-1:0] s4_len_q;
+  logic [REM_W-1:0]     s4_value_q;
+  logic [15:0]          s4_gap_q;
 
-  // base distance arithmetic
-  logic [63:0]         base_select_q;
-  logic [REM_W-1:0]    end_select_q;
-  logic [32:0]         gap_low_full;
-  logic [31:0]         gap_high_full;
-  logic                gap_high_zero;
-  logic                gap_high_ones;
-  logic                base_gap_over;
-  logic                base_gap_under;
-  logic [GAP_W-1:0]    base_gap;
-  logic [REM_W:0]      end_offset;
-  logic [31:0]         gap_low_q;
-  logic [31:0]         gap_high_q;
-  logic                gap_borrow_q;
-  logic [REM_W:0]      offset_q;
-  logic [DIST_W-1:0]   dist_q;
-  logic [GAP_W:0]      load_gap_q;
-  logic [REM_W-1:0]    fill_rel_q;
-  logic [REM_W-1:0]    s4_rel_q;
-  logic [REM_W-1:0]    fill_end;
-  logic                fill_near;
+  // shared subtractor
+  logic                 base_use;
+  logic [63:0]          minuend;
+  logic [32:0]          low_difference;
+  logic [31:0]          high_difference;
+  logic [31:0]          low_q;
+  logic                 borrow_q;
+  logic                 high_zero_q;
+  logic                 high_one_q;
+  logic                 high_ones_q;
+  logic                 high_sign_q;
+  logic                 base_used_q;
+  logic                 within_high;
+  logic                 within_low;
+  logic                 behind;
+  logic                 gap_over;
+  logic                 gap_under;
+  logic [GAP_W-1:0]     gap_clamped;
+  logic [GAP_W-1:0]     gap_q;
 
-  // fetch completion
+  // completion
   logic [WORD_W-1:0]     fetched;
   logic [INTERVAL_W-1:0] interval;
-  logic                  s3_live;
-  logic                  unarmed;
-  logic                  dist_reached;
-  logic                  dist_within;
-  logic                  cut_current;
-  logic                  cut_entry;
-  logic [INTERVAL_W-1:0] cut_len;
-  logic                  check_arm;
-  logic                  rem_load;
-  logic [GAP_W+1:0]      rem_total;
-  logic [REM_W-1:0]      rem_cut;
-  logic [REM_W-1:0]      rem_load_value;
-  logic                  rem_load_near;
+  logic [REM_W-1:0]      tail_q;
+  logic [INTERVAL_W-1:0] length;
+  logic [REM_W-1:0]      reach;
+  logic [GAP_W-1:0]      distance;
+  logic                  open_check;
+  logic                  cut_here;
+  logic                  reach_check;
+  logic                  cut;
+  logic [REM_W-1:0]      value;
+  logic [15:0]           gap_near;
+  logic                  done;
+  logic [REM_W-1:0]      bus_value;
+  logic [DELTA_W:0]      delta_pair;
+  logic [5:0]            bus_need;
+  logic [1:0]            bus_step;
+  logic [BYTES_W-1:0]    bus_bytes;
 
   // sample time at the pin
   always_ff @(posedge clk) begin
     time_q <= time_ns;
+    time_low_q <= time_q[STEADY_W-1:0];
   end
+
+  // The lag measurement is two cycles old and can be older, so a step of
+  // time_ns is also caught in the low bits of its increment. Such a step
+  // clears the measured nearness until the next measurement.
+  assign time_step = time_q[STEADY_W-1:0] - time_low_q;
+  assign steady = time_step <= STEADY_W'(DELTA_MAX);
 
   // Virtual time follows time_ns by at most 12 ns a cycle and never goes
   // back, so the walkers can fetch their entries after a forward step and keep
   // the schedule aligned to time_ns. With no list and no change on any port
   // it is loaded directly.
   assign active = |(valid_all | pending_all);
-  assign lag_borrow = time_q[5:0] < virtual_q[5:0];
-  assign lag_high = time_q[63:6] - virtual_q[63:6] - 58'(lag_borrow);
   assign lag_low = time_q[7:0] - virtual_q[7:0];
-  assign lag_negative = lag_low[7];
-  assign lag_small = lag_low < 8'(DELTA_MAX);
-  assign lag_step = lag_low[DELTA_W-1:0];
+  assign lag_small = lag_low <= 8'(DELTA_MAX);
 
-  // The low byte of the lag is exact while the full lag, checked one cycle
-  // earlier, was within 64 ns, which keeps the 64-bit subtraction out of the
-  // loop.
+  // The low byte of the lag is exact while the full lag, checked on the
+  // shared subtractor a few cycles earlier, was within 128 ns. The upper
+  // bits take their prepared increment, which is two cycles behind after
+  // they change, so a step that would carry then waits.
+  assign carry_wait = (|high_moved_q) & (virtual_q[LOW_W-1:0] > LOW_W'(255 - DELTA_MAX));
+
   always_comb begin
-    if (hold) begin
+    if (hold | ~active | carry_wait) begin
       delta_d = '0;
-    end else if (near_q & lag_negative) begin
+    end else if (near_q & lag_low[7]) begin
       delta_d = '0;
     end else if (near_q & lag_small) begin
-      delta_d = lag_step;
+      delta_d = lag_low[DELTA_W-1:0];
     end else if (near_q | ahead_q) begin
       delta_d = DELTA_MAX;
     end else begin
@@ -248,32 +318,43 @@ module oru_calendar
     end
   end
 
-  assign delta_next = active ? delta_d : '0;
-  assign delta_pair = {1'b0, delta_q} + {1'b0, delta_next};
+  assign synced_d = ~active | (near_q & ~lag_low[7] & lag_small & ~hold & ~carry_wait & steady);
 
-  // The step only carries into the upper bits, so their increment is
-  // prepared in parallel with the step.
-  assign virtual_low = {1'b0, virtual_q[DELTA_W-1:0]} + {1'b0, delta_d};
-  assign virtual_high_next = virtual_q[63:DELTA_W] + 1'b1;
-
-  assign virtual_stepped = virtual_low[DELTA_W] ? {virtual_high_next, virtual_low[DELTA_W-1:0]} : {virtual_q[63:DELTA_W], virtual_low[DELTA_W-1:0]};
-  assign virtual_d = active ? virtual_stepped : time_q;
+  assign virtual_low = {1'b0, virtual_q[LOW_W-1:0]} + {{(LOW_W-DELTA_W+1){1'b0}}, delta_d};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       virtual_q <= '0;
+      high_moved_q <= 2'b11;
       delta_q <= '0;
       delta_prev_q <= '0;
-      near_q <= 1'b0;
-      ahead_q <= 1'b0;
+      synced_q <= 1'b1;
+      synced_walk_q <= 1'b1;
     end else begin
-      virtual_q <= virtual_d;
-      delta_q <= delta_next;
+      if (!active) begin
+        virtual_q <= time_q;
+      end else if (virtual_low[LOW_W]) begin
+        virtual_q <= {high_next_q, virtual_low[LOW_W-1:0]};
+      end else begin
+        virtual_q[LOW_W-1:0] <= virtual_low[LOW_W-1:0];
+      end
+      high_moved_q <= {high_moved_q[0], ~active | virtual_low[LOW_W]};
+      delta_q <= delta_d;
       delta_prev_q <= delta_q;
-      near_q <= (&lag_high) | ~(|lag_high);
-      ahead_q <= ~lag_high[63];
+      synced_q <= synced_d;
+      synced_walk_q <= synced_q;
     end
   end
+
+  // prepare the increment of the upper bits, the upper half a cycle later
+  always_ff @(posedge clk) begin
+    high_next_q[LOW_W+27:LOW_W] <= virtual_q[LOW_W+27:LOW_W] + 1'b1;
+    low_full_q <= &virtual_q[LOW_W+27:LOW_W];
+    high_next_q[63:LOW_W+28] <= virtual_q[63:LOW_W+28] + 28'(low_full_q);
+  end
+
+  // bytes a byte count loses in one step, rounded up
+  assign byte_step = {delta_q > 4'd8, (delta_q != '0) & (delta_q <= 4'd8)};
 
   // accept change requests
   assign change = change_req & ~pending_all;
@@ -287,230 +368,86 @@ module oru_calendar
     logic [ENTRY_W-1:0]     last_q;
     logic [ENTRY_W-1:0]     entry_q;
     logic [NUM_CLASSES-1:0] gates_q;
+    logic                   cut_q;
 
     // change
     logic                   pending_q;
-    logic                   armed_q;
+    logic                   checked_q;
+    logic [BYTES_W-1:0]     base_bytes_q;
 
-    // unlimited window
+    // unlimited window and admin list scan
     logic [NUM_CLASSES-1:0] umask_q;
     logic                   full_q;
+    logic [NUM_CLASSES-1:0] smask_q;
+    logic                   sdone_q;
 
-    // Ends of the current entry (0) and of the lookahead entries (1 to 3), in
-    // ns from virtual time. Every end moves with virtual time, so an advance
-    // is a shift.
-    logic [REM_W-1:0]          rem_q;
-    logic [3:1][REM_W-1:0]     slot_end_q;
-    logic [3:1]                slot_valid_q;
-    logic [3:1]                slot_switch_q;
-    logic [3:1][NUM_CLASSES-1:0] slot_gates_q;
-    logic                      ends0_q;
-    logic                      ends1_q;
-
-    // fetch cursor
+    // Ends of the current and the lookahead entry in ns from the schedule
+    // time. Both move with virtual time.
+    logic [REM_W-1:0]       rem_q;
+    logic [REM_W-1:0]       next_end_q;
+    logic                   next_valid_q;
+    logic [NUM_CLASSES-1:0] next_gates_q;
+    logic [ENTRY_W-1:0]     next_entry_q;
+    logic                   next_cut_q;
+    logic                   next_first_q;
     logic                   busy_q;
-    logic [ENTRY_W-1:0]     cursor_entry_q;
-    logic                   cursor_side_q;
-    logic                   cursor_new_q;
-    logic                   cursor_first_q;
-
-    // next state
-    logic                   valid_d;
-    logic                   sel_d;
-    logic [ENTRY_W-1:0]     last_d;
-    logic [ENTRY_W-1:0]     entry_d;
-    logic [NUM_CLASSES-1:0] gates_d;
-    logic                   pending_d;
-    logic                   armed_d;
-    logic [NUM_CLASSES-1:0] umask_d;
-    logic                   full_d;
-    logic [REM_W-1:0]          rem_d;
-    logic [3:1][REM_W-1:0]     slot_end_d;
-    logic [3:1]                slot_valid_d;
-    logic [3:1]                slot_switch_d;
-    logic [3:1][NUM_CLASSES-1:0] slot_gates_d;
-    logic                      ends0_d;
-    logic                      ends1_d;
-    logic                   busy_d;
-    logic [ENTRY_W-1:0]     cursor_entry_d;
-    logic                   cursor_side_d;
-    logic                   cursor_new_d;
-    logic                   cursor_first_d;
+    logic                   checking_q;
+    logic                   early_q;
 
     // step
-    logic [3:0][REM_W-1:0]     end_q;
-    logic [3:0][REM_W-1:0]     end_left;
-    logic [3:0]                end_near;
-    logic                   walking;
+    logic                   ends;
     logic                   advance;
-    logic                   skip;
-    logic                   switch_first;
-    logic                   switch_second;
     logic                   switching;
-    logic                   wrap_first;
-    logic                   wrap_second;
-    logic [ENTRY_W-1:0]     entry_first;
-    logic [ENTRY_W-1:0]     entry_second;
-    logic [ENTRY_W-1:0]     last_first;
-    logic                   loaded;
-    logic                   done;
+    logic                   wrap;
+    logic                   changing;
+    logic                   done_here;
     logic                   fill;
-    logic [3:1]                shift_valid;
-    logic [3:1]                fill_slot;
-    logic [ENTRY_W-1:0]     cursor_last;
-    logic                   change_here;
-    logic [ENTRY_W-1:0]     admin_last_here;
+    logic                   check_load;
+    logic                   base_load;
+    logic                   scan_done;
+    logic [REM_W-1:0]       rem_step;
+    logic [REM_W-1:0]       next_step;
+    logic [BYTES_W-1:0]     bytes_step;
+    logic                   expired;
+    logic                   closed;
 
-    assign change_here = change[p];
-    assign admin_last_here = admin_last[p];
+    assign changing = change[p];
+    assign done_here = s4_valid_q & (s4_port_q == PORT_W'(p)) & ~kill[p];
+    assign fill = done_here & (s4_op_q == OP_FETCH) & (~next_valid_q | advance);
+    assign check_load = done_here & (s4_op_q == OP_CHECK) & s4_load_q;
+    assign base_load = done_here & s4_base_q;
+    assign scan_done = done_here & (s4_op_q == OP_SCAN);
 
-    // move every end with virtual time
-    assign end_q = {slot_end_q, rem_q};
+    // The current entry has ended once its end is within this step.
+    assign ends = rem_q[REM_W-1] | ((rem_q[REM_W-2:DELTA_W] == '0) & (rem_q[DELTA_W-1:0] <= delta_q));
+    assign advance = ends & next_valid_q;
+    assign switching = advance & next_first_q;
+    assign wrap = ~next_first_q & (next_entry_q == '0);
 
-    for (genvar i = 0; i < 4; i++) begin : g_end
-      assign end_left[i] = end_q[i] - REM_W'(delta_q);
-      assign end_near[i] = $signed(end_q[i]) <= $signed(REM_W'(delta_pair));
-    end
+    // move both ends and the base distance with virtual time
+    assign rem_step = rem_q - REM_W'(delta_q);
+    assign next_step = next_end_q - REM_W'(delta_q);
+    assign bytes_step = (base_bytes_q >= BYTES_W'(byte_step)) ? base_bytes_q - BYTES_W'(byte_step) : '0;
 
-    // An entry cut by the base can be shorter than one step, so the walker
-    // may pass two entries in one cycle.
-    assign walking = valid_q | pending_q;
-    assign advance = walking & slot_valid_q[1] & ends0_q;
-    assign skip = advance & slot_valid_q[2] & ends1_q;
-    assign switch_first = advance & slot_switch_q[1];
-    assign switch_second = skip & slot_switch_q[2];
-    assign switching = switch_first | switch_second;
-
-    // number the entries after one and two steps
-    assign wrap_first = ~slot_switch_q[1] & (entry_q == last_q);
-    assign entry_first = slot_switch_q[1] ? '0 : next_entry(entry_q, last_q);
-    assign last_first = slot_switch_q[1] ? admin_last_here : last_q;
-    assign wrap_second = ~slot_switch_q[2] & (entry_first == last_first);
-    assign entry_second = slot_switch_q[2] ? '0 : next_entry(entry_first, last_first);
-
-    // decode this port's fetch completions
-    assign loaded = rem_load & (s3_port_q == PORT_W'(p));
-    assign done = s4_hit_q[p] & ~kill[p];
-    assign fill = done & s4_store_q;
-
-    // A fetched entry goes to the first free slot after this cycle's shift.
-    assign shift_valid = skip ? (slot_valid_q >> 2) : (advance ? (slot_valid_q >> 1) : slot_valid_q);
-    assign fill_slot = {3{fill}} & ~shift_valid & {shift_valid[2:1], 1'b1};
-
-    // shift and fill the lookahead slots
-    always_comb begin
-      slot_switch_d = slot_switch_q;
-      slot_gates_d = slot_gates_q;
-      slot_end_d = end_left[3:1];
-      ends1_d = end_near[1];
-
-      if (skip) begin
-        slot_switch_d[1] = slot_switch_q[3];
-        slot_gates_d[1] = slot_gates_q[3];
-        slot_end_d[1] = end_left[3];
-        ends1_d = end_near[3];
-      end else if (advance) begin
-        slot_switch_d[2:1] = slot_switch_q[3:2];
-        slot_gates_d[2:1] = slot_gates_q[3:2];
-        slot_end_d[2:1] = end_left[3:2];
-        ends1_d = end_near[2];
-      end
-
-      for (int i = 1; i < 4; i++) begin
-        if (fill_slot[i]) begin
-          slot_switch_d[i] = s4_switch_q;
-          slot_gates_d[i] = s4_gates_q;
-          slot_end_d[i] = fill_end;
-        end
-      end
-
-      if (fill_slot[1]) begin
-        ends1_d = fill_near;
-      end
-
-      slot_valid_d = change_here ? '0 : (shift_valid | fill_slot);
-    end
-
-    // step the current entry
-    always_comb begin
-      if (change_here & ~valid_q) begin
-        rem_d = REM_INIT;
-        ends0_d = 1'b0;
-      end else if (loaded) begin
-        rem_d = rem_load_value;
-        ends0_d = rem_load_near;
-      end else if (skip) begin
-        rem_d = end_left[2];
-        ends0_d = end_near[2];
-      end else if (advance) begin
-        rem_d = end_left[1];
-        ends0_d = end_near[1];
-      end else if (walking) begin
-        rem_d = end_left[0];
-        ends0_d = end_near[0];
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rem_q <= '0;
+        next_end_q <= '0;
+        base_bytes_q <= '0;
       end else begin
-        rem_d = rem_q;
-        ends0_d = $signed(rem_q) <= $signed(REM_W'(delta_next));
+        if (check_load) begin
+          rem_q <= bus_value;
+        end else if (advance) begin
+          rem_q <= next_step;
+        end else begin
+          rem_q <= rem_step;
+        end
+        next_end_q <= fill ? bus_value : next_step;
+        base_bytes_q <= base_load ? bus_bytes : bytes_step;
       end
     end
 
     // follow the entry, list and change
-    always_comb begin
-      gates_d = gates_q;
-      entry_d = entry_q;
-      last_d = last_q;
-      umask_d = umask_q;
-      full_d = full_q;
-
-      if (skip) begin
-        gates_d = slot_gates_q[2];
-        entry_d = entry_second;
-        last_d = slot_switch_q[2] ? admin_last_here : last_first;
-        umask_d = slot_switch_q[2] ? slot_gates_q[2] : ((switch_first ? '1 : umask_q) & slot_gates_q[1] & slot_gates_q[2]);
-        full_d = ~slot_switch_q[2] & (wrap_second | (~switch_first & (full_q | wrap_first)));
-      end else if (advance) begin
-        gates_d = slot_gates_q[1];
-        entry_d = entry_first;
-        last_d = last_first;
-        umask_d = (switch_first ? '1 : umask_q) & slot_gates_q[1];
-        full_d = ~switch_first & (full_q | wrap_first);
-      end
-
-      valid_d = valid_q | switching;
-      sel_d = sel_q ^ switching;
-      pending_d = change_here | (pending_q & ~switching);
-      armed_d = ~change_here & ~switching & (armed_q | (done & s4_arm_q));
-    end
-
-    // aim the fetch cursor
-    assign cursor_last = cursor_new_q ? admin_last_here : last_q;
-
-    always_comb begin
-      cursor_entry_d = cursor_entry_q;
-      cursor_side_d = cursor_side_q;
-      cursor_new_d = cursor_new_q & ~switching;
-      cursor_first_d = cursor_first_q;
-
-      if (change_here) begin
-        cursor_entry_d = next_entry(entry_d, last_q);
-        cursor_side_d = sel_q;
-        cursor_new_d = 1'b0;
-        cursor_first_d = 1'b0;
-      end else if (done & s4_arm_q) begin
-        cursor_entry_d = '0;
-        cursor_side_d = ~sel_q;
-        cursor_new_d = 1'b1;
-        cursor_first_d = 1'b1;
-      end else if (fill) begin
-        cursor_entry_d = next_entry(cursor_entry_q, cursor_last);
-        cursor_first_d = 1'b0;
-      end
-    end
-
-    // keep one fetch in flight per port
-    assign busy_d = ~kill[p] & ((busy_q & ~done) | (engine_take & (pick == PORT_W'(p))));
-
-    // register the control state
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         valid_q <= 1'b0;
@@ -518,64 +455,109 @@ module oru_calendar
         last_q <= '0;
         entry_q <= '0;
         gates_q <= '1;
+        cut_q <= 1'b0;
         pending_q <= 1'b0;
-        armed_q <= 1'b0;
+        checked_q <= 1'b0;
         umask_q <= '0;
         full_q <= 1'b0;
-        rem_q <= REM_INIT;
-        slot_valid_q <= '0;
-        ends0_q <= 1'b0;
-        ends1_q <= 1'b0;
+        smask_q <= '1;
+        sdone_q <= 1'b0;
+        next_valid_q <= 1'b0;
+        next_gates_q <= '0;
+        next_entry_q <= '0;
+        next_cut_q <= 1'b0;
+        next_first_q <= 1'b0;
         busy_q <= 1'b0;
-        cursor_entry_q <= '0;
-        cursor_side_q <= 1'b0;
-        cursor_new_q <= 1'b0;
-        cursor_first_q <= 1'b0;
+        checking_q <= 1'b0;
+        early_q <= 1'b0;
       end else begin
-        valid_q <= valid_d;
-        sel_q <= sel_d;
-        last_q <= last_d;
-        entry_q <= entry_d;
-        gates_q <= gates_d;
-        pending_q <= pending_d;
-        armed_q <= armed_d;
-        umask_q <= umask_d;
-        full_q <= full_d;
-        rem_q <= rem_d;
-        slot_valid_q <= slot_valid_d;
-        ends0_q <= ends0_d;
-        ends1_q <= ends1_d;
-        busy_q <= busy_d;
-        cursor_entry_q <= cursor_entry_d;
-        cursor_side_q <= cursor_side_d;
-        cursor_new_q <= cursor_new_d;
-        cursor_first_q <= cursor_first_d;
+        // take the lookahead entry
+        if (advance) begin
+          gates_q <= next_gates_q;
+          entry_q <= next_entry_q;
+          cut_q <= next_cut_q;
+          if (switching) begin
+            umask_q <= sdone_q ? smask_q : next_gates_q;
+            full_q <= sdone_q;
+          end else begin
+            umask_q <= umask_q & next_gates_q;
+            full_q <= full_q | wrap;
+          end
+        end
+
+        // make the admin list operational
+        if (switching) begin
+          valid_q <= 1'b1;
+          sel_q <= ~sel_q;
+          last_q <= admin_last[p];
+        end
+
+        if (changing) begin
+          pending_q <= 1'b1;
+        end else if (switching) begin
+          pending_q <= 1'b0;
+        end
+
+        // store a fetched entry
+        if (fill) begin
+          next_gates_q <= s4_gates_q;
+          next_entry_q <= s4_entry_q;
+          next_cut_q <= s4_cut_q;
+          next_first_q <= s4_first_q;
+        end
+        next_valid_q <= ~changing & (fill | (next_valid_q & ~advance));
+
+        // place the base in the current entry
+        if (changing) begin
+          checked_q <= 1'b0;
+        end else if (done_here & (s4_op_q == OP_CHECK)) begin
+          checked_q <= 1'b1;
+        end
+        if (check_load & s4_cut_q) begin
+          cut_q <= 1'b1;
+        end
+
+        // AND the gates of the admin list
+        if (changing) begin
+          smask_q <= '1;
+          sdone_q <= 1'b0;
+        end else if (scan_done) begin
+          smask_q <= smask_q & s4_gates_q;
+          sdone_q <= sdone_q | s4_last_q;
+        end
+
+        // A current entry within one step of the early limit is within it in
+        // the next cycle.
+        early_q <= $signed(rem_q) <= $signed(EARLY_NS + REM_W'(8));
+
+        // Keep one fetch and one check of the port in flight. A repeated check
+        // only refreshes the base distance, so it may run beside a fetch.
+        busy_q <= ~kill[p] & ((busy_q & ~(done_here & (s4_op_q == OP_FETCH))) | (fetch_take & (pick == PORT_W'(p))));
+        checking_q <= ~kill[p] & ((checking_q & ~(done_here & (s4_op_q == OP_CHECK))) | (check_take & (pick == PORT_W'(p))));
       end
     end
 
-    // register the lookahead data, qualified by the valid bits
-    always_ff @(posedge clk) begin
-      slot_end_q <= slot_end_d;
-      slot_switch_q <= slot_switch_d;
-      slot_gates_q <= slot_gates_d;
-    end
-
     // request fetches and base checks
-    assign fetch_want[p] = (valid_q | armed_q) & ~(&slot_valid_q) & ~busy_q;
-    assign check_want[p] = pending_q & ~valid_q & ~armed_q & ~busy_q;
+    assign fetch_want[p] = ~busy_q & ~hold & (valid_q | pending_q) & (checked_q | ~pending_q) & (valid_q | cut_q | next_valid_q) &
+                           (~next_valid_q | (synced_walk_q & early_q));
+    assign check_want[p] = ~busy_q & ~checking_q & ~hold & pending_q;
+    assign place_want[p] = check_want[p] & ~checked_q;
 
     // show the state to the engine
     assign valid_all[p] = valid_q;
     assign sel_all[p] = sel_q;
     assign pending_all[p] = pending_q;
-    assign armed_all[p] = armed_q;
-    assign la1_valid_all[p] = slot_valid_q[1];
-    assign cursor_entry_all[p] = cursor_entry_q;
-    assign cursor_side_all[p] = cursor_side_q;
-    assign cursor_first_all[p] = cursor_first_q;
-
-    // find the end of the last known entry, which the next fetch follows
-    assign tail_all[p] = slot_valid_q[2] ? slot_end_q[2] : (slot_valid_q[1] ? slot_end_q[1] : rem_q);
+    assign checked_all[p] = checked_q;
+    assign sdone_all[p] = sdone_q;
+    assign cut_all[p] = cut_q;
+    assign next_valid_all[p] = next_valid_q;
+    assign next_cut_all[p] = next_cut_q;
+    assign next_first_all[p] = next_first_q;
+    assign entry_all[p] = entry_q;
+    assign next_entry_all[p] = next_entry_q;
+    assign last_all[p] = last_q;
+    assign rem_all[p] = rem_q;
+    assign next_end_all[p] = next_end_q;
 
     // report the list status
     assign change_pending[p] = pending_q;
@@ -584,18 +566,49 @@ module oru_calendar
     assign oper_last[p] = last_q;
     assign oper_entry[p] = entry_q;
 
+    // Gates close after a step of time_ns, until a change request has placed
+    // its base, and while an ended entry waits for its successor, because the
+    // walker then cannot bound the window.
+    assign expired = rem_q[REM_W-1] | (rem_q == '0);
+    assign closed = ((valid_q | pending_q) & ~synced_walk_q) | (pending_q & ~checked_q) | ((valid_q | cut_q) & expired);
+
     // drive the window of each class
+    assign gate_short[p] = window_bytes(rem_q);
+    assign gate_long[p] = window_bytes(next_end_q);
+    assign gate_base[p] = (pending_q & ~base_bytes_q[WIN_W]) ? base_bytes_q[WIN_W-1:0] : '1;
+
     for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_class
-      assign gate_open[p][c] = gates_q[c];
-      assign gate_unlimited[p][c] = ~pending_q & (~valid_q | (full_q & umask_q[c]));
-      assign gate_bytes[p][c] = (slot_valid_q[1] & slot_gates_q[1][c]) ? window_bytes(slot_end_q[1]) : window_bytes(rem_q);
+      logic unlimited;
+      logic to_base;
+      logic to_next;
+
+      assign unlimited = ~pending_q & (~valid_q | (full_q & umask_q[c]));
+      assign to_base = pending_q & valid_q & ~cut_q & full_q & umask_q[c];
+      assign to_next = next_valid_q & next_gates_q[c];
+
+      assign gate_open[p][c] = gates_q[c] & ~closed;
+      assign gate_sel[p][c] = (unlimited | to_base) ? {1'b1, unlimited} : {1'b0, to_next};
     end
   end
 
-  // Walker fetches go first, then the host, then the base checks of ports
-  // without a list. A host access that has waited 8 cycles takes the slot.
+  // Walker fetches go first, then the check that places a new base, the
+  // host, the other base checks and the admin list scan. A host access that
+  // has waited 8 cycles takes the slot. Repeated checks never take two
+  // cycles in a row, so the shared subtractor also follows the lag of
+  // virtual time.
   assign want_fetch = |fetch_want;
-  assign want = want_fetch ? fetch_want : check_want;
+  assign want_place = |place_want;
+  assign want_check = check_slot_q & (|check_want);
+
+  always_comb begin
+    if (want_fetch) begin
+      want = fetch_want;
+    end else if (want_place) begin
+      want = place_want;
+    end else begin
+      want = check_want;
+    end
+  end
 
   // pick round robin from the port after the last one served
   always_comb begin
@@ -616,20 +629,110 @@ module oru_calendar
     end
   end
 
-  assign pick_found = |want;
   assign pick = (|want_above) ? pick_above : pick_any;
 
-  assign host_new = host_req & ~host_s1_q & ~host_s2_q & ~host_ack_q;
+  assign host_new = host_req & ~issue_host_q & ~host_s1_q & ~host_s2_q & ~host_ack_q;
   assign host_side = host_oper ? sel_all[host_port] : ~sel_all[host_port];
   assign host_bad = hold | (host_write & host_oper) | (host_write & ~host_oper & pending_all[host_port]);
-  assign host_take = host_new & ~host_bad & (host_wait_q[3] | ~want_fetch);
-  assign engine_take = ~hold & ~host_take & pick_found;
+  assign host_take = host_new & ~host_bad & (host_wait_q[3] | ~(want_fetch | want_place));
+  assign fetch_take = ~hold & ~host_take & want_fetch;
+  assign check_take = ~hold & ~host_take & ~want_fetch & (want_place | want_check);
+  assign scan_take = ~hold & ~host_take & ~want_fetch & ~want_place & ~want_check & scan_want;
+  assign engine_take = fetch_take | scan_take | check_take;
 
-  // count the host wait and remember the last port
+  // register the choice of the slot
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid_q <= 1'b0;
+      issue_host_q <= 1'b0;
+    end else begin
+      issue_valid_q <= engine_take & ~kill[scan_take ? scan_port_q : pick];
+      issue_host_q <= host_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_take) begin
+      issue_op_q <= OP_SCAN;
+      issue_port_q <= scan_port_q;
+    end else begin
+      issue_op_q <= check_take ? OP_CHECK : OP_FETCH;
+      issue_port_q <= pick;
+    end
+    issue_entry_q <= scan_entry_q;
+    issue_last_q <= scan_last;
+  end
+
+  // A cut entry is followed by the admin list's entry 0, and that entry by
+  // the next one of the admin list. Other entries follow in their own list.
+  // A scan reads the admin list.
+  assign tail_entry = next_valid_all[issue_port_q] ? next_entry_all[issue_port_q] : entry_all[issue_port_q];
+  assign tail_cut = next_valid_all[issue_port_q] ? next_cut_all[issue_port_q] : cut_all[issue_port_q];
+  assign tail_first = next_valid_all[issue_port_q] & next_first_all[issue_port_q];
+
+  always_comb begin
+    if (issue_op_q == OP_SCAN) begin
+      target_entry = issue_entry_q;
+    end else if (tail_cut) begin
+      target_entry = '0;
+    end else if (tail_first) begin
+      target_entry = ENTRY_W'(admin_last[issue_port_q] != '0);
+    end else if (tail_entry == last_all[issue_port_q]) begin
+      target_entry = '0;
+    end else begin
+      target_entry = tail_entry + 1'b1;
+    end
+  end
+
+  assign target_side = sel_all[issue_port_q] ^ (tail_cut | tail_first | (issue_op_q == OP_SCAN));
+  assign target_first = tail_cut;
+  assign target_check = pending_all[issue_port_q] & ~tail_cut & ~tail_first;
+
+  // Scan one pending port's admin list at a time, in slots nobody else
+  // wants. The scan stops when the change takes effect.
+  assign scan_need = pending_all & ~sdone_all;
+
+  always_comb begin
+    scan_next = '0;
+    for (int q = NUM_PORTS - 1; q >= 0; q--) begin
+      if (scan_need[q]) begin
+        scan_next = PORT_W'(q);
+      end
+    end
+  end
+
+  assign scan_want = scan_active_q & ~scan_final_q & pending_all[scan_port_q];
+  assign scan_last = scan_entry_q == admin_last[scan_port_q];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_active_q <= 1'b0;
+      scan_final_q <= 1'b0;
+      scan_port_q <= '0;
+      scan_entry_q <= '0;
+    end else begin
+      if (hold | (scan_active_q & ~pending_all[scan_port_q])) begin
+        scan_active_q <= 1'b0;
+      end else if (!scan_active_q) begin
+        scan_active_q <= |scan_need;
+        scan_final_q <= 1'b0;
+        scan_port_q <= scan_next;
+        scan_entry_q <= '0;
+      end else if (scan_take) begin
+        scan_final_q <= scan_last;
+        scan_entry_q <= scan_entry_q + 1'b1;
+      end else if (scan_final_q & done & (s4_op_q == OP_SCAN) & s4_last_q) begin
+        scan_active_q <= 1'b0;
+      end
+    end
+  end
+
+  // count the host wait, remember the last port and space the checks
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_wait_q <= '0;
       rr_q <= '0;
+      check_slot_q <= 1'b0;
     end else begin
       if (host_new & ~host_bad & ~host_take) begin
         host_wait_q <= host_wait_q + {3'b000, ~host_wait_q[3]};
@@ -637,13 +740,17 @@ module oru_calendar
         host_wait_q <= '0;
       end
 
-      if (engine_take) begin
+      if (fetch_take | check_take) begin
         rr_q <= pick;
       end
+
+      check_slot_q <= ~check_take;
     end
   end
 
   // drive the memories
+  assign issue_read = issue_valid_q & (issue_op_q != OP_CHECK) & ~kill[issue_port_q];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_men_q <= '0;
@@ -651,20 +758,20 @@ module oru_calendar
     end else begin
       mem_men_q <= '0;
       mem_wen_q <= '0;
-      if (host_take) begin
+      if (issue_host_q & ~hold) begin
         mem_men_q[host_side] <= 1'b1;
         mem_wen_q[host_side] <= host_write;
-      end else if (engine_take & want_fetch) begin
-        mem_men_q[cursor_side_all[pick]] <= 1'b1;
+      end else if (issue_read) begin
+        mem_men_q[target_side] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (host_take) begin
+    if (issue_host_q) begin
       mem_addr_q <= {host_port, host_entry};
     end else begin
-      mem_addr_q <= {pick, cursor_entry_all[pick]};
+      mem_addr_q <= {issue_port_q, target_entry};
     end
   end
 
@@ -685,7 +792,7 @@ module oru_calendar
       host_ack_q <= 1'b0;
       host_error_q <= 1'b0;
     end else begin
-      host_s1_q <= host_take;
+      host_s1_q <= issue_host_q;
       host_s2_q <= host_s1_q;
       host_ack_q <= host_s2_q | (host_new & host_bad);
       host_error_q <= (host_new & host_bad) | (host_s2_q & hold);
@@ -702,101 +809,144 @@ module oru_calendar
   assign host_error = host_error_q;
   assign host_rdata = cal_dout_q[host_side3_q];
 
-  // carry the fetch pipeline
+  // carry the engine pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid_q <= 1'b0;
       s2_valid_q <= 1'b0;
       s3_valid_q <= 1'b0;
-      s4_hit_q <= '0;
+      s4_valid_q <= 1'b0;
     end else begin
-      s1_valid_q <= engine_take & ~kill[pick];
+      s1_valid_q <= issue_valid_q & ~kill[issue_port_q];
       s2_valid_q <= s1_valid_q & ~kill[s1_port_q];
       s3_valid_q <= s2_valid_q & ~kill[s2_port_q];
-      for (int q = 0; q < NUM_PORTS; q++) begin
-        s4_hit_q[q] <= s3_live & (s3_port_q == PORT_W'(q));
-      end
+      s4_valid_q <= s3_valid_q & ~kill[s3_port_q];
     end
   end
 
   always_ff @(posedge clk) begin
-    base_select_q <= admin_base[pick];
-    end_select_q <= tail_all[pick];
-    s1_port_q <= pick;
-    s1_check_q <= ~want_fetch;
-    s1_side_q <= cursor_side_all[pick];
-    s1_first_q <= cursor_first_all[pick];
+    s1_op_q <= issue_op_q;
+    s1_port_q <= issue_port_q;
+    s1_entry_q <= target_entry;
+    s1_side_q <= target_side;
+    s1_first_q <= target_first;
+    s1_check_q <= target_check;
+    s1_last_q <= issue_last_q;
+    s2_op_q <= s1_op_q;
     s2_port_q <= s1_port_q;
-    s2_check_q <= s1_check_q;
+    s2_entry_q <= s1_entry_q;
     s2_side_q <= s1_side_q;
     s2_first_q <= s1_first_q;
+    s2_check_q <= s1_check_q;
+    s2_last_q <= s1_last_q;
+    s3_op_q <= s2_op_q;
     s3_port_q <= s2_port_q;
-    s3_check_q <= s2_check_q;
+    s3_entry_q <= s2_entry_q;
     s3_side_q <= s2_side_q;
     s3_first_q <= s2_first_q;
+    s3_check_q <= s2_check_q;
+    s3_last_q <= s2_last_q;
   end
 
-  // Stage 1: the base against virtual time, and the end of the entry that the
-  // fetched one follows. Both move with virtual time, so their difference is
-  // fixed until the port advances or takes a fetch. The base and the end were
-  // picked a cycle earlier, so the end has moved by the last two steps. The
-  // two halves of the base are joined in the next stage.
-  assign gap_low_full = {1'b0, base_select_q[31:0]} - {1'b0, virtual_q[31:0]};
-  assign gap_high_full = base_select_q[63:32] - virtual_q[63:32];
-  assign end_offset = {end_select_q[REM_W-1], end_select_q} + (REM_W+1)'(LEAD_NS) - (REM_W+1)'(delta_q) - (REM_W+1)'(delta_prev_q);
+  // Stage 1: the base against virtual time, in two halves whose join waits
+  // a cycle. Without a base operation the subtractor measures the lag of
+  // virtual time.
+  assign base_use = s1_valid_q & ((s1_op_q == OP_CHECK) | ((s1_op_q == OP_FETCH) & s1_check_q));
+  assign minuend = base_use ? admin_base[s1_port_q] : time_q;
+  assign low_difference = {1'b0, minuend[31:0]} - {1'b0, virtual_q[31:0]};
+  assign high_difference = minuend[63:32] - virtual_q[63:32];
 
   always_ff @(posedge clk) begin
-    gap_low_q <= gap_low_full[31:0];
-    gap_borrow_q <= gap_low_full[32];
-    gap_high_q <= gap_high_full;
-    offset_q <= end_offset;
+    low_q <= low_difference[31:0];
+    borrow_q <= low_difference[32];
+    high_zero_q <= high_difference == '0;
+    high_one_q <= high_difference == 32'd1;
+    high_ones_q <= &high_difference;
+    high_sign_q <= high_difference[31];
+    base_used_q <= base_use;
   end
 
-  // Stage 2: saturate the gap, then find the distance from that end to the
-  // base, and the time left to the base as seen one cycle later
-  assign gap_high_zero = ((gap_high_q == '0) & ~gap_borrow_q) | ((gap_high_q == 32'd1) & gap_borrow_q);
-  assign gap_high_ones = ((gap_high_q == '1) & ~gap_borrow_q) | ((gap_high_q == '0) & gap_borrow_q);
-  assign base_gap_over = gap_high_zero ? (|gap_low_q[31:GAP_W-1]) : (~gap_high_ones & ~gap_high_q[31]);
-  assign base_gap_under = gap_high_ones ? ~(&gap_low_q[31:GAP_W-1]) : (~gap_high_zero & gap_high_q[31]);
-  assign base_gap = base_gap_over ? {1'b0, {(GAP_W-1){1'b1}}} : (base_gap_under ? {1'b1, {(GAP_W-1){1'b0}}} : gap_low_q[GAP_W-1:0]);
+  // Stage 2: join and saturate the halves, giving the distance to the base
+  // in the walkers' time of the next cycle.
+  assign within_high = (high_zero_q & ~borrow_q) | (high_one_q & borrow_q);
+  assign within_low = (high_ones_q & ~borrow_q) | (high_zero_q & borrow_q);
+  assign behind = high_sign_q | (high_zero_q & borrow_q);
+  assign gap_over = within_high ? (|low_q[31:GAP_W-2]) : (~within_low & ~behind);
+  assign gap_under = within_low ? ~(&low_q[31:GAP_W-2]) : (~within_high & behind);
+  assign gap_clamped = gap_over ? {2'b00, {(GAP_W-2){1'b1}}} : (gap_under ? {2'b11, {(GAP_W-2){1'b0}}} : low_q[GAP_W-1:0]);
 
   always_ff @(posedge clk) begin
-    dist_q <= DIST_W'($signed(base_gap)) - DIST_W'($signed(offset_q));
-    load_gap_q <= (GAP_W+1)'($signed(base_gap)) - (GAP_W+1)'(LEAD_NS) - (GAP_W+1)'(delta_q);
-    fill_rel_q <= offset_q[REM_W-1:0] - REM_W'(LEAD_NS) - REM_W'(delta_q);
+    gap_q <= gap_clamped - GAP_W'(LEAD_NS) - GAP_W'(delta_q);
   end
 
-  // Stage 3: the word is in the capture flops. Cut the entry that contains
-  // the base and aim the cursor at the admin list.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      near_q <= 1'b0;
+      ahead_q <= 1'b0;
+    end else if (!base_used_q) begin
+      near_q <= steady & ((within_high & ~(|low_q[31:7])) | (within_low & (&low_q[31:7])));
+      ahead_q <= ~behind;
+    end else begin
+      near_q <= steady & near_q;
+    end
+  end
+
+  // Take the end of the last known entry a cycle early. The walker moves
+  // it by one step before the next stage.
+  always_ff @(posedge clk) begin
+    tail_q <= next_valid_all[s2_port_q] ? next_end_all[s2_port_q] : rem_all[s2_port_q];
+  end
+
+  // Stage 3: the word is in the capture flops. The fetched entry ends its
+  // length after the last known one, and is cut if the base comes first. A
+  // check cuts the current entry, or for a port without a list the open
+  // entry, at the base, and at once if the base has passed.
   assign fetched = cal_dout_q[s3_side_q];
   assign interval = (fetched[INTERVAL_W-1:0] < MIN_INTERVAL) ? MIN_INTERVAL : fetched[INTERVAL_W-1:0];
-  assign s3_live = s3_valid_q & ~kill[s3_port_q];
-  assign unarmed = pending_all[s3_port_q] & ~armed_all[s3_port_q];
-  assign dist_reached = $signed(dist_q) <= 0;
-  assign dist_within = $signed(dist_q) <= $signed(DIST_W'(interval));
-  assign cut_current = ~s3_check_q & unarmed & ~la1_valid_all[s3_port_q] & dist_reached;
-  assign cut_entry = ~s3_check_q & unarmed & ~cut_current & dist_within;
-  assign cut_len = dist_reached ? '0 : dist_q[INTERVAL_W-1:0];
+  assign length = (s3_op_q == OP_CHECK) ? '0 : interval;
 
-  // A cut current entry ends at the base, or at once if the base has passed.
-  assign rem_total = (GAP_W+2)'($signed(load_gap_q)) - (GAP_W+2)'(delta_q);
-  assign rem_cut = rem_total[GAP_W+1] ? '0 : rem_total[REM_W-1:0];
-  assign check_arm = s3_check_q & ($signed(rem_total) <= $signed((GAP_W+2)'(REM_INIT)));
-  assign rem_load = s3_live & (cut_current | s3_check_q);
-  assign rem_load_value = (s3_check_q & ~check_arm) ? REM_INIT : rem_cut;
-  assign rem_load_near = rem_load_value <= REM_W'(delta_next);
+  // The distance from the last known end to the base needs no word, so the
+  // cut is a compare against the length that arrives late.
+  assign reach = tail_q - REM_W'(delta_prev_q) + REM_W'(length);
+  assign distance = gap_q - GAP_W'($signed(tail_q)) + GAP_W'(delta_prev_q);
+  assign open_check = (s3_op_q == OP_CHECK) & ~valid_all[s3_port_q];
+  assign reach_check = ~cut_all[s3_port_q] & (~checked_all[s3_port_q] | ~valid_all[s3_port_q]);
+  assign cut_here = open_check ? ($signed(gap_q) <= $signed(GAP_W'(REM_CAP))) : ($signed(distance) <= $signed(GAP_W'(length)));
+  assign cut = ((s3_op_q == OP_FETCH) ? s3_check_q : reach_check) & cut_here;
+
+  always_comb begin
+    if (cut & gap_q[GAP_W-1] & (s3_op_q == OP_CHECK)) begin
+      value = '0;
+    end else if (cut) begin
+      value = gap_q[REM_W-1:0];
+    end else if (open_check) begin
+      value = REM_CAP;
+    end else begin
+      value = reach;
+    end
+  end
+  assign gap_near = gap_q[GAP_W-1] ? '0 : ((|gap_q[GAP_W-2:16]) ? '1 : gap_q[15:0]);
 
   always_ff @(posedge clk) begin
-    s4_store_q <= ~s3_check_q & ~cut_current;
-    s4_arm_q <= cut_current | cut_entry | check_arm;
-    s4_switch_q <= s3_first_q;
+    s4_op_q <= s3_op_q;
+    s4_port_q <= s3_port_q;
+    s4_entry_q <= s3_entry_q;
+    s4_first_q <= s3_first_q;
+    s4_last_q <= s3_last_q;
+    s4_cut_q <= cut;
+    s4_load_q <= reach_check;
+    s4_base_q <= ((s3_op_q == OP_CHECK) | ((s3_op_q == OP_FETCH) & s3_check_q)) & pending_all[s3_port_q];
     s4_gates_q <= fetched[WORD_W-1:INTERVAL_W];
-    s4_len_q <= cut_entry ? cut_len : interval;
-    s4_rel_q <= fill_rel_q - REM_W'(delta_q);
+    s4_value_q <= value;
+    s4_gap_q <= gap_near;
   end
 
-  // Stage 4: the new entry ends its length after the one it follows.
-  assign fill_end = s4_rel_q + REM_W'(s4_len_q) - REM_W'(delta_q);
-  assign fill_near = $signed(fill_end) <= $signed(REM_W'(delta_next));
+  // Stage 4: bring the result into the walkers' time of the next cycle.
+  assign done = s4_valid_q & ~kill[s4_port_q];
+  assign delta_pair = {1'b0, delta_prev_q} + {1'b0, delta_q};
+  assign bus_value = s4_value_q - REM_W'(delta_pair);
+  assign bus_need = {1'b0, delta_pair} - {3'b000, s4_gap_q[2:0]};
+  assign bus_step = bus_need[5] ? 2'd0 : 2'((bus_need + 6'd7) >> 3);
+  assign bus_bytes = (s4_gap_q[15:3] >= BYTES_W'(bus_step)) ? s4_gap_q[15:3] - BYTES_W'(bus_step) : '0;
 
 endmodule
