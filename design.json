@@ -30,8 +30,8 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=ordering", "+test=loss", "+test=gates", "+test=credits",
-                 "+test=resets", "+test=ahb", "+test=flush", "+test=bist"]
+    "plusargs": ["+test=workload", "+test=ordering", "+test=loss", "+test=gates", "+test=change",
+                 "+test=credits", "+test=resets", "+test=ahb", "+test=flush", "+test=bist"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/oru_model.sv",

@@ -36,6 +36,7 @@ package oru_model;
     bit [31:0] held;
     frame_t slot[32];
     bit resync;
+    bit fresh;
     bit stray;
     bit timer_on;
     longint timer_start;
@@ -54,10 +55,11 @@ package oru_model;
     function new(int id);
       this.id = id;
       enabled = 0;
-      port = 0;
+      port = id % NUM_PORTS;
       expected = 0;
       held = '0;
       resync = 1;
+      fresh = 1;
       stray = 0;
       timer_on = 0;
       timer_start = 0;
@@ -81,6 +83,7 @@ package oru_model;
       twin.held = held;
       twin.slot = slot;
       twin.resync = resync;
+      twin.fresh = fresh;
       twin.stray = stray;
       twin.timer_on = timer_on;
       twin.timer_start = timer_start;
@@ -150,11 +153,13 @@ package oru_model;
     longint oper_cycle;
     longint oper_base;
     bit [7:0] open_always;
-    longint learned_ns;
+    longint learned_early_ns;
+    longint learned_late_ns;
     bit pending;
     longint pending_base;
     longint pending_from_ns;
     longint pending_sure_ns;
+    bit scan_certain;
     int admin_count;
     bit [7:0] admin_gates[64];
     longint admin_length[64];
@@ -173,9 +178,11 @@ package oru_model;
       oper_cycle = 0;
       oper_base = 0;
       open_always = '1;
-      learned_ns = 0;
+      learned_early_ns = 0;
+      learned_late_ns = 0;
       pending = 0;
       pending_base = 0;
+      scan_certain = 0;
       unknown = 0;
       cached_time = -1;
     endfunction
@@ -195,11 +202,13 @@ package oru_model;
       pending_base = base;
       pending_from_ns = from_ns;
       pending_sure_ns = sure_ns;
+      scan_certain = base - sure_ns >= longint'(admin_count + 8) * SCAN_CYCLES_PER_ENTRY * NS_PER_CYCLE;
       if (base < sure_ns)
         unknown = 1;
     endfunction
 
-    // Make the admin list operational once time has reached its base.
+    // Make the admin list operational once time has reached its base. Its always-open
+    // classes are known at the change if the scan finished, else after the first pass.
     function bit advance(longint time_ns);
       if (!pending || time_ns < pending_base)
         return 0;
@@ -214,7 +223,8 @@ package oru_model;
         open_always &= admin_gates[i];
       end
       oper_base = pending_base;
-      learned_ns = pending_base + oper_cycle;
+      learned_early_ns = pending_base;
+      learned_late_ns = scan_certain ? pending_base : pending_base + oper_cycle + LEARN_SLACK_NS;
       pending = 0;
       cached_time = -1;
       return 1;
@@ -253,57 +263,83 @@ package oru_model;
       return 2;
     endfunction
 
+    static function int bytes_of(longint ns);
+      return ns / NS_PER_CYCLE > WINDOW_MAX ? WINDOW_MAX : int'(ns / NS_PER_CYCLE);
+    endfunction
+
     // The window of class c at the release edge, under one reading of each uncertain event.
+    // While a change is pending, the current entry ends at the base at the latest. An entry
+    // that ends before the base is followed by the old list's next entry, cut at the base,
+    // and one that ends at the base by the admin list's entry 0.
     function window_t window(int class_id, longint time_ns, bit assume_pending, bit assume_learned);
       window_t result;
       longint current_end;
       bit next_open;
       longint next_length;
+      bit always_known;
       int entry;
-      longint total;
+      int next_entry;
 
       result.open = 1;
       result.unlimited = 0;
       result.bytes = 0;
 
-      // no operational list
+      // no operational list and no change
       if (!oper_valid && !assume_pending) begin
         result.unlimited = 1;
         return result;
       end
 
+      // no operational list, one open entry up to the base
       if (!oper_valid) begin
         current_end = pending_base;
         next_open = admin_gates[0][class_id];
         next_length = admin_length[0];
+        result.bytes = bytes_of(current_end - time_ns + (next_open ? next_length : 0));
+        return result;
       end
-      else begin
-        locate(time_ns);
-        entry = cached_entry;
-        if (!oper_gates[entry][class_id]) begin
-          result.open = 0;
-          return result;
-        end
-        if (!assume_pending && open_always[class_id] && time_ns >= learned_ns + (assume_learned ? 0 : LEARN_SLACK_NS)) begin
+
+      // closed in the current entry
+      locate(time_ns);
+      entry = cached_entry;
+      if (!oper_gates[entry][class_id]) begin
+        result.open = 0;
+        return result;
+      end
+      current_end = cached_start + oper_length[entry];
+      next_entry = (entry + 1) % oper_count;
+      always_known = open_always[class_id] && time_ns >= (assume_learned ? learned_early_ns : learned_late_ns);
+
+      // no change pending
+      if (!assume_pending) begin
+        if (always_known) begin
           result.unlimited = 1;
           return result;
         end
-        current_end = cached_start + oper_length[entry];
-        if (assume_pending && pending_base <= current_end) begin
-          current_end = pending_base;
-          next_open = admin_gates[0][class_id];
-          next_length = admin_length[0];
-        end
-        else begin
-          next_open = oper_gates[(entry + 1) % oper_count][class_id];
-          next_length = oper_length[(entry + 1) % oper_count];
-          if (assume_pending && current_end + next_length > pending_base)
-            next_length = pending_base - current_end;
-        end
+        next_open = oper_gates[next_entry][class_id];
+        next_length = oper_length[next_entry];
       end
 
-      total = (current_end - time_ns) + (next_open ? next_length : 0);
-      result.bytes = total / NS_PER_CYCLE > WINDOW_MAX ? WINDOW_MAX : int'(total / NS_PER_CYCLE);
+      // current entry ends before the base
+      else if (current_end < pending_base) begin
+        if (always_known) begin
+          result.bytes = bytes_of(pending_base - time_ns);
+          return result;
+        end
+        next_open = oper_gates[next_entry][class_id];
+        next_length = oper_length[next_entry];
+        if (current_end + next_length > pending_base)
+          next_length = pending_base - current_end;
+      end
+
+      // current entry cut at the base
+      else begin
+        current_end = pending_base;
+        next_open = admin_gates[0][class_id];
+        next_length = admin_length[0];
+      end
+
+      result.bytes = bytes_of(current_end - time_ns + (next_open ? next_length : 0));
       return result;
     endfunction
 
@@ -363,6 +399,8 @@ package oru_model;
 
     // handles
     handle_state_e handle_state[NUM_HANDLES];
+    longint accept_edge[NUM_HANDLES];
+    longint release_edge[NUM_HANDLES];
     int pool[$];
     int free_order[$];
     bit flush_pending[int];
@@ -383,6 +421,11 @@ package oru_model;
 
     bit checking;
     int first_edge_misses;
+    longint successor_due[64];
+    int successor_handle[64];
+    int successor_misses;
+    int early_refusals;
+    int early_releases;
 
     function new();
       for (int s = 0; s < 64; s++)
@@ -391,12 +434,17 @@ package oru_model;
         calendars[p] = new();
       for (int h = 0; h < NUM_HANDLES; h++) begin
         handle_state[h] = HANDLE_POOL;
+        accept_edge[h] = 0;
+        release_edge[h] = 0;
         pool.push_back(h);
       end
       pool.shuffle();
       num_streams = 64;
       peak_releases = 0;
       first_edge_misses = 0;
+      early_refusals = 0;
+      early_releases = 0;
+      successor_misses = 0;
       reset_core();
     endfunction
 
@@ -407,6 +455,7 @@ package oru_model;
         alternate[s] = null;
         elig_run[s] = 0;
         settled[s] = 0;
+        successor_due[s] = 0;
       end
       for (int p = 0; p < 8; p++) begin
         calendars[p].clear();
@@ -489,13 +538,10 @@ package oru_model;
     endfunction
 
     // configuration seen by the host
-    function void set_stream(int s, bit enable, int port);
+    function void set_stream(int s, bit enable);
       streams[s].enabled = enable;
-      streams[s].port = port;
-      if (alternate[s] != null) begin
+      if (alternate[s] != null)
         alternate[s].enabled = enable;
-        alternate[s].port = port;
-      end
     endfunction
 
     // A running timer keeps the ticks it has counted, which the old settings bound.
@@ -528,7 +574,7 @@ package oru_model;
       if (left_most < 1)
         left_most = 1;
       state.timeout_early = left_least <= 1 ? cycle - TIMER_SLACK : cycle + (left_least - 1) * loss_tick + 1 - TIMER_SLACK;
-      state.timeout_late = loss_tick == 0 ? NEVER : cycle + left_most * loss_tick + 4 + TIMER_SLACK;
+      state.timeout_late = loss_tick == 0 ? NEVER : cycle + left_most * loss_tick + TIMER_SLACK;
       state.timer_start = cycle;
     endfunction
 
@@ -555,7 +601,8 @@ package oru_model;
           cal_known[b][a] = 0;
     endfunction
 
-    // Each held frame of a disabled stream goes back, in any order, and the stream resynchronizes.
+    // Each held frame of a disabled stream goes back, in any order. The stream resynchronizes
+    // with its E kept, so that its history still refuses late copies.
     function void flush(int s);
       stream_state state = streams[s];
       if (state.enabled || alternate[s] != null)
@@ -618,12 +665,17 @@ package oru_model;
         state.refused++;
         refused_now = 1;
       end
+      else if (state.resync && !state.fresh && distance >= 65536 - HISTORY) begin
+        state.duplicate++;
+        refused_now = 1;
+      end
       else if (state.resync) begin
         state.expected = d.seq;
         state.held = '0;
         state.held[d.seq % 32] = 1;
         state.slot[d.seq % 32] = frame;
         state.resync = 0;
+        state.fresh = 0;
         state.stray = 0;
         state.head_since = cycle;
         state.accepted++;
@@ -668,8 +720,20 @@ package oru_model;
       return alternate[s] != null || state.timer_on && cycle + margin >= state.timeout_early;
     endfunction
 
+    // A resync takes effect within 4 cycles of the timeout. A skip searches up to 33 cycles,
+    // after the skips of other streams of its slice that may have timed out first.
     function bit timeout_certain(stream_state state);
-      return state.timer_on && cycle >= state.timeout_late;
+      int ahead;
+      if (!state.timer_on || state.timeout_late == NEVER)
+        return 0;
+      if (state.held == '0)
+        return cycle >= state.timeout_late + RESYNC_CYCLES;
+      ahead = 1;
+      for (int s = state.id % NUM_BANKS; s < 64; s += NUM_BANKS)
+        if (s != state.id && streams[s].timer_on && streams[s].held != '0
+            && streams[s].timeout_early <= state.timeout_late)
+          ahead++;
+      return cycle >= state.timeout_late + longint'(SKIP_CYCLES) * ahead;
     endfunction
 
     function void classify(descriptor_t d);
@@ -767,12 +831,20 @@ package oru_model;
       else
         handle_state[r.handle] = HANDLE_RELEASED;
       released_count++;
+      release_edge[r.handle] = cycle;
+      if (cycle - accept_edge[r.handle] < RELEASE_EDGES) begin
+        early_releases++;
+        if (early_releases == 1)
+          report_error($sformatf("port %0d released handle %0d at edge %0d after its acceptance, at the earliest %0d",
+                                 r.port, r.handle, cycle - accept_edge[r.handle], RELEASE_EDGES));
+      end
 
       // stream and port
       if (!state.enabled)
         report_error($sformatf("port %0d released disabled stream %0d", r.port, r.stream));
-      if (state.port != r.port)
-        report_error($sformatf("port %0d released stream %0d, which belongs to port %0d", r.port, r.stream, state.port));
+      if (r.stream % NUM_PORTS != r.port)
+        report_error($sformatf("port %0d released stream %0d, which belongs to port %0d", r.port, r.stream,
+                               r.stream % NUM_PORTS));
 
       // credit
       if (credits[r.port] < CREDIT_NEED)
@@ -808,6 +880,7 @@ package oru_model;
         report_error($sformatf("port %0d released stream %0d handle %0d out of order: expected seq %0d (%0s)",
                                r.port, r.stream, r.handle, state.expected,
                                state.head_held() ? $sformatf("handle %0d", state.head().handle) : "not held"));
+        forget_handle(r.handle);
       end
       else
         release_from(state, r, how);
@@ -820,6 +893,50 @@ package oru_model;
 
       backlog[r.port] += r.length + FRAME_OVERHEAD;
       last_release[r.port] = cycle;
+      arm_successor(r, time_ns);
+    endfunction
+
+    // A successor held at its predecessor's grant, with a credit, room in its window and
+    // nothing else on its port or bank, is released at most 6 edges after its predecessor.
+    function void arm_successor(release_t r, longint time_ns);
+      stream_state state = streams[r.stream];
+      frame_t frame;
+      int p = r.port;
+      longint successor_ns = time_ns + NS_PER_CYCLE * (SUCCESSOR_BOUND + 1);
+      successor_due[r.stream] = 0;
+      if (!checking || alternate[r.stream] != null || !state.enabled || !state.head_held() || state.timer_on)
+        return;
+      frame = state.head();
+      if (cycle - accept_edge[frame.handle] < 4 || credits[p] < CREDIT_NEED || backlog[p] + 2 > BACKLOG_LIMIT)
+        return;
+      if (calendars[p].unknown || calendars[p].pending_state(successor_ns) == 1)
+        return;
+      for (longint t = time_ns + NS_PER_CYCLE * SUCCESSOR_BOUND; t <= successor_ns; t += NS_PER_CYCLE)
+        if (!calendars[p].allows(frame.class_id, t, backlog[p], frame.length + FRAME_OVERHEAD, 0))
+          return;
+      for (int other = 0; other < num_streams; other++) begin
+        if (other == r.stream || other % NUM_BANKS != r.stream % NUM_BANKS)
+          continue;
+        if (may_request(other, successor_ns) || streams[other].held != '0 && !streams[other].head_held())
+          return;
+      end
+      successor_due[r.stream] = cycle + SUCCESSOR_BOUND + 1;
+      successor_handle[r.stream] = frame.handle;
+    endfunction
+
+    function void check_successors();
+      for (int s = 0; s < 64; s++) begin
+        if (successor_due[s] == 0 || cycle <= successor_due[s])
+          continue;
+        successor_due[s] = 0;
+        if (!streams[s].enabled || alternate[s] != null || !streams[s].head_held()
+            || streams[s].head().handle != successor_handle[s])
+          continue;
+        successor_misses++;
+        if (successor_misses <= 4)
+          report_error($sformatf("stream %0d: successor handle %0d, held at its predecessor's grant, not released within %0d cycles",
+                                 s, successor_handle[s], SUCCESSOR_BOUND));
+      end
     endfunction
 
     // a handle on the free-buffer port
@@ -835,6 +952,7 @@ package oru_model;
 
       if (free_order.size() > 0 && free_order[0] == handle) begin
         void'(free_order.pop_front());
+        refusal_bound(handle);
         return;
       end
       if (flush_pending.exists(handle)) begin
@@ -847,6 +965,7 @@ package oru_model;
         foreach (streams[s].loose_free[i])
           if (streams[s].loose_free[i] == handle) begin
             streams[s].loose_free.delete(i);
+            refusal_bound(handle);
             if (!has_loose(alternate[s], handle))
               settle_stream(s, 0);
             else
@@ -856,12 +975,39 @@ package oru_model;
         foreach (alternate[s].loose_free[i])
           if (alternate[s].loose_free[i] == handle) begin
             alternate[s].loose_free.delete(i);
+            refusal_bound(handle);
             settle_stream(s, 1);
             return;
           end
       end
       report_error($sformatf("free port returned handle %0d out of order (expected %s)", handle,
                              free_order.size() > 0 ? $sformatf("%0d", free_order[0]) : "nothing"));
+      forget_handle(handle);
+    endfunction
+
+    // Drop every expectation on a handle that the DUT has already disposed of otherwise,
+    // so that one fault does not hold up the checks of other streams.
+    function void forget_handle(int handle);
+      foreach (free_order[i])
+        if (free_order[i] == handle) begin
+          free_order.delete(i);
+          break;
+        end
+      for (int s = 0; s < 64; s++)
+        for (int i = 0; i < 32; i++)
+          if (streams[s].held[i] && streams[s].slot[i].handle == handle)
+            streams[s].held[i] = 0;
+    endfunction
+
+    // A refused handle is on free_handle at edge k + 4 at the earliest, so taken at k + 5.
+    // Only the first early one is reported as it happens, and the total at the end.
+    function void refusal_bound(int handle);
+      if (cycle - accept_edge[handle] <= REFUSAL_EDGES) begin
+        early_refusals++;
+        if (early_refusals == 1)
+          report_error($sformatf("handle %0d was refused and taken at edge %0d after its acceptance, at the earliest %0d",
+                                 handle, cycle - accept_edge[handle], REFUSAL_EDGES + 1));
+      end
     endfunction
 
     function bit has_loose(stream_state state, int handle);
@@ -908,7 +1054,7 @@ package oru_model;
         state.timer_on = 1;
         state.timer_start = cycle;
         state.timeout_early = cycle + longint'(limit - 1) * loss_tick + 1 - TIMER_SLACK;
-        state.timeout_late = cycle + longint'(limit) * loss_tick + 4 + TIMER_SLACK;
+        state.timeout_late = cycle + longint'(limit) * loss_tick + TIMER_SLACK;
       end
       if (loss_tick == 0) begin
         state.timeout_early = NEVER;
@@ -997,7 +1143,7 @@ package oru_model;
     endfunction
 
     // one rising edge of core_clk, observed half a cycle later
-    function void clock_edge(release_t releases[$], bit [7:0] credit_pulses, bit rel_ready,
+    function void clock_edge(release_t releases[$], bit [7:0] credit_pulses, bit credits_counted,
                              bit desc_taken, descriptor_t desc, bit free_taken, int free_handle,
                              longint time_ns, bit grant_allowed);
       int bank_used[4];
@@ -1031,9 +1177,11 @@ package oru_model;
         check_release(releases[i], time_ns);
       end
 
+      check_successors();
+
       // credits
       for (int p = 0; p < 8; p++)
-        if (credit_pulses[p] && rel_ready) begin
+        if (credit_pulses[p] && credits_counted) begin
           if (credits[p] >= CREDIT_MAX)
             credit_overflow = 1;
           else
@@ -1049,6 +1197,7 @@ package oru_model;
         if (handle_state[desc.handle] != HANDLE_OFFERED)
           report_error($sformatf("bench: accepted handle %0d was not offered", desc.handle));
         handle_state[desc.handle] = HANDLE_IN_DUT;
+        accept_edge[desc.handle] = cycle;
       end
 
       // free-buffer port

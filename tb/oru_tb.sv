@@ -136,6 +136,8 @@ module oru_tb;
   int credits_forced[8];
   bit return_credits[8];
   longint line_busy_until[8];
+  longint last_pulse[8];
+  bit pulse_hold = 0;
 
   // figures and logs
   bit measure_ingress = 0;
@@ -169,6 +171,10 @@ module oru_tb;
 
   // AHB
   bit ahb_active = 0;
+
+  // every acceptance, release and return, with +trace
+  bit trace = 0;
+  int last_accepted[64];
 
   // clocks
   initial begin
@@ -232,11 +238,27 @@ module oru_tb;
       for (int p = 0; p < NUM_PORTS; p++)
         backlog_before[p] = model.backlog[p] > 0 ? model.backlog[p] - 1 : 0;
 
-      model.clock_edge(releases, driven_credit, seen_rel_ready, desc_taken, driven_desc,
+      model.clock_edge(releases, driven_credit, seen_rel_ready && bist_mode !== 1'b1, desc_taken, driven_desc,
                  free_taken, seen_free_handle, driven_time, grant_allowed);
-      if (desc_taken)
+      if (desc_taken) begin
         offer_valid = 0;
+        if (driven_desc.stream < MAX_STREAMS)
+          last_accepted[driven_desc.stream] = driven_desc.handle;
+      end
       queue_manager_take(releases);
+      if (trace) begin
+        if (desc_taken)
+          note($sformatf("trace: accepted stream %0d seq %0d handle %0d", driven_desc.stream, driven_desc.seq,
+                         driven_desc.handle));
+        foreach (releases[i])
+          note($sformatf("trace: port %0d released stream %0d handle %0d", releases[i].port, releases[i].stream,
+                         releases[i].handle));
+        if (free_taken)
+          note($sformatf("trace: returned handle %0d", seen_free_handle));
+        for (int p = 0; p < NUM_PORTS; p++)
+          if (driven_credit[p])
+            note($sformatf("trace: credit pulse on port %0d", p));
+      end
 
       // figures
       if (measure_ingress) begin
@@ -355,7 +377,9 @@ module oru_tb;
         model.transmitted(credit_returns[i].handle);
         credit_returns.delete(i);
       end
-    for (int p = 0; p < NUM_PORTS; p++)
+    if (pulse_hold)
+      return pulses;
+    for (int p = 0; p < NUM_PORTS; p++) begin
       if (early_pulses[p] && !seen_rel_ready) begin
         pulses[p] = 1'b1;
       end
@@ -367,6 +391,9 @@ module oru_tb;
         pulses[p] = 1'b1;
         credits_owed[p]--;
       end
+      if (pulses[p])
+        last_pulse[p] = cycle + 1;
+    end
     return pulses;
   endfunction
 
@@ -500,6 +527,10 @@ module oru_tb;
     haddr = address;
     hwrite = write;
     hsize = size;
+    // An unaligned call that lands while hclk is high must still give the
+    // address phase a rising edge.
+    if (!align && hclk === 1'b1)
+      @(negedge hclk);
     while (hreadyout !== 1'b1)
       @(negedge hclk);
 
@@ -648,16 +679,24 @@ module oru_tb;
     wait_cycles(4);
   endtask
 
-  task automatic enable_stream(int stream, int port);
-    reg_write(REG_STREAM + 16'(4 * stream), 32'(port << 4) | 32'h1);
-    model.set_stream(stream, 1, port);
+  task automatic enable_stream(int stream);
+    reg_write(REG_STREAM + 16'(4 * stream), 32'h1);
+    model.set_stream(stream, 1);
   endtask
 
   task automatic disable_stream(int stream);
-    logic [31:0] data;
-    reg_read(REG_STREAM + 16'(4 * stream), data);
-    reg_write(REG_STREAM + 16'(4 * stream), data & 32'h70);
-    model.set_stream(stream, 0, model.streams[stream].port);
+    reg_write(REG_STREAM + 16'(4 * stream), 32'h0);
+    model.set_stream(stream, 0);
+  endtask
+
+  // Change bist_mode with no credit pulse near the change, since the cycle in which the
+  // core starts to ignore pulses is not stated.
+  task automatic set_bist_mode(bit value);
+    pulse_hold = 1;
+    wait_cycles(4);
+    bist_mode = value;
+    wait_cycles(4);
+    pulse_hold = 0;
   endtask
 
   task automatic set_loss(int tick, int limit);
@@ -753,19 +792,29 @@ module oru_tb;
       report_error($sformatf("ID reads %s after reset", hex32(data)));
   endtask
 
-  // wait for the release side after a core reset
+  // wait for the release side and the ingress after a core reset
   task automatic wait_rel_ready();
     int count = 0;
-    while (rel_ready !== 1'b1 && count < 64) begin
-      @(negedge core_clk);
-      count++;
+    int rel_count = -1;
+    int desc_count = -1;
+    while ((rel_count < 0 || desc_count < 0) && count < 64) begin
+      if (rel_count < 0 && rel_ready === 1'b1)
+        rel_count = count;
+      if (desc_count < 0 && (desc_ready === 1'b1 || bist_mode === 1'b1))
+        desc_count = count;
+      if (rel_count < 0 || desc_count < 0) begin
+        @(negedge core_clk);
+        count++;
+      end
     end
-    if (rel_ready !== 1'b1)
+    if (rel_count < 0)
       report_error("rel_ready did not rise after reset");
-    else if (count > 9)
-      report_error($sformatf("rel_ready rose %0d cycles after reset, bound 8", count));
-    if (desc_ready !== 1'b1 && bist_mode !== 1'b1)
-      report_error("desc_ready not high together with rel_ready after reset");
+    else if (rel_count > CORE_UP_CYCLES + 1)
+      report_error($sformatf("rel_ready rose %0d cycles after reset, bound %0d", rel_count, CORE_UP_CYCLES));
+    if (desc_count < 0)
+      report_error("desc_ready did not rise after reset");
+    else if (desc_count > CORE_UP_CYCLES + 1)
+      report_error($sformatf("desc_ready rose %0d cycles after reset, bound %0d", desc_count, CORE_UP_CYCLES));
   endtask
 
   // Assert the core reset between edges, as an outside reset would.
@@ -799,9 +848,9 @@ module oru_tb;
     flush_running = 0;
   endtask
 
-  task automatic configure_streams(int first, int count, int port_base);
+  task automatic configure_streams(int first, int count);
     for (int s = first; s < first + count; s++)
-      enable_stream(s, (port_base + s) % NUM_PORTS);
+      enable_stream(s);
   endtask
 
   task automatic finish_run();
@@ -809,6 +858,12 @@ module oru_tb;
     void'(model.unaccounted());
     if (model.first_edge_misses > 4)
       report_error($sformatf("%0d heads in all were not released at the first edge their class opened", model.first_edge_misses));
+    if (model.successor_misses > 4)
+      report_error($sformatf("%0d successors in all were not released within the bound", model.successor_misses));
+    if (model.early_refusals > 1)
+      report_error($sformatf("%0d refused handles in all were taken before edge k + %0d", model.early_refusals, REFUSAL_EDGES + 1));
+    if (model.early_releases > 1)
+      report_error($sformatf("%0d frames in all were released before edge k + %0d", model.early_releases, RELEASE_EDGES));
     if (sram_violations > 0)
       report_error($sformatf("%0d SRAM guard-cycle violations", sram_violations));
     note($sformatf("%0d releases, peak %0d in one cycle, at most %0d AHB wait states, %0d errors", total_releases,
@@ -846,7 +901,7 @@ module oru_tb;
     int rate;
 
     // set up streams, three gate lists and credits
-    configure_streams(0, num_streams, 0);
+    configure_streams(0, num_streams);
     list5 = '{gate_word(8'h0F, 20000), gate_word(8'hF0, 12000), gate_word(8'hFF, 8000)};
     list6 = '{gate_word(8'h7F, 30000), gate_word(8'h80, 10000)};
     list7 = '{gate_word(8'hFF, 50000)};
@@ -886,18 +941,53 @@ module oru_tb;
       check_expected(s, "workload");
   endtask
 
+  // Use up a port's credits on a spare stream, so that the next round starts from none.
+  task automatic spend_credits(int port, int stream);
+    int tries = 0;
+    while (model.credits[port] > 0 && tries < 8) begin
+      send(stream, model.streams[stream].expected, 10, 0);
+      wait_drained(200);
+      tries++;
+    end
+    if (model.credits[port] > 0)
+      report_error($sformatf("port %0d keeps %0d credits that it does not use", port, model.credits[port]));
+  endtask
+
+  // Offer a descriptor at a chosen distance from a credit pulse, negative for before it.
+  task automatic send_around_pulse(int port, int credits, int offset, int stream, int seq, int length, int class_id);
+    if (offset < 0) begin
+      send(stream, seq, length, class_id);
+      wait_cycles(-offset);
+      give_credits(port, credits);
+    end
+    else begin
+      give_credits(port, credits);
+      wait_cycles(offset);
+      send(stream, seq, length, class_id);
+    end
+  endtask
+
   // ordering run
 
   task automatic test_ordering();
     int e;
     int round_robin[$];
+    bit reached[int];
+    logged_release_t pair[$];
 
-    configure_streams(0, 16, 0);
+    configure_streams(0, 16);
     for (int p = 0; p < NUM_PORTS; p++) begin
       return_credits[p] = p != 4;
       if (p != 4)
         give_credits(p, 16);
     end
+
+    // take any number at a stream fresh from reset
+    note("ordering: first descriptor after reset");
+    send(5, 65500, 70, 2);
+    send(5, 65501, 70, 2);
+    wait_drained(500);
+    check_expected(5, "ordering: fresh stream");
 
     // send in order
     note("ordering: in order");
@@ -959,31 +1049,40 @@ module oru_tb;
     wait_drained(1000);
     set_loss(LOSS_TICK_RESET, LOSS_LIMIT_RESET);
 
-    // meet the stream's grant at each offset
+    // Meet the stream's grant at each offset: a frame 32 ahead, a copy of the head, and
+    // the successor, which covers a same-word ring write and read.
     note("ordering: descriptors meeting their stream's grant");
+    enable_stream(28);
     for (int variant = 0; variant < 3; variant++)
-      for (int offset = 0; offset < 9; offset++) begin
-        e = 1000 + 40 * (9 * variant + offset);
+      for (int offset = -5; offset <= 8; offset++) begin
+        e = 1000 + 40 * (14 * variant + offset + 5);
         send(4, e, 60, 4);
         wait_returns();
         wait_cycles(12);
-        give_credits(4, 1);
-        wait_cycles(offset);
+        release_log.delete();
+        log_releases = 1;
         case (variant)
-          0: send(4, e + 32, 61, 4);
-          1: send(4, e, 62, 4);
-          default: send(4, e + 1, 63, 4);
+          0: send_around_pulse(4, 1, offset, 4, e + 32, 61, 4);
+          1: send_around_pulse(4, 1, offset, 4, e, 62, 4);
+          default: send_around_pulse(4, 2, offset, 4, e + 1, 63, 4);
         endcase
         wait_returns();
-        wait_cycles(12);
+        wait_cycles(24);
+        log_releases = 0;
+        if (variant == 2)
+          check_successor_pair(4, reached);
         flush_stream(4);
-        enable_stream(4, 4);
+        enable_stream(4);
+        spend_credits(4, 28);
       end
+    for (int lead_edges = 2; lead_edges <= 4; lead_edges++)
+      if (!reached.exists(lead_edges))
+        report_error($sformatf("ordering: no successor was accepted %0d edges before its predecessor's release", lead_edges));
 
     // check round robin within a class
     note("ordering: round robin");
-    enable_stream(20, 4);
-    enable_stream(36, 4);
+    enable_stream(20);
+    enable_stream(36);
     for (int q = 0; q < 3; q++) begin
       send(4, model.streams[4].expected + q, 10, 5);
       send(20, 10 + q, 10, 5);
@@ -1038,17 +1137,115 @@ module oru_tb;
     check_expected(9, "ordering");
   endtask
 
+  // The successor interval is at most 5 for a frame held at its predecessor's grant
+  // (accepted 3 or more edges before the release), and 6 for one accepted in the grant cycle.
+  task automatic check_successor_pair(int stream, ref bit reached[int]);
+    longint first;
+    int successor;
+    int lead_edges;
+    int interval;
+    if (release_log.size() == 0 || release_log.size() > 2) begin
+      report_error($sformatf("ordering: %0d releases around a grant, expected 2", release_log.size()));
+      return;
+    end
+    first = release_log[0].cycle;
+    if (release_log.size() == 2)
+      successor = release_log[1].item.handle;
+    else if (model.streams[stream].head_held())
+      successor = model.streams[stream].head().handle;
+    else begin
+      report_error("ordering: the successor is neither released nor held");
+      return;
+    end
+    lead_edges = int'(first - model.accept_edge[successor]);
+    reached[lead_edges] = 1;
+    if (release_log.size() == 1) begin
+      report_error($sformatf("ordering: successor handle %0d, accepted %0d edges before its predecessor's release at edge %0d, not released within %0d edges",
+                             successor, lead_edges, first, cycle - first));
+      return;
+    end
+    interval = int'(release_log[1].cycle - first) - 1;
+    note($sformatf("ordering: successor accepted %0d edges before its predecessor's release, interval %0d",
+                   lead_edges, interval));
+    if (lead_edges >= 3 && interval > SUCCESSOR_BOUND)
+      report_error($sformatf("ordering: successor held at the grant came %0d cycles after its predecessor, bound %0d",
+                             interval, SUCCESSOR_BOUND));
+    if (lead_edges == 2 && interval > LATE_SUCCESSOR_BOUND)
+      report_error($sformatf("ordering: successor accepted in the grant cycle came %0d cycles after its predecessor, bound %0d",
+                             interval, LATE_SUCCESSOR_BOUND));
+  endtask
+
   // loss run
 
   task automatic test_loss();
     int resyncs;
+    int start;
+    int waited;
+    int after_release;
 
-    configure_streams(0, 32, 0);
+    configure_streams(0, 40);
     for (int p = 0; p < NUM_PORTS; p++) begin
-      return_credits[p] = 1;
-      give_credits(p, 16);
+      return_credits[p] = p != 7;
+      if (p != 7)
+        give_credits(p, 16);
     end
     set_loss(32, 4);
+
+    // Keep the history through a resync: 132 is out of window while 100 is held, the
+    // stream resynchronizes after 100 and 101 are released, and a late 101 is refused.
+    note("loss: late copy after a resync");
+    send(31, 100, 90, 1);
+    send(31, 101, 90, 1);
+    send(31, 132, 90, 1);
+    wait_returns();
+    give_credits(7, 2);
+    wait_held(31, 0, 500);
+    waited = 0;
+    while (!model.streams[31].resync && waited < 1000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!model.streams[31].resync)
+      report_error("loss: stream 31 did not resynchronize in the model");
+    send(31, 101, 90, 1);
+    wait_returns();
+    send(31, 133, 90, 1);
+    wait_returns();
+    give_credits(7, 1);
+    wait_drained(500);
+    check_expected(31, "loss: after the late copy");
+
+    // Take a timeout in the cycle of an acceptance: 101 is missing and 102 held with
+    // the loss timer at one cycle, and 101 arrives at each offset around the timeout.
+    note("loss: acceptance meeting the timeout");
+    set_loss(1, 1);
+    start = 100;
+    after_release = 0;
+    for (int offset = -4; offset <= 14; offset++) begin
+      int head_handle;
+      int lead_edges;
+      send(39, start, 90, 1);
+      send(39, start + 2, 90, 1);
+      wait_returns();
+      wait_cycles(8);
+      head_handle = model.streams[39].head().handle;
+      send_around_pulse(7, 1, offset, 39, start + 1, 90, 1);
+      wait_returns();
+      wait_cycles(60);
+      lead_edges = int'(model.release_edge[head_handle] - model.accept_edge[last_accepted[39]]);
+      if (lead_edges < 0)
+        after_release++;
+      give_credits(7, model.streams[39].held_count());
+      wait_drained(500);
+      note($sformatf("loss: %0d accepted %0d edges after %0d left, stream 39 expects %0d, %0d skipped so far",
+                     start + 1, -lead_edges, start, model.streams[39].expected, model.counter(CNT_SKIPPED)));
+      start = model.streams[39].expected;
+    end
+    if (after_release < 4)
+      report_error($sformatf("loss: only %0d arrivals came after the release that starts the timer", after_release));
+    set_loss(32, 4);
+    return_credits[7] = 1;
+    give_credits(7, 16);
 
     // skip missing frames at the timeout
     note("loss: skip at timeout");
@@ -1100,11 +1297,11 @@ module oru_tb;
     // send late copies wider apart than the timeout
     note("loss: late copies after release");
     for (int q = 100; q < 104; q++)
-      send(15, q, 90, 1);
+      send(27, q, 90, 1);
     wait_drained(1000);
     resyncs = model.counter(CNT_RESYNC);
     for (int q = 100; q < 104; q++) begin
-      send(15, q, 90, 1);
+      send(27, q, 90, 1);
       wait_returns();
       wait_cycles(200);
     end
@@ -1126,7 +1323,7 @@ module oru_tb;
       wait_returns();
       state = model.streams[s];
       early = state.timeout_early;
-      late = state.timeout_late;
+      late = state.timeout_late + SKIP_CYCLES;
       target = early + (late - early) * (s - 16) / 7 - 2;
       while (cycle < target)
         @(negedge core_clk);
@@ -1172,32 +1369,9 @@ module oru_tb;
     int window_bytes;
     int class7_seen;
 
-    configure_streams(0, 16, 0);
+    configure_streams(0, 32);
     for (int p = 0; p < NUM_PORTS; p++)
       return_credits[p] = 1;
-
-    // end an unlimited window at a pending change
-    note("gates: pending change against an unlimited window");
-    enable_stream(8, 0);
-    enable_stream(15, 7);
-    give_credits(0, 4);
-    give_credits(7, 4);
-    base = now_ns() + 20000;
-    program_list(0, '{gate_word(8'hFF, 8000)}, base);
-    program_list(7, '{gate_word(8'hFF, 40000), gate_word(8'hDF, 4000)}, base);
-    while (now_ns() < base + 10000)
-      wait_cycles(10);
-    base = now_ns() + 30000;
-    program_list(0, '{gate_word(8'hDF, 4000), gate_word(8'hFF, 20000)}, base);
-    program_list(7, '{gate_word(8'hDF, 4000), gate_word(8'hFF, 20000)}, base);
-    while (now_ns() < base - 2200)
-      wait_cycles(1);
-    send(8, 0, 1500, 5);
-    send(15, 0, 1500, 5);
-    while (now_ns() < base - 200)
-      wait_cycles(1);
-    send(8, 1, 1500, 5);
-    wait_drained(6000);
 
     // fit a frame exactly, and one a byte too long
     note("gates: exact fit and a miss by one byte");
@@ -1207,7 +1381,7 @@ module oru_tb;
     program_list(1, '{gate_word(8'h08, 1600), gate_word(8'hF7, 2400)}, base);
     program_list(2, '{gate_word(8'h08, 1600), gate_word(8'hF7, 2400)}, base);
 
-    // hold a long frame until a one-entry list has passed once
+    // release a long frame under a one-entry list, scanned while pending
     give_credits(3, 4);
     program_list(3, '{gate_word(8'hFF, 4000)}, base);
 
@@ -1216,16 +1390,11 @@ module oru_tb;
     program_list(4, '{gate_word(8'h04, 5000), gate_word(8'h04, 5000), gate_word(8'h04, 5000), gate_word(8'hFB, 2000)}, base);
 
     // offer four long heads to a 3000-byte window
-    enable_stream(28, 5);
-    enable_stream(29, 5);
-    enable_stream(30, 5);
-    enable_stream(31, 5);
     return_credits[5] = 0;
     give_credits(5, 4);
     program_list(5, '{gate_word(8'h40, 24000), gate_word(8'hBF, 2000)}, base);
 
     // back up an always-open class below a gated one
-    enable_stream(22, 6);
     give_credits(6, 4);
     program_list(6, '{gate_word(8'h81, 28000), gate_word(8'h01, 4000)}, base);
 
@@ -1235,7 +1404,7 @@ module oru_tb;
     send(2, 0, 181, 3);
     send(3, 0, 1500, 0);
     send(4, 0, 1500, 2);
-    for (int s = 28; s < 32; s++)
+    for (int s = 5; s < 32; s += 8)
       send(s, 0, 1500, 6);
     for (int q = 0; q < 4; q++)
       send(6, q, 1500, 0);
@@ -1271,8 +1440,9 @@ module oru_tb;
     class7_seen = 0;
     foreach (release_log[i]) begin
       longint offset;
-      if (release_log[i].item.port == 3 && release_log[i].time_ns < base + 4000)
-        report_error("gates: the one-entry list released before its first pass ended");
+      if (release_log[i].item.port == 3 && release_log[i].time_ns >= base + 4000)
+        report_error($sformatf("gates: the one-entry list, scanned while pending, released at base + %0d ns, after its first pass",
+                               release_log[i].time_ns - base));
       if (release_log[i].item.port == 5) begin
         offset = (release_log[i].time_ns - base) % 26000;
         opening = release_log[i].time_ns - offset;
@@ -1298,15 +1468,91 @@ module oru_tb;
     base = now_ns() + 20000;
     program_list(2, '{gate_word(8'h08, 1608), gate_word(8'hF7, 2400)}, base);
     flush_stream(4);
-    enable_stream(4, 4);
+    enable_stream(4);
     wait_drained(30000);
+    check_counters("gates");
+  endtask
+
+  // change run
+
+  task automatic test_change();
+    longint base;
+    longint first_sent;
+    bit released[2];
+
+    configure_streams(0, 32);
+    for (int p = 0; p < NUM_PORTS; p++)
+      return_credits[p] = 1;
+
+    // end an unlimited window at a pending change
+    note("change: pending change against an unlimited window");
+    give_credits(0, 4);
+    give_credits(7, 4);
+    base = now_ns() + 20000;
+    program_list(0, '{gate_word(8'hFF, 8000)}, base);
+    program_list(7, '{gate_word(8'hFF, 40000), gate_word(8'hDF, 4000)}, base);
+    while (now_ns() < base + 10000)
+      wait_cycles(10);
+    base = now_ns() + 30000;
+    program_list(0, '{gate_word(8'hDF, 4000), gate_word(8'hFF, 20000)}, base);
+    program_list(7, '{gate_word(8'hDF, 4000), gate_word(8'hFF, 20000)}, base);
+    while (now_ns() < base - 2200)
+      wait_cycles(1);
+    send(8, 0, 1500, 5);
+    send(15, 0, 1500, 5);
+    while (now_ns() < base - 200)
+      wait_cycles(1);
+    send(8, 1, 1500, 5);
+    wait_drained(6000);
+
+    // Keep an always-open class going while a change is pending far ahead. Its long
+    // window is 500 bytes, so only the window to the base lets a 1500-byte frame out.
+    note("change: always-open class with a change pending far ahead");
+    give_credits(1, 4);
+    base = now_ns() + 6000;
+    program_list(1, '{gate_word(8'hFF, 2000), gate_word(8'hBF, 2000)}, base);
+    while (now_ns() < base + 8000)
+      wait_cycles(10);
+    base = now_ns() + 60000;
+    program_list(1, '{gate_word(8'hFF, 4000)}, base);
+    release_log.delete();
+    log_releases = 1;
+    wait_cycles(100);
+    first_sent = now_ns();
+    send(1, 0, 1500, 3);
+    wait_drained(200);
+
+    // Hold a frame that the window to the base cannot cover, and release it in the new
+    // list's first pass, whose always-open classes the scan has found.
+    note("change: first pass after a scanned change");
+    while (now_ns() < base - 10000)
+      wait_cycles(10);
+    send(1, 1, 1500, 3);
+    wait_drained(3000);
+    log_releases = 0;
+    released = '{0, 0};
+    foreach (release_log[i])
+      if (release_log[i].item.stream == 1) begin
+        int index = released[0] ? 1 : 0;
+        longint at = release_log[i].time_ns;
+        released[index] = 1;
+        note($sformatf("change: port 1 frame %0d released at base %s %0d ns", index, at < base ? "-" : "+",
+                       at < base ? base - at : at - base));
+        if (index == 0 && at > first_sent + 800)
+          report_error($sformatf("change: the always-open frame waited %0d ns under a pending change", at - first_sent));
+        if (index == 1 && at < base)
+          report_error("change: a frame longer than the window to the base left before the change");
+        if (index == 1 && at >= base + 4000)
+          report_error($sformatf("change: the scanned always-open class waited for the first pass (base + %0d ns)",
+                                 at - base));
+      end
+    if (!released[0] || !released[1])
+      report_error("change: port 1 did not release both frames");
 
     // change eight short lists together under host accesses
-    note("gates: eight walkers at the shortest interval");
-    for (int p = 0; p < NUM_PORTS; p++) begin
+    note("change: eight walkers at the shortest interval");
+    for (int p = 0; p < NUM_PORTS; p++)
       return_credits[p] = 1;
-      enable_stream(32 + p, p);
-    end
     wait_credits_idle();
     for (int p = 0; p < NUM_PORTS; p++)
       if (model.credits[p] < 4)
@@ -1324,17 +1570,17 @@ module oru_tb;
     reg_write(REG_ADMIN_LIST + 16'(4 * (64 * 3 + 10)), 32'h1234_5678);
     model.admin_write(3, 10, 32'h1234_5678);
     for (int i = 0; i < 4; i++)
-      expect_reg(REG_OPER_LIST + 16'(4 * (64 * 5 + 1)), gate_word(8'h0F, 50), '1, "gates: operational list read");
-    expect_reg(REG_ADMIN_LIST + 16'(4 * (64 * 3 + 10)), 32'h1234_5678, '1, "gates: admin list write");
+      expect_reg(REG_OPER_LIST + 16'(4 * (64 * 5 + 1)), gate_word(8'h0F, 50), '1, "change: operational list read");
+    expect_reg(REG_ADMIN_LIST + 16'(4 * (64 * 3 + 10)), 32'h1234_5678, '1, "change: admin list write");
     wait_drained(5000);
     log_releases = 0;
     foreach (release_log[i])
-      note($sformatf("gates: port %0d stream %0d handle %0d class %0d length %0d released at cycle %0d, base + %0d ns (list offset %0d)",
+      note($sformatf("change: port %0d stream %0d handle %0d class %0d length %0d released at cycle %0d, base + %0d ns (list offset %0d)",
                      release_log[i].item.port, release_log[i].item.stream, release_log[i].item.handle,
                      release_log[i].item.class_id, release_log[i].item.length, release_log[i].cycle,
                      release_log[i].time_ns - base, (release_log[i].time_ns - base) % 512));
-    expect_reg(REG_GATE_CTRL + 16'(16 * 5), 32'h0003_0000 | 32'h200 | 32'h3, 32'h003F_033F, "gates: port 5 state");
-    check_counters("gates");
+    expect_reg(REG_GATE_CTRL + 16'(16 * 5), 32'h0003_0000 | 32'h200 | 32'h3, 32'h003F_033F, "change: port 5 state");
+    check_counters("change");
   endtask
 
   // credits run
@@ -1345,7 +1591,7 @@ module oru_tb;
 
     // hold frames without credits
     note("credits: from zero");
-    configure_streams(0, 16, 0);
+    configure_streams(0, 16);
     for (int p = 0; p < NUM_PORTS; p++)
       return_credits[p] = 0;
     check_credits("credits after reset");
@@ -1381,7 +1627,7 @@ module oru_tb;
       early_pulses[p] = 0;
     wait_bridge();
     check_credits("credits: pulses before rel_ready");
-    configure_streams(0, 16, 0);
+    configure_streams(0, 16);
 
     // overflow the count at 63
     note("credits: overflow");
@@ -1400,18 +1646,51 @@ module oru_tb;
     reg_write(REG_STATUS, 32'h2);
     expect_reg(REG_STATUS, 32'h0, 32'h2, "credits: overflow flag cleared");
 
-    // credit four ports in one cycle
+    // Share bank 0 between ports 0 and 4. When both ask, the port that did not have
+    // the bank last goes first, so a fixed priority fails one of the two pairs.
+    note("credits: ports 0 and 4 sharing bank 0");
+    for (int round = 0; round < 4; round++) begin
+      bit both = round % 2 == 1;
+      int single = round == 0 ? 4 : 0;
+      if (both || single == 0)
+        send(0, model.streams[0].expected, 40, 2);
+      if (both || single == 4)
+        send(4, model.streams[4].expected, 40, 2);
+      wait_returns();
+      wait_cycles(20);
+      release_log.delete();
+      log_releases = 1;
+      if (both) begin
+        give_credits(0, 1);
+        give_credits(4, 1);
+      end
+      else
+        give_credits(single, 1);
+      wait_drained(200);
+      log_releases = 0;
+      if (release_log.size() != (both ? 2 : 1))
+        report_error($sformatf("credits: %0d releases from bank 0 in round %0d", release_log.size(), round));
+      else if (both) begin
+        note($sformatf("credits: bank 0 went to port %0d, then to port %0d %0d cycles later", release_log[0].item.port,
+                       release_log[1].item.port, release_log[1].cycle - release_log[0].cycle));
+        if (release_log[0].item.port != (round == 1 ? 0 : 4))
+          report_error($sformatf("credits: port %0d took bank 0 first, although it had the bank last",
+                                 release_log[0].item.port));
+      end
+    end
+
+    // credit four ports of four banks in one cycle
     note("credits: peak releases");
     release_peak = 0;
     for (int round = 0; round < 3; round++) begin
       for (int i = 0; i < 4; i++) begin
-        enable_stream(4 * round + 16 + i, 2 + i);
-        send(4 * round + 16 + i, 0, 60, 3);
+        enable_stream(16 + 8 * round + i);
+        send(16 + 8 * round + i, 0, 60, 3);
       end
       wait_returns();
       wait_cycles(20);
-      for (int i = 0; i < 4; i++)
-        give_credits(2 + i, 1);
+      for (int p = 0; p < 4; p++)
+        give_credits(p, 1);
       wait_drained(200);
     end
     $display("FIGURE release_peak %0d", release_peak);
@@ -1420,9 +1699,8 @@ module oru_tb;
 
     // measure the successor interval
     note("credits: successor interval");
-    enable_stream(8, 6);
     for (int q = 0; q < 10; q++)
-      send(8, q, 20, 2);
+      send(14, q, 20, 2);
     wait_returns();
     wait_cycles(30);
     release_log.delete();
@@ -1458,7 +1736,7 @@ module oru_tb;
     int releases_before;
 
     // start traffic on every port
-    configure_streams(0, num_streams, 0);
+    configure_streams(0, num_streams);
     for (int p = 0; p < NUM_PORTS; p++) begin
       return_credits[p] = 1;
       give_credits(p, 4);
@@ -1500,7 +1778,7 @@ module oru_tb;
 
     // resume traffic
     note("resets: resume");
-    configure_streams(0, num_streams, 0);
+    configure_streams(0, num_streams);
     for (int p = 0; p < NUM_PORTS; p++)
       give_credits(p, 4);
     generator_reset();
@@ -1613,15 +1891,13 @@ module oru_tb;
     reg_write(REG_FLUSH, 32'h0000_0015);
     expect_reg(REG_FLUSH, 32'h0000_0015, 32'h8000_003F, "ahb: FLUSH stream");
 
-    // write the stream table
+    // write the stream table, whose port field always reads the stream's low bits
     for (int s = 0; s < MAX_STREAMS; s++)
-      reg_write(REG_STREAM + 16'(4 * s), 32'hFFFF_FF00 | 32'((s % 8) << 4));
+      reg_write(REG_STREAM + 16'(4 * s), 32'hFFFF_FFFE ^ 32'((s % 8) << 4));
     for (int s = 0; s < MAX_STREAMS; s++)
       expect_reg(REG_STREAM + 16'(4 * s), s < num_streams ? 32'((s % 8) << 4) : 32'h0, '1, $sformatf("ahb: STREAM[%0d]", s));
-    for (int s = 0; s < num_streams; s++)
-      model.set_stream(s, 0, s % 8);
-    enable_stream(5, 2);
-    expect_reg(REG_STREAM + 16'(4 * 5), 32'h21, '1, "ahb: STREAM[5] enabled");
+    enable_stream(5);
+    expect_reg(REG_STREAM + 16'(4 * 5), 32'h51, '1, "ahb: STREAM[5] enabled");
 
     // count and clear
     note("ahb: counters");
@@ -1637,7 +1913,7 @@ module oru_tb;
     check_counters("ahb: after clearing");
     reg_write(REG_CREDITS + 16'(4 * 2), 32'h3F);
     check_credits("ahb: credits after a write");
-    expect_reg(REG_STREAM + 16'(4 * 5), 32'h0009_0021, '1, "ahb: STREAM[5] expected number");
+    expect_reg(REG_STREAM + 16'(4 * 5), 32'h0009_0051, '1, "ahb: STREAM[5] expected number");
 
     // write the gate registers and lists
     note("ahb: gate registers and lists");
@@ -1658,7 +1934,7 @@ module oru_tb;
 
     // change a list with a past base
     program_list(2, '{gate_word(8'h5A, 1000), gate_word(8'hA5, 3000), gate_word(8'hFF, 700)}, 64'd1000);
-    wait_cycles(40);
+    wait_cycles(CHANGE_CYCLES);
     expect_reg(REG_GATE_CTRL + 16'(16 * 2), 32'h0002_0602, 32'h003F_07FF, "ahb: GATE_CTRL[2] after the change");
     expect_reg(REG_OPER_LIST + 16'(4 * (64 * 2 + 1)), gate_word(8'hA5, 3000), '1, "ahb: OPER_LIST[2][1]");
     expect_reg(REG_OPER_LIST + 16'(4 * (64 * 2 + 2)), gate_word(8'hFF, 700), '1, "ahb: OPER_LIST[2][2]");
@@ -1713,14 +1989,13 @@ module oru_tb;
 
     // access the lists in BIST mode
     note("ahb: BIST mode and core reset");
-    bist_mode = 1'b1;
-    wait_cycles(8);
+    set_bist_mode(1);
+    wait_cycles(4);
     expect_error(0, REG_ADMIN_LIST, 3'd2, "ahb: admin list read in BIST mode");
     expect_error(1, REG_ADMIN_LIST, 3'd2, "ahb: admin list write in BIST mode");
     expect_error(0, REG_OPER_LIST + 16'(4 * 64 * 2), 3'd2, "ahb: operational list read in BIST mode");
     expect_reg(REG_ID, ID_VALUE, '1, "ahb: ID in BIST mode");
-    bist_mode = 1'b0;
-    wait_cycles(8);
+    set_bist_mode(0);
 
     // access while the core is in reset
     fork
@@ -1744,7 +2019,7 @@ module oru_tb;
     int order[10] = '{0, 3, 1, 2, 5, 4, 9, 7, 8, 6};
     int freed_before;
 
-    configure_streams(16, 4, 0);
+    configure_streams(16, 4);
     for (int p = 0; p < NUM_PORTS; p++)
       return_credits[p] = 0;
 
@@ -1769,7 +2044,7 @@ module oru_tb;
     check_counters("flush");
 
     // resynchronize after the flush
-    enable_stream(16, 0);
+    enable_stream(16);
     send(16, 700, 90, 2);
     send(16, 701, 90, 2);
     wait_returns();
@@ -1816,22 +2091,62 @@ module oru_tb;
     flush_running = 0;
     give_credits(3, 1);
     wait_drained(200);
+
+    // refuse a late copy of a released frame after a flush
+    note("flush: late copy after a flush");
+    enable_stream(20);
+    send(20, 101, 90, 2);
+    wait_returns();
+    give_credits(4, 1);
+    wait_drained(200);
+    flush_stream(20);
+    enable_stream(20);
+    send(20, 101, 90, 2);
+    send(20, 40000, 90, 2);
+    wait_returns();
+    give_credits(4, 1);
+    wait_drained(200);
+    check_expected(20, "flush: late copy after a flush");
+
+    // flush a stream that never synchronized, which then takes any number
+    note("flush: stream never synchronized");
+    flush_stream(21);
+    enable_stream(21);
+    send(21, 65400, 90, 2);
+    wait_returns();
+    give_credits(5, 1);
+    wait_drained(200);
+    check_expected(21, "flush: stream never synchronized");
     check_counters("flush: end");
   endtask
 
   // BIST run
 
-  task automatic run_bist(output bit fail, output int cycles);
+  // Start a run, with bist_mode raised in the same cycle if asked. The count is taken at
+  // the falling edge after each rising one, so done at edge 10,250 reads 10,251.
+  task automatic run_bist(input bit with_mode, output bit fail, output int cycles);
+    if (with_mode) begin
+      pulse_hold = 1;
+      wait_cycles(4);
+      bist_mode = 1'b1;
+    end
     bist_start = 1'b1;
     cycles = 0;
     while (bist_done !== 1'b1 && cycles < 15000) begin
       @(negedge core_clk);
       cycles++;
+      if (cycles == 4)
+        pulse_hold = 0;
       if (rel_valid !== 8'h00)
         report_error("bist: release in BIST mode");
+      if (cycles == 3 && desc_ready !== 1'b0)
+        report_error("bist: desc_ready high 2 cycles into BIST mode");
     end
     if (bist_done !== 1'b1)
       report_error("bist: bist_done did not rise");
+    else if (cycles > BIST_CYCLES + 1 || cycles < BIST_OPERATIONS)
+      report_error($sformatf("bist: bist_done rose %0d cycles after the start, expected %0d to %0d", cycles - 1,
+                             BIST_OPERATIONS, BIST_CYCLES));
     fail = bist_fail === 1'b1;
     wait_cycles(5);
     if (bist_done !== 1'b1 || bist_fail !== fail)
@@ -1843,7 +2158,7 @@ module oru_tb;
     int cycles;
 
     // pass ordinary traffic
-    configure_streams(0, 4, 0);
+    configure_streams(0, 4);
     give_credits(0, 2);
     send(0, 0, 64, 0);
     send(0, 1, 64, 0);
@@ -1851,11 +2166,7 @@ module oru_tb;
 
     // run BIST
     note("bist: passing run");
-    bist_mode = 1'b1;
-    wait_cycles(4);
-    if (desc_ready !== 1'b0)
-      report_error("bist: desc_ready high in BIST mode");
-    run_bist(fail, cycles);
+    run_bist(1, fail, cycles);
     note($sformatf("bist: done after %0d cycles, fail %0d", cycles, fail));
     if (fail)
       report_error("bist: a fault-free run failed");
@@ -1866,6 +2177,13 @@ module oru_tb;
     if (bist_done !== 1'b0 || bist_fail !== 1'b0)
       report_error("bist: done or fail stayed high after bist_start fell");
 
+    // pulse credits in BIST mode, which the core ignores
+    note("bist: credit pulses in BIST mode");
+    for (int p = 0; p < NUM_PORTS; p++)
+      credits_forced[p] = 2 + p;
+    wait_cycles(16);
+    check_credits("bist: credits after pulses in BIST mode");
+
     // run BIST against a stuck-at cell
     note("bist: run against a stuck-at cell in bank 2");
     fault_macro = "u_bank2";
@@ -1874,7 +2192,7 @@ module oru_tb;
     fault_value = 1'b1;
     fault_enable = 1;
     wait_cycles(4);
-    run_bist(fail, cycles);
+    run_bist(0, fail, cycles);
     note($sformatf("bist: done after %0d cycles, fail %0d", cycles, fail));
     if (!fail)
       report_error("bist: the stuck-at cell was not found");
@@ -1888,8 +2206,7 @@ module oru_tb;
     note("bist: aborted run");
     bist_start = 1'b1;
     wait_cycles(200);
-    bist_mode = 1'b0;
-    wait_cycles(2);
+    set_bist_mode(0);
     bist_start = 1'b0;
     repeat (50) begin
       @(negedge core_clk);
@@ -1902,7 +2219,7 @@ module oru_tb;
     core_reset(10);
     wait_rel_ready();
     wait_bridge();
-    configure_streams(0, 8, 0);
+    configure_streams(0, 8);
     for (int p = 0; p < NUM_PORTS; p++) begin
       return_credits[p] = 1;
       give_credits(p, 4);
@@ -1926,16 +2243,19 @@ module oru_tb;
       early_pulses[p] = 0;
       return_credits[p] = 0;
       line_busy_until[p] = 0;
+      last_pulse[p] = 0;
     end
     generator_reset();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    trace = $test$plusargs("trace");
     power_on();
     case (test_name)
       "workload": test_workload();
       "ordering": test_ordering();
       "loss": test_loss();
       "gates": test_gates();
+      "change": test_change();
       "credits": test_credits();
       "resets": test_resets();
       "ahb": test_ahb();

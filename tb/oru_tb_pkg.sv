@@ -20,7 +20,18 @@ package oru_tb_pkg;
   localparam int CREDIT_NEED = 1;
   localparam int MIN_INTERVAL_NS = 128;
   localparam int NS_PER_CYCLE = 8;
+
+  // pipeline bounds, in core_clk edges
   localparam int SUCCESSOR_BOUND = 5;
+  localparam int LATE_SUCCESSOR_BOUND = 6;
+  localparam int REFUSAL_EDGES = 4;
+  localparam int RELEASE_EDGES = 5;
+  localparam int SKIP_CYCLES = 33;
+  localparam int RESYNC_CYCLES = 4;
+  localparam int CORE_UP_CYCLES = 8;
+  localparam int CHANGE_CYCLES = 32;
+  localparam int BIST_CYCLES = 10250;
+  localparam int BIST_OPERATIONS = 2 * 10 * 512;
 
   // A descriptor accepted at edge k sees every release up to edge k + 1.
   localparam int CLASSIFY_DELAY = 1;
@@ -30,6 +41,10 @@ package oru_tb_pkg;
   localparam int SETTLE_CYCLES = 8;
   localparam int STARVE_CYCLES = 48;
   localparam int LEARN_SLACK_NS = 256;
+
+  // The admin-list scan has no stated bound. Count it as done once the change has been
+  // pending for this many cycles per entry, which leaves room for walker and host slots.
+  localparam int SCAN_CYCLES_PER_ENTRY = 16;
 
   // register map
   localparam logic [15:0] REG_ID = 16'h0000;

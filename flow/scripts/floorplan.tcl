@@ -18,12 +18,12 @@ read_constraints
 remove_buffers
 
 # outline
-# The core holds 1.05 mm2 of standard cells and 0.762 mm2 of SRAM at 56%,
-# which is 3.24 mm2, or 2130 x 1520 um at 1.4:1. The first full pass of the
+# The trial placement at 64 streams held 2.085 mm2 of cells and SRAM, so
+# 56% needs 3.72 mm2, or 2281 x 1633 um at 1.4:1. The first full pass of the
 # frozen RTL sets it again from its placed area. The corners lie on the site
 # and row grid (0.48 x 3.78 um), which the Metal1 to Metal5 tracks follow too.
-set core_width 2130.24
-set core_height 1519.56
+set core_width 2280.96
+set core_height 1632.96
 set margin_x 10.08
 set margin_y 11.34
 set die_width [expr {$core_width + 2 * $margin_x}]
