@@ -103,7 +103,9 @@ First review
      - Serious
      - Banks are given to ports a cycle ahead from registered summaries, and the
        loop ends at the port winner (about 19 levels). A port grants only at its
-       top class, which keeps strict priority.
+       top class, which keeps strict priority. Since the architecture change
+       (row 15) all streams of a port lie in one bank, and the bank is a choice
+       between two ports inside the loop.
      - Placed timing in ``func`` at the slow corner, with scan flops, OCV and
        uncertainty, within 5% of the period on the request-to-grant paths.
    * - 9
@@ -121,9 +123,13 @@ First review
        walkers that read each cycle starve host writes.
      - Minor
      - Entries last at least 128 ns (16 cycles), and a host access that has
-       waited 8 cycles takes the next slot.
-     - Run gates (eight ports at the minimum interval changing together, with
-       a host write in the middle).
+       waited 8 cycles takes the next slot. Each walker also reads the entry
+       after its lookahead early and holds it, so the lookahead is in place at
+       every entry change even when all eight change together.
+     - Run change (eight ports at the shortest interval changing together,
+       with host accesses in the middle, and eight lists changing entry
+       together, which failed on the calendar that read the entry after its
+       lookahead only 48 ns ahead).
    * - 11
      - Scan flops (0.63 mm² alone), tie cells, hold delay cells on SRAM inputs
        and the clock tree bring the standard cells to about 1.05 mm², not 0.95,
@@ -163,9 +169,13 @@ Second review
      - Serious
      - Numbers up to 1024 behind ``E`` (``HISTORY``) are late duplicates that
        never start the timer. Only refusals beyond that or ahead of the window
-       do, and an accepted descriptor clears the condition.
-     - Run loss (late copies after release are returned), run ordering (late
-       copies within the history), Murphi message model.
+       do, and an accepted descriptor clears the condition. A timeout or flush
+       keeps ``E``, so a resynchronizing stream still refuses late copies, and
+       only a stream fresh from reset takes any number.
+     - Run loss (copies of 100 to 103 spaced wider than the timeout are
+       returned without a resynchronization, and a late copy after a resync is
+       refused), run ordering (late copies start no timer), run flush (a late
+       copy after a flush), Murphi message model.
    * - 13
      - A port has four credits and a backlog of 1500-byte frames in class 0,
        which is open in every entry. Its released-bytes count stays between
@@ -174,8 +184,10 @@ Second review
      - Serious
      - A port grants only while its count is at most 128. When class 7 opens
        the count is then at most 2195, which leaves it 1805 bytes.
-     - Run gates (always-open backlog, the gated higher class gets its frame
-       out).
+     - Run gates (port 6 with a backlog in always-open class 0 and class 7 open
+       28,000 ns of every 32,000 ns, where at least two class 7 frames must
+       leave). In every run the reference model flags a grant made while more
+       than 128 bytes are released and unsent.
    * - 14
      - Class 5 is open in every entry of port 0's list, and its window is
        unlimited. The admin list closes class 5 in its first entry, and the
@@ -186,8 +198,12 @@ Second review
      - Serious
      - While a change is pending, the window follows the schedule that will
        run. The current entry ends at the base time, the lookahead is the admin
-       list's entry 0, and the unlimited window is suspended.
-     - Run gates (pending change, no grant overruns the change time).
+       list's entry 0, and the unlimited window is suspended until the new list
+       is operational.
+     - Run change (a pending change against an unlimited and a limited window,
+       with 1500-byte class 5 heads sent 2,200 and 200 ns before the base). The
+       reference model checks each release against the schedule that will
+       run.
 
 Architecture change
 ===================
@@ -211,8 +227,9 @@ Architecture change
      - A stream's port is fixed by its number, and the calendar gives one
        window state per port with a window selection per class. Each slice
        shares one datapath for the work that only one stream does in a cycle.
-     - Yosys count of each unit against its size target, and the cell count
-       and area of the next synthesis of the full design, in the run table.
+     - Yosys count of each unit against its size target, and the next
+       synthesis of the full design, which gave 65,675 logic cells at 64
+       streams and 50,524 at 40 (run table).
    * - 16
      - With the port taken from ``s[4:2]``, 40 streams give ports 0 and 1
        eight streams each and ports 2 to 7 four each, and no port can ever
@@ -235,8 +252,8 @@ Architecture change
      - While a change is pending, such a class uses the window up to the base.
        The walker scans the admin list while the change is pending, so the new
        list's always-open classes are known at the change.
-     - Run gates (an always-open class with full-size frames while a change
-       is pending and right after it).
+     - Run change (an always-open class with full-size frames while a change
+       is pending far ahead, and in the new list's first pass).
    * - 18
      - The width of the released-bytes count was not stated. If grants of an
        unlimited class could push it past 4095, it would wrap.
@@ -251,7 +268,7 @@ Architecture change
      - Minor
      - The targets were set again (4,000 per slice, 600 for the release
        unit). ``NUM_STREAMS`` is set at the first synthesis of the changed
-       design to come nearest 32,000 cells.
+       design to come nearest 32,000 cells, which gave 40.
      - Yosys count of each unit, and the synthesis of the full design.
    * - 20
      - A skip and a resynchronizing descriptor can need the shared load of
@@ -259,8 +276,8 @@ Architecture change
      - Minor
      - The descriptor goes first, and the skip moves ``E`` a cycle later with
        its bitmap rotation kept.
-     - Run ordering (a resynchronizing descriptor in the cycle of a skip in
-       the same slice).
+     - Bench case to be named (a resynchronizing descriptor in the cycle of a
+       skip in the same slice).
 
 The window encoding (a head is eligible when ``L < max(0, W - R - 19)``, which
 holds exactly when ``L + 20 <= W - R``), per-port windows against the former
@@ -268,3 +285,32 @@ windows per port and class, the arbitration (never a lower class while a higher
 one requests), four releases in one cycle, the successor bound, the credit check
 with revision B's two credits (about 24 to 40 gates of spare logic in the
 matcher) and the spare budget were checked and found sound.
+
+Found during implementation
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 21
+     - The time-sync block corrects ``time_ns`` forward by 1 s. Each gate
+       walker catches up through its list at most 4 ns a cycle faster than
+       time runs, and keeps every scheduled port closed meanwhile, so the
+       ports stay closed for about 2 s. A step back of X ns closes them for
+       up to X/8 + 2 cycles.
+     - Serious
+     - Open. The schedule stays safe (windows are only ever shorter), but a
+       large step stops scheduled traffic for as long as the step. The fix
+       is to find the current entry directly after a step of more than one
+       list cycle, by a shared sequential division of the time since the
+       base by the cycle time (about 64 cycles a port). Until then the
+       integration notes ask that large corrections be applied by frequency
+       adjustment, or with the gates of every port open.
+     - Measured on the calendar alone (a 1 us step closed the ports for 252
+       cycles). Bench case to be added with the fix.

@@ -73,6 +73,12 @@ between them. ``time_ns`` must come from the ``core_clk`` domain and advance by
 8 each cycle, since the gate decisions rely on one cycle being 8 ns. In scan
 shift both clocks run at 25 MHz.
 
+Apply time corrections by adjusting the rate, a few nanoseconds a cycle at
+most. The walkers follow an increment of 0 to 12 ns a cycle without closing a
+gate, but after a step of X ns they keep every scheduled port closed while they
+catch up, for up to X/4 + 2 cycles forward and X/8 + 2 back. A step of a second
+therefore stops scheduled traffic for about two seconds.
+
 
 Resets
 ======

@@ -428,7 +428,8 @@ Credits
 stays high until the next core reset. All credit counts are 0 when
 it rises. From then on, each cycle in which ``rel_credit[p]`` is high returns one
 credit to port ``p``, and the queue manager sends one pulse for each free slot of
-the port. Pulses while ``rel_ready`` is low are ignored.
+the port. Pulses while ``rel_ready`` is low are ignored, and so are pulses in
+BIST mode after the first edge at which ``bist_mode`` is high.
 
 Each release takes one credit, and a port releases only while it holds at least
 ``CREDIT_NEED`` credits (1, or 2 in revision B). A pulse sampled at the edge of a
@@ -441,10 +442,15 @@ Time
 ----
 
 ``time_ns`` is sampled at each edge of ``core_clk`` and advances by 8 each
-cycle in operation. Gate decisions are defined at the release edge, with the time at that
-edge, and are exact under this condition. A step in ``time_ns`` reaches the
+cycle in operation. Gate decisions are defined at the release edge, with the
+time at that edge, and are exact under this condition. A step reaches the
 decisions after the block's compensation delay, given in the specification,
-section Derived sizes and margins.
+section Derived sizes and margins. An increment of more than 12 ns in one
+cycle, or a decrease, closes the gates of every port that has a list or a
+pending change until the block has caught up. This takes at most
+``X / 4 + 2`` cycles after a step of ``X`` ns forward beyond the normal 8, and
+``X / 8 + 2`` cycles after a step of ``X`` ns back (specification, section
+Windows shorter than exact).
 
 BIST control
 ------------
@@ -511,8 +517,8 @@ cleared by writing 1, and WC is cleared by any write.
    * - ``0x0004``
      - ``CONFIG``
      - RO
-     - ``0x0020_0840``
-     - Sizes (value shown for 64 streams)
+     - ``0x0020_0828``
+     - Sizes (value shown for 40 streams)
    * - ``0x0008``
      - ``STATUS``
      - RO, W1C
@@ -807,6 +813,10 @@ is as follows.
        be seen at the ports.
    * - A host write to an admin list while the port's change is pending
      - ERROR, and nothing is written.
+   * - A ``CONFIG_CHANGE`` request and releases on its port
+     - Every class of the port is closed for 6 cycles after the core domain
+       takes the request, and longer if the base is less than 13 cycles ahead
+       (specification, section Windows shorter than exact).
    * - A write to ``GATE_CTRL[p]``, ``ADMIN_BASE_LO[p]`` or ``ADMIN_BASE_HI[p]``
        while port ``p``'s change is pending
      - Ignored with OKAY. The pending change keeps the values it was requested
@@ -911,7 +921,7 @@ Modes
 BIST mode is meant for a block without traffic. When ``bist_mode`` rises,
 ``desc_ready`` falls within 2 cycles, and no release starts more than 3 cycles
 after the first edge at which ``bist_mode`` is high. Handles already in the free
-FIFO can still be returned, and credit pulses are still counted. All handles
+FIFO can still be returned, but credit pulses are ignored. All handles
 that the block held, including descriptors taken in those cycles, are lost,
 because BIST overwrites the rings and calendars. After BIST mode, reset the core
 domain together with the buffer manager and the queue manager before any

@@ -117,9 +117,9 @@ Constants
      - Value
      - Meaning
    * - ``NUM_STREAMS``
-     - 64
-     - Streams, a parameter of ``oru`` (40 to 64). It is set from the
-       synthesis of the full design to come nearest 32,000 cells.
+     - 40
+     - Streams, a parameter of ``oru`` (40 to 64 accepted). 40 is the setting
+       that comes nearest 32,000 cells (see Cell count).
    * - ``NUM_PORTS``
      - 8
      - Release ports. Stream ``s`` is released on port ``s[2:0]``.
@@ -234,8 +234,10 @@ the pin, without an enable, and the data moves on in the next cycle. ``A_DLY``
 and ``B_DLY`` are tied to 1, and the byte masks to all ones.
 
 The two ports of a ring bank have no conflict handling, and a write and a read
-of one address in the same cycle return undefined data. The slice therefore
-forwards the written word into the head load instead of trusting the read.
+of one address in the same cycle return undefined data. They never meet. A
+write goes only to a slot whose bitmap bit is clear and a read only to one whose
+bit is set, both judged on the stream state of the same cycle, so no word is
+forwarded.
 
 
 Streams
@@ -300,13 +302,18 @@ Stream state
    * - head
      - valid, handle, length and class of frame ``E``
    * - resync
-     - The next descriptor is taken in order, whatever its number
+     - The next descriptor is taken in order (rule 2), unless it is a late
+       duplicate of a stream that is no longer fresh
+   * - fresh
+     - No descriptor has been accepted since the core reset. The first accepted
+       descriptor clears it, and only a core reset sets it again. A flush, a
+       timeout or a change of ``ENABLE`` leaves it as it is.
    * - stray
      - An out-of-window refusal has occurred since the last accepted descriptor
    * - loss timer
      - Ticks counted while frame ``E`` is missing (see Loss timer)
 
-After reset all streams are disabled and in resync.
+After reset all streams are disabled, fresh and in resync, with ``E = 0``.
 
 Classification
 --------------
@@ -327,15 +334,16 @@ A descriptor for stream ``s`` with sequence ``S`` is classified with
      - Refused, handle returned
      - ``CNT_REFUSED``
    * - 2
-     - Stream in resync
+     - Stream in resync, and either fresh or ``d`` outside
+       ``[65536 - HISTORY, 65535]``
      - Accepted in order: ``E := S``, ``B`` holds only bit ``S[4:0]``, the
-       descriptor becomes the head, resync and stray are cleared
+       descriptor becomes the head, resync, fresh and stray are cleared
      - ``CNT_ACCEPTED``
    * - 3
      - ``d`` in ``[0, 31]`` and ``B[S[4:0]]`` clear
      - Accepted: ``B[S[4:0]]`` is set and stray cleared. With ``d = 0`` the
        descriptor becomes the head (which is empty, since ``B[E]`` was clear).
-       Otherwise it is written to the ring at ``{s[5:2], S[4:0]}``.
+       Otherwise it waits in the ring.
      - ``CNT_ACCEPTED``
    * - 4
      - ``d`` in ``[0, 31]`` and ``B[S[4:0]]`` set
@@ -366,8 +374,14 @@ behind ``E`` or beyond the window starts the timer, and any accepted descriptor
 clears that condition.
 
 Note that a talker restarting at a number less than 1024 behind ``E`` has its
-frames refused as late duplicates until it reaches ``E`` again. A restart
-further back resynchronizes after the loss timeout.
+frames refused as late duplicates until it reaches ``E`` again. This holds in
+resync as well, because a stream keeps its ``E`` through a timeout and a flush,
+and only a fresh stream takes any number. A restart further back
+resynchronizes after the loss timeout.
+
+The ordering rules hold only while every copy of a frame arrives before its
+talker has sent ``HISTORY - RING_SLOTS`` (992) later frames. A later copy can be
+taken as new.
 
 Ordering against releases
 -------------------------
@@ -393,11 +407,10 @@ registered at edge ``g`` moves ``E`` at ``g + 1``, the edge at which
      - The slice register loads, and the descriptor is classified in the
        following cycle.
    * - ``k + 2``
-     - The new stream state is written. A descriptor with ``d = 0`` is now the
-       head.
+     - The new stream state is written, and the SRAM samples the ring write. A
+       descriptor with ``d = 0`` is now the head.
    * - ``k + 3``
-     - The SRAM samples the ring write. The request of a new head is in the
-       matcher's request register.
+     - The request of a new head is in the matcher's request register.
    * - ``k + 4``
      - A refused handle is on ``free_handle`` with ``free_valid`` high, at
        the earliest. A new head is granted, at the earliest.
@@ -420,9 +433,18 @@ mixed.
 Heads and successors
 --------------------
 
-A descriptor with ``d = 0`` is loaded into the head directly. Other accepted
-descriptors are written to the ring through port A, one cycle after they are
-classified.
+A descriptor with ``d = 0`` is loaded into the head directly. Port A writes
+every descriptor of an enabled stream into its slot ``{s[5:2], S[4:0]}`` in the
+cycle in which it is classified (the SRAM samples it at edge ``k + 2``),
+whatever the outcome, unless ``B[S[4:0]]`` is set. Every accepted descriptor,
+a head loaded directly included, therefore has its word in the ring, and a
+flush reads the head's handle from there. A refused descriptor writes only a
+free slot, whose word means nothing.
+
+A slice loads one head a cycle. If it loads a head from the ring in the cycle in
+which a descriptor with ``d = 0`` is classified, for any stream of the slice, the
+descriptor is only written to the ring and comes back by a refill read. Its head
+then loads 4 cycles later than a direct load, or later while grants hold port B.
 
 When a head is granted, its slice advances ``E``, clears the released bit and
 the head, and reads the next slot through port B if its bit is set. The word is
@@ -434,16 +456,23 @@ With the grant registered at edge ``g``, port B samples the address at
 ``g + 5`` and released at ``g + 6``. The two releases are 5 cycles apart, and
 the successor interval (the interval less one) is 4, against a bound of 5.
 
-The bound holds for a successor that is held when its predecessor is granted.
+The bound holds for a successor that is held when its predecessor is granted,
+and while the port's released-bytes count, with the predecessor added, is at
+most 128. Above that the successor waits, like any head, until the count falls
+to 128.
 A successor whose descriptor arrives in the grant cycle of its predecessor
 misses the successor read. It is written to the ring and fetched by a refill
 read, and its successor interval can then reach 6.
 
-Refill reads take port B only in cycles without a successor read. They fetch
-the head after a skip, the ring words of a flushed stream, and a frame that was
-written to the ring too late for the successor read. A refill that has waited
-8 cycles makes the matcher leave its bank unassigned for one cycle, which frees
-port B.
+Port B and the adder that moves ``E`` are shared by all streams of a slice.
+A grant takes them in its grant cycle, for ``E + 1`` and the successor read. The
+move of ``E`` at a skip, and then the refill and flush reads, take them only in
+cycles without a grant in the slice. Refill reads fetch the head after a skip,
+a frame that was written to the ring too late for the successor read, and the
+descriptor that met a ring load above. A port is held for three cycles after
+each grant, so a bank has a cycle without a grant at least every third cycle. A
+request that has waited 8 cycles in a row would make the matcher leave its bank
+unassigned for one cycle, which frees port B.
 
 
 Gate calendar
@@ -471,6 +500,8 @@ that decision, ``T``, is the value of ``time_ns`` at the same edge. The block
 samples ``time_ns`` earlier and adds its pipeline delay (cycles times 8 ns). The
 result is exact while ``time_ns`` advances by 8 ns a cycle, as it does on the
 GMII byte clock. The number of cycles is given under Derived sizes and margins.
+An increment of more than 12 ns in one cycle, or a decrease, is a time step,
+which closes gates for a while (see Windows shorter than exact).
 
 An entry is current at ``T`` when its start is at or before ``T`` and its end is
 after ``T``.
@@ -558,9 +589,11 @@ Config change
 You change a port's list by writing its admin list, ``ADMIN_LAST`` and
 ``ADMIN_BASE`` (64-bit, in ns of ``time_ns``), and then writing
 ``CONFIG_CHANGE = 1``. The change is pending until ``T >= ADMIN_BASE``. If
-``ADMIN_BASE`` has already passed, the change takes effect within a few cycles.
+``ADMIN_BASE`` has already passed, the change takes effect 13 cycles after the
+core domain takes the request.
 At the change the admin list becomes operational, with entry 0 starting at
-``ADMIN_BASE``, or at the moment of the change if the base had passed.
+``ADMIN_BASE``. If the base had already passed when the walker checked it, 4
+cycles after the core domain took the request, entry 0 starts at that check.
 ``OPER_SEL`` flips, ``OPER_LAST`` takes ``ADMIN_LAST``, and ``OPER_VALID``
 becomes 1. The SRAM of the old operational list becomes the admin side, and the
 port's ``ADMIN_LIST`` addresses then show the list that was operational before.
@@ -597,13 +630,58 @@ changes nothing. Writes to an operational list always end in ERROR.
 Walkers and host accesses
 -------------------------
 
-Each walker reads the entry after its next one once per entry. Around a config
-change it also reads the admin list's entry 0, which lies in the other SRAM.
-Walker reads win over host accesses on a calendar SRAM, and a host access that
-has waited 8 cycles takes the next slot. The scan of a pending admin list uses
-only free SRAM cycles, so it delays no walker read and leaves the bound of 8
-cycles on a host access as it is. In BIST mode the walkers are stopped and host
-accesses to the lists end in ERROR.
+Each walker holds its current entry, the lookahead entry and the entry after
+that. It reads the last of these once per entry, as soon as it has room for it,
+and keeps it until the current entry ends. The lookahead is therefore in place
+at each entry change, even when the entries of all eight ports end together.
+Only the current and the lookahead entry set the windows. Around a config change
+a walker also reads the admin list's entry 0, which lies in the other SRAM.
+
+The walkers and the host share one calendar access a cycle, over both SRAMs.
+Walker reads win over host accesses, and a host access that has waited 8 cycles
+takes the next slot. The scan of a pending admin list uses only free
+cycles, so it delays no walker read and leaves the bound of 8 cycles on a host
+access as it is. In BIST mode the walkers are stopped and host accesses to the
+lists end in ERROR.
+
+Windows shorter than exact
+--------------------------
+
+In the cases below the calendar closes a port's classes, or gives them a
+shorter window than the rules above, for a bounded time. In none of them does
+it give a longer window, so no frame overruns its gate. Cycles are counted at
+the calendar's output, which reaches the release edge through the pipeline
+under Window compensation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Case
+     - What the calendar does
+   * - Change request
+     - From the cycle in which the core domain takes the request, every class
+       of the port is closed for 6 cycles while the walker places
+       ``ADMIN_BASE`` in its schedule. The lookahead entry is dropped and read
+       again, so for 6 more cycles the classes use the short window. Each of
+       these waits can grow by up to 8 cycles while other walkers and a host
+       access that has waited 8 cycles take the calendar access.
+   * - Change taking effect early
+     - If ``ADMIN_BASE`` lies less than 13 cycles after the request, or has
+       passed, the port's classes stay closed until the admin list's entry 0
+       has been read, 13 cycles after the request. The entry keeps its start
+       (see Config change), so the closed cycles are lost from it.
+   * - Time step
+     - The walkers follow ``time_ns`` through an internal time that advances at
+       most 12 ns a cycle and never goes back. From the first decision made on a
+       stepped sample, every class of each port that has an operational list or
+       a pending change is closed until that time has caught up. This takes at
+       most ``X / 4 + 2`` cycles after a step of ``X`` ns forward (beyond the
+       normal 8), while the walkers step through the entries in between, and at
+       most ``X / 8 + 2`` cycles after a step of ``X`` ns back, until
+       ``time_ns`` has returned to where it was. A step of 1 µs forward closes
+       the gates for 252 cycles. The lists stay aligned with ``time_ns``, and a
+       port without a list and without a pending change is not affected.
 
 
 Matcher and releases
@@ -612,7 +690,7 @@ Matcher and releases
 Arbitration
 -----------
 
-The matcher registers the eligibility of all 64 heads every cycle. This request
+The matcher registers the eligibility of every head each cycle. This request
 register starts the block's critical loop. The path from the registered
 requests to the registered grant, credit check included, takes one cycle,
 because each grant changes the next cycle's requests.
@@ -624,13 +702,15 @@ port does not grant a lower class while a higher one is requesting.
 
 Ports ``b`` and ``b + 4`` share bank ``b``, and each cycle the bank goes to at
 most one of them. When both ports have a grant to make, the one that did not
-have the bank last goes first, and the other waits. A bank whose refill read
-has waited 8 cycles is given to neither port for one cycle.
+have the bank last goes first, and the other waits. A bank whose slice has
+waited 8 cycles in a row for a cycle without a grant (for a skip, refill or
+flush read) is given to neither port for one cycle.
 
 At most one grant per port and one per bank are made each cycle, which makes at
 most four. A granted stream's request is masked until its slice has seen the
 grant. A port that granted does not grant again until its new released-bytes
-count has reached its heads.
+count has reached its heads. It is held for the three cycles after its grant,
+so two grants of one port are at least 4 cycles apart.
 
 Released-bytes count
 --------------------
@@ -665,7 +745,9 @@ computed off the grant path as the two outcomes of the current grant and a mux.
 
 ``rel_ready`` rises a few cycles after the core domain leaves reset. Credit
 pulses are ignored while it is low, and the queue manager returns its free
-slots as pulses once it is high.
+slots as pulses once it is high. Pulses are also ignored in BIST mode. A pulse
+sampled at the first edge at which ``bist_mode`` is high still counts, and later
+ones are ignored until the core reset that must follow BIST.
 
 A release is ``rel_valid[p]`` high for one cycle with the port's field of
 ``rel_data``. There is no ready per port, since the credits are the flow control.
@@ -692,10 +774,12 @@ Pipeline bounds
    * - The same, successor arriving in its predecessor's grant cycle
      - 6 cycles at most
    * - Skip, from the timeout to the new ``E``
-     - 33 cycles per stream, one stream at a time in each slice
+     - 33 cycles, and 2 more while grants hold the shared bus, for one stream
+       at a time in each slice
    * - Wait of a requesting port for a bank
      - 8 cycles
-   * - Wait of a refill read before its bank is left unassigned
+   * - Wait of a skip, refill or flush read for a cycle without a grant,
+       before its bank is left unassigned
      - 8 cycles
    * - Wait of a host access for a calendar SRAM slot
      - 8 cycles
@@ -727,17 +811,27 @@ added to ``CNT_SKIPPED``, the stray flag is cleared, and the head is refilled
 from the ring.
 
 The slice finds the oldest held frame by rotating the stream's bitmap one slot a
-cycle, so ``E`` moves up to 33 cycles after the timeout. Each slice skips one
-stream at a time, and a timeout of another stream in the same slice waits for
-the skip ahead of it. Until ``E`` moves, descriptors of the stream are
-classified against the state before the skip. A resynchronizing descriptor in
-the same slice that loads its stream's ``E`` in the cycle of the move goes
-first, and the skip moves ``E`` a cycle later.
+cycle, and ``E`` moves in the next cycle without a grant in the slice, up to 33
+cycles after the timeout, or 35 while grants hold the shared bus. Each slice
+skips one stream at a time, and a timeout of another stream in the same slice
+waits for the skip ahead of it. A requested flush goes before the next timeout.
+Until ``E`` moves, descriptors of the stream are classified against the state
+before the skip. A resynchronizing descriptor in the same slice that loads its
+stream's ``E`` in the cycle of the move goes first, and the skip moves ``E`` a
+cycle later.
+
+A frame accepted during the search for a slot that the search has already
+passed would be skipped over. The search is then abandoned, the bitmap is
+rotated on to its place (32 steps in all), and the stream is picked again if it
+has still timed out. ``E`` still moves to the oldest frame held at the move,
+at most 66 cycles after the search was abandoned, and 2 more while grants hold
+the shared bus.
 
 A timeout with ``B`` empty can only follow an out-of-window refusal. The stream
-enters resync, ``CNT_RESYNC`` counts one, and the stray flag is cleared. The
-stream's next descriptor is accepted in order by rule 2. A talker that restarts
-from 40,000 at 0, or a stream that loses 40 frames in a row, recovers this way.
+enters resync, ``CNT_RESYNC`` counts one, and the stray flag is cleared. ``E``
+is kept, and the stream's next descriptor that is not a late duplicate is
+accepted in order by rule 2. A talker that restarts from 40,000 at 0, or a
+stream that loses 40 frames in a row, recovers this way.
 
 Flush
 -----
@@ -745,11 +839,20 @@ Flush
 You flush a stream by disabling it and writing ``FLUSH`` with the go bit and
 the stream number. A flush of an enabled stream, or a write while a flush runs,
 does nothing. While the flush runs, ``FLUSH.busy`` reads 1, and the slice returns
-all handles that the stream holds (head and ring words) on the free-buffer
-port. It then clears ``B`` and the head and puts the stream in resync. Flush
-returns enter the free FIFO only in cycles without a refusal, and they are
-counted in ``CNT_FREED`` like other returned handles. Do not enable the stream
-again until ``FLUSH.busy`` has fallen.
+all handles that the stream holds on the free-buffer port. It then clears ``B``
+and the head and puts the stream in resync. ``E`` and the fresh flag are kept,
+so late copies are still refused, and a stream flushed before it ever accepted
+a descriptor still takes any number. Do not enable the stream again until
+``FLUSH.busy`` has fallen.
+
+The flush starts when its slice has no skip running. It first waits a fixed 3
+cycles, so that ring reads of the stream already in flight can land, and then
+steps through the 32 slots from ``E`` on. A clear slot takes one cycle. For a
+held slot the slice reads the ring word through port B, in a cycle without a
+grant or skip move in the slice, and returns its handle. The head's handle is
+read from the ring as well, since every accepted descriptor is written there.
+Flush returns enter the free FIFO only in cycles without a refusal, lowest
+slice first, and they are counted in ``CNT_FREED`` like other returned handles.
 
 
 BIST
@@ -886,7 +989,7 @@ north row (``u_bank2``, ``u_cal_b``, ``u_bank3``) is in R0 and the south row
 (``u_bank0``, ``u_cal_a``, ``u_bank1``) in MX. All macro pins are on the
 macro's bottom edge in Metal2. In these orientations all macros face the
 core centre. Each slice sits between its bank and the matcher. Port B data then
-travels a few hundred microns, and the 64 requests converge on the matcher from
+travels a few hundred microns, and the requests converge on the matcher from
 four sides. Each macro has a halo of at least 20 µm. The dead corners between
 neighbouring macros get hard blockages, and wider channels get soft ones.
 
@@ -1062,7 +1165,8 @@ the sampled time plus 48 ns.
    * - 6
      - ``rel_valid`` and ``rel_data`` (the release edge)
 
-A step in ``time_ns`` reaches the gate decisions after the same six cycles.
+A step in ``time_ns`` reaches the gate decisions after the same six cycles,
+and closes the gates as described under Windows shorter than exact.
 
 Minimum entry interval
 ----------------------
@@ -1119,8 +1223,48 @@ Area
    * - Core outline at 1.4:1
      - 2.13 x 1.52 mm
 
-The cell count and placed area of the first full pass replace these estimates,
-and the outline is fixed from them at RTL freeze.
+The flop count is estimated for 64 streams. The cell count and placed area of
+the first full pass replace these estimates, and the outline is fixed from them
+at RTL freeze.
+
+Cell count
+----------
+
+Cells are counted by Yosys on the full design. Logic cells are all cells but
+buffers and tie cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 16 19 19
+
+   * - Design
+     - ``NUM_STREAMS``
+     - Cells
+     - Logic cells
+   * - First RTL, each head selecting its window from all 64 (port, class)
+       pairs
+     - 64
+     - 365,458
+     - 183,000
+   * - Fixed ports, one window state per port
+     - 64
+     -
+     - 65,675
+   * - Fixed ports, one window state per port
+     - 40
+     -
+     - 50,524
+   * - Slice and ingress rewritten for fixed ports
+     - 40
+     - 106,224
+     - 50,287
+
+Most of the first design's cells were the 64:1 window selection at each head,
+which is why the ports were fixed and the windows sent per port. Even at 40
+streams the count stays above 32,000, so ``NUM_STREAMS`` is 40, the setting
+within the accepted 40 to 64 that comes nearest 32,000 cells. No logic is added
+or removed to reach the figure. Later counts at 40 streams are kept in the run
+table.
 
 Pins and edges
 --------------
@@ -1164,30 +1308,47 @@ testbench compares the design against it in the runs below.
        credit-returning queue manager. It gives the ingress rate and the
        activity for power.
    * - ordering
-     - In order, out of order, copies back to back, late copies within the
-       history, out of window, descriptors in the cycle of a grant and of a
-       skip, a resynchronizing descriptor in the cycle of a skip in the same
-       slice, a successor arriving in its predecessor's grant cycle
+     - The first descriptor after reset, in order, out of order inside the
+       window, copies back to back, late copies that start no timer, out of
+       window and resynchronization, descriptors meeting their stream's grant
+       (with the port idle and with a short frame still counted in its
+       released bytes), a copy exactly 1024 behind ``E``, one number beyond
+       the history, round robin, free-buffer back-pressure, streams that are
+       refused, streams at and beyond ``NUM_STREAMS``
    * - loss
-     - Skip at timeout, a 40-frame gap, a sequence restart, late copies after
-       release
+     - A late copy after a resync, an acceptance meeting the timeout, skip at
+       timeout, a 40-frame gap, sequence restarts, late copies after release,
+       arrivals meeting the skip, an arrival behind the skip search in each
+       slice, a skip and resync with late copies on every stream, a limit of 0
+       and a tick of 0
    * - gates
-     - Exact fit and a miss by one byte, the one-entry list, the lookahead
-       rule, bytes never exceeding a window, the always-open backlog, a pending
-       change, an always-open class while a change is pending and right after
-       it, eight ports changing together
+     - Exact fit and a miss by one byte, the one-entry list, a list that breaks
+       the lookahead rule, four long heads offered to a 3000-byte window, an
+       always-open backlog below a gated class
+   * - change
+     - A pending change against an unlimited and a limited window, an
+       always-open class with a change pending far ahead and in the new list's
+       first pass, every class open in every entry under a pending change, the
+       current entry cut at the base, eight ports at the shortest interval
+       changing together under host accesses, eight lists changing entry
+       together, entry numbers of lists of 34 to 41 entries
    * - credits
-     - ``rel_ready``, credits from 0, pulse with release, overflow, the release
-       peak and the successor interval
+     - Credits from 0, pulses meeting releases and overflow at 63 on every
+       port, pulses around a core reset, two ports sharing a bank, the release peak and the successor
+       interval
    * - resets
-     - Each reset alone in mid-traffic, and an access in the first cycle after
-       each reset ends
+     - Each reset alone in mid-traffic or mid-access, an access in the first
+       cycle after each reset ends, no replay of the last access
    * - ahb
-     - All registers and all ERROR cases
+     - All registers, all ERROR cases, BIST mode and core reset, stream
+       enable patterns read back, list reads after a port's list changes
    * - flush
-     - Flush of a disabled stream, and its refusals
+     - A disabled stream, an enabled one (ignored), a flush against refusals
+       and back-pressure, a late copy after a flush, a stream that never
+       synchronized
    * - bist
-     - A passing run and a failing one
+     - A passing run, credit pulses in BIST mode, a stuck-at cell, an aborted
+       run and the recovery
 
 .. list-table::
    :header-rows: 1
@@ -1207,5 +1368,13 @@ testbench compares the design against it in the runs below.
      - For a stream with its successors held and nothing competing, the
        interval between two releases less one
      - at most 5
+
+Mutants are drawn by the sign-off command from the RTL and run against this
+bench. Three survive the draw on the current RTL. One holds ``rel_data`` at
+its last release while ``rel_valid`` is low, which the interface leaves
+undefined, so no test can tell it apart. One keeps the calendar's host-wait
+flag set, which shows only if the calendar SRAM stays busy for more than eight
+cycles in a row, and no traffic makes it so. One leaves the slice's bank-grant
+flag out of reset, with no effect found at the ports.
 
 The measured figures are recorded in the run table.

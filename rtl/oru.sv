@@ -3,7 +3,7 @@
 module oru
   import oru_pkg::*;
 #(
-  parameter int NUM_STREAMS = 64
+  parameter int NUM_STREAMS = 40
 ) (
   // clocks and resets
   input  logic                       core_clk,

@@ -75,10 +75,6 @@ module oru_calendar
   // is held this long before.
   localparam logic [REM_W-1:0] REM_CAP = REM_W'(1 << 24);
 
-  // A walker asks for the entry after its lookahead this long before the
-  // current entry ends, so that the word arrives at the edge of the change.
-  localparam logic [REM_W-1:0] EARLY_NS = REM_W'(48);
-
   localparam logic [INTERVAL_W-1:0] MIN_INTERVAL = INTERVAL_W'(MIN_INTERVAL_NS);
 
   // saturate ns to window bytes
@@ -392,7 +388,17 @@ module oru_calendar
     logic                   next_first_q;
     logic                   busy_q;
     logic                   checking_q;
-    logic                   early_q;
+
+    // The entry after the lookahead is read as soon as there is room for it
+    // and held here until the current entry ends. A read issued only just in
+    // time would miss the end whenever several walkers' entries end together
+    // and wait for the one read slot.
+    logic                   stage_valid_q;
+    logic [NUM_CLASSES-1:0] stage_gates_q;
+    logic [ENTRY_W-1:0]     stage_entry_q;
+    logic                   stage_cut_q;
+    logic                   stage_first_q;
+    logic [REM_W-1:0]       stage_end_q;
 
     // step
     logic                   ends;
@@ -401,19 +407,25 @@ module oru_calendar
     logic                   wrap;
     logic                   changing;
     logic                   done_here;
+    logic                   fetched_here;
     logic                   fill;
+    logic                   stage_fill;
+    logic                   promote;
     logic                   check_load;
     logic                   base_load;
     logic                   scan_done;
     logic [REM_W-1:0]       rem_step;
     logic [REM_W-1:0]       next_step;
+    logic [REM_W-1:0]       stage_step;
     logic [BYTES_W-1:0]     bytes_step;
     logic                   expired;
     logic                   closed;
 
     assign changing = change[p];
     assign done_here = s4_valid_q & (s4_port_q == PORT_W'(p)) & ~kill[p];
-    assign fill = done_here & (s4_op_q == OP_FETCH) & (~next_valid_q | advance);
+    assign fetched_here = done_here & (s4_op_q == OP_FETCH);
+    assign fill = fetched_here & (~next_valid_q | advance);
+    assign stage_fill = fetched_here & next_valid_q & ~advance;
     assign check_load = done_here & (s4_op_q == OP_CHECK) & s4_load_q;
     assign base_load = done_here & s4_base_q;
     assign scan_done = done_here & (s4_op_q == OP_SCAN);
@@ -421,18 +433,21 @@ module oru_calendar
     // The current entry has ended once its end is within this step.
     assign ends = rem_q[REM_W-1] | ((rem_q[REM_W-2:DELTA_W] == '0) & (rem_q[DELTA_W-1:0] <= delta_q));
     assign advance = ends & next_valid_q;
+    assign promote = advance & stage_valid_q;
     assign switching = advance & next_first_q;
     assign wrap = ~next_first_q & (next_entry_q == '0);
 
     // move both ends and the base distance with virtual time
     assign rem_step = rem_q - REM_W'(delta_q);
     assign next_step = next_end_q - REM_W'(delta_q);
+    assign stage_step = stage_end_q - REM_W'(delta_q);
     assign bytes_step = (base_bytes_q >= BYTES_W'(byte_step)) ? base_bytes_q - BYTES_W'(byte_step) : '0;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         rem_q <= '0;
         next_end_q <= '0;
+        stage_end_q <= '0;
         base_bytes_q <= '0;
       end else begin
         if (check_load) begin
@@ -442,7 +457,14 @@ module oru_calendar
         end else begin
           rem_q <= rem_step;
         end
-        next_end_q <= fill ? bus_value : next_step;
+        if (fill) begin
+          next_end_q <= bus_value;
+        end else if (promote) begin
+          next_end_q <= stage_step;
+        end else begin
+          next_end_q <= next_step;
+        end
+        stage_end_q <= stage_fill ? bus_value : stage_step;
         base_bytes_q <= base_load ? bus_bytes : bytes_step;
       end
     end
@@ -469,7 +491,11 @@ module oru_calendar
         next_first_q <= 1'b0;
         busy_q <= 1'b0;
         checking_q <= 1'b0;
-        early_q <= 1'b0;
+        stage_valid_q <= 1'b0;
+        stage_gates_q <= '0;
+        stage_entry_q <= '0;
+        stage_cut_q <= 1'b0;
+        stage_first_q <= 1'b0;
       end else begin
         // take the lookahead entry
         if (advance) begin
@@ -498,14 +524,27 @@ module oru_calendar
           pending_q <= 1'b0;
         end
 
-        // store a fetched entry
+        // store a fetched entry as the lookahead, or behind it
         if (fill) begin
           next_gates_q <= s4_gates_q;
           next_entry_q <= s4_entry_q;
           next_cut_q <= s4_cut_q;
           next_first_q <= s4_first_q;
+        end else if (promote) begin
+          next_gates_q <= stage_gates_q;
+          next_entry_q <= stage_entry_q;
+          next_cut_q <= stage_cut_q;
+          next_first_q <= stage_first_q;
         end
-        next_valid_q <= ~changing & (fill | (next_valid_q & ~advance));
+        next_valid_q <= ~changing & (fill | promote | (next_valid_q & ~advance));
+
+        if (stage_fill) begin
+          stage_gates_q <= s4_gates_q;
+          stage_entry_q <= s4_entry_q;
+          stage_cut_q <= s4_cut_q;
+          stage_first_q <= s4_first_q;
+        end
+        stage_valid_q <= ~changing & (stage_fill | (stage_valid_q & ~advance));
 
         // place the base in the current entry
         if (changing) begin
@@ -526,10 +565,6 @@ module oru_calendar
           sdone_q <= sdone_q | s4_last_q;
         end
 
-        // A current entry within one step of the early limit is within it in
-        // the next cycle.
-        early_q <= $signed(rem_q) <= $signed(EARLY_NS + REM_W'(8));
-
         // Keep one fetch and one check of the port in flight. A repeated check
         // only refreshes the base distance, so it may run beside a fetch.
         busy_q <= ~kill[p] & ((busy_q & ~(done_here & (s4_op_q == OP_FETCH))) | (fetch_take & (pick == PORT_W'(p))));
@@ -539,7 +574,7 @@ module oru_calendar
 
     // request fetches and base checks
     assign fetch_want[p] = ~busy_q & ~hold & (valid_q | pending_q) & (checked_q | ~pending_q) & (valid_q | cut_q | next_valid_q) &
-                           (~next_valid_q | (synced_walk_q & early_q));
+                           ~stage_valid_q & (~next_valid_q | synced_walk_q);
     assign check_want[p] = ~busy_q & ~checking_q & ~hold & pending_q;
     assign place_want[p] = check_want[p] & ~checked_q;
 

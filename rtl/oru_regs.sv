@@ -3,7 +3,7 @@
 module oru_regs
   import oru_pkg::*;
 #(
-  parameter int NUM_STREAMS = 64
+  parameter int NUM_STREAMS = 40
 ) (
   input  logic                               clk,
   input  logic                               rst_n,

@@ -3,3 +3,4 @@ first_synth,70eb482,first RTL,64,synthesis,,,,,,4374023,183000,per-head 64:1 win
 a_trial_place,096aef59+work,restructured (mid-edit slice),64,placement,-0.396,-73.8,-0.227 (ideal clocks),,,2085458,65675,64% on 2130 x 1520 um
 a_trial_place,096aef59+work,same,64,global route estimate,-0.732,-733.3,-0.231,0,,2085458,65675,Metal2 66% and Metal3 61% used
 s40_synth,096aef59+work,same,40,synthesis,,,,,,2120000,50524,sizing point
+s40_synth2,working tree,slice and ingress rewritten,40,synthesis,,,,,,,50287,106224 cells with ABC buffers; 8264 flops

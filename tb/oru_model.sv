@@ -159,6 +159,7 @@ package oru_model;
     longint pending_base;
     longint pending_from_ns;
     longint pending_sure_ns;
+    longint settle_ns;
     bit scan_certain;
     int admin_count;
     bit [7:0] admin_gates[64];
@@ -182,6 +183,7 @@ package oru_model;
       learned_late_ns = 0;
       pending = 0;
       pending_base = 0;
+      settle_ns = 0;
       scan_certain = 0;
       unknown = 0;
       cached_time = -1;
@@ -202,6 +204,7 @@ package oru_model;
       pending_base = base;
       pending_from_ns = from_ns;
       pending_sure_ns = sure_ns;
+      settle_ns = sure_ns + longint'(CHANGE_SETTLE_CYCLES) * NS_PER_CYCLE;
       scan_certain = base - sure_ns >= longint'(admin_count + 8) * SCAN_CYCLES_PER_ENTRY * NS_PER_CYCLE;
       if (base < sure_ns)
         unknown = 1;
@@ -261,6 +264,11 @@ package oru_model;
       if (time_ns < pending_sure_ns)
         return 1;
       return 2;
+    endfunction
+
+    // Right after a change request the port's windows may be shorter than exact.
+    function bit settling(longint time_ns);
+      return time_ns >= pending_from_ns && time_ns < settle_ns;
     endfunction
 
     static function int bytes_of(longint ns);
@@ -907,9 +915,9 @@ package oru_model;
       if (!checking || alternate[r.stream] != null || !state.enabled || !state.head_held() || state.timer_on)
         return;
       frame = state.head();
-      if (cycle - accept_edge[frame.handle] < 4 || credits[p] < CREDIT_NEED || backlog[p] + 2 > BACKLOG_LIMIT)
+      if (cycle - accept_edge[frame.handle] < 4 || credits[p] < CREDIT_NEED || backlog[p] > BACKLOG_LIMIT)
         return;
-      if (calendars[p].unknown || calendars[p].pending_state(successor_ns) == 1)
+      if (calendars[p].unknown || calendars[p].pending_state(successor_ns) == 1 || calendars[p].settling(successor_ns))
         return;
       for (longint t = time_ns + NS_PER_CYCLE * SUCCESSOR_BOUND; t <= successor_ns; t += NS_PER_CYCLE)
         if (!calendars[p].allows(frame.class_id, t, backlog[p], frame.length + FRAME_OVERHEAD, 0))
@@ -1074,7 +1082,7 @@ package oru_model;
       if (alternate[s] != null || !state.enabled || state.resync || !state.head_held())
         return 0;
       p = state.port;
-      if (calendars[p].unknown || backlog[p] + SETTLE_CYCLES > BACKLOG_LIMIT)
+      if (calendars[p].unknown || calendars[p].settling(time_ns) || backlog[p] + SETTLE_CYCLES > BACKLOG_LIMIT)
         return 0;
       frame = state.head();
       return calendars[p].allows(frame.class_id, time_ns, backlog[p] + SETTLE_CYCLES,
@@ -1116,6 +1124,8 @@ package oru_model;
         if (calendars[p].unknown || cycle - state.head_since < SETTLE_CYCLES || cycle - last_release[p] < SETTLE_CYCLES)
           continue;
         if (backlog[p] != 0 || credit_run[p] < SETTLE_CYCLES || calendars[p].pending_state(time_ns) == 1)
+          continue;
+        if (calendars[p].settling(time_ns))
           continue;
         if (calendars[p].oper_valid && time_ns - NS_PER_CYCLE < calendars[p].oper_base)
           continue;
@@ -1270,6 +1280,14 @@ package oru_model;
       int total = 0;
       for (int s = 0; s < 64; s++)
         total += streams[s].held_count();
+      return total;
+    endfunction
+
+    function int timers_running();
+      int total = 0;
+      for (int s = 0; s < 64; s++)
+        if (streams[s].timer_on)
+          total++;
       return total;
     endfunction
 

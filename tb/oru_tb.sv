@@ -146,6 +146,7 @@ module oru_tb;
   int release_peak = 0;
   int total_releases = 0;
   int pulse_meets_release = 0;
+  int port_meets[8];
   bit early_pulses[8];
   typedef struct {
     longint cycle;
@@ -269,8 +270,10 @@ module oru_tb;
       if (releases.size() > release_peak)
         release_peak = releases.size();
       foreach (releases[i])
-        if (driven_credit[releases[i].port])
+        if (driven_credit[releases[i].port]) begin
           pulse_meets_release++;
+          port_meets[releases[i].port]++;
+        end
       total_releases += releases.size();
       if (log_releases)
         foreach (releases[i]) begin
@@ -1036,6 +1039,8 @@ module oru_tb;
       send_idle(40);
     end
     send(3, 65535 - 1000, 70, 0);
+    send_idle(40);
+    send(3, model.streams[3].expected + 65536 - HISTORY, 70, 0);
     wait_returns();
     wait_cycles(100);
 
@@ -1047,18 +1052,41 @@ module oru_tb;
     send(3, 46, 70, 0);
     send(3, 47, 70, 0);
     wait_drained(1000);
+
+    // go one number beyond the history, which starts the timer like a number ahead
+    note("ordering: one number beyond the history");
+    send(3, 48 + 65536 - HISTORY - 1, 70, 0);
+    wait_returns();
+    wait_cycles(80);
+    if (!model.streams[3].resync)
+      report_error("ordering: stream 3 did not resynchronize in the model after a number beyond the history");
+    send(3, 48 - 5, 70, 0);
+    send(3, 900, 70, 0);
+    send(3, 901, 70, 0);
+    wait_drained(1000);
+    check_expected(3, "ordering: beyond the history");
     set_loss(LOSS_TICK_RESET, LOSS_LIMIT_RESET);
 
     // Meet the stream's grant at each offset: a frame 32 ahead, a copy of the head, and
-    // the successor, which covers a same-word ring write and read.
+    // the successor, which covers a same-word ring write and read. The successor goes
+    // once with the port idle and once with a short frame of another stream still
+    // counted in its released bytes.
     note("ordering: descriptors meeting their stream's grant");
     enable_stream(28);
-    for (int variant = 0; variant < 3; variant++)
+    for (int variant = 0; variant < 4; variant++)
       for (int offset = -5; offset <= 8; offset++) begin
         e = 1000 + 40 * (14 * variant + offset + 5);
+        while (model.backlog[4] > 0)
+          wait_cycles(1);
+        if (variant == 3) begin
+          send(28, model.streams[28].expected, 10, 0);
+          give_credits(4, 1);
+          wait_held(28, 0, 100);
+        end
         send(4, e, 60, 4);
         wait_returns();
-        wait_cycles(12);
+        if (variant != 3)
+          wait_cycles(12);
         release_log.delete();
         log_releases = 1;
         case (variant)
@@ -1069,7 +1097,7 @@ module oru_tb;
         wait_returns();
         wait_cycles(24);
         log_releases = 0;
-        if (variant == 2)
+        if (variant >= 2)
           check_successor_pair(4, reached);
         flush_stream(4);
         enable_stream(4);
@@ -1123,12 +1151,27 @@ module oru_tb;
     give_credits(4, 1);
     wait_drained(500);
 
-    // send to refused streams
+    // Send to a disabled stream and to streams beyond the count, between descriptors of
+    // stream 8, which shares their bank. Each is refused by rule 1 in its own turn.
     note("ordering: refused streams");
     send(30, 7, 60, 0);
-    if (num_streams < MAX_STREAMS)
+    if (num_streams < MAX_STREAMS) begin
+      expect_reg(REG_STREAM + 16'(4 * num_streams), 32'h0, '1, "ordering: first stream beyond the count");
+      reg_write(REG_STREAM + 16'(4 * num_streams), 32'h1);
+      expect_reg(REG_STREAM + 16'(4 * num_streams), 32'h0, '1, "ordering: stream beyond the count after a write");
+      e = model.streams[8].expected;
+      for (int q = 0; q < 4; q++) begin
+        send(8, e + q, 60, 1);
+        if (num_streams + 4 * q < MAX_STREAMS)
+          send(num_streams + 4 * q, e + q, 60, 1);
+      end
       send(MAX_STREAMS - 1, 7, 60, 0);
-    wait_returns();
+      send(num_streams, e + 4, 60, 1);
+      send(num_streams, e + 4, 60, 1);
+      send(8, e + 4, 60, 1);
+    end
+    wait_drained(1000);
+    check_expected(8, "ordering: after refused streams");
 
     wait_credits_idle();
     check_counters("ordering");
@@ -1159,6 +1202,10 @@ module oru_tb;
     end
     lead_edges = int'(first - model.accept_edge[successor]);
     reached[lead_edges] = 1;
+    if (release_log[0].backlog + release_log[0].item.length + FRAME_OVERHEAD > BACKLOG_LIMIT) begin
+      note("ordering: the port's released bytes exceed the limit after the predecessor, no bound applies");
+      return;
+    end
     if (release_log.size() == 1) begin
       report_error($sformatf("ordering: successor handle %0d, accepted %0d edges before its predecessor's release at edge %0d, not released within %0d edges",
                              successor, lead_edges, first, cycle - first));
@@ -1189,6 +1236,34 @@ module oru_tb;
       if (p != 7)
         give_credits(p, 16);
     end
+
+    // Take every stream through a fresh acceptance, a skip, an out-of-window refusal
+    // and the resync that follows, and late copies that the stream, no longer fresh,
+    // refuses in resync. Every stream leaves in resync, with E near 30,000.
+    note("loss: every stream");
+    set_loss(4, 2);
+    give_credits(7, 2 * (num_streams / NUM_PORTS));
+    for (int s = 0; s < num_streams; s++) begin
+      send(s, 30000 + 100 * s, 40, 1);
+      send(s, 30000 + 100 * s + 2, 40, 1);
+    end
+    wait_drained(3000);
+    for (int s = 0; s < num_streams; s++)
+      send(s, 30000 + 100 * s + 40, 40, 1);
+    wait_returns();
+    waited = 0;
+    while ((model.ambiguous_streams() > 0 || model.timers_running() > 0) && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    for (int s = 0; s < num_streams; s++) begin
+      if (!model.streams[s].resync)
+        report_error($sformatf("loss: stream %0d not in resync in the model after its out-of-window refusal", s));
+      send(s, 30000 + 100 * s + 1, 40, 1);
+      send(s, 30000 + 100 * s + 2, 40, 1);
+    end
+    wait_returns();
+    check_counters("loss: every stream");
     set_loss(32, 4);
 
     // Keep the history through a resync: 132 is out of window while 100 is held, the
@@ -1227,13 +1302,17 @@ module oru_tb;
       send(39, start, 90, 1);
       send(39, start + 2, 90, 1);
       wait_returns();
+      while (model.backlog[7] > 0)
+        wait_cycles(1);
       wait_cycles(8);
       head_handle = model.streams[39].head().handle;
       send_around_pulse(7, 1, offset, 39, start + 1, 90, 1);
       wait_returns();
       wait_cycles(60);
+      if (model.handle_state[head_handle] == HANDLE_IN_DUT)
+        report_error($sformatf("loss: stream 39 seq %0d not released within 60 cycles of its credit", start));
       lead_edges = int'(model.release_edge[head_handle] - model.accept_edge[last_accepted[39]]);
-      if (lead_edges < 0)
+      if (lead_edges < 0 && model.handle_state[head_handle] != HANDLE_IN_DUT)
         after_release++;
       give_credits(7, model.streams[39].held_count());
       wait_drained(500);
@@ -1332,6 +1411,22 @@ module oru_tb;
       wait_cycles(150);
       wait_drained(500);
     end
+
+    // Hold only frame 20 ahead, and send frame 3 ahead while the skip search is past its
+    // slot, in each slice. The search is abandoned, and E moves to frame 3 first.
+    note("loss: arrival behind the skip search");
+    set_loss(1, 1);
+    for (int s = 32; s < 32 + NUM_BANKS; s++) begin
+      while (model.backlog[s % NUM_PORTS] > 0)
+        wait_cycles(1);
+      send(s, 5000, 60, 2);
+      send(s, 5020, 60, 2);
+      send_idle(10 + 2 * (s - 32));
+      send(s, 5003, 60, 2);
+      wait_drained(1000);
+    end
+    set_loss(32, 4);
+    expect_reg(REG_CNT_SKIPPED, 32'(model.counter(CNT_SKIPPED)), '1, "loss: skipped numbers after the abandoned search");
 
     // time out with a limit of 0
     note("loss: limit 0");
@@ -1478,6 +1573,7 @@ module oru_tb;
   task automatic test_change();
     longint base;
     longint first_sent;
+    longint cut_start;
     bit released[2];
 
     configure_streams(0, 32);
@@ -1504,6 +1600,47 @@ module oru_tb;
       wait_cycles(1);
     send(8, 1, 1500, 5);
     wait_drained(6000);
+
+    // Cut the current entry at the base and take the admin list's entry 0 as lookahead.
+    // Port 2's frame fits only the cut entry and admin entry 0 together, so it leaves at
+    // the first edge of the cut entry. Port 3's frame fits the whole old entry but not the
+    // cut one, so it waits until the admin list opens its class.
+    note("change: current entry cut at the base");
+    give_credits(2, 2);
+    give_credits(3, 2);
+    base = now_ns() + 8000;
+    program_list(2, '{gate_word(8'h08, 2000), gate_word(8'hF7, 2000)}, base);
+    program_list(3, '{gate_word(8'h08, 4000), gate_word(8'hF7, 4000)}, base);
+    while (now_ns() < base + 1000)
+      wait_cycles(10);
+    cut_start = base + 8000 * ((now_ns() + 6000 - base) / 8000 + 1);
+    program_list(2, '{gate_word(8'h08, 2000), gate_word(8'hF7, 6000)}, cut_start + 400);
+    program_list(3, '{gate_word(8'hF7, 2000), gate_word(8'h08, 2000)}, cut_start + 400);
+    while (now_ns() < cut_start - 1500)
+      wait_cycles(1);
+    release_log.delete();
+    log_releases = 1;
+    send(2, 0, 280, 3);
+    send(3, 0, 180, 3);
+    while (now_ns() < cut_start + 3000)
+      wait_cycles(10);
+    wait_drained(500);
+    log_releases = 0;
+    released = '{0, 0};
+    foreach (release_log[i]) begin
+      int index = release_log[i].item.port - 2;
+      longint due = index == 0 ? cut_start : cut_start + 400 + 2000;
+      if (index < 0 || index > 1)
+        continue;
+      released[index] = 1;
+      note($sformatf("change: port %0d released at cut entry start + %0d ns", release_log[i].item.port,
+                     release_log[i].time_ns - cut_start));
+      if (release_log[i].time_ns != due)
+        report_error($sformatf("change: port %0d released at T=%0d, expected %0d", release_log[i].item.port,
+                               release_log[i].time_ns, due));
+    end
+    if (!released[0] || !released[1])
+      report_error("change: ports 2 and 3 did not release their frames around the cut entry");
 
     // Keep an always-open class going while a change is pending far ahead. Its long
     // window is 500 bytes, so only the window to the base lets a 1500-byte frame out.
@@ -1580,6 +1717,87 @@ module oru_tb;
                      release_log[i].item.class_id, release_log[i].item.length, release_log[i].cycle,
                      release_log[i].time_ns - base, (release_log[i].time_ns - base) % 512));
     expect_reg(REG_GATE_CTRL + 16'(16 * 5), 32'h0003_0000 | 32'h200 | 32'h3, 32'h003F_033F, "change: port 5 state");
+
+    // End the entries of all eight lists together. Each frame on ports 0 to 3 fits only
+    // with its lookahead, so every walker must hold that entry at the change of entry.
+    note("change: eight lists changing entry together");
+    base = now_ns() + 12000;
+    for (int p = 0; p < NUM_PORTS; p++)
+      program_list(p, '{gate_word(8'hF7, 1000), gate_word(8'h08, 1000), gate_word(8'h08, 1000)}, base);
+    while (now_ns() < base + 3000 + 100)
+      wait_cycles(2);
+    release_log.delete();
+    log_releases = 1;
+    for (int p = 0; p < 4; p++)
+      send(p, model.streams[p].expected, 230, 3);
+    while (now_ns() < base + 3000 + 1200)
+      wait_cycles(2);
+    wait_drained(500);
+    log_releases = 0;
+    if (release_log.size() != 4)
+      report_error($sformatf("change: %0d releases from ports 0 to 3, expected 4", release_log.size()));
+    foreach (release_log[i])
+      if (release_log[i].time_ns != base + 4000)
+        report_error($sformatf("change: port %0d released its exact fit at base + %0d ns, expected base + 4000 ns",
+                               release_log[i].item.port, release_log[i].time_ns - base));
+
+    // Read each port's entry number while lists of 34 to 41 entries run, with entries of
+    // another length on each port. A read may fall on either side of an entry change.
+    note("change: entry numbers of long lists");
+    base = now_ns() + 48000;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      logic [31:0] entries[$];
+      for (int e = 0; e < 34 + p; e++)
+        entries.push_back(gate_word(8'hFF, 1000 + 64 * p));
+      program_list(p, entries, base);
+    end
+    while (now_ns() < base + 200)
+      wait_cycles(2);
+    while (now_ns() < base + 45000) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        logic [31:0] data;
+        int entry_first;
+        int entry_last;
+        entry_first = model.calendars[p].entry_at(now_ns() - 100);
+        reg_read(REG_GATE_CTRL + 16'(16 * p), data);
+        entry_last = model.calendars[p].entry_at(now_ns() + 100);
+        if (int'(data[29:24]) != entry_first && int'(data[29:24]) != entry_last)
+          report_error($sformatf("change: port %0d shows entry %0d, expected %0d or %0d", p, data[29:24], entry_first,
+                                 entry_last));
+      end
+      wait_cycles(30);
+    end
+
+    // Open every class in every entry of every port, with a change pending far ahead. Each
+    // class then takes the window to the base, the only one that covers its 510 bytes.
+    note("change: every class open in every entry under a pending change");
+    base = now_ns() + 12000;
+    for (int p = 0; p < NUM_PORTS; p++)
+      program_list(p, '{gate_word(8'hFF, 2000), gate_word(8'hFF, 2000)}, base);
+    while (now_ns() < base + 4200)
+      wait_cycles(10);
+    base = now_ns() + 70000;
+    for (int p = 0; p < NUM_PORTS; p++)
+      program_list(p, '{gate_word(8'hFF, 2000), gate_word(8'hFF, 2000)}, base);
+    wait_credits_idle();
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (model.credits[p] < 8)
+        give_credits(p, 8 - model.credits[p]);
+    release_log.delete();
+    log_releases = 1;
+    for (int c = 0; c < NUM_CLASSES; c++)
+      for (int p = 0; p < NUM_PORTS; p++)
+        send(p, model.streams[p].expected + c, 490, c);
+    wait_drained(8000);
+    log_releases = 0;
+    if (release_log.size() != NUM_PORTS * NUM_CLASSES)
+      report_error($sformatf("change: %0d of %0d frames left before the change", release_log.size(), NUM_PORTS * NUM_CLASSES));
+    foreach (release_log[i])
+      if (release_log[i].time_ns >= base)
+        report_error($sformatf("change: port %0d class %0d waited for the change", release_log[i].item.port,
+                               release_log[i].item.class_id));
+    while (now_ns() < base + 100)
+      wait_cycles(10);
     check_counters("change");
   endtask
 
@@ -1604,18 +1822,40 @@ module oru_tb;
     wait_drained(100);
     check_credits("credits: one used");
 
-    // pulse credits while releases go out
+    // pulse credits on every port while its releases go out
     note("credits: pulses meeting releases");
     for (int q = 0; q < 20; q++)
-      send(1, q, 1, 1);
+      for (int p = 0; p < NUM_PORTS; p++)
+        send(p, (p == 0 ? 1 : 0) + q, 1, 1);
     wait_returns();
-    give_credits(1, 30);
+    for (int p = 0; p < NUM_PORTS; p++)
+      give_credits(p, 30);
     wait_drained(2000);
     wait_credits_idle();
     check_credits("credits: pulses meeting releases");
     note($sformatf("credits: %0d releases met a credit pulse in their cycle", pulse_meets_release));
-    if (pulse_meets_release == 0)
-      report_error("credits: no release met a credit pulse in the same cycle");
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (port_meets[p] == 0)
+        report_error($sformatf("credits: no release of port %0d met a credit pulse in the same cycle", p));
+
+    // overflow every port's count at 63, before a core reset clears the counts
+    note("credits: overflow");
+    for (int p = 0; p < NUM_PORTS; p++)
+      give_credits(p, CREDIT_MAX - model.credits[p]);
+    wait_credits_idle();
+    check_credits("credits: 63 held");
+    expect_reg(REG_STATUS, 32'h0, 32'h2, "credits: no overflow at 63");
+    for (int p = 0; p < NUM_PORTS; p++)
+      give_credits(p, 1);
+    wait_credits_idle();
+    if (!model.credit_overflow)
+      report_error("credits: the model saw no overflow");
+    check_credits("credits: counts stay at 63");
+    expect_reg(REG_STATUS, 32'h2, 32'h2, "credits: overflow flag");
+    reg_write(REG_STATUS, 32'h0);
+    expect_reg(REG_STATUS, 32'h2, 32'h2, "credits: overflow flag after writing 0");
+    reg_write(REG_STATUS, 32'h2);
+    expect_reg(REG_STATUS, 32'h0, 32'h2, "credits: overflow flag cleared");
 
     // pulse credits before rel_ready
     note("credits: pulses around a core reset");
@@ -1628,23 +1868,6 @@ module oru_tb;
     wait_bridge();
     check_credits("credits: pulses before rel_ready");
     configure_streams(0, 16);
-
-    // overflow the count at 63
-    note("credits: overflow");
-    give_credits(7, 63);
-    wait_credits_idle();
-    check_credits("credits: 63 held");
-    expect_reg(REG_STATUS, 32'h0, 32'h2, "credits: no overflow at 63");
-    give_credits(7, 1);
-    wait_credits_idle();
-    if (!model.credit_overflow)
-      report_error("credits: the model saw no overflow");
-    expect_reg(REG_CREDITS + 16'(4 * 7), 32'd63, 32'h3F, "credits: count stays at 63");
-    expect_reg(REG_STATUS, 32'h2, 32'h2, "credits: overflow flag");
-    reg_write(REG_STATUS, 32'h0);
-    expect_reg(REG_STATUS, 32'h2, 32'h2, "credits: overflow flag after writing 0");
-    reg_write(REG_STATUS, 32'h2);
-    expect_reg(REG_STATUS, 32'h0, 32'h2, "credits: overflow flag cleared");
 
     // Share bank 0 between ports 0 and 4. When both ask, the port that did not have
     // the bank last goes first, so a fixed priority fails one of the two pairs.
@@ -1841,29 +2064,32 @@ module oru_tb;
     wait_credits_idle();
     check_counters("resets: after hresetn");
 
-    // repeat core resets at both parities and several phases
+    // Repeat quiet core resets at both parities. Each hclk cycle moves core_clk by 2 ns
+    // against hclk, so five alignments and five release delays cover both clocks' phases.
     note("resets: quiet core resets");
     for (int parity = 0; parity < 2; parity++)
-      for (int phase = 0; phase < 5; phase++) begin
-        reg_write(REG_ADMIN_BASE_LO + 16'(16 * 6), 32'hCAFE_0000 | 32'(phase));
-        if (parity == 1)
-          reg_read(REG_ID, data);
-        core_reset(20, 0.3 + 1.9 * phase);
-        ahb_transfer(0, REG_ADMIN_BASE_LO + 16'(16 * 6), '0, 3'd2, data, error, 0);
-        if (!error && data !== 32'h0)
-          report_error($sformatf("resets: first access after a quiet core reset (%0s access before it, release phase %0d) read %s with OKAY after %0d wait states, at %0t",
-                                 parity ? "a read of ID" : "a write", phase, hex32(data), ahb_last_waits, $realtime));
-        wait_rel_ready();
-        wait_bridge();
-        expect_reg(REG_ADMIN_BASE_LO + 16'(16 * 6), 32'h0, '1, "resets: no replay into the core");
-      end
+      for (int alignment = 0; alignment < 5; alignment++)
+        for (int phase = 0; phase < 5; phase++) begin
+          reg_write(REG_ADMIN_BASE_LO + 16'(16 * 6), 32'hCAFE_0000 | 32'(phase));
+          if (parity == 1)
+            reg_read(REG_ID, data);
+          repeat (alignment) @(posedge hclk);
+          core_reset(20, 0.3 + 1.9 * phase);
+          ahb_transfer(0, REG_ADMIN_BASE_LO + 16'(16 * 6), '0, 3'd2, data, error, 0);
+          if (!error && data !== 32'h0)
+            report_error($sformatf("resets: first access after a quiet core reset (%0s access before it, alignment %0d, release phase %0d) read %s with OKAY after %0d wait states, at %0t",
+                                   parity ? "a read of ID" : "a write", alignment, phase, hex32(data), ahb_last_waits, $realtime));
+          wait_rel_ready();
+          wait_bridge();
+          expect_reg(REG_ADMIN_BASE_LO + 16'(16 * 6), 32'h0, '1, "resets: no replay into the core");
+        end
   endtask
 
   // AHB run
 
   task automatic test_ahb();
     logic [31:0] data;
-    logic [31:0] words[8];
+    logic [31:0] words[8][8];
     logic [15:0] unmapped[8] = '{16'h001C, 16'h0060, 16'h00FC, 16'h020C, 16'h0280, 16'h0FFC, 16'h2000, 16'hFFFC};
     bit error;
 
@@ -1896,6 +2122,21 @@ module oru_tb;
       reg_write(REG_STREAM + 16'(4 * s), 32'hFFFF_FFFE ^ 32'((s % 8) << 4));
     for (int s = 0; s < MAX_STREAMS; s++)
       expect_reg(REG_STREAM + 16'(4 * s), s < num_streams ? 32'((s % 8) << 4) : 32'h0, '1, $sformatf("ahb: STREAM[%0d]", s));
+
+    // Enable the even streams in rising order, then the odd ones in falling order. A
+    // write that also reached another stream leaves that stream wrong in one readback.
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int i = 0; i < MAX_STREAMS; i++) begin
+        int s = pattern == 0 ? i : MAX_STREAMS - 1 - i;
+        reg_write(REG_STREAM + 16'(4 * s), 32'(s % 2 == pattern));
+      end
+      for (int s = 0; s < MAX_STREAMS; s++)
+        expect_reg(REG_STREAM + 16'(4 * s), s < num_streams ? 32'((s % 8) << 4) | 32'(s % 2 == pattern) : 32'h0, '1,
+                   $sformatf("ahb: STREAM[%0d] in enable pattern %0d", s, pattern));
+    end
+    for (int s = 0; s < MAX_STREAMS; s++)
+      if (s % 2 == 1)
+        reg_write(REG_STREAM + 16'(4 * s), 32'h0);
     enable_stream(5);
     expect_reg(REG_STREAM + 16'(4 * 5), 32'h51, '1, "ahb: STREAM[5] enabled");
 
@@ -1923,12 +2164,12 @@ module oru_tb;
       reg_write(REG_ADMIN_BASE_HI + 16'(16 * p), 32'h0000_BEEF ^ 32'(p << 24));
       expect_reg(REG_ADMIN_BASE_LO + 16'(16 * p), 32'hDEAD_0000 | 32'(p), '1, "ahb: ADMIN_BASE_LO");
       expect_reg(REG_ADMIN_BASE_HI + 16'(16 * p), 32'h0000_BEEF ^ 32'(p << 24), '1, "ahb: ADMIN_BASE_HI");
-      foreach (words[e]) begin
-        words[e] = $urandom;
-        reg_write(REG_ADMIN_LIST + 16'(4 * (64 * p + e * 9)), words[e]);
+      foreach (words[p][e]) begin
+        words[p][e] = $urandom;
+        reg_write(REG_ADMIN_LIST + 16'(4 * (64 * p + e * 9)), words[p][e]);
       end
-      foreach (words[e])
-        expect_reg(REG_ADMIN_LIST + 16'(4 * (64 * p + e * 9)), words[e], '1, $sformatf("ahb: ADMIN_LIST[%0d][%0d]", p, e * 9));
+      foreach (words[p][e])
+        expect_reg(REG_ADMIN_LIST + 16'(4 * (64 * p + e * 9)), words[p][e], '1, $sformatf("ahb: ADMIN_LIST[%0d][%0d]", p, e * 9));
       expect_error(1, REG_OPER_LIST + 16'(4 * (64 * p + p)), 3'd2, "ahb: write to an operational list");
     end
 
@@ -1938,6 +2179,20 @@ module oru_tb;
     expect_reg(REG_GATE_CTRL + 16'(16 * 2), 32'h0002_0602, 32'h003F_07FF, "ahb: GATE_CTRL[2] after the change");
     expect_reg(REG_OPER_LIST + 16'(4 * (64 * 2 + 1)), gate_word(8'hA5, 3000), '1, "ahb: OPER_LIST[2][1]");
     expect_reg(REG_OPER_LIST + 16'(4 * (64 * 2 + 2)), gate_word(8'hFF, 700), '1, "ahb: OPER_LIST[2][2]");
+
+    // read the other ports' admin lists, which still lie in the SRAM that port 2 left
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int e = 0; e < 8 && p != 2; e++)
+        expect_reg(REG_ADMIN_LIST + 16'(4 * (64 * p + e * 9)), words[p][e], '1,
+                   $sformatf("ahb: ADMIN_LIST[%0d][%0d] after port 2 changed", p, e * 9));
+
+    // change port 5 but not port 1, which shares its low port bits, and read its lists
+    program_list(5, '{gate_word(8'h3C, 900), gate_word(8'hC3, 1900)}, 64'd2000);
+    wait_cycles(CHANGE_CYCLES);
+    expect_reg(REG_GATE_CTRL + 16'(16 * 5), 32'h0001_0601, 32'h003F_07FF, "ahb: GATE_CTRL[5] after the change");
+    expect_reg(REG_OPER_LIST + 16'(4 * (64 * 5)), gate_word(8'h3C, 900), '1, "ahb: OPER_LIST[5][0]");
+    expect_reg(REG_OPER_LIST + 16'(4 * (64 * 5 + 1)), gate_word(8'hC3, 1900), '1, "ahb: OPER_LIST[5][1]");
+    expect_reg(REG_ADMIN_LIST + 16'(4 * (64 * 1 + 9)), words[1][1], '1, "ahb: ADMIN_LIST[1][9] after port 5 changed");
 
     // write to a port with a pending change
     program_list(3, '{gate_word(8'h11, 5000)}, now_ns() + 64'd1_000_000_000);
@@ -2240,6 +2495,7 @@ module oru_tb;
     for (int p = 0; p < NUM_PORTS; p++) begin
       credits_owed[p] = 0;
       credits_forced[p] = 0;
+      port_meets[p] = 0;
       early_pulses[p] = 0;
       return_credits[p] = 0;
       line_busy_until[p] = 0;

@@ -30,6 +30,10 @@ package oru_tb_pkg;
   localparam int RESYNC_CYCLES = 4;
   localparam int CORE_UP_CYCLES = 8;
   localparam int CHANGE_CYCLES = 32;
+
+  // After a change request a port's classes may stay closed, and then keep the short
+  // window, for up to 14 cycles each, and the calendar is 4 edges ahead of the release.
+  localparam int CHANGE_SETTLE_CYCLES = 32;
   localparam int BIST_CYCLES = 10250;
   localparam int BIST_OPERATIONS = 2 * 10 * 512;
 

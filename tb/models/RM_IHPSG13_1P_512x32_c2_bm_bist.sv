@@ -60,6 +60,13 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
     if (sram_checks_on && A_CLK !== 1'b1)
       report_error($sformatf("%s: A_BIST_CLK rose without A_CLK", name));
 
+  // check that the BIST clock pin follows A_CLK, a moment after each edge
+  always @(A_CLK) begin
+    #0.5;
+    if (sram_checks_on && A_BIST_CLK !== A_CLK)
+      report_error($sformatf("%s: clock pins differ, A_CLK %b A_BIST_CLK %b", name, A_CLK, A_BIST_CLK));
+  end
+
   always @(posedge A_CLK) begin
     logic [31:0] a_word;
     logic a_access;
