@@ -852,7 +852,10 @@ held slot the slice reads the ring word through port B, in a cycle without a
 grant or skip move in the slice, and returns its handle. The head's handle is
 read from the ring as well, since every accepted descriptor is written there.
 Flush returns enter the free FIFO only in cycles without a refusal, lowest
-slice first, and they are counted in ``CNT_FREED`` like other returned handles.
+slice first, and only while the FIFO has room for them and for every refusal
+still in the pipeline. A handle leaving on ``free_handle`` in the same cycle
+does not count as room. Flush returns are counted in ``CNT_FREED`` like other
+returned handles.
 
 
 BIST

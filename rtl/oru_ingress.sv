@@ -151,7 +151,9 @@ module oru_ingress
                    + COUNT_W'(own_refuse2_q | (|ret_valid))
                    + COUNT_W'(refusal_valid)
                    + COUNT_W'(desc_ready);
-  assign flush_room = potential + 1'b1 <= COUNT_W'(FREE_DEPTH) + COUNT_W'(pop);
+  // A flush return does not count on the pop of the same cycle, which keeps
+  // free_ready, an input late in the cycle, out of the slices' flush logic.
+  assign flush_room = potential + 1'b1 <= COUNT_W'(FREE_DEPTH);
 
   // take one flush return in a cycle without a refusal, lowest bank first
   assign flush_bank = flush_valid[0] ? 2'd0 : (flush_valid[1] ? 2'd1 : (flush_valid[2] ? 2'd2 : 2'd3));

@@ -310,12 +310,14 @@ module oru_slice
   logic [LOCAL_STREAMS-1:0] grant_hot;
   logic [LOCAL_STREAMS-1:0] seq_hot;
   logic [LOCAL_STREAMS-1:0] load_hot;
+  logic [LOCAL_STREAMS-1:0] head_touch;
 
   always_comb begin
     for (int i = 0; i < LOCAL_STREAMS; i++) begin
       grant_hot[i] = grant_valid & x_local == LOCAL_W'(i);
       seq_hot[i] = seq_local == LOCAL_W'(i);
       load_hot[i] = load_any & load_local == LOCAL_W'(i);
+      head_touch[i] = desc_hot[i] | (load_from_ring & read2_local == LOCAL_W'(i));
     end
   end
 
@@ -446,15 +448,21 @@ module oru_slice
       assign stream_expired[i] = running & timer_q >= limit & !rotating_here;
 
       // head payload on a gated clock
+      // The gate opens on registered terms, any descriptor of the stream or a
+      // ring load for it, and the load decision selects the data. A gate
+      // enabled by the classification itself missed its setup by over 1 ns,
+      // since the gate's clock leaves the tree a level ahead of the flops.
       oru_clock_gate u_head_gate (
         .clk(clk),
-        .enable(load_hot[i]),
+        .enable(head_touch[i]),
         .test_enable(scan_en),
         .gclk(head_clk)
       );
 
       always_ff @(posedge head_clk) begin
-        head_q <= load_frame;
+        if (load_hot[i]) begin
+          head_q <= load_frame;
+        end
       end
 
       // The matcher sends the windows less R and 19, so that a length below the
