@@ -8,6 +8,7 @@ SHELL := bash
 include flow/config.mk
 include tb/bench.mk
 -include model/model.mk
+include signoff/checks.mk
 
 THREADS := 8
 FLOW ?= build/flow
@@ -28,11 +29,15 @@ define openroad
 	/usr/bin/time -f '$(1): %e s' $(OPENROAD) flow/scripts/$(1).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
 endef
 
-.PHONY: synth floorplan place route-estimate power-sources early check-floorplan ci-flow ci signoff-function clean-flow FORCE
+.PHONY: synth floorplan place cts route final route-estimate power-sources early check-floorplan ci-flow ci signoff signoff-run \
+	signoff-function clean-flow FORCE
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_4_pdn.odb
 place: $(FLOW)/3_4_place.odb $(FLOW)/reports/place.png
+cts: $(FLOW)/4_1_cts.odb
+route: $(FLOW)/5_2_detail_route.odb
+final: $(FLOW)/6_final.gds
 
 # content stamps
 # A stamp is rewritten only when the files it lists change, so each stage
@@ -47,6 +52,11 @@ STAMP_global_place := $(COMMON) flow/scripts/global_place.tcl
 STAMP_spares := $(COMMON) flow/scripts/spares.tcl
 STAMP_scan_stitch := $(COMMON) flow/scripts/scan_stitch.tcl
 STAMP_place := $(COMMON) flow/scripts/place.tcl
+STAMP_cts := $(COMMON) flow/scripts/cts.tcl
+STAMP_global_route := $(COMMON) flow/scripts/global_route.tcl
+STAMP_detail_route := $(COMMON) flow/scripts/detail_route.tcl
+STAMP_fill := $(COMMON) flow/scripts/fill.tcl
+STAMP_final := $(COMMON) flow/scripts/final.tcl
 
 $(FLOW)/stamps/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -90,6 +100,40 @@ $(FLOW)/reports/place.png: $(FLOW)/3_4_place.odb flow/scripts/image.tcl
 	IMAGE_DB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -gui -exit flow/scripts/image.tcl
 
+# clock tree
+$(FLOW)/4_1_cts.odb: $(FLOW)/3_4_place.odb $(FLOW)/stamps/cts.sum
+	$(call openroad,cts)
+
+# routing
+$(FLOW)/5_1_global_route.odb: $(FLOW)/4_1_cts.odb $(FLOW)/stamps/global_route.sum
+	$(call openroad,global_route)
+
+$(FLOW)/5_2_detail_route.odb: $(FLOW)/5_1_global_route.odb $(FLOW)/stamps/detail_route.sum
+	$(call openroad,detail_route)
+
+# fill and the final database
+$(FLOW)/6_1_fill.odb: $(FLOW)/5_2_detail_route.odb $(FLOW)/stamps/fill.sum
+	$(call openroad,fill)
+
+$(FLOW)/6_final.odb: $(FLOW)/6_1_fill.odb $(FLOW)/stamps/final.sum
+	$(call openroad,final)
+
+# Stream the final DEF out with KLayout and merge the cell and SRAM GDS. The
+# technology file names its LEFs relative to the DEF's folder, or the GDS
+# loses its vias with only a warning.
+GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
+GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(FLOW)/6_final.gds: $(FLOW)/6_final.odb
+	@mkdir -p $(FLOW)/objects
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+		--output $(FLOW)/objects/klayout.lyt --reference-dir $(FLOW) \
+		--lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(GDS_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) \
+		-rd in_def=$(realpath $(FLOW))/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
+		-rd out_file=$@ -rd tech_file=$(FLOW)/objects/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW)/logs/gds.log
+
 # global route on the placed design, for overflow and wire-based timing
 route-estimate: $(FLOW)/3_4_place.odb
 	$(call openroad,route_estimate)
@@ -108,7 +152,16 @@ check-floorplan: $(PLACED)
 
 # CI runs the flow through global placement and stitching, then the checks.
 ci-flow:
-	$(MAKE) --keep-going check-floorplan early PLACED=$(FLOW)/3_3_scan_stitch.odb
+	$(MAKE) --keep-going check-floorplan early check-scan check-faults-scan check-reset-x check-faults-reset \
+		PLACED=$(FLOW)/3_3_scan_stitch.odb SCAN_DB=$(FLOW)/3_3_scan_stitch.odb
+
+# the whole sign-off on the final layout, then the own checks
+signoff: $(FLOW)/6_final.gds
+	$(MAKE) --keep-going signoff-run check-floorplan check-scan check-faults-scan check-reset-x check-faults-reset \
+		PLACED=$(FLOW)/6_final.odb
+
+signoff-run:
+	signoff run signoff/oru.toml -j $(THREADS)
 
 # the function checks that CI runs on every landing
 SIGNOFF_FUNCTION := lock,design,bench,mutants

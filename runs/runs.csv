@@ -4,3 +4,4 @@ a_trial_place,096aef59+work,restructured (mid-edit slice),64,placement,-0.396,-7
 a_trial_place,096aef59+work,same,64,global route estimate,-0.732,-733.3,-0.231,0,,2085458,65675,Metal2 66% and Metal3 61% used
 s40_synth,096aef59+work,same,40,synthesis,,,,,,2120000,50524,sizing point
 s40_synth2,working tree,slice and ingress rewritten,40,synthesis,,,,,,,50287,106224 cells with ABC buffers; 8264 flops
+s40_synth3,cb52edc,calendar reads ahead,40,synthesis,,,,,,2177017,52594,signoff size: 52594 cells buffers and ties aside (111274 in all); 8608 flops

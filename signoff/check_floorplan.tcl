@@ -122,9 +122,12 @@ result [expr {![llength $problems]}] macro_placement \
   [expr {[llength $problems] ? [join $problems "; "] : "north R0 and south MX, flush with the core, pins facing the centre"}]
 
 # keep-outs
-# Standard cells keep 20 um from every macro, and the channels between
-# macros carry the flow's blockages.
+# Standard cells keep 20 um from every macro. Neighbouring macros of one row
+# less than 100 um apart leave a dead corner between them, too narrow for
+# logic, and a hard blockage must cover it from the core edge to the halo of
+# the deeper macro. Wider channels may carry soft blockages or none.
 set halo 20.0
+set dead_gap 100.0
 set intrusions {}
 foreach inst $macros {
   lassign [box_um [$inst getBBox]] x1 y1 x2 y2
@@ -136,18 +139,72 @@ foreach inst $macros {
     }
   }
 }
-set hard 0
+
+set hard_boxes {}
 set soft 0
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
     incr soft
   } else {
-    incr hard
+    lappend hard_boxes [box_um [$blockage getBBox]]
   }
 }
-result [expr {![llength $intrusions] && $hard > 0 && $soft > 0}] keep_outs \
-  [format "halos of %.0f um%s, %d hard and %d soft blockages" $halo \
-    [expr {[llength $intrusions] ? " broken ([join $intrusions {; }])" : " clear"}] $hard $soft]
+
+proc under_hard {x y} {
+  foreach box $::hard_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 - 0.01 && $x <= $x2 + 0.01 && $y >= $y1 - 0.01 && $y <= $y2 + 0.01} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Probe each dead corner on a 2 um grid, edges included.
+set dead_corners {}
+set open_corners {}
+dict for {row labels} $rows {
+  foreach left_label [lrange $labels 0 end-1] right_label [lrange $labels 1 end] {
+    if {![dict exists $named $left_label] || ![dict exists $named $right_label]} continue
+    lassign [box_um [[dict get $named $left_label] getBBox]] a1 b1 a2 b2
+    lassign [box_um [[dict get $named $right_label] getBBox]] c1 d1 c2 d2
+    set gap [expr {$c1 - $a2}]
+    if {$gap >= $dead_gap} continue
+    if {$row eq "north"} {
+      set bottom [expr {min($b1, $d1) - $halo}]
+      set top $core_top
+    } else {
+      set bottom $core_bottom
+      set top [expr {max($b2, $d2) + $halo}]
+    }
+    set name [format "%s to %s (%.0f um)" $left_label $right_label $gap]
+    lappend dead_corners $name
+    set steps_x [expr {max(1, int(ceil($gap / 2.0)))}]
+    set steps_y [expr {max(1, int(ceil(($top - $bottom) / 2.0)))}]
+    set covered 1
+    for {set i 0} {$i <= $steps_x && $covered} {incr i} {
+      for {set j 0} {$j <= $steps_y} {incr j} {
+        set x [expr {$a2 + $gap * $i / $steps_x}]
+        set y [expr {$bottom + ($top - $bottom) * $j / $steps_y}]
+        if {![under_hard $x $y]} {
+          set covered 0
+          break
+        }
+      }
+    }
+    if {!$covered} {
+      lappend open_corners $name
+    }
+  }
+}
+set corner_text [expr {[llength $dead_corners] ? [join $dead_corners ", "] : "none"}]
+if {[llength $open_corners]} {
+  set corner_text "[join $open_corners {, }] not under a hard blockage"
+}
+result [expr {![llength $intrusions] && ![llength $open_corners]}] keep_outs \
+  [format "halos of %.0f um%s, dead corners %s, %d hard and %d soft blockages" $halo \
+    [expr {[llength $intrusions] ? " broken ([join $intrusions {; }])" : " clear"}] $corner_text \
+    [llength $hard_boxes] $soft]
 
 # pin sides
 # Pins stand on their side of the plan, away from the macros along it.
@@ -318,12 +375,15 @@ proc driver_of {net} {
   return {}
 }
 
-# Return the scan inputs and ports that a net reaches, through the buffers
-# and delay cells that repair puts on it.
+# Return the scan inputs and scan outputs that a net reaches, through the
+# buffers and delay cells that repair puts on it. Other ports are left out,
+# since a flop in a chain may drive a functional output too.
 proc scan_loads {net} {
   set found {}
   foreach bterm [$net getBTerms] {
-    lappend found [$bterm getName]
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found [$bterm getName]
+    }
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue

@@ -1,15 +1,16 @@
 include = ["signoff/oru.limits.toml", "signoff/oru_power.toml"]
 design = "design.json"
 
-# The final stage's database is the default; -D final=3_4_place judges the
-# placed one.
+# The final stage's database in build/flow is the default. -D final=3_4_place
+# judges the placed one, and -D flow=build/OTHER another build folder.
 [vars]
 final = "6_final"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/$final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/$final.odb"
+gds = "$flow/6_final.gds"
 
 # SRAMs
 [[macro]]

@@ -16,6 +16,7 @@ sources.VDD = [
   ["TopMetal1", 85.68, 1236.34],
   ["TopMetal1", 85.68, 1336.34],
   ["TopMetal1", 85.68, 1436.34],
+  ["TopMetal1", 85.68, 1536.34],
   ["TopMetal1", 186.48, 36.34],
   ["TopMetal1", 186.48, 136.34],
   ["TopMetal1", 186.48, 236.34],
@@ -31,6 +32,7 @@ sources.VDD = [
   ["TopMetal1", 186.48, 1236.34],
   ["TopMetal1", 186.48, 1336.34],
   ["TopMetal1", 186.48, 1436.34],
+  ["TopMetal1", 186.48, 1536.34],
   ["TopMetal1", 287.28, 36.34],
   ["TopMetal1", 287.28, 136.34],
   ["TopMetal1", 287.28, 236.34],
@@ -46,6 +48,7 @@ sources.VDD = [
   ["TopMetal1", 287.28, 1236.34],
   ["TopMetal1", 287.28, 1336.34],
   ["TopMetal1", 287.28, 1436.34],
+  ["TopMetal1", 287.28, 1536.34],
   ["TopMetal1", 388.08, 36.34],
   ["TopMetal1", 388.08, 136.34],
   ["TopMetal1", 388.08, 236.34],
@@ -61,6 +64,7 @@ sources.VDD = [
   ["TopMetal1", 388.08, 1236.34],
   ["TopMetal1", 388.08, 1336.34],
   ["TopMetal1", 388.08, 1436.34],
+  ["TopMetal1", 388.08, 1536.34],
   ["TopMetal1", 488.88, 36.34],
   ["TopMetal1", 488.88, 136.34],
   ["TopMetal1", 488.88, 236.34],
@@ -76,6 +80,7 @@ sources.VDD = [
   ["TopMetal1", 488.88, 1236.34],
   ["TopMetal1", 488.88, 1336.34],
   ["TopMetal1", 488.88, 1436.34],
+  ["TopMetal1", 488.88, 1536.34],
   ["TopMetal1", 589.68, 36.34],
   ["TopMetal1", 589.68, 136.34],
   ["TopMetal1", 589.68, 236.34],
@@ -91,6 +96,7 @@ sources.VDD = [
   ["TopMetal1", 589.68, 1236.34],
   ["TopMetal1", 589.68, 1336.34],
   ["TopMetal1", 589.68, 1436.34],
+  ["TopMetal1", 589.68, 1536.34],
   ["TopMetal1", 690.48, 36.34],
   ["TopMetal1", 690.48, 136.34],
   ["TopMetal1", 690.48, 236.34],
@@ -106,6 +112,7 @@ sources.VDD = [
   ["TopMetal1", 690.48, 1236.34],
   ["TopMetal1", 690.48, 1336.34],
   ["TopMetal1", 690.48, 1436.34],
+  ["TopMetal1", 690.48, 1536.34],
   ["TopMetal1", 791.28, 36.34],
   ["TopMetal1", 791.28, 136.34],
   ["TopMetal1", 791.28, 236.34],
@@ -121,6 +128,7 @@ sources.VDD = [
   ["TopMetal1", 791.28, 1236.34],
   ["TopMetal1", 791.28, 1336.34],
   ["TopMetal1", 791.28, 1436.34],
+  ["TopMetal1", 791.28, 1536.34],
   ["TopMetal1", 892.08, 36.34],
   ["TopMetal1", 892.08, 136.34],
   ["TopMetal1", 892.08, 236.34],
@@ -136,6 +144,7 @@ sources.VDD = [
   ["TopMetal1", 892.08, 1236.34],
   ["TopMetal1", 892.08, 1336.34],
   ["TopMetal1", 892.08, 1436.34],
+  ["TopMetal1", 892.08, 1536.34],
   ["TopMetal1", 992.88, 36.34],
   ["TopMetal1", 992.88, 136.34],
   ["TopMetal1", 992.88, 236.34],
@@ -151,6 +160,7 @@ sources.VDD = [
   ["TopMetal1", 992.88, 1236.34],
   ["TopMetal1", 992.88, 1336.34],
   ["TopMetal1", 992.88, 1436.34],
+  ["TopMetal1", 992.88, 1536.34],
   ["TopMetal1", 1093.68, 36.34],
   ["TopMetal1", 1093.68, 136.34],
   ["TopMetal1", 1093.68, 236.34],
@@ -166,6 +176,7 @@ sources.VDD = [
   ["TopMetal1", 1093.68, 1236.34],
   ["TopMetal1", 1093.68, 1336.34],
   ["TopMetal1", 1093.68, 1436.34],
+  ["TopMetal1", 1093.68, 1536.34],
   ["TopMetal1", 1194.48, 36.34],
   ["TopMetal1", 1194.48, 136.34],
   ["TopMetal1", 1194.48, 236.34],
@@ -181,6 +192,7 @@ sources.VDD = [
   ["TopMetal1", 1194.48, 1236.34],
   ["TopMetal1", 1194.48, 1336.34],
   ["TopMetal1", 1194.48, 1436.34],
+  ["TopMetal1", 1194.48, 1536.34],
   ["TopMetal1", 1295.28, 36.34],
   ["TopMetal1", 1295.28, 136.34],
   ["TopMetal1", 1295.28, 236.34],
@@ -196,6 +208,7 @@ sources.VDD = [
   ["TopMetal1", 1295.28, 1236.34],
   ["TopMetal1", 1295.28, 1336.34],
   ["TopMetal1", 1295.28, 1436.34],
+  ["TopMetal1", 1295.28, 1536.34],
   ["TopMetal1", 1396.08, 36.34],
   ["TopMetal1", 1396.08, 136.34],
   ["TopMetal1", 1396.08, 236.34],
@@ -211,6 +224,7 @@ sources.VDD = [
   ["TopMetal1", 1396.08, 1236.34],
   ["TopMetal1", 1396.08, 1336.34],
   ["TopMetal1", 1396.08, 1436.34],
+  ["TopMetal1", 1396.08, 1536.34],
   ["TopMetal1", 1496.88, 36.34],
   ["TopMetal1", 1496.88, 136.34],
   ["TopMetal1", 1496.88, 236.34],
@@ -226,6 +240,7 @@ sources.VDD = [
   ["TopMetal1", 1496.88, 1236.34],
   ["TopMetal1", 1496.88, 1336.34],
   ["TopMetal1", 1496.88, 1436.34],
+  ["TopMetal1", 1496.88, 1536.34],
   ["TopMetal1", 1597.68, 36.34],
   ["TopMetal1", 1597.68, 136.34],
   ["TopMetal1", 1597.68, 236.34],
@@ -241,6 +256,7 @@ sources.VDD = [
   ["TopMetal1", 1597.68, 1236.34],
   ["TopMetal1", 1597.68, 1336.34],
   ["TopMetal1", 1597.68, 1436.34],
+  ["TopMetal1", 1597.68, 1536.34],
   ["TopMetal1", 1698.48, 36.34],
   ["TopMetal1", 1698.48, 136.34],
   ["TopMetal1", 1698.48, 236.34],
@@ -256,6 +272,7 @@ sources.VDD = [
   ["TopMetal1", 1698.48, 1236.34],
   ["TopMetal1", 1698.48, 1336.34],
   ["TopMetal1", 1698.48, 1436.34],
+  ["TopMetal1", 1698.48, 1536.34],
   ["TopMetal1", 1799.28, 36.34],
   ["TopMetal1", 1799.28, 136.34],
   ["TopMetal1", 1799.28, 236.34],
@@ -271,6 +288,7 @@ sources.VDD = [
   ["TopMetal1", 1799.28, 1236.34],
   ["TopMetal1", 1799.28, 1336.34],
   ["TopMetal1", 1799.28, 1436.34],
+  ["TopMetal1", 1799.28, 1536.34],
   ["TopMetal1", 1900.08, 36.34],
   ["TopMetal1", 1900.08, 136.34],
   ["TopMetal1", 1900.08, 236.34],
@@ -286,6 +304,7 @@ sources.VDD = [
   ["TopMetal1", 1900.08, 1236.34],
   ["TopMetal1", 1900.08, 1336.34],
   ["TopMetal1", 1900.08, 1436.34],
+  ["TopMetal1", 1900.08, 1536.34],
   ["TopMetal1", 2000.88, 36.34],
   ["TopMetal1", 2000.88, 136.34],
   ["TopMetal1", 2000.88, 236.34],
@@ -301,6 +320,7 @@ sources.VDD = [
   ["TopMetal1", 2000.88, 1236.34],
   ["TopMetal1", 2000.88, 1336.34],
   ["TopMetal1", 2000.88, 1436.34],
+  ["TopMetal1", 2000.88, 1536.34],
   ["TopMetal1", 2101.68, 36.34],
   ["TopMetal1", 2101.68, 136.34],
   ["TopMetal1", 2101.68, 236.34],
@@ -316,6 +336,7 @@ sources.VDD = [
   ["TopMetal1", 2101.68, 1236.34],
   ["TopMetal1", 2101.68, 1336.34],
   ["TopMetal1", 2101.68, 1436.34],
+  ["TopMetal1", 2101.68, 1536.34],
 ]
 sources.VSS = [
   ["TopMetal1", 35.28, 86.34],
@@ -633,4 +654,19 @@ sources.VSS = [
   ["TopMetal1", 2051.28, 1286.34],
   ["TopMetal1", 2051.28, 1386.34],
   ["TopMetal1", 2051.28, 1486.34],
+  ["TopMetal1", 2152.08, 86.34],
+  ["TopMetal1", 2152.08, 186.34],
+  ["TopMetal1", 2152.08, 286.34],
+  ["TopMetal1", 2152.08, 386.34],
+  ["TopMetal1", 2152.08, 486.34],
+  ["TopMetal1", 2152.08, 586.34],
+  ["TopMetal1", 2152.08, 686.34],
+  ["TopMetal1", 2152.08, 786.34],
+  ["TopMetal1", 2152.08, 886.34],
+  ["TopMetal1", 2152.08, 986.34],
+  ["TopMetal1", 2152.08, 1086.34],
+  ["TopMetal1", 2152.08, 1186.34],
+  ["TopMetal1", 2152.08, 1286.34],
+  ["TopMetal1", 2152.08, 1386.34],
+  ["TopMetal1", 2152.08, 1486.34],
 ]

@@ -4,6 +4,10 @@ set build_dir $::env(FLOW_BUILD)
 set sdc_file flow/constraints/oru.sdc
 set_thread_count $::env(FLOW_THREADS)
 
+# Setup repair leaves out rebuffering, which strings a side load with dozens
+# of one-input buffers that a later path through it then pays for.
+set setup_moves unbuffer,sizeup,swap,clone,split
+
 proc read_corners {} {
   define_corners slow fast
   foreach lib $::env(SLOW_LIB_FILES) {
@@ -15,11 +19,17 @@ proc read_corners {} {
 }
 
 proc read_constraints {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # Once the tree is built, the SDC counts port budgets from the registers'
+  # mean clock arrival, which needs wire parasitics to measure.
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    estimate_parasitics -placement
+  }
   read_sdc $::sdc_file
 
   # Keep repair off the clock gates and the bus holder, as synthesis does.
   set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-  source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
 proc open_stage {stage} {
@@ -51,6 +61,21 @@ proc corner_slack {corner side} {
 proc corner_tns {corner side} {
   set scene [sta::find_scene $corner]
   return [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+}
+
+proc write_timing_reports {stage} {
+  set reports [file join $::build_dir reports]
+  file mkdir $reports
+  foreach corner {slow fast} {
+    report_checks -scenes $corner -path_delay max -group_path_count 10 -fields {slew cap input_pin fanout} \
+      -digits 3 > [file join $reports ${stage}_setup_$corner.rpt]
+    report_checks -scenes $corner -path_delay min -group_path_count 10 -fields {slew cap input_pin fanout} \
+      -digits 3 > [file join $reports ${stage}_hold_$corner.rpt]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports ${stage}_electrical.rpt]
+  set file [open [file join $reports ${stage}_electrical.rpt]]
+  puts "$stage electrical violations: [regexp -all {VIOLATED} [read $file]]"
+  close $file
 }
 
 proc report_slack_summary {stage} {

@@ -18,12 +18,12 @@ read_constraints
 remove_buffers
 
 # outline
-# The trial placement at 64 streams held 2.085 mm2 of cells and SRAM, so
-# 56% needs 3.72 mm2, or 2281 x 1633 um at 1.4:1. The first full pass of the
-# frozen RTL sets it again from its placed area. The corners lie on the site
-# and row grid (0.48 x 3.78 um), which the Metal1 to Metal5 tracks follow too.
-set core_width 2280.96
-set core_height 1632.96
+# At 40 streams the first full pass placed 1.843 mm2 of cells, spares and
+# SRAMs, so 56% needs 3.291 mm2, or 2146.4 x 1533.1 um at 1.4:1. The corners
+# lie on the site and row grid (0.48 x 3.78 um), which the Metal1 to Metal5
+# tracks follow too.
+set core_width 2146.56
+set core_height 1534.68
 set margin_x 10.08
 set margin_y 11.34
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -123,10 +123,11 @@ dict for {label inst} $macros {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # channels between neighbouring macros
-# A gap that only the halos fill gets a hard blockage from the core edge to
-# the deeper macro, so that no cell is stranded in the dead corner it leaves.
-# A wider gap up to 200 um gets a soft blockage, which keeps global placement
-# out of its mouth but lets repair put buffers there.
+# A gap under 100 um leaves a dead corner too narrow for logic, so a hard
+# blockage fills it from the core edge to the deeper macro's halo. A wider
+# gap up to 200 um gets a soft blockage, which keeps global placement out of
+# its mouth but lets repair put buffers there.
+set dead_gap 100.0
 proc blockage {x1 y1 x2 y2 soft} {
   set block [ord::get_db_block]
   set blockage [odb::dbBlockage_create $block \
@@ -151,7 +152,7 @@ foreach row [list [list $bank2 $cal_b $bank3] [list $bank0 $cal_a $bank1]] {
       set y2 [expr {max([ord::dbu_to_microns [$left_box yMax]], [ord::dbu_to_microns [$right_box yMax]]) + $halo}]
     }
     set gap [expr {$x2 - $x1}]
-    if {$gap <= $channel + 1.0} {
+    if {$gap < $dead_gap} {
       blockage $x1 $y1 $x2 $y2 0
     } elseif {$gap <= 200.0} {
       blockage $x1 $y1 $x2 $y2 1

@@ -3,11 +3,30 @@
 source flow/scripts/common.tcl
 open_stage 3_3_scan_stitch
 
-set reports [file join $build_dir reports]
-file mkdir $reports
-
 # port buffers
 buffer_ports -inputs -outputs
+
+# clock gates
+# The tree builder moves each clock gate to the middle of its registers and
+# clocks it about 0.65 ns ahead of them. Both are applied here, so that
+# repair meets the gate enables, the deepest paths in the block, with the
+# budget that they will have. The latency stays in this session.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  $inst setLocation $x $y
+}
+set clock_gates [get_cells -filter "ref_name =~ sg13g2_*lgcp_*"]
+set_clock_latency -0.65 [get_pins -of_objects $clock_gates -filter "lib_pin_name == CLK"]
 
 # electrical repair
 # Repair slews to half the kit's limit (1.25 ns of 2.5 ns at the slow corner),
@@ -26,7 +45,7 @@ report_slack_summary legalised
 # timing repair at both corners
 # Hold waits for the clock tree, because ideal clocks give it nothing true
 # to repair.
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -sequence $setup_moves
 report_slack_summary repair_timing
 
 # final legalisation
@@ -42,13 +61,10 @@ check_power_grid -net VSS
 estimate_parasitics -placement
 report_slack_summary place
 report_design_area
-report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pin fanout} -digits 3 \
-  > [file join $reports place_setup.rpt]
-report_checks -path_delay min -group_path_count 10 -fields {slew cap input_pin fanout} -digits 3 \
-  > [file join $reports place_hold.rpt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports place_electrical.rpt]
-set file [open [file join $reports place_electrical.rpt]]
-puts "electrical violations: [regexp -all {VIOLATED} [read $file]]"
-close $file
+write_timing_reports place
+
+# The gate lead belongs to the tree, so report without it as well.
+unset_clock_latency [get_pins -of_objects $clock_gates -filter "lib_pin_name == CLK"]
+report_slack_summary place_ideal_clocks
 
 save_stage 3_4_place

@@ -295,4 +295,11 @@ foreach inst [$block getInsts] {
 }
 puts [format "%d spare clusters, %.0f um2, %.2f%% of the cell area" $number $spare_area [expr {100 * $spare_area / $cell_area}]]
 
+# Legalise here rather than at placement, because global placement leaves
+# some of its buffers inside the macros and their halos, and the clusters
+# overlap the cells around them. Chains are then stitched, and reach checked,
+# on the rows where the cells stay.
+detailed_placement
+check_placement
+
 save_stage 3_2_spares

@@ -21,6 +21,7 @@ $bank setPlacementStatus FIRM
 set die [$block getDieArea]
 set pin [lindex [[$block findBTerm desc_valid] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
+set left [$box xMin]
 set width [expr {[$box xMax] - [$box xMin]}]
 set bottom [$box yMin]
 set top [$box yMax]
@@ -29,10 +30,59 @@ odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer [expr {[$die xMax] - $width}] $bottom [$die xMax] $top
 write_db [file join $folder moved_pin.odb]
 
+# put the pin back
+odb::dbBox_destroy [lindex [$pin getBoxes] 0]
+odb::dbBox_create $pin $layer $left $bottom [expr {$left + $width}] $top
+
+# open the dead corners
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+write_db [file join $folder open_corner.odb]
+
+# break a chain between two flops
+set chained [lmap inst [$block getInsts] {
+  set data [$inst findITerm SCD]
+  if {$data eq "NULL" || [$data getNet] eq "NULL" || [llength [[$data getNet] getBTerms]]} continue
+  set data
+}]
+set data [lindex $chained 0]
+set net [$data getNet]
+$data disconnect
+write_db [file join $folder broken_chain.odb]
+$data connect $net
+
+# remove the spare clusters within 160 um of the core centre
+set core [$block getCoreArea]
+set core_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set core_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  if {abs($x - $core_x) + abs($y - $core_y) < [ord::microns_to_dbu 160.0]} {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+if {!$removed} {
+  error "no spare cell near the core centre"
+}
+write_db [file join $folder missing_spares.odb]
+
 # Each case must fail its own check, and the check must exit non-zero.
 set passed 0
 set failed 0
-foreach {case check} {rotated_macro macro_placement moved_pin pin_sides} {
+foreach {case check} {
+  rotated_macro macro_placement
+  moved_pin pin_sides
+  open_corner keep_outs
+  broken_chain scan_chains
+  missing_spares spares
+} {
   set database [file join $folder $case.odb]
   set status [catch {exec env CHECK_DB=$database openroad -no_init -no_splash -exit signoff/check_floorplan.tcl} output]
   if {$status && [regexp -line "^FAIL $check:.*$" $output line]} {

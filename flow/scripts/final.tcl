@@ -1,0 +1,25 @@
+# ORU final database and timing
+
+source flow/scripts/common.tcl
+set ::clock_tree_built 1
+open_stage 6_1_fill
+
+set reports [file join $build_dir reports]
+file mkdir $reports
+
+# extract and time
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef [file join $build_dir 6_final.spef]
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $build_dir 6_final.spef]
+}
+report_slack_summary final
+write_timing_reports final
+report_clock_skew -setup -scenes slow > [file join $reports final_clock_skew.rpt]
+report_design_area
+
+# views for the stream-out and hand-off
+save_stage 6_final
+write_def [file join $build_dir 6_final.def]
+write_verilog [file join $build_dir 6_final.v]
