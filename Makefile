@@ -37,7 +37,7 @@ floorplan: $(FLOW)/2_4_pdn.odb
 place: $(FLOW)/3_4_place.odb $(FLOW)/reports/place.png
 cts: $(FLOW)/4_1_cts.odb
 route: $(FLOW)/5_2_detail_route.odb
-final: $(FLOW)/6_final.gds
+final: $(FLOW)/6_final.gds $(FLOW)/reports/final.png
 
 # content stamps
 # A stamp is rewritten only when the files it lists change, so each stage
@@ -133,6 +133,10 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.odb
 		-rd in_def=$(realpath $(FLOW))/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
 		-rd out_file=$@ -rd tech_file=$(FLOW)/objects/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW)/logs/gds.log
+
+$(FLOW)/reports/final.png: $(FLOW)/6_final.odb flow/scripts/image.tcl
+	IMAGE_ROUTES=1 IMAGE_DB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -gui -exit flow/scripts/image.tcl
 
 # global route on the placed design, for overflow and wire-based timing
 route-estimate: $(FLOW)/3_4_place.odb

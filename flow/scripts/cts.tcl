@@ -123,7 +123,7 @@ foreach net [$block getNets] {
     set xs [lmap iterm $group {lindex [[$iterm getInst] getLocation] 0}]
     set ys [lmap iterm $group {lindex [[$iterm getInst] getLocation] 1}]
     set name [$net getName]_split_[expr {$first / 8}]
-    set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+    set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] ${name}_buffer]
     $buffer setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
       [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
     $buffer setPlacementStatus PLACED

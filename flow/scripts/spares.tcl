@@ -251,8 +251,8 @@ foreach site $sites {
     set x [expr {$x + [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
   }
 
-  set low_net [odb::dbNet_create $block ${prefix}_tie_lo]
-  set high_net [odb::dbNet_create $block ${prefix}_tie_hi]
+  set low_net [odb::dbNet_create $block ${prefix}_low]
+  set high_net [odb::dbNet_create $block ${prefix}_high]
   [[$block findInst ${prefix}_tie_lo] findITerm L_LO] connect $low_net
   [[$block findInst ${prefix}_tie_hi] findITerm L_HI] connect $high_net
   dict for {role pins} $tied_low {

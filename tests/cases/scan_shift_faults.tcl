@@ -36,7 +36,7 @@ proc scan_in_load {chain} {
 proc tie_low {name} {
   set block [ord::get_db_block]
   set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_low]
   [$tie findITerm L_LO] connect $net
   return $net
 }
