@@ -213,12 +213,16 @@ module oru_slice
     end
   end
 
+  // Load only on this slice's own valid. Synthesis otherwise merges the four
+  // slices' copies into one set of flops, whose wires then cross the die.
   always_ff @(posedge clk) begin
-    desc_local <= ing_local;
-    desc_seq <= ing_seq;
-    desc_frame.handle <= ing_handle;
-    desc_frame.length <= ing_len;
-    desc_frame.traffic_class <= ing_class;
+    if (ing_valid) begin
+      desc_local <= ing_local;
+      desc_seq <= ing_seq;
+      desc_frame.handle <= ing_handle;
+      desc_frame.length <= ing_len;
+      desc_frame.traffic_class <= ing_class;
+    end
   end
 
   // select the descriptor's stream
@@ -340,6 +344,7 @@ module oru_slice
       logic                  rotating_here;
       logic                  granted;
       logic                  resync_load;
+      logic                  bus_load;
       logic                  accepted;
       logic                  shift;
       logic                  wrap;
@@ -370,9 +375,13 @@ module oru_slice
       end
 
       // E from the shared bus at a grant or commit, from the descriptor at a resync
+      // The gate opens on registered terms, and the late resync decision only
+      // selects the data, as for the head.
+      assign bus_load = granted | (commit_now & sequenced);
+
       oru_clock_gate u_expected_gate (
         .clk(clk),
-        .enable(granted | (commit_now & sequenced) | resync_load),
+        .enable(bus_load | (desc_hot[i] & resync_q)),
         .test_enable(scan_en),
         .gclk(expected_clk)
       );
@@ -380,8 +389,10 @@ module oru_slice
       always_ff @(posedge expected_clk or negedge rst_n) begin
         if (!rst_n) begin
           expected_q <= '0;
-        end else begin
-          expected_q <= resync_load ? desc_seq : x_sum;
+        end else if (resync_load) begin
+          expected_q <= desc_seq;
+        end else if (bus_load) begin
+          expected_q <= x_sum;
         end
       end
 

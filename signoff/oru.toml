@@ -42,8 +42,8 @@ reason = "the bridge's request and response toggles and the core's ready flag, e
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.req_write", "u_ahb.req_addr", "u_ahb.req_wdata", "u_regs.resp_rdata", "u_regs.resp_error"]
-reason = "request and response words, held until their toggle has crossed"
+from = ["u_ahb.req_write", "u_ahb.req_addr", "u_ahb.hrdata", "u_regs.host_wdata", "u_regs.resp_error"]
+reason = "request and response words, held until their toggle has crossed; hrdata holds the write data on its way in, and the core's command word (host_wdata) holds the read data on its way out"
 
 # resets
 [[crossing]]

@@ -7,6 +7,12 @@ open_stage 6_1_fill
 set reports [file join $build_dir reports]
 file mkdir $reports
 
+# views for the stream-out and hand-off
+# Write them before extraction, which drops the router's minimum-area patches.
+save_stage 6_final
+write_def [file join $build_dir 6_final.def]
+write_verilog [file join $build_dir 6_final.v]
+
 # extract and time
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -18,8 +24,3 @@ report_slack_summary final
 write_timing_reports final
 report_clock_skew -setup -scenes slow > [file join $reports final_clock_skew.rpt]
 report_design_area
-
-# views for the stream-out and hand-off
-save_stage 6_final
-write_def [file join $build_dir 6_final.def]
-write_verilog [file join $build_dir 6_final.v]
