@@ -5,3 +5,7 @@ a_trial_place,096aef59+work,same,64,global route estimate,-0.732,-733.3,-0.231,0
 s40_synth,096aef59+work,same,40,synthesis,,,,,,2120000,50524,sizing point
 s40_synth2,working tree,slice and ingress rewritten,40,synthesis,,,,,,,50287,106224 cells with ABC buffers; 8264 flops
 s40_synth3,cb52edc,calendar reads ahead,40,synthesis,,,,,,2177017,52594,signoff size: 52594 cells buffers and ties aside (111274 in all); 8608 flops
+b_clock_tree,25e0446,head gates on registered terms,40,clock tree,-0.155,-0.42,0.038,,,,,tree without macro insertion delay; from -1.342 at cb52edc
+c_first_route,25e0446+103cb25,same,40,placement (ideal clocks),-0.309,-7.4,-0.121,,,1885764,,57% of 2147 x 1535 um
+c_first_route,25e0446+103cb25,same,40,global route,-0.647,-89.7,0.052,0,,1999490,,flow's own timing
+c_first_route,25e0446+103cb25,same,40,final (sign-off),-0.538,-24.5,-0.108 slow / -0.064 fast,0,19083 (sign-off routing),1999664,,185 setup endpoints; router 0 violations

@@ -54,6 +54,14 @@ $data disconnect
 write_db [file join $folder broken_chain.odb]
 $data connect $net
 
+# draw a supply strap on TopMetal2, which is left to the chip
+set supply [$block findNet VDD]
+set strap [odb::dbSWire_create $supply ROUTED]
+set top_metal [[[ord::get_db] getTech] findLayer TopMetal2]
+odb::dbSBox_create $strap $top_metal [$die xMin] [$die yMin] [expr {[$die xMin] + 10000}] [$die yMax] STRIPE
+write_db [file join $folder top_strap.odb]
+odb::dbSWire_destroy $strap
+
 # remove the spare clusters within 160 um of the core centre
 set core [$block getCoreArea]
 set core_x [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -81,6 +89,7 @@ foreach {case check} {
   moved_pin pin_sides
   open_corner keep_outs
   broken_chain scan_chains
+  top_strap routing_layers
   missing_spares spares
 } {
   set database [file join $folder $case.odb]
