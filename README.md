@@ -30,6 +30,7 @@ names corrected by commit 8a94a00. The function figures come from commit 10999e5
 | Antenna | no violation | passes | c_first_route (sign-off) |
 | IR drop | at most 3% | passes | c_first_route (sign-off) |
 | LVS, grid, macros, power, equivalence, gate-level simulation | pass | pass | c_first_route (sign-off) |
+| DRC | no violation | 76,603 minimum-area and 4 spacing misses (two deck parts unfinished) | c_first_route (sign-off) |
 | Spares | about 2%, every cell within 120 um | 1.98%, 111 um | c_first_route (check_floorplan) |
 | Scan | 16 chains, 0 to 14 on core_clk, 15 on hclk | 581 or 580 flops each, 64 on hclk, shift simulation passes | c_first_route (check-scan) |
 
@@ -45,7 +46,9 @@ Open (also in `signoff/pending`):
   10999e5 changes the RTL at the cause of the setup misses; it has been simulated but not
   laid out.
 - Sign-off routing: 19,073 minimum-area misses, because the final stage wrote the database
-  after extraction. Fixed in final.tcl (10999e5), not yet run again.
+  after extraction. Fixed in final.tcl (10999e5), not yet run again. The kit's DRC deck shows
+  the same misses (76,603 on Metal2 to Metal4) and 4 Metal2 spacing misses; two parts of the
+  deck had not finished when the session ended.
 - Sign-off structure and crossings: eight constant `rel_data` bits and `htrans[0]` still need
   listed reasons; the bridge's data registers are now named as the netlist has them, not yet
   run again.
