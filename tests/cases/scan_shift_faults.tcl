@@ -66,7 +66,7 @@ write_db [file join $folder lost_enable.odb]
 $enable disconnect
 $enable connect $enable_net
 odb::dbInst_destroy [$block findInst fault_enable_tie]
-odb::dbNet_destroy [$block findNet fault_enable_tie]
+odb::dbNet_destroy [$block findNet fault_enable_tie_low]
 
 # Return the clock gate above a flop, through the clock tree.
 proc clock_gate {inst} {
