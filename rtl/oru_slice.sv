@@ -353,7 +353,6 @@ module oru_slice
       logic [1:0]            window_sel;
       logic [WIN_W-1:0]      window;
       logic                  fits;
-      logic                  expected_clk;
       logic                  held_clk;
       logic                  head_clk;
 
@@ -375,18 +374,13 @@ module oru_slice
       end
 
       // E from the shared bus at a grant or commit, from the descriptor at a resync
-      // The gate opens on registered terms, and the late resync decision only
-      // selects the data, as for the head.
+      // E stays on the free clock. Behind a clock gate it launched 0.5 ns late at
+      // the slow corner, and its paths through the shared selection and the
+      // commit into the other streams' state, the deepest in the slice, missed
+      // setup by up to 0.47 ns.
       assign bus_load = granted | (commit_now & sequenced);
 
-      oru_clock_gate u_expected_gate (
-        .clk(clk),
-        .enable(bus_load | (desc_hot[i] & resync_q)),
-        .test_enable(scan_en),
-        .gclk(expected_clk)
-      );
-
-      always_ff @(posedge expected_clk or negedge rst_n) begin
+      always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           expected_q <= '0;
         end else if (resync_load) begin
