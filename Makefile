@@ -36,7 +36,7 @@ synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_4_pdn.odb
 place: $(FLOW)/3_4_place.odb $(FLOW)/reports/place.png
 cts: $(FLOW)/4_1_cts.odb
-route: $(FLOW)/5_2_detail_route.odb
+route: $(FLOW)/5_3_route_repair.odb
 final: $(FLOW)/6_final.gds $(FLOW)/reports/final.png
 
 # content stamps
@@ -55,6 +55,8 @@ STAMP_place := $(COMMON) flow/scripts/place.tcl
 STAMP_cts := $(COMMON) flow/scripts/cts.tcl
 STAMP_global_route := $(COMMON) flow/scripts/global_route.tcl
 STAMP_detail_route := $(COMMON) flow/scripts/detail_route.tcl
+STAMP_extract := $(COMMON) flow/scripts/extract.tcl
+STAMP_route_repair := $(COMMON) flow/scripts/route_repair.tcl
 STAMP_fill := $(COMMON) flow/scripts/fill.tcl
 STAMP_final := $(COMMON) flow/scripts/final.tcl
 
@@ -111,8 +113,16 @@ $(FLOW)/5_1_global_route.odb: $(FLOW)/4_1_cts.odb $(FLOW)/stamps/global_route.su
 $(FLOW)/5_2_detail_route.odb: $(FLOW)/5_1_global_route.odb $(FLOW)/stamps/detail_route.sum
 	$(call openroad,detail_route)
 
+# hold repair on extracted parasitics
+$(FLOW)/5_2_detail_route.spef: $(FLOW)/5_2_detail_route.odb $(FLOW)/stamps/extract.sum
+	@mkdir -p $(FLOW)/logs
+	EXTRACT_STAGE=5_2_detail_route $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(FLOW)/logs/extract.log
+
+$(FLOW)/5_3_route_repair.odb: $(FLOW)/5_2_detail_route.spef $(FLOW)/stamps/route_repair.sum
+	$(call openroad,route_repair)
+
 # fill and the final database
-$(FLOW)/6_1_fill.odb: $(FLOW)/5_2_detail_route.odb $(FLOW)/stamps/fill.sum
+$(FLOW)/6_1_fill.odb: $(FLOW)/5_3_route_repair.odb $(FLOW)/stamps/fill.sum
 	$(call openroad,fill)
 
 $(FLOW)/6_final.odb: $(FLOW)/6_1_fill.odb $(FLOW)/stamps/final.sum
@@ -165,7 +175,7 @@ signoff: $(FLOW)/6_final.gds
 		PLACED=$(FLOW)/6_final.odb
 
 signoff-run:
-	signoff run signoff/oru.toml -j $(THREADS)
+	signoff run signoff/oru.toml -j $(THREADS) --record
 
 # the function checks that CI runs on every landing
 SIGNOFF_FUNCTION := lock,design,bench,mutants

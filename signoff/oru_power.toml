@@ -337,6 +337,22 @@ sources.VDD = [
   ["TopMetal1", 2101.68, 1336.34],
   ["TopMetal1", 2101.68, 1436.34],
   ["TopMetal1", 2101.68, 1536.34],
+  ["TopMetal1", 2202.48, 36.34],
+  ["TopMetal1", 2202.48, 136.34],
+  ["TopMetal1", 2202.48, 236.34],
+  ["TopMetal1", 2202.48, 336.34],
+  ["TopMetal1", 2202.48, 436.34],
+  ["TopMetal1", 2202.48, 536.34],
+  ["TopMetal1", 2202.48, 636.34],
+  ["TopMetal1", 2202.48, 736.34],
+  ["TopMetal1", 2202.48, 836.34],
+  ["TopMetal1", 2202.48, 936.34],
+  ["TopMetal1", 2202.48, 1036.34],
+  ["TopMetal1", 2202.48, 1136.34],
+  ["TopMetal1", 2202.48, 1236.34],
+  ["TopMetal1", 2202.48, 1336.34],
+  ["TopMetal1", 2202.48, 1436.34],
+  ["TopMetal1", 2202.48, 1536.34],
 ]
 sources.VSS = [
   ["TopMetal1", 35.28, 86.34],
@@ -354,6 +370,7 @@ sources.VSS = [
   ["TopMetal1", 35.28, 1286.34],
   ["TopMetal1", 35.28, 1386.34],
   ["TopMetal1", 35.28, 1486.34],
+  ["TopMetal1", 35.28, 1586.34],
   ["TopMetal1", 136.08, 86.34],
   ["TopMetal1", 136.08, 186.34],
   ["TopMetal1", 136.08, 286.34],
@@ -369,6 +386,7 @@ sources.VSS = [
   ["TopMetal1", 136.08, 1286.34],
   ["TopMetal1", 136.08, 1386.34],
   ["TopMetal1", 136.08, 1486.34],
+  ["TopMetal1", 136.08, 1586.34],
   ["TopMetal1", 236.88, 86.34],
   ["TopMetal1", 236.88, 186.34],
   ["TopMetal1", 236.88, 286.34],
@@ -384,6 +402,7 @@ sources.VSS = [
   ["TopMetal1", 236.88, 1286.34],
   ["TopMetal1", 236.88, 1386.34],
   ["TopMetal1", 236.88, 1486.34],
+  ["TopMetal1", 236.88, 1586.34],
   ["TopMetal1", 337.68, 86.34],
   ["TopMetal1", 337.68, 186.34],
   ["TopMetal1", 337.68, 286.34],
@@ -399,6 +418,7 @@ sources.VSS = [
   ["TopMetal1", 337.68, 1286.34],
   ["TopMetal1", 337.68, 1386.34],
   ["TopMetal1", 337.68, 1486.34],
+  ["TopMetal1", 337.68, 1586.34],
   ["TopMetal1", 438.48, 86.34],
   ["TopMetal1", 438.48, 186.34],
   ["TopMetal1", 438.48, 286.34],
@@ -414,6 +434,7 @@ sources.VSS = [
   ["TopMetal1", 438.48, 1286.34],
   ["TopMetal1", 438.48, 1386.34],
   ["TopMetal1", 438.48, 1486.34],
+  ["TopMetal1", 438.48, 1586.34],
   ["TopMetal1", 539.28, 86.34],
   ["TopMetal1", 539.28, 186.34],
   ["TopMetal1", 539.28, 286.34],
@@ -429,6 +450,7 @@ sources.VSS = [
   ["TopMetal1", 539.28, 1286.34],
   ["TopMetal1", 539.28, 1386.34],
   ["TopMetal1", 539.28, 1486.34],
+  ["TopMetal1", 539.28, 1586.34],
   ["TopMetal1", 640.08, 86.34],
   ["TopMetal1", 640.08, 186.34],
   ["TopMetal1", 640.08, 286.34],
@@ -444,6 +466,7 @@ sources.VSS = [
   ["TopMetal1", 640.08, 1286.34],
   ["TopMetal1", 640.08, 1386.34],
   ["TopMetal1", 640.08, 1486.34],
+  ["TopMetal1", 640.08, 1586.34],
   ["TopMetal1", 740.88, 86.34],
   ["TopMetal1", 740.88, 186.34],
   ["TopMetal1", 740.88, 286.34],
@@ -459,6 +482,7 @@ sources.VSS = [
   ["TopMetal1", 740.88, 1286.34],
   ["TopMetal1", 740.88, 1386.34],
   ["TopMetal1", 740.88, 1486.34],
+  ["TopMetal1", 740.88, 1586.34],
   ["TopMetal1", 841.68, 86.34],
   ["TopMetal1", 841.68, 186.34],
   ["TopMetal1", 841.68, 286.34],
@@ -474,6 +498,7 @@ sources.VSS = [
   ["TopMetal1", 841.68, 1286.34],
   ["TopMetal1", 841.68, 1386.34],
   ["TopMetal1", 841.68, 1486.34],
+  ["TopMetal1", 841.68, 1586.34],
   ["TopMetal1", 942.48, 86.34],
   ["TopMetal1", 942.48, 186.34],
   ["TopMetal1", 942.48, 286.34],
@@ -489,6 +514,7 @@ sources.VSS = [
   ["TopMetal1", 942.48, 1286.34],
   ["TopMetal1", 942.48, 1386.34],
   ["TopMetal1", 942.48, 1486.34],
+  ["TopMetal1", 942.48, 1586.34],
   ["TopMetal1", 1043.28, 86.34],
   ["TopMetal1", 1043.28, 186.34],
   ["TopMetal1", 1043.28, 286.34],
@@ -504,6 +530,7 @@ sources.VSS = [
   ["TopMetal1", 1043.28, 1286.34],
   ["TopMetal1", 1043.28, 1386.34],
   ["TopMetal1", 1043.28, 1486.34],
+  ["TopMetal1", 1043.28, 1586.34],
   ["TopMetal1", 1144.08, 86.34],
   ["TopMetal1", 1144.08, 186.34],
   ["TopMetal1", 1144.08, 286.34],
@@ -519,6 +546,7 @@ sources.VSS = [
   ["TopMetal1", 1144.08, 1286.34],
   ["TopMetal1", 1144.08, 1386.34],
   ["TopMetal1", 1144.08, 1486.34],
+  ["TopMetal1", 1144.08, 1586.34],
   ["TopMetal1", 1244.88, 86.34],
   ["TopMetal1", 1244.88, 186.34],
   ["TopMetal1", 1244.88, 286.34],
@@ -534,6 +562,7 @@ sources.VSS = [
   ["TopMetal1", 1244.88, 1286.34],
   ["TopMetal1", 1244.88, 1386.34],
   ["TopMetal1", 1244.88, 1486.34],
+  ["TopMetal1", 1244.88, 1586.34],
   ["TopMetal1", 1345.68, 86.34],
   ["TopMetal1", 1345.68, 186.34],
   ["TopMetal1", 1345.68, 286.34],
@@ -549,6 +578,7 @@ sources.VSS = [
   ["TopMetal1", 1345.68, 1286.34],
   ["TopMetal1", 1345.68, 1386.34],
   ["TopMetal1", 1345.68, 1486.34],
+  ["TopMetal1", 1345.68, 1586.34],
   ["TopMetal1", 1446.48, 86.34],
   ["TopMetal1", 1446.48, 186.34],
   ["TopMetal1", 1446.48, 286.34],
@@ -564,6 +594,7 @@ sources.VSS = [
   ["TopMetal1", 1446.48, 1286.34],
   ["TopMetal1", 1446.48, 1386.34],
   ["TopMetal1", 1446.48, 1486.34],
+  ["TopMetal1", 1446.48, 1586.34],
   ["TopMetal1", 1547.28, 86.34],
   ["TopMetal1", 1547.28, 186.34],
   ["TopMetal1", 1547.28, 286.34],
@@ -579,6 +610,7 @@ sources.VSS = [
   ["TopMetal1", 1547.28, 1286.34],
   ["TopMetal1", 1547.28, 1386.34],
   ["TopMetal1", 1547.28, 1486.34],
+  ["TopMetal1", 1547.28, 1586.34],
   ["TopMetal1", 1648.08, 86.34],
   ["TopMetal1", 1648.08, 186.34],
   ["TopMetal1", 1648.08, 286.34],
@@ -594,6 +626,7 @@ sources.VSS = [
   ["TopMetal1", 1648.08, 1286.34],
   ["TopMetal1", 1648.08, 1386.34],
   ["TopMetal1", 1648.08, 1486.34],
+  ["TopMetal1", 1648.08, 1586.34],
   ["TopMetal1", 1748.88, 86.34],
   ["TopMetal1", 1748.88, 186.34],
   ["TopMetal1", 1748.88, 286.34],
@@ -609,6 +642,7 @@ sources.VSS = [
   ["TopMetal1", 1748.88, 1286.34],
   ["TopMetal1", 1748.88, 1386.34],
   ["TopMetal1", 1748.88, 1486.34],
+  ["TopMetal1", 1748.88, 1586.34],
   ["TopMetal1", 1849.68, 86.34],
   ["TopMetal1", 1849.68, 186.34],
   ["TopMetal1", 1849.68, 286.34],
@@ -624,6 +658,7 @@ sources.VSS = [
   ["TopMetal1", 1849.68, 1286.34],
   ["TopMetal1", 1849.68, 1386.34],
   ["TopMetal1", 1849.68, 1486.34],
+  ["TopMetal1", 1849.68, 1586.34],
   ["TopMetal1", 1950.48, 86.34],
   ["TopMetal1", 1950.48, 186.34],
   ["TopMetal1", 1950.48, 286.34],
@@ -639,6 +674,7 @@ sources.VSS = [
   ["TopMetal1", 1950.48, 1286.34],
   ["TopMetal1", 1950.48, 1386.34],
   ["TopMetal1", 1950.48, 1486.34],
+  ["TopMetal1", 1950.48, 1586.34],
   ["TopMetal1", 2051.28, 86.34],
   ["TopMetal1", 2051.28, 186.34],
   ["TopMetal1", 2051.28, 286.34],
@@ -654,6 +690,7 @@ sources.VSS = [
   ["TopMetal1", 2051.28, 1286.34],
   ["TopMetal1", 2051.28, 1386.34],
   ["TopMetal1", 2051.28, 1486.34],
+  ["TopMetal1", 2051.28, 1586.34],
   ["TopMetal1", 2152.08, 86.34],
   ["TopMetal1", 2152.08, 186.34],
   ["TopMetal1", 2152.08, 286.34],
@@ -669,4 +706,5 @@ sources.VSS = [
   ["TopMetal1", 2152.08, 1286.34],
   ["TopMetal1", 2152.08, 1386.34],
   ["TopMetal1", 2152.08, 1486.34],
+  ["TopMetal1", 2152.08, 1586.34],
 ]

@@ -18,12 +18,12 @@ read_constraints
 remove_buffers
 
 # outline
-# At 40 streams the first full pass placed 1.843 mm2 of cells, spares and
-# SRAMs, so 56% needs 3.291 mm2, or 2146.4 x 1533.1 um at 1.4:1. The corners
-# lie on the site and row grid (0.48 x 3.78 um), which the Metal1 to Metal5
-# tracks follow too.
-set core_width 2146.56
-set core_height 1534.68
+# The first routed pass at 40 streams held 2.000 mm2 of cells, spares and
+# SRAMs after the tree, repair and routing, so 56% needs 3.571 mm2, or
+# 2236 x 1597 um at 1.4:1. The corners lie on the site and row grid
+# (0.48 x 3.78 um), which the Metal1 to Metal5 tracks follow too.
+set core_width 2236.32
+set core_height 1598.94
 set margin_x 10.08
 set margin_y 11.34
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -125,7 +125,7 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # channels between neighbouring macros
 # A gap under 100 um leaves a dead corner too narrow for logic, so a hard
 # blockage fills it from the core edge to the deeper macro's halo. A wider
-# gap up to 200 um gets a soft blockage, which keeps global placement out of
+# gap up to 250 um gets a soft blockage, which keeps global placement out of
 # its mouth but lets repair put buffers there.
 set dead_gap 100.0
 proc blockage {x1 y1 x2 y2 soft} {
@@ -154,7 +154,7 @@ foreach row [list [list $bank2 $cal_b $bank3] [list $bank0 $cal_a $bank1]] {
     set gap [expr {$x2 - $x1}]
     if {$gap < $dead_gap} {
       blockage $x1 $y1 $x2 $y2 0
-    } elseif {$gap <= 200.0} {
+    } elseif {$gap <= 250.0} {
       blockage $x1 $y1 $x2 $y2 1
     }
   }

@@ -24,8 +24,9 @@ report_slack_summary global_route
 
 # electrical and hold repair on the routed wires
 # Setup is left alone here, because global-route parasitics read it about
-# 0.6 ns worse than extraction does.
-repair_design
+# 0.6 ns worse than extraction does. Slew and load keep a fifth of their
+# limits spare for the SRAM edge diodes that follow.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.03
 global_route -start_incremental
 detailed_placement

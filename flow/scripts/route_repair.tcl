@@ -1,0 +1,116 @@
+# ORU timing repair on the routed design
+
+source flow/scripts/common.tcl
+set ::clock_tree_built 1
+open_stage 5_2_detail_route
+
+set block [ord::get_db_block]
+set reports [file join $build_dir reports]
+file mkdir $reports
+
+# Global-route parasitics overstate wire load here by up to twice, which
+# hides about 0.2 ns of hold at the SRAM data inputs, and the estimate after
+# the tree misses setup paths that extraction finds. Both are therefore
+# repaired once more on extracted parasitics. Setup takes only sizing, which
+# keeps every cell where it stands and every net's pins, so that the
+# extracted wires stay true: a pin swap leaves its net's parasitics on the
+# old pin and showed gains that the routed result did not have. The margin
+# stands for the sign-off timer, which read the flow's final -0.205 ns as
+# -0.474 ns on the frozen RTL's layout. Hold takes a margin for the nets
+# routed again.
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $build_dir 5_2_detail_route.spef]
+}
+report_slack_summary routed
+
+# note each cell's place and master and each net's pins
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]]
+}
+set pins {}
+foreach net [$block getNets] {
+  dict set pins [$net getName] [net_pins $net]
+}
+
+# repair
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.4 -repair_tns 100 -sequence sizeup -skip_pin_swap
+report_slack_summary setup_repair
+repair_timing -hold -hold_margin 0.1
+report_slack_summary hold_repair
+
+# Only new and resized cells move in legalisation; the rest, the clock tree
+# too, stay locked.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set status [$inst getPlacementStatus]
+  if {$status ni {PLACED FIRM} || ![dict exists $places $name]} continue
+  if {[lindex [dict get $places $name] 2] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked [list $inst $status]
+}
+detailed_placement
+foreach entry $locked {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
+}
+
+# Drop the wires of every net whose pins changed or moved, so that the
+# router takes them again.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set place [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {![dict exists $places $name] || [dict get $places $name] ne $place} {
+    dict set moved $name 1
+  }
+}
+# Repair has mostly dropped these wires already; the count says how many
+# were left here.
+set changed_nets 0
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set changed [expr {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $moved [[$iterm getInst] getName]]} {
+      set changed 1
+    }
+  }
+  if {!$changed} continue
+  incr changed_nets
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "[dict size $moved] cells changed or moved, $changed_nets nets to route again ($destroyed still had wires)"
+global_route -end_incremental
+
+# route the changes
+set_routing_layers -signal Metal1-Metal5
+set route_args [list -verbose 1 -output_drc [file join $reports route_repair_drc.rpt]]
+detailed_route {*}$route_args
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  puts "antenna repair round $round"
+  if {![repair_antennas sg13g2_antennanp]} break
+  detailed_route {*}$route_args
+}
+check_antennas -report_file [file join $reports route_repair_antennas.rpt]
+set file [open [file join $reports route_repair_drc.rpt]]
+puts "route repair violations: [regexp -all -line {^\s*violation type:} [read $file]]"
+close $file
+if {![design_is_routed]} {
+  error "some nets are not routed"
+}
+
+report_design_area
+save_stage 5_3_route_repair
