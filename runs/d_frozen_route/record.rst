@@ -120,12 +120,17 @@ Experiments on this database, each judged before adopting it:
   put two buffer levels under each copy, the tree grew a level, and setup after
   the tree fell from -0.437 to -0.942 ns before repair and to -0.340 ns after
   it, against -0.135 ns. Not adopted.
-- Setup repair after routing on extracted parasitics by sizing and pin swaps,
-  margin 0.15 ns (``flow_eco``) and 0.4 ns (``flow_eco2``): the repair reported
-  +0.066 and +0.036 ns, but the final extraction gave -0.265 ns. The critical
-  o21ai gate had taken its input on the slower pin: a pin swap leaves the net's
-  extracted parasitics on the old pin, so the repair timed the swap with wires
-  that it did not have. The stage now sizes only.
+- Setup repair after routing on extracted parasitics by sizing and pin
+  swaps, margin 0.15 ns (``flow_eco``) and 0.4 ns (``flow_eco2``): the repair
+  reported +0.066 and +0.036 ns, but the final extraction gave -0.265 ns. The
+  critical o21ai gate had taken its input on the other pin: a pin swap leaves
+  the net's extracted parasitics on the old pin, so the repair timed the swap
+  with wires that it did not have.
+- The same with sizing alone (``flow_eco3``): 1,200 moves and 242 resized
+  cells took the worst path from -0.103 to -0.102 ns; the repair's last pass
+  still swapped 67 pins and reported -0.008 ns, and the final extraction gave
+  -0.239 ns. The stage now passes ``-skip_pin_swap`` as well; sizing cannot
+  mend these paths, whose 40 stages are already at good sizes.
 - Slow and fast extraction with the kit's max and min rule files
   (``ihp-sg13g2.max.magic.rules``): -10.2 ns, so those files do not serve
   OpenRCX as they stand. Not adopted.
