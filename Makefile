@@ -36,7 +36,7 @@ synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_4_pdn.odb
 place: $(FLOW)/3_4_place.odb $(FLOW)/reports/place.png
 cts: $(FLOW)/4_1_cts.odb
-route: $(FLOW)/5_3_route_repair.odb
+route: $(FLOW)/5_4_route_repair.odb
 final: $(FLOW)/6_final.gds $(FLOW)/reports/final.png
 
 # content stamps
@@ -56,9 +56,9 @@ STAMP_cts := $(COMMON) flow/scripts/cts.tcl
 STAMP_global_route := $(COMMON) flow/scripts/global_route.tcl
 STAMP_detail_route := $(COMMON) flow/scripts/detail_route.tcl
 STAMP_extract := $(COMMON) flow/scripts/extract.tcl
-STAMP_route_repair := $(COMMON) flow/scripts/route_repair.tcl
+STAMP_route_repair := $(COMMON) flow/scripts/corners.tcl flow/scripts/route_repair.tcl
 STAMP_fill := $(COMMON) flow/scripts/fill.tcl
-STAMP_final := $(COMMON) flow/scripts/final.tcl
+STAMP_final := $(COMMON) flow/scripts/corners.tcl flow/scripts/final.tcl
 
 $(FLOW)/stamps/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -113,16 +113,28 @@ $(FLOW)/5_1_global_route.odb: $(FLOW)/4_1_cts.odb $(FLOW)/stamps/global_route.su
 $(FLOW)/5_2_detail_route.odb: $(FLOW)/5_1_global_route.odb $(FLOW)/stamps/detail_route.sum
 	$(call openroad,detail_route)
 
-# hold repair on extracted parasitics
+# timing repair on extracted parasitics, in two rounds
 $(FLOW)/5_2_detail_route.spef: $(FLOW)/5_2_detail_route.odb $(FLOW)/stamps/extract.sum
 	@mkdir -p $(FLOW)/logs
 	EXTRACT_STAGE=5_2_detail_route $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(FLOW)/logs/extract.log
 
 $(FLOW)/5_3_route_repair.odb: $(FLOW)/5_2_detail_route.spef $(FLOW)/stamps/route_repair.sum
-	$(call openroad,route_repair)
+	@mkdir -p $(FLOW)/logs
+	REPAIR_FROM=5_2_detail_route REPAIR_TO=5_3_route_repair /usr/bin/time -f 'route_repair: %e s' \
+		$(OPENROAD) flow/scripts/route_repair.tcl 2>&1 | tee $(FLOW)/logs/route_repair.log
+
+# a second round on the first round's wires
+$(FLOW)/5_3_route_repair.spef: $(FLOW)/5_3_route_repair.odb $(FLOW)/stamps/extract.sum
+	@mkdir -p $(FLOW)/logs
+	EXTRACT_STAGE=5_3_route_repair $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(FLOW)/logs/extract_2.log
+
+$(FLOW)/5_4_route_repair.odb: $(FLOW)/5_3_route_repair.spef $(FLOW)/stamps/route_repair.sum
+	@mkdir -p $(FLOW)/logs
+	REPAIR_FROM=5_3_route_repair REPAIR_TO=5_4_route_repair /usr/bin/time -f 'route_repair_2: %e s' \
+		$(OPENROAD) flow/scripts/route_repair.tcl 2>&1 | tee $(FLOW)/logs/route_repair_2.log
 
 # fill and the final database
-$(FLOW)/6_1_fill.odb: $(FLOW)/5_3_route_repair.odb $(FLOW)/stamps/fill.sum
+$(FLOW)/6_1_fill.odb: $(FLOW)/5_4_route_repair.odb $(FLOW)/stamps/fill.sum
 	$(call openroad,fill)
 
 $(FLOW)/6_final.odb: $(FLOW)/6_1_fill.odb $(FLOW)/stamps/final.sum

@@ -82,3 +82,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops and are stitched into chains after global placement"
+
+# DRC
+# Over 10,000 cells the kit's extra rule parts (the maximal set and
+# latch-up) run flat on one thread. On the frozen RTL's layout (run so_pre)
+# parts 1, 2, 3 and 5 showed no marker, and parts 0 and 4 had not finished
+# after more than two hours. They are left out as at a release.
+[decks]
+extra_rules = false

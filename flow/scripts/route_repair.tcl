@@ -1,8 +1,13 @@
 # ORU timing repair on the routed design
 
 source flow/scripts/common.tcl
+source flow/scripts/corners.tcl
 set ::clock_tree_built 1
-open_stage 5_2_detail_route
+# Two rounds run: 5_2_detail_route to 5_3_route_repair, then 5_3 to
+# 5_4_route_repair on the first round's extracted wires.
+set from $::env(REPAIR_FROM)
+set to $::env(REPAIR_TO)
+open_stage $from
 
 set block [ord::get_db_block]
 set reports [file join $build_dir reports]
@@ -14,13 +19,9 @@ file mkdir $reports
 # repaired once more on extracted parasitics. Setup takes only sizing, which
 # keeps every cell where it stands and every net's pins, so that the
 # extracted wires stay true: a pin swap leaves its net's parasitics on the
-# old pin and showed gains that the routed result did not have. The margin
-# stands for the sign-off timer, which read the flow's final -0.205 ns as
-# -0.474 ns on the frozen RTL's layout. Hold takes a margin for the nets
-# routed again.
-foreach corner {slow fast} {
-  read_spef -corner $corner [file join $build_dir 5_2_detail_route.spef]
-}
+# old pin and showed gains that the routed result did not have. The setup
+# margin covers the nets routed again, and so does the hold margin.
+read_extracted [file join $build_dir $from.spef]
 report_slack_summary routed
 
 # note each cell's place and master and each net's pins
@@ -40,8 +41,43 @@ foreach net [$block getNets] {
 
 # repair
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.4 -repair_tns 100 -sequence sizeup -skip_pin_swap
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence sizeup -skip_pin_swap
 report_slack_summary setup_repair
+
+# Buffer the long nets on the paths that still miss.
+# Some of the kit's gates come in one size only, and on a routed net of over
+# 20 fF such a gate took up to 0.8 ns at the slow corner. The resizer's own
+# buffering stops on routed nets (RSZ-0074), so each such net on a missing
+# path gets one buffer beside its driver, which then drives the wire. The
+# nets are chosen once, from the extracted wires, since a buffered net keeps
+# its old parasitics in this session.
+set long_net_cap 0.020
+set slow_stage 0.3
+set timing_file [file join $reports ${to}_misses.rpt]
+report_checks -scenes slow -path_delay max -slack_max 0.1 -group_path_count 50 -endpoint_path_count 1 \
+  -fields {cap fanout} -digits 3 > $timing_file
+set file [open $timing_file]
+set drivers {}
+foreach line [split [read $file] "\n"] {
+  if {![regexp {^\s+\d+\s+([\d.]+)\s+([\d.]+)\s+[\d.]+\s+[v^]\s+(\S+)/(\w+)\s+\((\S+)\)$} $line \
+          -> cap delay inst pin master]} continue
+  if {$cap < $long_net_cap || $delay < $slow_stage || [string match sg13g2_buf_* $master]} continue
+  dict set drivers $inst/$pin [list $inst $pin $cap $delay $master]
+}
+close $file
+set buffered 0
+dict for {name entry} $drivers {
+  lassign $entry inst pin cap delay master
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  lassign [[$iterm getInst] getLocation] x y
+  set net [get_nets -of_objects [get_pins $name]]
+  insert_buffer -net $net -buffer_cell sg13g2_buf_8 \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name ${to}_buffer_$buffered -net_name ${to}_net_$buffered
+  puts [format "buffered %s (%s), %.3f pF, %.3f ns" $name $master $cap $delay]
+  incr buffered
+}
+puts "$buffered long nets buffered"
 repair_timing -hold -hold_margin 0.1
 report_slack_summary hold_repair
 
@@ -97,20 +133,20 @@ global_route -end_incremental
 
 # route the changes
 set_routing_layers -signal Metal1-Metal5
-set route_args [list -verbose 1 -output_drc [file join $reports route_repair_drc.rpt]]
+set route_args [list -verbose 1 -output_drc [file join $reports ${to}_drc.rpt]]
 detailed_route {*}$route_args
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   puts "antenna repair round $round"
   if {![repair_antennas sg13g2_antennanp]} break
   detailed_route {*}$route_args
 }
-check_antennas -report_file [file join $reports route_repair_antennas.rpt]
-set file [open [file join $reports route_repair_drc.rpt]]
-puts "route repair violations: [regexp -all -line {^\s*violation type:} [read $file]]"
+check_antennas -report_file [file join $reports ${to}_antennas.rpt]
+set file [open [file join $reports ${to}_drc.rpt]]
+puts "$to violations: [regexp -all -line {^\s*violation type:} [read $file]]"
 close $file
 if {![design_is_routed]} {
   error "some nets are not routed"
 }
 
 report_design_area
-save_stage 5_3_route_repair
+save_stage $to
