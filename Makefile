@@ -29,15 +29,16 @@ define openroad
 	/usr/bin/time -f '$(1): %e s' $(OPENROAD) flow/scripts/$(1).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
 endef
 
-.PHONY: synth floorplan place cts route final route-estimate power-sources early check-floorplan ci-flow ci signoff signoff-run \
+.PHONY: synth floorplan place cts route final views route-estimate power-sources early check-floorplan ci-flow ci signoff signoff-run \
 	signoff-function clean-flow FORCE
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_4_pdn.odb
 place: $(FLOW)/3_4_place.odb $(FLOW)/reports/place.png
 cts: $(FLOW)/4_1_cts.odb
-route: $(FLOW)/5_4_route_repair.odb
+route: $(FLOW)/5_5_useful_skew.odb
 final: $(FLOW)/6_final.gds $(FLOW)/reports/final.png
+views: $(FLOW)/views/oru_slow.lib $(FLOW)/views/oru_fast.lib $(FLOW)/views/oru.sdc
 
 # content stamps
 # A stamp is rewritten only when the files it lists change, so each stage
@@ -57,6 +58,7 @@ STAMP_global_route := $(COMMON) flow/scripts/global_route.tcl
 STAMP_detail_route := $(COMMON) flow/scripts/detail_route.tcl
 STAMP_extract := $(COMMON) flow/scripts/extract.tcl
 STAMP_route_repair := $(COMMON) flow/scripts/corners.tcl flow/scripts/route_repair.tcl
+STAMP_useful_skew := $(COMMON) flow/scripts/corners.tcl flow/scripts/useful_skew.tcl
 STAMP_fill := $(COMMON) flow/scripts/fill.tcl
 STAMP_final := $(COMMON) flow/scripts/corners.tcl flow/scripts/final.tcl
 
@@ -133,8 +135,16 @@ $(FLOW)/5_4_route_repair.odb: $(FLOW)/5_3_route_repair.spef $(FLOW)/stamps/route
 	REPAIR_FROM=5_3_route_repair REPAIR_TO=5_4_route_repair /usr/bin/time -f 'route_repair_2: %e s' \
 		$(OPENROAD) flow/scripts/route_repair.tcl 2>&1 | tee $(FLOW)/logs/route_repair_2.log
 
+# useful skew for the last few registers, on the second round's wires
+$(FLOW)/5_4_route_repair.spef: $(FLOW)/5_4_route_repair.odb $(FLOW)/stamps/extract.sum
+	@mkdir -p $(FLOW)/logs
+	EXTRACT_STAGE=5_4_route_repair $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(FLOW)/logs/extract_3.log
+
+$(FLOW)/5_5_useful_skew.odb: $(FLOW)/5_4_route_repair.spef $(FLOW)/stamps/useful_skew.sum
+	$(call openroad,useful_skew)
+
 # fill and the final database
-$(FLOW)/6_1_fill.odb: $(FLOW)/5_4_route_repair.odb $(FLOW)/stamps/fill.sum
+$(FLOW)/6_1_fill.odb: $(FLOW)/5_5_useful_skew.odb $(FLOW)/stamps/fill.sum
 	$(call openroad,fill)
 
 $(FLOW)/6_final.odb: $(FLOW)/6_1_fill.odb $(FLOW)/stamps/final.sum
@@ -159,6 +169,16 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.odb
 $(FLOW)/reports/final.png: $(FLOW)/6_final.odb flow/scripts/image.tcl
 	IMAGE_ROUTES=1 IMAGE_DB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -gui -exit flow/scripts/image.tcl
+
+# hand-off views: abstract and timing models (the GDS, netlist and SPEF are
+# the final stage's), one session a corner
+$(FLOW)/views/oru_%.lib: $(FLOW)/6_final.odb flow/scripts/views.tcl
+	@mkdir -p $(FLOW)/logs
+	VIEW_CORNER=$* $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(FLOW)/logs/views_$*.log
+
+$(FLOW)/views/oru.sdc: flow/constraints/oru.sdc
+	@mkdir -p $(@D)
+	cp $< $@
 
 # global route on the placed design, for overflow and wire-based timing
 route-estimate: $(FLOW)/3_4_place.odb

@@ -73,7 +73,7 @@ dict for {name entry} $drivers {
   set net [get_nets -of_objects [get_pins $name]]
   insert_buffer -net $net -buffer_cell sg13g2_buf_8 \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name ${to}_buffer_$buffered -net_name ${to}_net_$buffered
+    -buffer_name long_net_buffer_${to}_$buffered -net_name long_net_${to}_$buffered
   puts [format "buffered %s (%s), %.3f pF, %.3f ns" $name $master $cap $delay]
   incr buffered
 }

@@ -89,9 +89,10 @@ final stage writing the database before extraction. Its slack figures:
      - +5.457 / +6.434
      - +0.228 / +0.134 / +0.074
 
-Of the DRC deck's parts, wells, front end, back end and the extra parts 1, 2, 3
-and 5 finished with no marker; parts 0 (the maximal rule set, flat) and 4
-(latch-up) were still running, one thread each, after 65 minutes.
+The DRC check ran all 862 rules of the kit's deck, its extra parts included,
+in 8,010 s (parts 0 and 4, the maximal set and latch-up, run flat on one
+thread and took most of it) and found no marker; it failed only on its
+pending row, which is no longer needed.
 
 Diagnosis
 ---------
