@@ -12,3 +12,4 @@ c_first_route,25e0446+103cb25,same,40,final (sign-off),-0.538,-24.5,-0.108 slow 
 d_frozen_route,10999e5+fbaa438,frozen RTL,40,final (sign-off so_pre),-0.474,-13.07,0.228 slow / 0.074 fast,0,0 (sign-off routing),2048403,,185 setup endpoints from gated expected_q; flow's nominal timing read -0.205
 e_free_expected,817650f+143eaf8,expected_q on the free clock,40,clock tree,-0.237,-0.36,0.057 slow / 0.031 fast,,,2021925,,
 e_free_expected,817650f+143eaf8,same,40,final (sign-off so_e),-0.623,-1.98,0.243 slow / 0.095 fast,0,0,2038200,58258,25 endpoints; counter read over long nets
+f_useful_skew,817650f+2cab0f0,same,40,final (sign-off so_g),0.006,0,0.243 slow / 0.101 fast,0,0,2038639,58258,two repair rounds after routing and two useful-skew clock buffers

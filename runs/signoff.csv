@@ -2,16 +2,16 @@ name,figure,value
 oru,bench_ingress_rate_pct,100
 oru,bench_release_peak,4
 oru,bench_successor_cycles,4
-oru,cell_area_um2,1.27616e+06
+oru,cell_area_um2,1.2766e+06
 oru,core_area_um2,3.57574e+06
 oru,die_area_um2,3.65915e+06
 oru,excepted_endpoints,13628
 oru,exceptions,14
-oru,hold_slack_ns,0.09479
+oru,hold_slack_ns,0.100526
 oru,max_delays_ns,8
 oru,period_ns,8
-oru,power_mw,71.7582
-oru,setup_slack_ns,-0.623102
+oru,power_mw,71.7713
+oru,setup_slack_ns,0.006203
 oru,synth_cells,123822
 oru,timed_endpoints,76067
-oru,wire_length_um,4.56702e+06
+oru,wire_length_um,4.56731e+06
