@@ -70,8 +70,9 @@ Run ``so_g`` passed 28 checks; frozen, rebuilt, levels, faults and record were
 not applicable (the last because the run wrote ``runs/signoff.csv``). slack
 passed all 60 of its timing items and failed only on its pending row, which
 no longer had a miss under it. With the pending list removed, the whole run
-was repeated without ``--record`` (run ``so_h``, see the README for its
-verdict).
+was repeated without ``--record`` (run ``so_h``): SIGNOFF PASS, 30 checks
+passed, frozen, rebuilt, levels and faults not applicable, and record within
+2% of ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1

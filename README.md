@@ -12,7 +12,10 @@ The layout figures below come from run `runs/f_useful_skew`: RTL of commit 81765
 flow scripts of commit 2cab0f0 (two repair rounds after routing and a useful-skew stage, on
 the routed database of run `runs/e_free_expected`). Sign-off run `so_g` passed every check
 but one, slack, whose timing items all passed and which failed only on its now empty
-pending row; `so_h` repeats the whole run with no pending list.
+pending row; `so_h` repeated the whole run with no pending list and ended **SIGNOFF PASS** (30 checks
+passed; frozen, rebuilt, levels and faults not applicable; record within 2% of
+`runs/signoff.csv`). Its DRC leaves out the kit's extra rule parts, as a release run does
+for a design of over 10,000 cells.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
