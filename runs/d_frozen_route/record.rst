@@ -6,8 +6,10 @@ core that the RTL freeze declared, at 8 threads. The flow scripts were those of
 commit e952376 with the changes that the next commit lands: the larger outline
 and its supply feed points, soft blockages in SRAM channels up to 250 um wide,
 slew and load margins of 20% in the repair at global route, and a repair stage
-after detailed routing on extracted parasitics (``route_repair.tcl``), which
-then repaired hold only. The sign-off command then ran whole on the final
+after detailed routing on extracted parasitics (``route_repair.tcl``). That
+stage ran in an earlier version, which was not kept and whose log a later
+trial overwrote: its 19 hold buffers are logged, and the pin swaps found
+below show that it also swapped pins. The sign-off command then ran whole on the final
 database (run ``so_pre``).
 
 .. list-table:: The flow's own figures
