@@ -201,10 +201,12 @@ ci-flow:
 	$(MAKE) --keep-going check-floorplan early check-scan check-faults-scan check-reset-x check-faults-reset \
 		PLACED=$(FLOW)/3_3_scan_stitch.odb SCAN_DB=$(FLOW)/3_3_scan_stitch.odb
 
-# the whole sign-off on the final layout, then the own checks
+# the whole sign-off on the final layout, then the own checks, for both
+# revisions
 signoff: $(FLOW)/6_final.gds
 	$(MAKE) --keep-going signoff-run check-floorplan check-scan check-faults-scan check-reset-x check-faults-reset \
 		PLACED=$(FLOW)/6_final.odb
+	$(MAKE) revb-signoff
 
 signoff-run:
 	signoff run signoff/oru.toml -j $(THREADS) --record
@@ -228,3 +230,6 @@ ci:
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# revision B, the metal-only fix
+include eco/revb.mk
