@@ -88,7 +88,7 @@ check-faults-xor: $(FLOW)/6_final.gds
 
 # the whole sign-off of revision B, then the own checks on its layout
 revb-signoff-run:
-	signoff run eco/revb/oru.toml -j $(THREADS) --out build/signoff/oru_revb
+	signoff run signoff/oru_revb.toml -j $(THREADS) --record
 
 revb-signoff: revb
 	$(MAKE) --keep-going revb-signoff-run check-xor check-faults-xor check-floorplan check-scan \

@@ -149,6 +149,27 @@ proc connect_pin {inst pin net} {
   $inst setDoNotTouch $held
 }
 
+# A net left with its driver alone is taken off that driver, whose output
+# then stays open like a spare's.
+proc drop_if_unloaded {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads || [llength [$net getBTerms]]} return
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict unset ::touched [$net getName]
+  puts "  [$net getName] removed"
+  odb::dbNet_destroy $net
+}
+
 proc gate {inst output name inputs} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   connect_pin $inst $output $net
@@ -208,7 +229,9 @@ dict for {port entry} $ports {
   # The MUX2's A1 stays on its tie-high cell, which makes it an OR.
   set at_least_2 [gate [cell ${far}_mux2] X ${prefix}_at_least_2 [list A0 $above_3 S $bit1]]
   set next [gate [cell ${near}_mux2] X ${prefix}_next [list A0 $at_least_2 A1 $at_least_3 S $grant]]
+  set old_next [pin_net $ok_flop D]
   connect_pin $ok_flop D $next
+  drop_if_unloaded $old_next
 }
 
 # skipped-sequence flag
@@ -333,10 +356,18 @@ dict for {name unused} $touched {
 puts "[dict size $touched] nets changed, $destroyed wires taken up"
 global_route -end_incremental
 
-# Only metal changes here, so antennas are left to the router's layer
-# changes; a diode would be a new cell.
+# Antennas are repaired with jumpers alone, since a diode would be a new
+# cell. New loads lengthen some of the old nets, which broke the rule on
+# six of them in a first trial.
 set_routing_layers -signal Metal1-Metal5
-detailed_route -verbose 1 -output_drc [file join $reports eco_drc.rpt]
+repair_antennas -jumper_only
+set route_args [list -verbose 1 -output_drc [file join $reports eco_drc.rpt]]
+detailed_route {*}$route_args
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  puts "antenna repair round $round"
+  if {![repair_antennas -jumper_only]} break
+  detailed_route {*}$route_args
+}
 check_antennas -report_file [file join $reports eco_antennas.rpt]
 set file [open [file join $reports eco_drc.rpt]]
 puts "eco violations: [regexp -all -line {^\s*violation type:} [read $file]]"
