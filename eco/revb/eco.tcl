@@ -180,6 +180,18 @@ proc gate {inst output name inputs} {
   return $net
 }
 
+# Take the fill out for routing, as the fill stage put it in after routing;
+# the router saw some 14,000 violations against it in a first trial. Its
+# cells and places are noted, to be put back unchanged.
+set fill {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+}
+puts "[llength $fill] fill cells taken out"
+remove_fillers
+
 global_route -start_incremental
 
 # credit rule
@@ -375,5 +387,20 @@ close $file
 if {![design_is_routed]} {
   error "some nets are not routed"
 }
+
+# put the fill back, and check that it is the same
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+set refill {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend refill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+}
+if {[lsort $refill] ne [lsort $fill]} {
+  error "the fill differs from revision A's: [llength $refill] cells against [llength $fill]"
+}
+puts "[llength $refill] fill cells back in revision A's places"
 
 save_stage 6_1_fill

@@ -106,3 +106,18 @@ fault case failing as it must (floorplan 6, scan 4, reset 2).
 The setup margin is 6 ps at the slow corner. It is the margin of the flow's
 own repair target; a later change to these paths will need the repair
 rounds run again.
+
+Rebuild on a new machine (``so_i``)
+-----------------------------------
+
+The build folder was lost with the machine, so ``make signoff`` rebuilt the
+layout from an empty ``build/`` on commit e117548 (the same RTL and flow
+scripts) at 8 threads, and ran the whole sign-off with ``--record``. Every
+figure came out as before: the final stage read setup +0.006 ns and hold
++0.243 ns at the slow corner, hold +0.101 ns at the fast one, and
+``runs/signoff.csv`` was rewritten unchanged. Run ``so_i`` ended SIGNOFF
+PASS with 29 checks passed (frozen, rebuilt, levels, faults and record not
+applicable, the last because the run wrote the record). The stages after
+routing took 2,732 s, 1,240 s and 1,330 s for the two repair rounds and the
+useful skew, with a trial of revision B's fix running beside them, and the
+sign-off took 2,374 s.
