@@ -10,7 +10,8 @@ with six SRAMs.
 
 The layout figures below come from run `runs/f_useful_skew`: RTL of commit 817650f and the
 flow scripts of commit 2cab0f0 (two repair rounds after routing and a useful-skew stage, on
-the routed database of run `runs/e_free_expected`). Sign-off run `so_g` passed every check
+the routed database of run `runs/e_free_expected`). The layout was rebuilt from an empty build folder on a new machine with the same
+figures, and sign-off run `so_i` on it ended **SIGNOFF PASS** (29 checks). Sign-off run `so_g` passed every check
 but one, slack, whose timing items all passed and which failed only on its now empty
 pending row; `so_h` repeated the whole run with no pending list and ended **SIGNOFF PASS** (30 checks
 passed; frozen, rebuilt, levels and faults not applicable; record within 2% of
@@ -26,7 +27,7 @@ for a design of over 10,000 cells.
 | Mutants | 85% of all, 70% of control | 90% (27 of 30, 2 equivalent) and 100% (20 of 20); 3 survivors, listed in the specification | so_g |
 | Coverage | 90% of lines and branches | 98.3% lines, 97.8% branches, no exclusions | so_g |
 | Cells | about 32,000 | 58,258 logic cells at `NUM_STREAMS` 40, buffers and ties aside (signoff size passes, at most 96,000) | so_g |
-| Setup, placed, slow corner | at least -0.40 ns | -0.430 ns with ideal clocks, -0.490 ns with the gate lead (missed) | e_free_expected |
+| Setup, placed, slow corner | at least -0.40 ns (trial placement bound) | -0.430 ns with ideal clocks, -0.490 ns with the gate lead (missed) | e_free_expected |
 | Setup, routed, every mode and corner | 0 | +0.006 ns slow in func and bist; shift +4.772 ns | so_g |
 | Hold, routed | 0 | +0.101 ns fast, +0.243 ns slow | so_g |
 | Utilisation | 56% | 57.0% of 2236.32 x 1598.94 um | f_useful_skew (check_floorplan) |
@@ -55,7 +56,12 @@ Open:
   whole run, as at a release; they passed on the frozen RTL's layout, not on this one.
   Density rules are not checked, since the block has no metal fill.
 - A time step of `time_ns` closes the scheduled gates for as long as the step (review row 21).
-- Revision B (the metal-only ECO) is not started.
+- Revision B is not signed off. Its RTL and bench patches, the spare-cell fix, its
+  sign-off configuration (`signoff/oru_revb.toml`) and the XOR check exist, and the
+  fix passes equivalence, but its first layout misses setup by 2.512 ns at the
+  slow corner on the new credit logic and leaves 6 antenna nets (run
+  `runs/g_revision_b`). Its GDS rule recurses, so no revision B GDS, XOR or sign-off
+  run exists yet. CI does not run revision B's bench.
 
 ## RTL freeze
 
@@ -79,7 +85,9 @@ OpenROAD-flow-scripts, Yosys, Verilator, Icarus Verilog, KLayout, Tcl and the IH
 | `make place` | Synthesis through placement under `build/flow` |
 | `make final` | On to the routed database, the GDS and the layout picture |
 | `make views` | The abstract (LEF) and a timing model for each corner, with the SDC, beside the final GDS, netlist and SPEF |
-| `make signoff` | The whole sign-off and the project's own checks on the final layout |
+| `make signoff` | The whole sign-off and the project's own checks on the final layout, then revision B's |
+| `make revb` | Revision B: patched sources, their synthesis, the metal-only fix and its GDS |
+| `make revb-bench-direct` | The bench on the patched revision B copy |
 | `make bench` | The bench as sign-off runs it |
 | `make model` | The Murphi models (outside CI) |
 
