@@ -368,18 +368,12 @@ dict for {name unused} $touched {
 puts "[dict size $touched] nets changed, $destroyed wires taken up"
 global_route -end_incremental
 
-# Antennas are repaired with jumpers alone, since a diode would be a new
-# cell. New loads lengthen some of the old nets, which broke the rule on
-# six of them in a first trial.
+# Antennas are not repaired here. A diode would be a new cell, and jumpers
+# put into the incremental global routes broke three nets' connectivity in
+# the detailed router (DRT-0206). The routed wires are checked below, and
+# what breaks the rule is reported.
 set_routing_layers -signal Metal1-Metal5
-repair_antennas -jumper_only
-set route_args [list -verbose 1 -output_drc [file join $reports eco_drc.rpt]]
-detailed_route {*}$route_args
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  puts "antenna repair round $round"
-  if {![repair_antennas -jumper_only]} break
-  detailed_route {*}$route_args
-}
+detailed_route -verbose 1 -output_drc [file join $reports eco_drc.rpt]
 check_antennas -report_file [file join $reports eco_antennas.rpt]
 set file [open [file join $reports eco_drc.rpt]]
 puts "eco violations: [regexp -all -line {^\s*violation type:} [read $file]]"
