@@ -1,0 +1,24 @@
+# ORU: the kit's whole DRC deck, its extra rule parts included (the maximal
+# set and latch-up), on either revision's final GDS. The sign-off runs of
+# oru.toml and oru_revb.toml leave the extra parts out, as a release run does
+# over 10,000 cells; this configuration is run with --only drc beside other
+# work, since the extra parts run flat on one thread for over two hours.
+#
+#   signoff run signoff/oru_deck.toml --only drc --out build/signoff/deck_a
+#   signoff run signoff/oru_deck.toml --only drc -D flow=build/revb/flow -D design=eco/revb/design.json --out build/signoff/deck_b
+
+include = ["signoff/oru.limits.toml", "signoff/oru_power.toml", "signoff/oru.common.toml"]
+design = "$design"
+
+[vars]
+final = "6_final"
+flow = "build/flow"
+design = "design.json"
+
+[files]
+synth = "$flow/1_synth.v"
+odb = "$flow/$final.odb"
+gds = "$flow/6_final.gds"
+
+[decks]
+extra_rules = true
