@@ -1233,8 +1233,9 @@ at RTL freeze.
 Cell count
 ----------
 
-Cells are counted by Yosys on the full design. Logic cells are all cells but
-buffers and tie cells.
+Cells are counted by Yosys on the full design, mapped to the kit's cells as the
+flow maps them. Logic cells are all cells but buffers, tie cells and delay
+cells, as sign-off counts them.
 
 .. list-table::
    :header-rows: 1
@@ -1261,13 +1262,159 @@ buffers and tie cells.
      - 40
      - 106,224
      - 50,287
+   * - RTL of the final layout (commit ``817650f``)
+     - 40
+     - 123,822
+     - 58,258
 
 Most of the first design's cells were the 64:1 window selection at each head,
 which is why the ports were fixed and the windows sent per port. Even at 40
 streams the count stays above 32,000, so ``NUM_STREAMS`` is 40, the setting
 within the accepted 40 to 64 that comes nearest 32,000 cells. No logic is added
-or removed to reach the figure. Later counts at 40 streams are kept in the run
-table.
+or removed to reach the figure.
+
+The corrected planned size is therefore 58,258 logic cells at 40 streams,
+8,766 of them flops. The first estimate was about 32,000 cells at 64 streams,
+9,900 of them flops. The flops came in below that estimate, with 40 streams
+instead of 64, but the logic between them, 49,492 cells, is more than twice the
+22,000 or so that it allowed.
+
+Units
+~~~~~
+
+A flat netlist does not tell which unit a gate belongs to, so for the count
+by unit the RTL is synthesized again with every unit kept as a module of its
+own, and each unit's wrappers (synchronizers, clock gates) are counted in it.
+The units then add up to 65,243 logic cells, 12% more than the flat netlist,
+because constants and shared terms are no longer simplified across their
+boundaries. The flops can be traced by name in both netlists. The flat one has
+138 fewer, 128 of them in the matcher.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 20 20
+
+   * - Unit
+     - Instances
+     - Flops
+     - Logic cells
+     - Share
+   * - Slice
+     - 4
+     - 3,956
+     - 31,843
+     - 48.8%
+   * - Gate calendar
+     - 1
+     - 1,861
+     - 14,927
+     - 22.9%
+   * - Matcher
+     - 1
+     - 1,065
+     - 7,488
+     - 11.5%
+   * - Registers (``oru_regs``)
+     - 1
+     - 985
+     - 4,598
+     - 7.0%
+   * - Release
+     - 1
+     - 280
+     - 3,628
+     - 5.6%
+   * - Ingress
+     - 1
+     - 329
+     - 1,244
+     - 1.9%
+   * - BIST
+     - 1
+     - 39
+     - 789
+     - 1.2%
+   * - AHB slave
+     - 1
+     - 60
+     - 350
+     - 0.5%
+   * - SRAM wrappers (read capture)
+     - 6
+     - 320
+     - 340
+     - 0.5%
+   * - Top (reset synchronizers, ``rel_ready``)
+     -
+     - 9
+     - 36
+     - 0.1%
+   * - All units
+     -
+     - 8,904
+     - 65,243
+     - 100%
+
+Each slice holds 989 flops and 7,898 to 7,988 logic cells, against the
+architecture change's target of 4,000 cells per slice, and the release unit
+3,628 against its 600 (Crochet-ORU design review, row 19). Half the logic lies
+in the slices, which hold the state and eligibility of every head, and nearly
+a quarter in the calendar, whose eight walkers work on the 64-bit time.
+
+Final layout
+~~~~~~~~~~~~
+
+The flow neither adds nor removes logic. Scan replacement swaps each flop for a
+scan flop and repair only resizes, so the final layout holds exactly the 58,258
+logic cells of the synthesized netlist. The flow adds the other cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 20 24
+
+   * - Cells of the final layout
+     - Cells
+     - Area (µm²)
+   * - Logic: 8,766 scan flops, 120 clock gates and 49,372 gates
+     - 58,258
+     - 995,177
+   * - Buffers from repair, placement to routing
+     - 10,834
+     - 102,107
+   * - Port buffers
+     - 541
+     - 3,948
+   * - Clock tree, with the six SRAM clock buffers and two useful-skew
+       buffers
+     - 2,558
+     - 103,526
+   * - Hold delay cells
+     - 675
+     - 11,022
+   * - Tie cells, one for each tied input
+     - 3,317
+     - 24,073
+   * - Spare cells, 187 clusters
+     - 1,683
+     - 25,108
+   * - Tap cells (the kit's cells need none)
+     - 0
+     - 0
+   * - Standard cells
+     - 77,866
+     - 1,264,962
+   * - Antenna diodes
+     - 2,138
+     - 11,638
+
+Filler cells (402,713) are left out, and the six SRAMs add 762,040 µm². With
+the diodes the standard cells take 1.277 mm² against the 1.05 mm² estimated
+under Area, and utilization is 57.0%. These figures are of revision A's final
+layout, as signed off in run so_i.
+
+``make size`` makes both tables. It synthesizes the RTL with
+``SYNTH_HIERARCHICAL=1`` into ``build/size`` and counts each unit, then sorts
+the cells of the final database by the stage of the flow that made them.
 
 Pins and edges
 --------------
@@ -1373,11 +1520,24 @@ testbench compares the design against it in the runs below.
      - at most 5
 
 Mutants are drawn by the sign-off command from the RTL and run against this
-bench. Three survive the draw on the current RTL. One holds ``rel_data`` at
+bench. Two survive the draw on the current RTL. One holds ``rel_data`` at
 its last release while ``rel_valid`` is low, which the interface leaves
-undefined, so no test can tell it apart. One keeps the calendar's host-wait
-flag set, which shows only if the calendar SRAM stays busy for more than eight
-cycles in a row, and no traffic makes it so. One leaves the slice's bank-grant
-flag out of reset, with no effect found at the ports.
+undefined, so no test can tell it apart. One leaves the matcher's grant index
+(``bank_grant_local``) out of reset, which no port can see. A third, which lets
+a host access take the calendar after one cycle of waiting, is caught by the
+``change`` run: with all eight walkers changing entry together every 128 ns,
+the longest host access must wait at least 3 ``hclk`` cycles more than the
+idle minimum, because walker reads go first, and no access may wait more
+than the idle maximum plus 8 ``core_clk`` cycles.
+
+The grant index names the stream that a bank's grant releases. It has no enable,
+and it is first written at the third ``core_clk`` edge after ``core_rst_n``
+rises, the first edge at which the core domain is out of reset. The grant bits
+of the banks and ports leave reset low and are loaded at the same edges. The
+slices, the release ports and the released-bytes count use the index only
+together with one of these bits, so no cycle uses the value left from before a
+reset. The first grant after a core reset comes much later in any case,
+because every stream stays disabled until the host writes its ``STREAM``
+register.
 
 The measured figures are recorded in the run table.

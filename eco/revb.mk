@@ -73,7 +73,7 @@ $(REVB_FLOW)/6_final.odb: $(REVB_FLOW)/6_1_fill.odb flow/scripts/final.tcl flow/
 
 # The GDS comes from the same stream-out as revision A's.
 $(REVB_FLOW)/6_final.gds: $(REVB_FLOW)/6_final.odb
-	$(MAKE) --no-print-directory FLOW=$(REVB_FLOW) -o $< $@
+	$(call stream_gds,$(REVB_FLOW))
 
 $(REVB_FLOW)/reports/final.png: $(REVB_FLOW)/6_final.odb flow/scripts/image.tcl
 	IMAGE_ROUTES=1 IMAGE_DB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
@@ -91,8 +91,15 @@ revb-signoff-run:
 	signoff run signoff/oru_revb.toml -j $(THREADS) --record
 
 revb-signoff: revb
-	$(MAKE) --keep-going revb-signoff-run check-xor check-faults-xor check-floorplan check-scan \
-		PLACED=$(REVB_FLOW)/6_final.odb SCAN_DB=$(REVB_FLOW)/6_final.odb
+	@status=0; \
+	$(MAKE) --no-print-directory revb-signoff-run || status=1; \
+	$(MAKE) --no-print-directory --keep-going check-xor check-faults-xor || status=1; \
+	$(MAKE) --no-print-directory check-floorplan PLACED=$(REVB_FLOW)/6_final.odb || status=1; \
+	CHECK_WORK=build/checks/scan_shift/revb $(MAKE) --no-print-directory check-scan \
+		SCAN_DB=$(REVB_FLOW)/6_final.odb || status=1; \
+	CHECK_WORK=build/checks/reset_x/revb $(MAKE) --no-print-directory check-reset-x \
+		RESET_NETLIST=$(REVB_FLOW)/6_final.v || status=1; \
+	exit $$status
 
 # revision B hand-off views, from the same scripts as revision A's
 .PHONY: revb-views

@@ -1579,6 +1579,7 @@ module oru_tb;
     configure_streams(0, 32);
     for (int p = 0; p < NUM_PORTS; p++)
       return_credits[p] = 1;
+    measure_idle_list_access();
 
     // end an unlimited window at a pending change
     note("change: pending change against an unlimited window");
@@ -1798,7 +1799,150 @@ module oru_tb;
                                release_log[i].item.class_id));
     while (now_ns() < base + 100)
       wait_cycles(10);
+    check_host_under_walkers();
     check_counters("change");
+  endtask
+
+  // list access wait states with no walker reading the calendar
+  int list_idle_min = 0;
+  int list_idle_max = 0;
+
+  // Read the admin lists while no port has a list, so that no walker reads the calendar.
+  // A gap of 0 to 3 hclk cycles before each read moves it through the phases of core_clk.
+  task automatic measure_idle_list_access();
+    logic [31:0] data;
+    list_idle_min = 1000;
+    list_idle_max = 0;
+    for (int i = 0; i < 20; i++) begin
+      repeat (i % 4) @(negedge hclk);
+      reg_read(REG_ADMIN_LIST + 16'(4 * (64 * (i % NUM_PORTS) + i)), data);
+      if (ahb_last_waits < list_idle_min)
+        list_idle_min = ahb_last_waits;
+      if (ahb_last_waits > list_idle_max)
+        list_idle_max = ahb_last_waits;
+    end
+    note($sformatf("change: list accesses on an idle calendar take %0d to %0d wait states", list_idle_min,
+                   list_idle_max));
+  endtask
+
+  // Run all eight walkers at the shortest interval, with their entries ending together,
+  // under a stream of list accesses. Entry e opens classes e and e + 1 (mod 4), so a
+  // 12-byte frame of class c fits only at the first edge of entry c - 1, with entry c as
+  // lookahead. Each port sends its classes in rising order, one frame every five
+  // entries, and ports b and b + 4 stay two entries apart on their shared bank.
+  task automatic check_host_under_walkers();
+    localparam int FRAMES = 12;
+    localparam longint ENTRY_NS = MIN_INTERVAL_NS;
+    localparam longint STEP_NS = 5 * ENTRY_NS;
+    logic [31:0] list[$];
+    logic [31:0] written;
+    logic [31:0] data;
+    longint base;
+    longint last_release[8];
+    int released[8];
+    int walker_waits;
+    int bound;
+    int most_waits;
+    int least_waits;
+    int accesses;
+
+    note("change: eight walkers at the shortest interval under list accesses");
+    wait_credits_idle();
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (model.credits[p] < 4)
+        give_credits(p, 4 - model.credits[p]);
+    list = '{gate_word(8'h03, ENTRY_NS), gate_word(8'h06, ENTRY_NS), gate_word(8'h0C, ENTRY_NS),
+             gate_word(8'h09, ENTRY_NS)};
+    base = now_ns() + 16000;
+    for (int p = 0; p < NUM_PORTS; p++)
+      program_list(p, list, base);
+    while (now_ns() < base + 200)
+      wait_cycles(2);
+
+    // queue each port's frames
+    for (int k = 0; k < FRAMES; k++)
+      for (int p = 0; p < NUM_PORTS; p++)
+        send(p, model.streams[p].expected + k, 12, (k + p + 2 * (p / 4)) % 4);
+    release_log.delete();
+    log_releases = 1;
+
+    // A list access may wait 8 core_clk cycles for the walkers, which is this many hclk
+    // cycles at most.
+    walker_waits = $ceil(8.0 * core_period_ns / hclk_period_ns);
+    bound = list_idle_max + walker_waits;
+
+    // Read an operational list, then write an admin list word and read it back, over and
+    // over. Back to back, the accesses last 128 ns and lock to the end of the walkers'
+    // reads, so one idle hclk cycle before each makes them drift across the entry.
+    accesses = 0;
+    most_waits = 0;
+    least_waits = 1000;
+    while (now_ns() < base + 1000 + FRAMES * STEP_NS && !stop_request) begin
+      int round = accesses / 3;
+      int p = round % NUM_PORTS;
+      int entry = 8 + round % 40;
+      @(negedge hclk);
+      case (accesses % 3)
+        0: begin
+          reg_read(REG_OPER_LIST + 16'(4 * (64 * p + round % 4)), data);
+          if (data !== list[round % 4])
+            report_error($sformatf("change: OPER_LIST[%0d][%0d] reads %s, expected %s", p, round % 4, hex32(data),
+                                   hex32(list[round % 4])));
+        end
+        1: begin
+          written = $urandom;
+          reg_write(REG_ADMIN_LIST + 16'(4 * (64 * p + entry)), written);
+          model.admin_write(p, entry, written);
+        end
+        default: begin
+          reg_read(REG_ADMIN_LIST + 16'(4 * (64 * p + entry)), data);
+          if (data !== written)
+            report_error($sformatf("change: ADMIN_LIST[%0d][%0d] reads %s, written %s", p, entry, hex32(data),
+                                   hex32(written)));
+        end
+      endcase
+      if (ahb_last_waits > bound)
+        report_error($sformatf("change: list access %0d took %0d wait states, bound %0d (%0d on an idle calendar and %0d for the walkers)",
+                               accesses, ahb_last_waits, bound, list_idle_max, walker_waits));
+      if (ahb_last_waits > most_waits)
+        most_waits = ahb_last_waits;
+      if (ahb_last_waits < least_waits)
+        least_waits = ahb_last_waits;
+      accesses++;
+    end
+    wait_drained(1000);
+    log_releases = 0;
+
+    // Walker reads go first, so an access that arrives as the eight walkers start
+    // their reads waits for nearly all of them. The accesses drift by about one
+    // core_clk cycle each, so some of them arrive there. Ask for half the wait, to
+    // leave room for the phase of hclk.
+    note($sformatf("change: %0d list accesses took %0d to %0d wait states", accesses, least_waits, most_waits));
+    if (most_waits < list_idle_min + walker_waits / 2)
+      report_error($sformatf("change: no list access waited for the walkers, at most %0d wait states against %0d to %0d on an idle calendar",
+                             most_waits, list_idle_min, list_idle_max));
+
+    // Each frame leaves at the first edge of the entry before its class's second one.
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      released[p] = 0;
+      last_release[p] = 0;
+    end
+    foreach (release_log[i]) begin
+      int p = release_log[i].item.port;
+      int first_entry = (release_log[i].item.class_id + 3) % 4;
+      longint offset = release_log[i].time_ns - base;
+      if (offset % ENTRY_NS != 0 || (offset / ENTRY_NS) % 4 != first_entry)
+        report_error($sformatf("change: port %0d released class %0d at base + %0d ns, not at the start of entry %0d",
+                               p, release_log[i].item.class_id, offset, first_entry));
+      else if (released[p] > 0 && release_log[i].time_ns - last_release[p] != STEP_NS)
+        report_error($sformatf("change: port %0d released class %0d %0d ns after its last frame, expected %0d ns",
+                               p, release_log[i].item.class_id, release_log[i].time_ns - last_release[p], STEP_NS));
+      released[p]++;
+      last_release[p] = release_log[i].time_ns;
+    end
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (released[p] != FRAMES)
+        report_error($sformatf("change: port %0d released %0d of its %0d frames", p, released[p], FRAMES));
   endtask
 
   // credits run

@@ -7,6 +7,12 @@ read_db $::env(ECO_START)
 read_constraints
 
 set block [ord::get_db_block]
+if {[info exists ::env(ECO_STOP)]} {
+  puts "start setup slack: slow [corner_slack slow max]"
+  foreach port {0 1 2 3 4 5 6 7} {
+    report_checks -path_delay max -scenes slow -to [get_pins "u_matcher.credit_ok_q\\\[$port\\\]\$_DFF_PN0_/D"] -format end
+  }
+}
 set reports [file join $build_dir reports]
 file mkdir $reports
 
@@ -96,6 +102,145 @@ proc expect_master {inst pattern} {
   }
 }
 
+# Of a signal's nets, the nearest to a cell that can take one more load
+# within the kit's fanout limit of 8. Antenna diodes don't count. Where every
+# net is full, the cluster's two inverters make a copy of the nearest one,
+# which takes over that net's functional load with the most setup slack and
+# gives the new load its place. Scan pins stay, to leave the chains as they
+# are.
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc open_tap {nets inst prefix} {
+  set open [lmap net $nets {expr {[load_count $net] < 8 ? $net : [continue]}}]
+  if {[llength $open]} {
+    return [nearest_net $open $inst]
+  }
+  set net [nearest_net $nets $inst]
+  set moved {}
+  set best -Inf
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+    if {[[$iterm getMTerm] getName] in {SCD SCE}} continue
+    set slack [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slack_max]
+    if {$slack > $best} {
+      set moved $iterm
+      set best $slack
+    }
+  }
+  if {[[[cell ${prefix}_inv_a] findITerm A] getNet] ne [[ord::get_db_block] findNet ${prefix}_low]} {
+    error "$prefix has lent its inverters already"
+  }
+  set inverted [gate [cell ${prefix}_inv_a] Y ${prefix}_copy_n [list A $net]]
+  set copy [gate [cell ${prefix}_inv_b] Y ${prefix}_copy [list A $inverted]]
+  connect_pin [$moved getInst] [[$moved getMTerm] getName] $copy
+  puts [format "  %s is full: %s/%s (%.3f ns of slack) moves to a copy from %s" [$net getName] \
+    [[$moved getInst] getName] [[$moved getMTerm] getName] $best $prefix]
+  return $copy
+}
+
+# The grant's nets, through buffers and inverters, each with its polarity
+proc grant_taps {net} {
+  set taps [list [list $net 1]]
+  for {set index 0} {$index < [llength $taps]} {incr index} {
+    lassign [lindex $taps $index] tap polarity
+    foreach iterm [$tap getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend taps [list [pin_net $inst X] $polarity]
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend taps [list [pin_net $inst Y] [expr {!$polarity}]]
+      }
+    }
+  }
+  return $taps
+}
+
+# distance in um from a cell to the nearest pin of a net
+proc pin_distance {net inst} {
+  lassign [$inst getLocation] x y
+  set best Inf
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] u v
+    set best [expr {min($best, abs($u - $x) + abs($v - $y))}]
+  }
+  return [ord::dbu_to_microns $best]
+}
+
+proc nearest_tap {taps inst} {
+  set best {}
+  set best_distance Inf
+  foreach entry $taps {
+    lassign $entry net polarity
+    set distance [pin_distance $net $inst]
+    if {$distance < $best_distance} {
+      set best [list $net $polarity $distance]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Cells that fed only a gate taken off its output, and nothing else
+proc dead_cone {gate} {
+  set dead [dict create $gate 1]
+  set queue [list $gate]
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      set source {}
+      set live 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set source [$other getInst]
+        } elseif {![dict exists $dead [$other getInst]]} {
+          set live 1
+        }
+      }
+      if {$live || $source eq "" || [llength [$net getBTerms]] || [dict exists $dead $source]} continue
+      set master [$source getMaster]
+      if {[$master isBlock] || [$master isSequential]} continue
+      set outputs 0
+      foreach other [$source getITerms] {
+        if {[$other isOutputSignal]} {
+          incr outputs
+        }
+      }
+      if {$outputs != 1} continue
+      dict set dead $source 1
+      lappend queue $source
+    }
+  }
+  return [dict keys $dead]
+}
+
+proc nearest_buffer {insts target} {
+  lassign [$target getLocation] x y
+  set best {}
+  set best_distance Inf
+  foreach inst $insts {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] u v
+    set distance [expr {abs($u - $x) + abs($v - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # spare clusters
 # A cluster is free until the fix takes it; it is found by its NAND2.
 set free_clusters {}
@@ -149,27 +294,6 @@ proc connect_pin {inst pin net} {
   $inst setDoNotTouch $held
 }
 
-# A net left with its driver alone is taken off that driver, whose output
-# then stays open like a spare's.
-proc drop_if_unloaded {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      incr loads
-    }
-  }
-  if {$loads || [llength [$net getBTerms]]} return
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  dict unset ::touched [$net getName]
-  puts "  [$net getName] removed"
-  odb::dbNet_destroy $net
-}
-
 proc gate {inst output name inputs} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   connect_pin $inst $output $net
@@ -199,6 +323,13 @@ global_route -start_incremental
 # cycle's grant and >= 3 with it. The bits of credits_next are the D inputs
 # of the port's credit counter, and the grant is the D input of the
 # register that feeds the port's rel_valid.
+#
+# Revision A's credit_ok logic sits beside the counter, where the grant's
+# buffered tree already reaches, and drives the register from there. The
+# fix keeps that place: one cluster beside the counter compares it, and a
+# second one beside the old logic's last gate selects by the grant and
+# drives the old gate's output net, buffers and all. The grant then passes
+# one MUX2 only.
 set ports {}
 for {set port 0} {$port < 8} {incr port} {
   set ok_flop [cell "u_matcher.credit_ok_q\\\[$port\\\]\$_DFF_PN0_"]
@@ -210,40 +341,93 @@ for {set port 0} {$port < 8} {incr port} {
   set valid_flop [source_cell [pin_net [cell "u_release.rel_valid\\\[$port\\\]\$_DFF_PN0_"] D]]
   expect_master $valid_flop sg13g2_sdfrbpq_*
   set grant [source_net [pin_net $valid_flop D]]
-  set grant_gate [driver $grant]
-  puts "port $port: grant [$grant getName] from [$grant_gate getName] to [$valid_flop getName]"
-  dict set ports $port [list $ok_flop $bits $grant $grant_gate]
+  set ok_net [source_net [pin_net $ok_flop D]]
+  set old_gate [driver $ok_net]
+  foreach net [buffer_tree $ok_net] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [[$inst getMaster] getName]] && $inst ne $ok_flop} {
+        error "[$ok_net getName] reaches [$inst getName] besides credit_ok_q\[$port\]"
+      }
+    }
+  }
+  puts "port $port: grant [$grant getName], credit_ok from [$old_gate getName] ([[$old_gate getMaster] getName]) on [$ok_net getName]"
+  dict set ports $port [list $ok_flop $bits $grant $ok_net $old_gate]
 }
 
-# The grant arrives late, so the MUX2 that it selects takes, for each port
-# in turn, the free cluster nearest the grant's gate and the credit_ok
-# register, and is joined to the nearest net of the grant's buffer tree.
-# The comparison takes a second cluster.
-dict for {port entry} $ports {
-  lassign $entry ok_flop bits grant grant_gate
-  dict lappend ports $port [take_clusters [list $ok_flop $grant_gate] 1]
+# Clusters are taken in the order of how late the signal that each one
+# takes arrives in revision A: the counter bits of port 4 (6.8 ns at the slow
+# corner), the grants of ports 2, 6 and 7 (8.1 ns), then the rest.
+set roles {
+  4 compare 2 select 6 select 7 select 4 select 0 compare 5 compare 6 compare
+  1 select 5 select 0 select 3 select 1 compare 2 compare 3 compare 7 compare
 }
-dict for {port entry} $ports {
-  lassign $entry ok_flop bits grant grant_gate near
-  dict lappend ports $port [take_clusters [list $ok_flop] 1]
+foreach {port role} $roles {
+  lassign [dict get $ports $port] ok_flop bits grant ok_net old_gate
+  if {$role eq "select"} {
+    dict set clusters $port select [take_clusters [list $old_gate] 1]
+  } else {
+    dict set clusters $port compare [take_clusters [lmap bit $bits {driver $bit}] 1]
+  }
+}
+foreach port {0 1 2 3 4 5 6 7} {
+  dict lappend ports $port [dict get $clusters $port select] [dict get $clusters $port compare]
 }
 
-dict for {port entry} $ports {
-  lassign $entry ok_flop bits grant grant_gate near far
+foreach port {0 1 2 3 4 5 6 7} {
+  lassign [dict get $ports $port] ok_flop bits grant ok_net old_gate select compare
   lassign $bits bit0 bit1 bit2 bit3 bit4 bit5
-  set grant [nearest_net [buffer_tree $grant] [cell ${near}_mux2]]
   set prefix revb_credit_$port
-  set low_pair [gate [cell ${far}_nor2] Y ${prefix}_none_2_3 [list A $bit2 B $bit3]]
-  set high_pair [gate [cell ${near}_nor2] Y ${prefix}_none_4_5 [list A $bit4 B $bit5]]
-  set above_3 [gate [cell ${far}_nand2] Y ${prefix}_at_least_4 [list A $low_pair B $high_pair]]
-  set at_least_3 [gate [cell ${far}_a21o] X ${prefix}_at_least_3 [list A1 $bit1 A2 $bit0 B1 $above_3]]
 
-  # The MUX2's A1 stays on its tie-high cell, which makes it an OR.
-  set at_least_2 [gate [cell ${far}_mux2] X ${prefix}_at_least_2 [list A0 $above_3 S $bit1]]
-  set next [gate [cell ${near}_mux2] X ${prefix}_next [list A0 $at_least_2 A1 $at_least_3 S $grant]]
-  set old_next [pin_net $ok_flop D]
-  connect_pin $ok_flop D $next
-  drop_if_unloaded $old_next
+  # Take the old logic off its output net. Its cells stay, unloaded.
+  set old_output {}
+  foreach iterm [$old_gate getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] eq $ok_net} {
+      set old_output $iterm
+    }
+  }
+  set held [$old_gate isDoNotTouch]
+  $old_gate setDoNotTouch 0
+  $old_output disconnect
+  $old_gate setDoNotTouch $held
+  dict set touched [$ok_net getName] 1
+
+  # The MUX2's A1 and the A21O's A2 stay on the tie-high cell.
+  set none_4_5 [gate [cell ${compare}_nor2] Y ${prefix}_none_4_5 [list A $bit4 B $bit5]]
+  set any_2_3 [gate [cell ${compare}_mux2] X ${prefix}_any_2_3 [list A0 $bit2 S $bit3]]
+  set none_2_3 [gate [cell ${compare}_inv_a] Y ${prefix}_none_2_3 [list A $any_2_3]]
+  set at_least_4 [gate [cell ${compare}_nand2] Y ${prefix}_at_least_4 [list A $none_4_5 B $none_2_3]]
+  set at_least_3 [gate [cell ${compare}_a21o] X ${prefix}_at_least_3 [list A1 $bit1 A2 $bit0 B1 $at_least_4]]
+  set at_least_2 [gate [cell ${select}_a21o] X ${prefix}_at_least_2 [list A1 $bit1 B1 $at_least_4]]
+
+  # The grant comes from the net of its tree, through buffers and
+  # inverters, nearest the MUX2; an inverted tap swaps the MUX2's inputs.
+  # Where none comes near, a buffer of the old logic that leads from the
+  # grant's side to the counter takes the grant instead.
+  set mux [cell ${select}_mux2]
+  lassign [nearest_tap [grant_taps $grant] $mux] tap polarity distance
+  if {$distance > 300.0} {
+    set dead [dead_cone $old_gate]
+    set carrier [nearest_buffer $dead [driver $grant]]
+    if {$carrier eq ""} {
+      error "no net of port $port's grant comes within 300 um of [$mux getName]"
+    }
+    puts "  port $port: grant carried by [$carrier getName], freed from the old logic"
+    connect_pin $carrier A $grant
+    set tap [pin_net $carrier X]
+    set polarity 1
+    set distance [pin_distance $tap $mux]
+  }
+  puts [format "  port %d: grant tap %s, polarity %d, %.1f um from %s" $port [$tap getName] $polarity $distance [$mux getName]]
+  if {$polarity} {
+    set inputs [list A0 $at_least_2 A1 $at_least_3 S $tap]
+  } else {
+    set inputs [list A0 $at_least_3 A1 $at_least_2 S $tap]
+  }
+  foreach {pin net} $inputs {
+    connect_pin $mux $pin $net
+  }
+  connect_pin $mux X $ok_net
 }
 
 # skipped-sequence flag
@@ -307,7 +491,6 @@ set events {}
 for {set bank 0} {$bank < 4} {incr bank} {
   lappend events [pin_net [cell "u_slice$bank.ev_skip\$_DFF_PN0_"] Q]
 }
-lassign $events event0 event1 event2 event3
 set data_flop [cell "u_regs.host_wdata\\\[3\\\]\$_DFFE_PP_"]
 set data_bit [pin_net $data_flop Q]
 set data_next [pin_net $data_flop D]
@@ -316,9 +499,26 @@ lassign [take_clusters [list $integrity_flop $data_flop] 3] first second third
 set flag_flop [cell ${first}_flop]
 set flag [pin_net $flag_flop Q]
 puts "SKIP_SEEN in [$flag_flop getName]"
-set low_pair [gate [cell ${first}_nor2] Y revb_skip_none_0_1 [list A $event0 B $event1]]
-set high_pair [gate [cell ${second}_nor2] Y revb_skip_none_2_3 [list A $event2 B $event3]]
-set skip [gate [cell ${first}_nand2] Y revb_skip_any [list A $low_pair B $high_pair]]
+
+# Each pair of skip events meets in a NOR2 beside the logic that already
+# counts them, so that the events' flops drive no long new wire.
+set pairs {}
+foreach {low high} {0 1 2 3} {
+  set trees [list [buffer_tree [lindex $events $low]] [buffer_tree [lindex $events $high]]]
+  set loads {}
+  foreach net [concat {*}$trees] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+  }
+  set cluster [take_clusters $loads 1]
+  set nor [cell ${cluster}_nor2]
+  set taps [lmap tree $trees {open_tap $tree $nor $cluster}]
+  lappend pairs [gate $nor Y revb_skip_none_${low}_$high [list A [lindex $taps 0] B [lindex $taps 1]]]
+}
+set skip [gate [cell ${first}_nand2] Y revb_skip_any [list A [lindex $pairs 0] B [lindex $pairs 1]]]
 set write_strobe [gate [cell ${first}_inv_a] Y revb_status_write [list A $write_strobe_n]]
 set keep [gate [cell ${second}_nand2] Y revb_skip_keep [list A $write_strobe B $data_bit]]
 set flag_next [gate [cell ${first}_a21o] X revb_skip_next [list A1 $flag A2 $keep B1 $skip]]
@@ -360,6 +560,9 @@ connect_pin $data_flop D $data_with_flag
 set destroyed 0
 dict for {name unused} $touched {
   set net [$block findNet $name]
+  if {[load_count $net] > 8} {
+    error "$name has [load_count $net] loads, over the fanout limit of 8"
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
@@ -368,16 +571,92 @@ dict for {name unused} $touched {
 puts "[dict size $touched] nets changed, $destroyed wires taken up"
 global_route -end_incremental
 
-# Antennas are not repaired here. A diode would be a new cell, and jumpers
-# put into the incremental global routes broke three nets' connectivity in
-# the detailed router (DRT-0206). The routed wires are checked below, and
-# what breaks the rule is reported.
+# Stop here for a trial: time the fix on the global routes.
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "global_route"} {
+  estimate_parasitics -placement
+  puts "trial setup slack: slow [corner_slack slow max], fast [corner_slack fast max]"
+  puts "trial hold slack: slow [corner_slack slow min], fast [corner_slack fast min]"
+  report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -format end
+  report_checks -path_delay max -scenes slow -group_path_count 4 -endpoint_path_count 1 -fields {cap slew fanout}
+  foreach port {0 1 2 3 4 5 6 7} {
+    report_checks -path_delay max -scenes slow -to [get_pins "u_matcher.credit_ok_q\\\[$port\\\]\$_DFF_PN0_/D"] -format end
+  }
+  exit
+}
+
+# route the new wires
 set_routing_layers -signal Metal1-Metal5
 detailed_route -verbose 1 -output_drc [file join $reports eco_drc.rpt]
-check_antennas -report_file [file join $reports eco_antennas.rpt]
 set file [open [file join $reports eco_drc.rpt]]
 puts "eco violations: [regexp -all -line {^\s*violation type:} [read $file]]"
 close $file
+
+# antennas
+# A diode would be a new cell, and jumpers put into the incremental global
+# routes broke three nets' connectivity in the detailed router (DRT-0206).
+# A net that breaks the rule takes instead a free input of a spare gate in
+# the cluster at its far end, whose gate area lowers the ratio, and is
+# routed again. The donor's output stays open.
+proc antenna_nets {report} {
+  set file [open $report]
+  set nets {}
+  set net {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+      set net $name
+    } elseif {[string match *VIOLATED* $line] && $net ne "" && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  close $file
+  return $nets
+}
+
+proc add_donor {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![regexp {^(spare_\d+)_} [[$iterm getInst] getName] -> prefix]} continue
+    set low [[ord::get_db_block] findNet ${prefix}_low]
+    foreach {role pin} {inv_b A inv_a A nor2 A nor2 B nand2 A nand2 B} {
+      set donor [[ord::get_db_block] findInst ${prefix}_$role]
+      if {[[$donor findITerm $pin] getNet] eq $low} {
+        connect_pin $donor $pin $net
+        puts "  [$net getName] takes [$donor getName]/$pin"
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set report [file join $reports eco_antennas_$round.rpt]
+  check_antennas -report_file $report
+  set nets [antenna_nets $report]
+  puts "antenna round $round: [llength $nets] nets break the rule"
+  if {![llength $nets]} break
+  if {$round == 3} {
+    puts "antennas left: $nets"
+    break
+  }
+  global_route -start_incremental
+  set ::touched {}
+  foreach name $nets {
+    if {![add_donor [$block findNet $name]]} {
+      puts "  $name has no spare gate at its far end"
+    }
+  }
+
+  # The donor's tie net loses a pin, so its wires go too.
+  dict for {name unused} $::touched {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -verbose 1 -output_drc [file join $reports eco_drc_$round.rpt]
+}
 if {![design_is_routed]} {
   error "some nets are not routed"
 }
