@@ -9,6 +9,7 @@ include flow/config.mk
 include tb/bench.mk
 -include model/model.mk
 include signoff/checks.mk
+include flow/size.mk
 
 THREADS := 8
 FLOW ?= build/flow
@@ -30,7 +31,7 @@ define openroad
 endef
 
 .PHONY: synth floorplan place cts route final views route-estimate power-sources early check-floorplan ci-flow ci signoff signoff-run \
-	signoff-function clean-flow FORCE
+	signoff-function revb-function clean-flow FORCE
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_4_pdn.odb
@@ -38,7 +39,6 @@ place: $(FLOW)/3_4_place.odb $(FLOW)/reports/place.png
 cts: $(FLOW)/4_1_cts.odb
 route: $(FLOW)/5_5_useful_skew.odb
 final: $(FLOW)/6_final.gds $(FLOW)/reports/final.png
-views: $(FLOW)/views/oru_slow.lib $(FLOW)/views/oru_fast.lib $(FLOW)/views/oru.sdc
 
 # content stamps
 # A stamp is rewritten only when the files it lists change, so each stage
@@ -156,29 +156,27 @@ $(FLOW)/6_final.odb: $(FLOW)/6_1_fill.odb $(FLOW)/stamps/final.sum
 GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
 GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(FLOW)/6_final.gds: $(FLOW)/6_final.odb
-	@mkdir -p $(FLOW)/objects
+# Stream one build folder's final DEF, for either revision.
+define stream_gds
+	@mkdir -p $(1)/objects $(1)/logs
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-		--output $(FLOW)/objects/klayout.lyt --reference-dir $(FLOW) \
+		--output $(1)/objects/klayout.lyt --reference-dir $(1) \
 		--lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --map-files $(PLATFORM_DIR)/sg13g2.map
 	GDS_ALLOW_EMPTY='$(GDS_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) \
-		-rd in_def=$(realpath $(FLOW))/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
-		-rd out_file=$@ -rd tech_file=$(FLOW)/objects/klayout.lyt -rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW)/logs/gds.log
+		-rd in_def=$(realpath $(1))/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
+		-rd out_file=$(1)/6_final.gds -rd tech_file=$(1)/objects/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/gds.log
+endef
+
+$(FLOW)/6_final.gds: $(FLOW)/6_final.odb
+	$(call stream_gds,$(FLOW))
 
 $(FLOW)/reports/final.png: $(FLOW)/6_final.odb flow/scripts/image.tcl
 	IMAGE_ROUTES=1 IMAGE_DB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -gui -exit flow/scripts/image.tcl
 
-# hand-off views: abstract and timing models (the GDS, netlist and SPEF are
-# the final stage's), one session a corner
-$(FLOW)/views/oru_%.lib: $(FLOW)/6_final.odb flow/scripts/views.tcl
-	@mkdir -p $(FLOW)/logs
-	VIEW_CORNER=$* $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(FLOW)/logs/views_$*.log
-
-$(FLOW)/views/oru.sdc: flow/constraints/oru.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# hand-off views
+include flow/views.mk
 
 # global route on the placed design, for overflow and wire-based timing
 route-estimate: $(FLOW)/3_4_place.odb
@@ -212,15 +210,19 @@ signoff-run:
 	signoff run signoff/oru.toml -j $(THREADS) --record
 
 # the function checks that CI runs on every landing
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 signoff-function:
 	signoff run signoff/oru.toml --only $(SIGNOFF_FUNCTION)
 
+# revision B's patch and bench, on the patched copy
+revb-function: revb-src
+	signoff run signoff/oru_revb.toml --only lock,design,bench --out build/signoff/oru_revb_function
+
 # every landing: function checks, then the flow through global placement and its checks
 ci:
 	@passed=0; failed=0; \
-	for step in signoff-function ci-flow; do \
+	for step in signoff-function revb-function ci-flow; do \
 	  echo "ci: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \

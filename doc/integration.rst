@@ -2,115 +2,301 @@
 Crochet-ORU integration notes
 ===============================
 
-Crochet-ORU is delivered as one flat hard block of about 2.15 x 1.54 mm in IHP
-SG13G2, in two revisions that differ only in metal. The processing cluster and
-the buffer manager connect on its west side, the queue manager on its east side,
-and the time-sync block, the AHB fabric, BIST control and scan on its north
-side. Its LEF gives the exact outline and pin positions.
+Crochet-ORU is delivered as one flat hard block in IHP SG13G2, with a die of
+2256.48 x 1621.62 µm and six SRAMs inside. It comes in two revisions that
+differ only in metal, so both have the same outline, pins, cells and
+placement. The processing cluster and the buffer manager connect on its west
+side, the queue manager on its east side, and the time-sync block, the AHB
+fabric, the BIST controller and the test controller on its north side. The
+ports and registers are specified in the Crochet-ORU interface document.
 
 
-Stream numbers
-==============
+Outline and pins
+================
 
-A stream's release port is fixed by its number. Stream ``s`` leaves on port
-``s[2:0]``, and no register changes that. The processing cluster must therefore
-number the streams so that the low three bits of each number are the port that
-the stream is to leave on. Port ``p`` can own the streams ``p``, ``p + 8``,
-``p + 16`` and so on below ``NUM_STREAMS``, which is at most eight streams.
+The core is 2236.32 x 1598.94 µm, set 10.08 µm in from the west and east die
+edges and 11.34 µm from the south and north edges. The SRAMs stand in two rows
+along the north and south core edges. Signals are routed on Metal1 to Metal5
+and the supply straps are on TopMetal1, so the block obstructs every layer up
+to TopMetal1. You may route over it only on TopMetal2.
 
-
-Pins and layers
-===============
+Every signal pin is a 0.20 x 0.80 µm rectangle on the die edge, and the south
+edge has none. Positions below are die coordinates of the pin centres, and
+the abstract gives each pin exactly.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 58 30
+   :widths: 10 10 8 22 50
 
    * - Side
-     - Ports
-     - Neighbour
+     - Layer
+     - Pins
+     - Span and pitch
+     - Order
    * - West
-     - ``desc_*``, ``free_*``
-     - Processing cluster, buffer manager
+     - Metal3
+     - 68
+     - y = 726.60 to 895.44 µm, 2.52 µm
+     - From south to north: ``free_valid``, ``free_ready``,
+       ``free_handle[0]`` to ``[13]``, ``desc_valid``, ``desc_ready``,
+       ``desc_data[0]`` to ``[49]``
    * - East
-     - ``rel_valid``, ``rel_data``, ``rel_ready``, ``rel_credit``
-     - Queue manager
+     - Metal3
+     - 289
+     - y = 448.14 to 1173.90 µm, 2.52 µm
+     - Port 0 at the south end to port 7, each as ``rel_credit[p]``,
+       ``rel_valid[p]``, ``rel_data[34p]`` to ``rel_data[34p+33]``, so port
+       ``p`` starts at y = 448.14 + 90.72p µm. ``rel_ready`` is the
+       northernmost pin.
    * - North
-     - ``time_ns``, AHB-Lite, ``bist_*``, ``scan_*``, ``test_mode``, clocks and
-       resets
-     - Time-sync block, fabric, test controller
+     - Metal2
+     - 196
+     - x = 1215.84 to 1496.64 µm, 1.44 µm
+     - From west to east: ``time_ns[0]`` to ``[63]``, ``hclk``, ``hresetn``,
+       ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
+       ``hready``, ``hreadyout``, ``hresp``, ``hrdata``, ``core_clk``,
+       ``core_rst_n``, ``bist_mode``, ``bist_start``, ``bist_done``,
+       ``bist_fail``, ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[15]``,
+       ``scan_out[0]`` to ``[15]``
 
-The north pins sit in the stretch between the macros ``u_cal_b`` and
-``u_bank3``. Signals are routed on Metal1 to Metal5 and the supply straps are on
-TopMetal1. The block therefore obstructs all layers up to TopMetal1, and you
-may route over it only on TopMetal2. All outputs come from flops, and the port
-budgets are those of the Crochet-ORU interface document, section Ports.
+The north pins sit between the SRAMs ``u_cal_b`` and ``u_bank3``, and the east
+and west pins between the two SRAM rows. Every output is driven by a flop
+through a buffer. Each port is timed with an ``sg13g2_buf_4`` driver
+(``sg13g2_buf_8`` on the clocks) and a 20 fF load, and ``htrans[0]`` is not
+read.
+
+In each port's field of ``rel_data`` the two lowest stream bits always equal
+the port's own. The eight of them that are 0 (``rel_data[28]``, ``[29]``,
+``[63]``, ``[96]``, ``[164]``, ``[165]``, ``[199]`` and ``[232]``) are tied low
+in the netlist, so expect them as constant outputs.
 
 
 Power
 =====
 
-The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. Its supply
-pins are the TopMetal1 straps. The macros' ``VDDARRAY!`` pins are joined to
-``VDD`` inside the block. TopMetal2 is left to the chip, and you connect the
-block by dropping vias from the chip's TopMetal2 straps onto the TopMetal1
-straps where they cross.
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The
+SRAMs' array supply (``VDDARRAY!``) is joined to ``VDD`` inside the block.
+The supply pins are upright TopMetal1 straps, 2.2 µm wide, that run the height
+of the core from y = 11.12 to 1610.50 µm.
 
-The block's static IR drop is judged with feed points at those crossings,
-assuming one VDD/VSS pair of chip straps every 100 µm, and its budget is 3% of
-1.08 V (32.4 mV) on each rail from the feed points to the cells. The drop in the
-chip's grid above the feed points adds to this, and the chip's budget must
-leave room for it. A chip strap pitch wider than 100 µm moves the feed points
-apart and invalidates the block's figure.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Net
+     - Straps
+     - Centre lines
+   * - ``VDD``
+     - 22
+     - x = 85.68 + 100.8k µm, k = 0 to 21 (85.68 to 2202.48 µm)
+   * - ``VSS``
+     - 22
+     - x = 35.28 + 100.8k µm, k = 0 to 21 (35.28 to 2152.08 µm)
+
+You feed the block from horizontal TopMetal2 straps of the chip, with a via
+stack wherever one crosses a strap of its own net. The block's drop was
+computed with one ``VDD`` and ``VSS`` pair every 100 µm, ``VDD`` at
+y = 36.34 + 100k µm and ``VSS`` 50 µm above it, which gives 352 feed points on
+each net. A wider chip strap pitch moves the feed points apart and voids the
+figures below.
+
+The specification's static drop limit is 3% of 1.08 V (32.4 mV) on each
+rail, and it is shared between the block and the chip, since their drops add.
+The block's share is what it drops from the feed points to its cells. In
+sign-off run so_i it was measured at the typical corner, with the power of the
+bench's sustained workload (71.8 mW):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - Rail
+     - Drop
+     - Of 1.2 V
+     - Worst point
+   * - ``VSS``
+     - 3.22 mV
+     - 0.27%
+     - ``clkbuf_leaf_356_core_clk`` at (1194.96, 1516.17) µm
+   * - ``VDD``
+     - 1.57 mV
+     - 0.13%
+     - ``clkbuf_6_26_0_core_clk`` at (1358.64, 892.59) µm
+
+The chip's grid, from its supplies to the TopMetal2 straps over the block, may
+therefore drop up to 29.1 mV on ``VSS`` and 30.8 mV on ``VDD``. The block's
+drop scales with its power, so a workload that draws more than the bench's
+leaves the chip less.
 
 
 Clocks
 ======
 
 ``core_clk`` is the 125 MHz GMII byte clock and ``hclk`` the 100 MHz fabric
-clock. They are asynchronous to each other, and the block assumes no relation
-between them. ``time_ns`` must come from the ``core_clk`` domain and advance by
-8 each cycle, since the gate decisions rely on one cycle being 8 ns. In scan
-shift both clocks run at 25 MHz.
+clock. They are asynchronous, and the block assumes no relation between them.
+``time_ns`` must come from the ``core_clk`` domain. In scan shift both clocks
+run at 25 MHz.
 
-Apply time corrections by adjusting the rate, a few nanoseconds a cycle at
-most. The walkers follow an increment of 0 to 12 ns a cycle without closing a
-gate, but after a step of X ns they keep every scheduled port closed while they
-catch up, for up to X/4 + 2 cycles forward and X/8 + 2 back. A step of a second
-therefore stops scheduled traffic for about two seconds.
+Each clock has its own tree inside the block. The budgets of the next section
+count from the mean arrival of each clock at the block's registers, which
+comes this long after the edge at the clock pin (sign-off run so_i):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - Slow (1.08 V, 125 °C)
+     - Typical (1.2 V, 25 °C)
+     - Fast (1.32 V, -40 °C)
+   * - ``core_clk``
+     - 2.008 ns
+     - 1.315 ns
+     - 0.927 ns
+   * - ``hclk``
+     - 0.412 ns
+     - 0.264 ns
+     - 0.182 ns
+
+Balance the chip's tree so that the block's registers are clocked together with
+their neighbours. That is, bring each clock to the block's pin earlier by the
+delay above. The registers at the ports are clocked within 0.38 ns of the mean
+arrival. The timing models carry these delays in their arcs, so chip-level
+timing with them needs no correction.
+
+
+Port budgets
+============
+
+A budget is the time that the chip may take outside the block, counted from
+the mean clock arrival at the block's registers, with the clocks balanced as
+described under Clocks. An input may arrive up to its budget after the edge,
+and may change at the edge itself. An output does not change before the edge,
+and it has settled by its budget before the next one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 15 15 16
+
+   * - Ports
+     - Clock
+     - Inputs
+     - Outputs
+     - Scan shift
+   * - ``desc_valid``, ``desc_data``, ``free_ready``, ``desc_ready``,
+       ``free_valid``, ``free_handle``
+     - ``core_clk``
+     - 3.6 ns
+     - 3.6 ns
+     - 10 ns
+   * - ``rel_credit``, ``rel_valid``, ``rel_data``, ``rel_ready``
+     - ``core_clk``
+     - 3.2 ns
+     - 4.0 ns
+     - 10 ns
+   * - ``time_ns``
+     - ``core_clk``
+     - 3.2 ns
+     -
+     - 10 ns
+   * - AHB-Lite
+     - ``hclk``
+     - 5.0 ns
+     - 5.0 ns
+     - 10 ns
+   * - ``bist_mode``, ``bist_start``, ``bist_done``, ``bist_fail``
+     - ``core_clk``
+     - 4.0 ns
+     - 4.0 ns
+     - 10 ns
+   * - ``scan_en``, ``test_mode``, chains 0 to 14
+     - ``core_clk``
+     - 4.0 ns
+     - 4.0 ns
+     - 10 ns
+   * - Chain 15
+     - ``hclk``
+     - 4.0 ns
+     - 4.0 ns
+     - 10 ns
+
+The resets assert asynchronously and carry no budget. Everything at the ports
+is timed with 0.25 ns of setup uncertainty (0.30 ns on ``hclk``), 50 ps of
+hold uncertainty and 5% on-chip variation, at the slow and fast corners.
 
 
 Resets
 ======
 
-Either reset can be asserted on its own, at any time, and asserts
-asynchronously. ``core_rst_n`` may also be released asynchronously, since the
-block synchronizes it. ``hresetn`` must be released synchronously to ``hclk``,
-as the AHB system does for ``HRESETn``. The AHB slave's own flops take
-``hresetn`` without a synchronizer so that they answer from the first ``hclk``
-edge after the release, and an asynchronous release could break their timing.
+Either reset can be asserted alone, at any time, and asserts asynchronously.
+``core_rst_n`` may also be released asynchronously, since the block
+synchronizes it. ``hresetn`` must be released synchronously to ``hclk``, as the
+AHB system does for ``HRESETn``, because the AHB slave's own flops take it
+without a synchronizer and answer from the first ``hclk`` edge after it.
 
-A core reset forgets the handles and credits that the block held. Reset the buffer
-manager and the queue manager together with the core, so that no handle is lost
-and no credit is counted twice. After a core reset all streams are disabled and
-no port has a gate list. Software must then configure the block again.
+A core reset alone clears all stream state, configuration, counters, credits
+and gate lists, and forgets every handle that the block held. Reset the buffer
+manager and the queue manager together with the core, so that no handle is
+lost and no credit is counted twice. While the core is in reset,
+``desc_ready``, ``free_valid``, ``rel_valid`` and ``rel_ready`` are low, and
+every AHB access ends in ERROR. ``desc_ready`` and ``rel_ready`` rise within 8
+``core_clk`` cycles after ``core_rst_n`` rises. All streams are then disabled
+and no port has a gate list, so software must configure the block again.
 
-The queue manager must return its free slots as ``rel_credit`` pulses only after
-``rel_ready`` has risen, since earlier pulses are ignored. It must not have
-more than 63 credits outstanding on a port, and it must take all releases,
-because the ports have no ready. In revision B a port needs two credits to
-release, which lets the queue manager keep one slot for its control frames.
+An ``hclk`` reset alone leaves the core running with its configuration and
+traffic. The slave answers from the first cycle after ``hresetn`` rises, with
+ERROR until the bridge is up (within 16 ``hclk`` cycles). The port-by-port
+outcome of each reset is tabled in the Crochet-ORU interface document, section
+Resets.
+
+Credits
+-------
+
+All credit counts are 0 when ``rel_ready`` rises, and pulses on
+``rel_credit`` are ignored while it is low. The queue manager must therefore
+wait for ``rel_ready`` after every core reset and then send one pulse for each
+free slot of each port. It must not have more than 63 credits outstanding on a
+port, and it must take every release, because the release ports have no ready.
+In revision B a port releases only while it holds two credits, so one returned
+slot always stays free for the queue manager's own control frames.
 
 
-Scan
-====
+Stream numbers
+==============
 
-The block has 16 scan chains. Chains 0 to 14 are on ``core_clk`` and chain 15,
-which is short, on ``hclk``. No chain crosses a clock domain. For shift, hold
-``scan_en = 1`` and ``test_mode = 1`` and clock both clocks at 25 MHz.
-``test_mode`` opens all clock gates and bypasses the reset synchronizers, and
-both resets then act directly on the flops. The spare flops are part
-of the chains. Shift is the only test mode whose timing is constrained.
+A stream's release port and ring bank are fixed by its number. Stream ``s``
+leaves on port ``s[2:0]`` and is held in bank ``s[1:0]``, and no register
+changes either. The processing cluster must therefore number the streams so
+that the low three bits of each number are the port that the stream is to
+leave on. With ``NUM_STREAMS`` at 40, port ``p`` owns the five streams ``p``,
+``p + 8``, ``p + 16``, ``p + 24`` and ``p + 32``. A descriptor for stream 40 or
+above is refused.
+
+Ports ``b`` and ``b + 4`` share bank ``b`` and never release in the same cycle,
+which costs no throughput. Four releases in one cycle come from four ports in
+four different banks.
+
+
+Time steps
+==========
+
+``time_ns`` must advance by 8 each ``core_clk`` cycle, because the gate
+decisions take one cycle as 8 ns. The walkers follow an increment of up to
+12 ns a cycle without closing a gate. A larger increment, or any decrease, is
+a time step. After a forward step of X ns every port with a gate list or a
+pending change keeps all its classes closed for up to X/4 + 2 cycles while the
+walkers catch up at 4 ns a cycle. After a step back of X ns they stay closed
+for up to X/8 + 2 cycles. A forward step of 1 s therefore stops scheduled
+traffic for about 2 s. The gates never open early, so no frame overruns its
+window.
+
+The fix, which finds the current entry directly after a long step, needs new
+logic. It cannot go into the metal-only revision B, so the fault stays open
+(Crochet-ORU design review, row 21). Until it is fixed, apply every correction
+of ``time_ns`` as a rate adjustment of a few nanoseconds a cycle, within the 0
+to 12 ns a cycle that the walkers follow. Make a step only while no port has a
+gate list or a pending change, which after a core reset is the case until the
+first ``CONFIG_CHANGE``.
 
 
 BIST
@@ -119,55 +305,123 @@ BIST
 You test the six SRAMs with the built-in March C- controller as follows:
 
 1. Stop traffic by holding ``desc_valid`` low, and let the releases end.
-2. Set ``bist_mode``.
-3. Set ``bist_start`` and hold it.
-4. Wait for ``bist_done``, about 10,250 ``core_clk`` cycles (82 µs).
-5. Read ``bist_fail``, and read ``BIST_RESULT`` over AHB to find the failing
+2. Raise ``bist_mode``, and ``bist_start`` with it or later. Hold both.
+3. Wait for ``bist_done``, 10,250 ``core_clk`` cycles (82 µs) after the run
+   starts.
+4. Read ``bist_fail``, and read ``BIST_RESULT`` over AHB to find the failing
    macros.
-6. Clear ``bist_start`` and then ``bist_mode``.
-7. Reset the core domain together with the buffer manager and the queue
-   manager, and configure the block again.
+5. Lower ``bist_start`` and then ``bist_mode``.
+6. Reset the core domain together with the buffer manager and the queue
+   manager, wait for ``rel_ready``, return the credits and configure the block
+   again.
 
-The reset in step 7 is needed because BIST overwrites the rings and the gate
-lists, and any handle held before BIST is lost.
+In BIST mode ``desc_ready`` is low, nothing is released, credit pulses are
+ignored and gate list accesses end in ERROR. BIST overwrites the rings and the
+gate lists, so every handle held before it is lost, and the reset in step 6 is
+needed before any functional use. Lowering ``bist_mode`` during a run aborts it
+with ``bist_done`` and ``bist_fail`` low.
+
+
+Scan
+====
+
+The block has 16 scan chains, each from ``scan_in[c]`` to ``scan_out[c]``.
+They are stitched after placement and hold every flop, the 187 spare flops
+included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 14
+     - ``core_clk``
+     - 590 to 595 each, 8,889 in all
+   * - 15
+     - ``hclk``
+     - 64
+
+For shift, hold ``scan_en = 1`` and ``test_mode = 1`` and clock both clocks
+at 25 MHz. ``test_mode`` opens every clock gate and bypasses the reset
+synchronizers, so both resets then act directly on the flops. No chain crosses
+a clock domain or ends on the first stage of a synchronizer. Shift is the only
+test mode whose timing is constrained. The flow writes each chain's flops in
+shift order, from ``scan_in`` on, to ``scan_chains.txt`` in its build folder,
+and the netlist carries the same order. Revision B keeps the scan order of
+revision A.
+
+
+Revision B
+==========
+
+Revision B changes two things, only in metal:
+
+* A port is granted only with two credits (``CREDIT_NEED = 2``), because the
+  queue manager's next stepping keeps one slot back for its own control
+  frames. Only the next-state logic of each port's ``credit_ok`` register
+  changes, on spare gates.
+* ``STATUS.SKIP_SEEN`` (bit 3) becomes a sticky skipped-sequence flag, set by
+  every skip and cleared by writing 1. It takes a spare flop and the existing
+  write decode of ``STATUS``. In revision A the bit reads 0. The flag awaits
+  the customer's approval of the register map, so software must not rely on
+  it until then.
+
+No cell is added or moved, and the clock tree and scan order are those of
+revision A. All layers below Metal1 must be identical, and a GDS XOR of the two
+revisions is the check. Revision B is not yet signed off (see Open items).
 
 
 Hand-off views
 ==============
 
-The Makefile builds the views of both revisions from a clean checkout. Revision
-B has the same outline, pins and cells as revision A. Only its metal differs,
-and a GDS XOR shows all layers below Metal1 identical.
+``make views`` builds revision A's views from the final database into
+``build/flow/views``, and ``make revb-views`` builds revision B's from its
+own final database into ``build/revb/flow/views``, with the same scripts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 15 15
+   :widths: 26 74
 
-   * - View
+   * - File
      - Contents
-     - Revision A
-     - Revision B
-   * - GDS
+   * - ``oru.gds``
      - Layout of the routed block with the SRAM macros
-     - yes
-     - yes
-   * - LEF
-     - Abstract with outline, pins and obstructions
-     - yes
-     - yes
-   * - Liberty
-     - Timing model at the slow (1.08 V, 125 °C) and fast corners
-     - yes
-     - yes
-   * - Netlist
-     - Verilog gate-level netlist with scan chains and spares
-     - yes
-     - yes
-   * - SPEF
-     - Parasitics extracted from the routed block
-     - yes
-     - yes
-   * - SDC
-     - Constraints for the ``func``, ``bist`` and ``shift`` modes
-     - yes
-     - yes
+   * - ``oru.lef``
+     - Abstract with the outline, pins and obstructions
+   * - ``oru.v``
+     - Gate-level netlist with the scan chains and spare cells
+   * - ``oru_slow.spef``, ``oru_typ.spef``, ``oru_fast.spef``
+     - Parasitics of the routed block on maximum, nominal and minimum wires
+   * - ``oru_slow.lib``, ``oru_typ.lib``, ``oru_fast.lib``
+     - Timing models of functional mode at the slow, typical and fast corners
+   * - ``oru_func.sdc``, ``oru_bist.sdc``, ``oru_shift.sdc``
+     - Constraints of the three modes, with the port budgets set against a
+       register near the mean clock arrival
+
+The timing models cover functional mode only. Time BIST and scan shift with
+the netlist, its parasitics and the mode's constraints.
+
+
+Open items
+==========
+
+The figures of revision A come from sign-off run so_i, which ended in SIGNOFF
+PASS on the final layout. These items are not signed off or not checked:
+
+* Revision B is not signed off. Its first layout (run g_revision_b) routes
+  without violation but misses setup at the slow corner by 2.512 ns on the new
+  credit logic and leaves 6 nets over the antenna ratio. No revision B GDS,
+  XOR or sign-off run exists yet.
+* The sign-off DRC leaves out the kit's extra rule parts (the maximal rule set
+  and latch-up), as a release run does. They passed on the frozen RTL's layout
+  (run so_pre), not on this one.
+* The block has filler cells but no metal fill, so density rules are not
+  checked.
+* The setup margin at the slow corner is 6 ps, and it rests on two useful-skew
+  clock buffers.
+* Setup after placement missed the specification's bound by 0.03 ns (run
+  e_free_expected). The routed layout meets timing.
+* A time step closes the scheduled gates for as long as the step (see Time
+  steps).

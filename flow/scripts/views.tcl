@@ -1,26 +1,49 @@
-# ORU hand-off views: abstract and timing model
+# ORU hand-off views
 
-# Each corner's timing model is written in a session that loads that corner
-# alone, since with both loaded the fast model takes clock-to-output delays
-# from the slow corner. The model keeps the SDC's port drivers and loads.
 source flow/scripts/common.tcl
-set ::clock_tree_built 1
-set corner $::env(VIEW_CORNER)
+set view $::env(VIEW)
 set views [file join $build_dir views]
 file mkdir $views
 
-define_corners $corner
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty -corner $corner $lib
-}
-read_db [file join $build_dir 6_final.odb]
-read_constraints
-read_spef -corner $corner [file join $build_dir 6_final_$corner.spef]
-puts "views $corner: setup WNS [corner_slack $corner max], hold WNS [corner_slack $corner min]"
-
-write_timing_model -scene $corner -library_name oru_$corner -cell_name oru [file join $views oru_$corner.lib]
-puts "wrote oru_$corner.lib"
-if {$corner eq "slow"} {
+# abstract
+if {$view eq "abstract"} {
+  read_db [file join $build_dir 6_final.odb]
   write_abstract_lef -bloat_occupied_layers [file join $views oru.lef]
   puts "wrote oru.lef"
+  exit
 }
+
+# timing model of one corner
+# Each corner is written in a session that loads it alone, since with several
+# loaded the fast model takes its delays from the slow corner and hides hold
+# misses. The model is of functional mode. It has no port budgets, loads or
+# derates, which write_timing_model sets aside, but keeps the input drivers.
+define_corners $view
+foreach lib $::env([string toupper $view]_LIB_FILES) {
+  read_liberty -corner $view $lib
+}
+read_db [file join $build_dir 6_final.odb]
+read_sdc $::env(VIEW_SDC)
+read_spef -corner $view [file join $views oru_$view.spef]
+puts "views $view: setup WNS [corner_slack $view max], hold WNS [corner_slack $view min]"
+
+set model [file join $views oru_$view.lib]
+write_timing_model -scene $view -library_name oru_$view -cell_name oru $model
+
+# supply pins
+# write_timing_model gives the supply ports as plain inputs, which the LEF
+# has as supplies. Rewrite them as supply pins on the corner's voltage.
+set file [open $model]
+set text [read $file]
+close $file
+regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage
+foreach {name type} {VDD primary_power VSS primary_ground} {
+  if {![regsub "pin\\(\"$name\"\\) \{\[^\}\]*\}" $text "pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : $type;\n    }" text]} {
+    error "the model has no pin $name"
+  }
+}
+regsub {nom_voltage\s*:\s*[0-9.]+;} $text "&\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);" text
+set file [open $model w]
+puts -nonewline $file $text
+close $file
+puts "wrote oru_$view.lib"
