@@ -370,7 +370,9 @@ Revision B changes two things, only in metal:
 
 No cell is added or moved, and the clock tree and scan order are those of
 revision A. All layers below Metal1 must be identical, and a GDS XOR of the two
-revisions is the check. Revision B is not yet signed off (see Open items).
+revisions is the check (``make check-xor``): its 11 layers below Metal1 are
+identical. Revision B's sign-off run so_j_revb ended in SIGNOFF PASS, with
+setup +0.005 ns at the slow corner and hold +0.101 ns at the fast corner.
 
 
 Hand-off views
@@ -407,20 +409,18 @@ the netlist, its parasitics and the mode's constraints.
 Open items
 ==========
 
-The figures of revision A come from sign-off run so_i, which ended in SIGNOFF
-PASS on the final layout. These items are not signed off or not checked:
+The figures of revision A come from sign-off run so_j and those of revision B
+from so_j_revb, which both ended in SIGNOFF PASS. These items are not signed
+off or not checked:
 
-* Revision B is not signed off. Its first layout (run g_revision_b) routes
-  without violation but misses setup at the slow corner by 2.512 ns on the new
-  credit logic and leaves 6 nets over the antenna ratio. No revision B GDS,
-  XOR or sign-off run exists yet.
 * The sign-off DRC leaves out the kit's extra rule parts (the maximal rule set
   and latch-up), as a release run does. They passed on the frozen RTL's layout
-  (run so_pre), not on this one.
+  (run so_pre). On the final layouts they have not yet run to the end (see the
+  README).
 * The block has filler cells but no metal fill, so density rules are not
   checked.
-* The setup margin at the slow corner is 6 ps, and it rests on two useful-skew
-  clock buffers.
+* The setup margin at the slow corner is 6 ps in revision A and 5 ps in
+  revision B, and it rests on two useful-skew clock buffers.
 * Setup after placement missed the specification's bound by 0.03 ns (run
   e_free_expected). The routed layout meets timing.
 * A time step closes the scheduled gates for as long as the step (see Time

@@ -14,3 +14,5 @@ e_free_expected,817650f+143eaf8,expected_q on the free clock,40,clock tree,-0.23
 e_free_expected,817650f+143eaf8,same,40,final (sign-off so_e),-0.623,-1.98,0.243 slow / 0.095 fast,0,0,2038200,58258,25 endpoints; counter read over long nets
 f_useful_skew,817650f+2cab0f0,same,40,final (sign-off so_g),0.006,0,0.243 slow / 0.101 fast,0,0,2038639,58258,two repair rounds after routing and two useful-skew clock buffers
 g_revision_b,1cfba9d+eco,revision B patch,40,final (flow),-2.512,-5.896,0.242 slow / 0.101 fast,,0 (router),,,metal-only fix; 6 antenna nets; not signed off
+i_revision_b (second fix),a5de0e6 (trial),revision B patch,40,final (flow),0.006,0,0.243 slow / 0.100 fast,,0 (router),,,credit logic kept beside the counter; 1 antenna net; two skip nets at 9 loads
+i_revision_b (third fix),a5de0e6,revision B patch,40,final (sign-off so_j_revb),0.005,0,0.243 slow / 0.101 fast,,0 (router),,,antenna nets given spare gate inputs; XOR below Metal1 clean

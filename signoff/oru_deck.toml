@@ -10,6 +10,10 @@
 include = ["signoff/oru.limits.toml", "signoff/oru_power.toml", "signoff/oru.common.toml"]
 design = "$design"
 
+# One extra part had not finished after the default 180 minutes (run deck_a,
+# beside two whole sign-off runs), so every time-out is tripled.
+patience = 3
+
 [vars]
 final = "6_final"
 flow = "build/flow"

@@ -8,60 +8,71 @@ with six SRAMs.
 
 ![Routed layout](runs/f_useful_skew/final_small.png)
 
-The layout figures below come from run `runs/f_useful_skew`: RTL of commit 817650f and the
+Revision A's layout comes from run `runs/f_useful_skew`: RTL of commit 817650f and the
 flow scripts of commit 2cab0f0 (two repair rounds after routing and a useful-skew stage, on
-the routed database of run `runs/e_free_expected`). The layout was rebuilt from an empty build folder on a new machine with the same
-figures, and sign-off run `so_i` on it ended **SIGNOFF PASS** (29 checks). Sign-off run `so_g` passed every check
-but one, slack, whose timing items all passed and which failed only on its now empty
-pending row; `so_h` repeated the whole run with no pending list and ended **SIGNOFF PASS** (30 checks
-passed; frozen, rebuilt, levels and faults not applicable; record within 2% of
-`runs/signoff.csv`). Its DRC leaves out the kit's extra rule parts, as a release run does
-for a design of over 10,000 cells.
+the routed database of run `runs/e_free_expected`), rebuilt from an empty build folder
+with the same figures. Revision B is the metal-only fix `eco/revb/eco.tcl` of commit
+a5de0e6 on that database (run `runs/i_revision_b`). Sign-off run `so_j` (revision A,
+`signoff/oru.toml`, 29 checks passed) ran on commit a5de0e6 and `so_j_revb` (revision B,
+`signoff/oru_revb.toml`, 30 checks passed) on commit d702a73, which changes none of its
+inputs, and both ended **SIGNOFF PASS**. The project's floorplan, scan-shift, reset and
+XOR checks pass on revision B's final database. Their DRC leaves
+out the kit's extra rule parts, as a release run does for a design of over 10,000 cells.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Revision A (so_j) | Revision B (so_j_revb) |
 |---|---|---|---|
-| Ingress rate | 100 per 100 cycles | 100 | so_g (bench workload) |
-| Release peak | 4 a cycle | 4 | so_g |
-| Successor interval less one | at most 5 | 4 | so_g |
-| Bench | every run passes | 14 of 14 items, ten runs | so_g |
-| Mutants | 85% of all, 70% of control | 90% (27 of 30, 2 equivalent) and 100% (20 of 20); 3 survivors, listed in the specification | so_g |
-| Coverage | 90% of lines and branches | 98.3% lines, 97.8% branches, no exclusions | so_g |
-| Cells | about 32,000 | 58,258 logic cells at `NUM_STREAMS` 40, buffers and ties aside (signoff size passes, at most 96,000) | so_g |
-| Setup, placed, slow corner | at least -0.40 ns (trial placement bound) | -0.430 ns with ideal clocks, -0.490 ns with the gate lead (missed) | e_free_expected |
-| Setup, routed, every mode and corner | 0 | +0.006 ns slow in func and bist; shift +4.772 ns | so_g |
-| Hold, routed | 0 | +0.101 ns fast, +0.243 ns slow | so_g |
-| Utilisation | 56% | 57.0% of 2236.32 x 1598.94 um | f_useful_skew (check_floorplan) |
-| Global route overflow | 0 | 0 | e_free_expected |
-| Detailed route | no violation | 0 in every routing stage; sign-off routing passes | so_g |
-| Antenna | no violation | passes | so_g |
-| DRC | no violation | the main deck passes; its extra parts are left out, as at a release (on the frozen RTL's layout the whole deck passed in 2 h 13 min, run so_pre) | so_g |
-| IR drop | at most 3% | 0.27% | so_g |
-| LVS, grid, macros, power, equivalence, gate-level simulation, crossings, structure, clocks | pass | pass | so_g |
-| Spares | about 2%, every cell within 120 um | 1.97%, 117.4 um | f_useful_skew (check_floorplan) |
-| Scan | 16 chains, 0 to 14 on core_clk, 15 on hclk | 590 to 595 flops each on core_clk, 64 on hclk; shift simulation passes | f_useful_skew (check-scan) |
+| Ingress rate | 100 per 100 cycles | 100 | 100 |
+| Release peak | 4 a cycle | 4 | 4 |
+| Successor interval less one | at most 5 | 4 | 4 |
+| Bench | every run passes | 14 of 14 items | 14 of 14 items |
+| Own targets of revision B | two-credit rule, sticky write-one-to-clear SKIP_SEEN | not present (the revision B bench fails on revision A's RTL) | patched bench passes, 10 of 10 tests |
+| Mutants | 85% of all, 70% of control | 93.3% (28 of 30) and 100% (20 of 20) | 93.3% (28 of 30) and 100% (20 of 20) |
+| Coverage | 90% of lines and branches | 98.3% lines, 97.8% branches, no exclusions | 98.3% lines, 97.8% branches |
+| Cells | about 32,000 | 58,258 logic cells at `NUM_STREAMS` 40, buffers and ties aside (size passes, at most 96,000); by unit in the specification | the same cells, with 21 spare clusters rewired; its patched RTL synthesises to 58,371 |
+| Die area (goal at RTL freeze) | at most 3,660,000 um2 | 3,659,153 um2 (2256.48 x 1621.62 um) | same outline (frozen check) |
+| Setup, placed, slow corner | at least -0.40 ns (trial placement bound) | -0.430 ns with ideal clocks, -0.490 ns with the gate lead (missed, run e_free_expected) | revision A's placement |
+| Setup, routed, every mode and corner | 0 | +0.006 ns slow in func and bist; shift +1.660 ns | +0.005 ns slow in func and bist; shift +1.658 ns |
+| Hold, routed | 0 | +0.101 ns fast, +0.243 ns slow | +0.101 ns fast, +0.243 ns slow |
+| Utilisation | 56% | 57.0% of 2236.32 x 1598.94 um (check_floorplan) | 57.0% (check_floorplan) |
+| Global route overflow | 0 | 0 (e_free_expected) | incremental, 0 router violations |
+| Detailed route | no violation | 0; sign-off routing passes | 0; sign-off routing passes |
+| Antenna | no violation | passes | passes |
+| DRC | no violation | the main deck passes (extra parts: see below) | the main deck passes (extra parts: see below) |
+| IR drop | at most 3% | 0.27% | 0.27% |
+| LVS, grid, macros, power, equivalence, gate-level simulation, crossings, structure, clocks | pass | pass | pass |
+| Metal-only change | cells, clock tree, scan order, pins and layers below Metal1 unchanged | | frozen passes (7 items); XOR of 11 layers below Metal1 clean (`make check-xor`) |
+| Spares | about 2%, every cell within 120 um | 1.97%, 117.4 um (check_floorplan) | 21 of 187 clusters used (check_floorplan passes) |
+| Scan | 16 chains, 0 to 14 on core_clk, 15 on hclk | 590 to 595 flops each on core_clk, 64 on hclk; shift simulation passes | same chains; shift simulation passes |
 
 ## Closed and open
 
 Closed: the specification, interface and review table; the Murphi models; the full RTL at
 `NUM_STREAMS` 40 with a passing bench, mutants and coverage; the flow from synthesis to GDS
-with its own stages, whose final timing equals sign-off's; the hand-off views (`make
-views`); the project's floorplan, scan-shift and reset checks with their fault cases; a
-routed GDS that meets setup and hold in every mode and corner.
+with its own stages, whose final timing equals sign-off's; revision B's metal-only fix,
+its GDS, the XOR and its sign-off; the hand-off views of both revisions (`make views`,
+`make revb-views`, read back by `make check-views`); the project's floorplan, scan-shift
+and reset checks with their fault cases.
 
 Open:
 - Setup after placement misses the specification's -0.40 ns bound by 0.03 ns with ideal
   clocks (-0.430 ns) on run e_free_expected; the routed design meets timing.
-- The setup margin at the slow corner is 6 ps, held by two useful-skew clock buffers.
+- The setup margin at the slow corner is 6 ps in revision A and 5 ps in revision B, held
+  by two useful-skew clock buffers.
 - The DRC deck's extra parts (the maximal rule set and latch-up) are left out of the
-  whole run, as at a release; they passed on the frozen RTL's layout, not on this one.
+  whole runs, as at a release. They passed on the frozen RTL's layout (run so_pre). On
+  revision A's final GDS the front-end, back-end and well parts and four of the six extra
+  parts found no marker, but the run stopped when one extra part had not finished after
+  180 minutes (first run deck_a, beside two whole sign-off runs). Both
+  revisions' GDS were started again with tripled time-outs (`signoff/oru_deck.toml`, runs
+  deck_a and deck_b); their result is in `runs/i_revision_b` if they ended.
   Density rules are not checked, since the block has no metal fill.
-- A time step of `time_ns` closes the scheduled gates for as long as the step (review row 21).
-- Revision B is not signed off. Its RTL and bench patches, the spare-cell fix, its
-  sign-off configuration (`signoff/oru_revb.toml`) and the XOR check exist, and the
-  fix passes equivalence, but its first layout misses setup by 2.512 ns at the
-  slow corner on the new credit logic and leaves 6 antenna nets (run
-  `runs/g_revision_b`). Its GDS rule recurses, so no revision B GDS, XOR or sign-off
-  run exists yet. CI does not run revision B's bench.
+- A time step of `time_ns` closes the scheduled gates for as long as the step (review
+  row 21). Its fix is not a metal-only change; the operating rule is in the integration
+  notes.
+- Release 1.0 is not declared. It needs `make signoff` from a clean checkout with an
+  empty build folder, which rebuilds revision A to GDS (about 2.5 hours at 8 threads),
+  revision B's fix and both revisions' views, and runs `signoff run --release` on both
+  configurations. That run has not been made.
 
 ## RTL freeze
 
@@ -81,12 +92,15 @@ OpenROAD-flow-scripts, Yosys, Verilator, Icarus Verilog, KLayout, Tcl and the IH
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,mutants`, then the flow through scan stitching with the floorplan, scan-shift, reset and early checks |
+| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants`, revision B's lock, design and bench on its patched copy, then the flow through scan stitching with the floorplan, scan-shift, reset and early checks |
 | `make place` | Synthesis through placement under `build/flow` |
 | `make final` | On to the routed database, the GDS and the layout picture |
-| `make views` | The abstract (LEF) and a timing model for each corner, with the SDC, beside the final GDS, netlist and SPEF |
+| `make views`, `make revb-views` | Each revision's hand-off views: GDS, LEF, netlist, SPEF and Liberty at the slow, typical and fast corners, and one SDC a mode |
+| `make check-views` | Reads both revisions' views back as chip integration does and compares them with sign-off |
 | `make signoff` | The whole sign-off and the project's own checks on the final layout, then revision B's |
 | `make revb` | Revision B: patched sources, their synthesis, the metal-only fix and its GDS |
+| `make check-xor` | The XOR of the layers below Metal1 between the two revisions' GDS |
+| `make size` | The cell count of each unit, from a hierarchical synthesis |
 | `make revb-bench-direct` | The bench on the patched revision B copy |
 | `make bench` | The bench as sign-off runs it |
 | `make model` | The Murphi models (outside CI) |
