@@ -202,12 +202,18 @@ ci-flow:
 # the whole sign-off on the final layout, then the own checks, for both
 # revisions
 signoff: $(FLOW)/6_final.gds
+	@status=0; \
 	$(MAKE) --keep-going signoff-run check-floorplan check-scan check-faults-scan check-reset-x check-faults-reset \
-		PLACED=$(FLOW)/6_final.odb
-	$(MAKE) revb-signoff
+		PLACED=$(FLOW)/6_final.odb || status=1; \
+	$(MAKE) revb-signoff || status=1; \
+	$(MAKE) --keep-going views revb-views check-views check-faults-views || status=1; \
+	exit $$status
+
+# A release run allows nothing open.
+SIGNOFF_FLAGS := --record --release
 
 signoff-run:
-	signoff run signoff/oru.toml -j $(THREADS) --record
+	signoff run signoff/oru.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # the function checks that CI runs on every landing
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants

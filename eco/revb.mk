@@ -88,7 +88,7 @@ check-faults-xor: $(FLOW)/6_final.gds
 
 # the whole sign-off of revision B, then the own checks on its layout
 revb-signoff-run:
-	signoff run signoff/oru_revb.toml -j $(THREADS) --record
+	signoff run signoff/oru_revb.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 revb-signoff: revb
 	@status=0; \

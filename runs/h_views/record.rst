@@ -2,10 +2,10 @@ Hand-off views of both revisions
 ================================
 
 The views were built from two databases. Revision A is ``build/flow/6_final.odb``
-of run ``so_i`` (code of commit f33080a with uncommitted changes, SHA-256
-``bd9db38a...``). Revision B is the trial fix then in
-``build/revb/flow/6_final.odb`` (``e50152db...``), which is not the final one
-and has no sign-off run. Every figure below names its revision.
+of runs ``so_i`` and ``so_j`` (SHA-256 ``bd9db38a...``). Revision B is
+``build/revb/flow/6_final.odb`` (``e50152db...``), the third fix of run
+``i_revision_b``, which sign-off run ``so_j_revb`` later judged. Every figure
+below names its revision.
 
 Each revision's views come from ``make views`` (revision B through
 ``make revb-views``) and land in ``views/`` beside the final database:
@@ -144,6 +144,15 @@ reference registers replaced by their clock arrival from the netlist session.
    PASS B abstract equals A: the two LEFs are identical
    28 passed, 1 failed
 
+Once so_j and so_j_revb had run, ``make check-views check-faults-views`` (commit
+a6471d5) read both revisions' views again against their reports::
+
+   PASS A sign-off slack: every mode and corner within 0.001 ns
+   PASS B sign-off slack: every mode and corner within 0.001 ns
+   PASS B abstract equals A: the two LEFs are identical
+   29 passed, 0 failed
+   4 passed, 0 failed
+
 .. list-table:: Netlist in STA with the hand-off SDC, functional mode (ns)
    :header-rows: 1
 
@@ -240,11 +249,6 @@ command that ``revb-views`` runs, with its database and GDS held old.
 Open points
 -----------
 
-- Revision B's slack is compared with no sign-off run, so ``check-views``
-  fails on that item until ``signoff/oru_revb.toml`` has judged the final
-  database. The same item fails for revision A while a new sign-off run has
-  emptied ``build/signoff/oru``, as it had at the last run of the check. The
-  figures above are from the run before, against so_i's report.
 - The Liberty models carry no on-chip variation and include the block's own
   clock driver. Chip integration must apply its own derates to them.
 - ``write_timing_model`` lists ``VDD`` and ``VSS`` as plain inputs. The views

@@ -97,7 +97,7 @@ OpenROAD-flow-scripts, Yosys, Verilator, Icarus Verilog, KLayout, Tcl and the IH
 | `make final` | On to the routed database, the GDS and the layout picture |
 | `make views`, `make revb-views` | Each revision's hand-off views: GDS, LEF, netlist, SPEF and Liberty at the slow, typical and fast corners, and one SDC a mode |
 | `make check-views` | Reads both revisions' views back as chip integration does and compares them with sign-off |
-| `make signoff` | The whole sign-off and the project's own checks on the final layout, then revision B's |
+| `make signoff` | From a clean checkout: revision A to GDS, revision B's fix, `signoff run --release` on both configurations with the project's floorplan, scan-shift, reset and XOR checks, then both revisions' views and their read-back |
 | `make revb` | Revision B: patched sources, their synthesis, the metal-only fix and its GDS |
 | `make check-xor` | The XOR of the layers below Metal1 between the two revisions' GDS |
 | `make size` | The cell count of each unit, from a hierarchical synthesis |
