@@ -150,7 +150,10 @@ a5de0e6 (so_j) ended ``SIGNOFF PASS oru: 29 passed``, with its figures
 unchanged. On revision B's final database the floorplan check passed 8 of 8,
 the scan-shift and four-state reset runs passed, the XOR passed and each of
 its fault cases failed or passed as it must (``make revb-signoff``'s checks,
-run one by one).
+run one by one). On revision A's final database, at commit b852b6f, the
+floorplan check passed 8 of 8, the shift ran through all 16 chains, the
+four-state reset run passed in both release orders, and every fault case
+failed as it must (floorplan 6, scan 4, reset 2).
 
 What failed on the way:
 

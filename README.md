@@ -69,6 +69,11 @@ Open:
 - A time step of `time_ns` closes the scheduled gates for as long as the step (review
   row 21). Its fix is not a metal-only change; the operating rule is in the integration
   notes.
+- The RTL bench fails for some seeds (3, 7, 8 and 9) when Verilator starts every flop at a
+  random value (`+verilator+rand+reset+2`): the slice's `held_q`, on a gated clock, sees no
+  reset edge when the reset synchroniser starts at 0, and keeps its random start. This is a
+  simulation effect of the start state; sign-off's runs (mutants from all ones, gate-level
+  simulation from random starts) pass.
 - Release 1.0 is not declared. It needs `make signoff` from a clean checkout with an
   empty build folder, which rebuilds revision A to GDS (about 2.5 hours at 8 threads),
   revision B's fix and both revisions' views, and runs `signoff run --release` on both
