@@ -209,8 +209,9 @@ signoff: $(FLOW)/6_final.gds
 	$(MAKE) --keep-going views revb-views check-views check-faults-views || status=1; \
 	exit $$status
 
-# A release run allows nothing open.
-SIGNOFF_FLAGS := --record --release
+# A release run allows nothing open, and compares its figures with the record
+# in runs/signoff.csv, which only a run of its own (--record) writes.
+SIGNOFF_FLAGS := --release
 
 signoff-run:
 	signoff run signoff/oru.toml -j $(THREADS) $(SIGNOFF_FLAGS)

@@ -397,13 +397,19 @@ own final database into ``build/revb/flow/views``, with the same scripts.
    * - ``oru_slow.spef``, ``oru_typ.spef``, ``oru_fast.spef``
      - Parasitics of the routed block on maximum, nominal and minimum wires
    * - ``oru_slow.lib``, ``oru_typ.lib``, ``oru_fast.lib``
-     - Timing models of functional mode at the slow, typical and fast corners
+     - Timing models of functional mode at the slow, typical and fast corners,
+       written without input drivers and without derates
    * - ``oru_func.sdc``, ``oru_bist.sdc``, ``oru_shift.sdc``
      - Constraints of the three modes, with the port budgets set against a
        register near the mean clock arrival
 
 The timing models cover functional mode only. Time BIST and scan shift with
-the netlist, its parasitics and the mode's constraints.
+the netlist, its parasitics and the mode's constraints. Each model was
+written with its corner loaded alone, and with the functional SDC less its
+``set_driving_cell`` lines, so that its arcs hold no driver of the block's
+own: the chip's driver at a pin is counted once, through the model's input
+transition. The models carry no on-chip variation; apply the chip's derates
+to them.
 
 
 Open items

@@ -206,10 +206,10 @@ if {"netlist" in $steps} {
 }
 
 # timing model behind a wrapper, against the netlist's port paths
-# The model has none of the 5% derates, and behind the wrapper its clock pins
-# pay the SDC's clock driver a second time. It may therefore differ from the
-# netlist's port paths by a few tenths of a nanosecond, and 0.5 ns is 5% of
-# the longest port path plus that driver.
+# The model has none of the 5% derates, so it may differ from the netlist's
+# port paths by a few tenths of a nanosecond; 0.5 ns is 5% of the longest
+# port path plus the clock driver. The model is written without the SDC's
+# drivers, which the wrapper's SDC applies once.
 set model_tolerance 0.5
 if {"model" in $steps} {
   set jobs {}

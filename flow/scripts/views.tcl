@@ -17,13 +17,31 @@ if {$view eq "abstract"} {
 # Each corner is written in a session that loads it alone, since with several
 # loaded the fast model takes its delays from the slow corner and hides hold
 # misses. The model is of functional mode. It has no port budgets, loads or
-# derates, which write_timing_model sets aside, but keeps the input drivers.
+# derates, which write_timing_model sets aside. It is written without the
+# SDC's input drivers: write_timing_model would count the clock driver into
+# every arc, and the chip's own driver then comes on top of it. The model's
+# tables take the input transition that the chip gives.
 define_corners $view
 foreach lib $::env([string toupper $view]_LIB_FILES) {
   read_liberty -corner $view $lib
 }
 read_db [file join $build_dir 6_final.odb]
-read_sdc $::env(VIEW_SDC)
+set file [open $::env(VIEW_SDC)]
+set lines [split [read $file] \n]
+close $file
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
+set dropped [expr {[llength $lines] - [llength $kept]}]
+if {!$dropped} {
+  error "$::env(VIEW_SDC) has no set_driving_cell to leave out"
+}
+set work [file join $build_dir views_model]
+file mkdir $work
+set model_sdc [file join $work oru_${view}_model.sdc]
+set file [open $model_sdc w]
+puts $file "# $::env(VIEW_SDC) without its $dropped set_driving_cell lines, written by views.tcl"
+puts -nonewline $file [join $kept \n]
+close $file
+read_sdc $model_sdc
 read_spef -corner $view [file join $views oru_$view.spef]
 puts "views $view: setup WNS [corner_slack $view max], hold WNS [corner_slack $view min]"
 
