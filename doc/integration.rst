@@ -415,9 +415,11 @@ to them.
 Open items
 ==========
 
-The figures of revision A come from sign-off run so_j and those of revision B
-from so_j_revb, which both ended in SIGNOFF PASS. These items are not signed
-off or not checked:
+Release 1.0 is commit 31e08ee. Its ``make signoff`` run, from a fresh clone
+with an empty build folder, gave SIGNOFF PASS in a ``--release`` run for both
+revisions. Its figures equal those of the earlier sign-off runs so_j
+(revision A) and so_j_revb (revision B), which this guide quotes. These items
+are not signed off or not checked:
 
 * The sign-off DRC leaves out the kit's extra rule parts (the maximal rule set
   and latch-up), as a release run does. They passed on the frozen RTL's layout
@@ -427,7 +429,7 @@ off or not checked:
   checked.
 * The setup margin at the slow corner is 6 ps in revision A and 5 ps in
   revision B, and it rests on two useful-skew clock buffers.
-* Setup after placement missed the specification's bound by 0.03 ns (run
+* Setup after placement missed the trial bound of -0.40 ns by 0.03 ns (run
   e_free_expected). The routed layout meets timing.
 * A time step closes the scheduled gates for as long as the step (see Time
   steps).

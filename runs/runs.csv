@@ -16,3 +16,4 @@ f_useful_skew,817650f+2cab0f0,same,40,final (sign-off so_g),0.006,0,0.243 slow /
 g_revision_b,1cfba9d+eco,revision B patch,40,final (flow),-2.512,-5.896,0.242 slow / 0.101 fast,,0 (router),,,metal-only fix; 6 antenna nets; not signed off
 i_revision_b (second fix),a5de0e6 (trial),revision B patch,40,final (flow),0.006,0,0.243 slow / 0.100 fast,,0 (router),,,credit logic kept beside the counter; 1 antenna net; two skip nets at 9 loads
 i_revision_b (third fix),a5de0e6,revision B patch,40,final (sign-off so_j_revb),0.005,0,0.243 slow / 0.101 fast,,0 (router),,,antenna nets given spare gate inputs; XOR below Metal1 clean
+j_release,31e08ee (layouts built at 4e00b18),817650f,40,release sign-off of both revisions (make signoff),0.006 (A) / 0.005 (B),0,0.243 slow / 0.101 fast,,0,2038639,58258,fresh clone with an empty build folder; SIGNOFF PASS in --release for both revisions
