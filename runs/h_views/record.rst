@@ -250,7 +250,9 @@ Open points
 -----------
 
 - The Liberty models carry no on-chip variation and include the block's own
-  clock driver. Chip integration must apply its own derates to them.
+  clock driver. Chip integration must apply its own derates to them. (Since
+  commit 31e08ee the models are written without the SDC's drivers; their
+  figures are in ``runs/j_release``.)
 - ``write_timing_model`` lists ``VDD`` and ``VSS`` as plain inputs. The views
   rewrite them as ``pg_pin`` with a ``voltage_map`` at the corner's voltage.
 - The abstract leaves a strip of 6.575 um along the south edge without

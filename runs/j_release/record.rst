@@ -227,7 +227,13 @@ run, with each run's processes first in line for the out-of-memory killer.
 - deck_a: revision A's GDS, from 23:40 UTC.
 - deck_b: revision B's GDS, from 23:40 UTC.
 
-The results are added to this record when the runs end.
+In both runs the front-end part (41 rules), the back-end part (540 rules) and
+the wells part (9 rules) ended by 00:03 UTC, and their reports hold no
+marker. The extra part is the kit's maximal rule set, run flat on one thread.
+It started at 23:41 UTC in both runs and had not ended at 02:10 UTC. Its log
+is empty while it runs, since KLayout holds its output until the end, so its
+progress can't be read. Its result is added here if it ends within this
+session.
 
 Commands
 --------

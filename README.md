@@ -71,12 +71,11 @@ Open:
 - The setup margin at the slow corner is 6 ps in revision A and 5 ps in revision B, held
   by two useful-skew clock buffers.
 - The DRC deck's extra parts (the maximal rule set and latch-up) are left out of the
-  whole runs, as at a release. They passed on the frozen RTL's layout (run so_pre). On
-  revision A's final GDS the front-end, back-end and well parts and four of the six extra
-  parts found no marker, but the run stopped when one extra part had not finished after
-  180 minutes (first run deck_a, beside two whole sign-off runs). Both
-  revisions' GDS were started again with tripled time-outs (`signoff/oru_deck.toml`, runs
-  deck_a and deck_b); their result is in `runs/i_revision_b` if they ended.
+  release runs, as signoff does for a design of over 10,000 cells. They passed on the
+  frozen RTL's layout (run so_pre). On release 1.0's final GDS of both revisions
+  (`signoff/oru_deck.toml`, runs deck_a and deck_b in `runs/j_release`), the front-end,
+  back-end and well parts found no marker. The extra part, the maximal rule set run flat on
+  one thread, had not ended after 2.5 hours, so its result is still open.
   Density rules are not checked, since the block has no metal fill.
 - A time step of `time_ns` closes the scheduled gates for as long as the step (review
   row 21). Its fix is not a metal-only change; the operating rule is in the integration
