@@ -230,10 +230,18 @@ run, with each run's processes first in line for the out-of-memory killer.
 In both runs the front-end part (41 rules), the back-end part (540 rules) and
 the wells part (9 rules) ended by 00:03 UTC, and their reports hold no
 marker. The extra part is the kit's maximal rule set, run flat on one thread.
-It started at 23:41 UTC in both runs and had not ended at 02:10 UTC. Its log
-is empty while it runs, since KLayout holds its output until the end, so its
-progress can't be read. Its result is added here if it ends within this
-session.
+It started at 23:41 UTC in both runs and had not ended at 04:40 UTC, after
+almost 5 hours on one thread each. That was when the session ended, so the
+session's end stopped both runs. Their logs stayed empty while they ran, since
+KLayout holds its output until the end, so their progress can't be read.
+
+To get an answer sooner, the kit's maximal deck was also started by hand at
+02:11 UTC on the same two checked GDS files, in deep mode with 4 threads.
+This was a diagnostic, not sign-off. It too had not ended at 04:40 UTC, and
+it used about one core.
+
+So the extra parts have no result on the final layouts. Both revisions need
+one whole run alone, with more than 5 hours left in the session.
 
 Commands
 --------

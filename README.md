@@ -74,8 +74,10 @@ Open:
   release runs, as signoff does for a design of over 10,000 cells. They passed on the
   frozen RTL's layout (run so_pre). On release 1.0's final GDS of both revisions
   (`signoff/oru_deck.toml`, runs deck_a and deck_b in `runs/j_release`), the front-end,
-  back-end and well parts found no marker. The extra part, the maximal rule set run flat on
-  one thread, had not ended after 2.5 hours, so its result is still open.
+  back-end and well parts found no marker. The extra part is the maximal rule set, run flat
+  on one thread. It had not ended after almost 5 hours in either run when the session's end
+  stopped them, so its result is still open. It needs one run alone, in a session with more
+  than 5 hours left.
   Density rules are not checked, since the block has no metal fill.
 - A time step of `time_ns` closes the scheduled gates for as long as the step (review
   row 21). Its fix is not a metal-only change; the operating rule is in the integration
