@@ -421,10 +421,12 @@ revisions. Its figures equal those of the earlier sign-off runs so_j
 (revision A) and so_j_revb (revision B), which this guide quotes. These items
 are not signed off or not checked:
 
-* The sign-off DRC leaves out the kit's extra rule parts (the maximal rule set
-  and latch-up), as a release run does. They passed on the frozen RTL's layout
-  (run so_pre). On the final layouts they have not yet run to the end (see the
-  README).
+* The sign-off DRC leaves out the kit's extra rule part (the maximal rule set,
+  latch-up included), as a release run does. It passed on the frozen RTL's
+  layout (run so_pre). On the final layouts of both revisions it found no
+  marker when run in 16 overlapping windows by the project's own check
+  (``make deck-tiles``); its flat run on one thread, as sign-off would
+  run it, has not yet ended (see the README).
 * The block has filler cells but no metal fill, so density rules are not
   checked.
 * The setup margin at the slow corner is 6 ps in revision A and 5 ps in

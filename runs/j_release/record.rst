@@ -220,28 +220,117 @@ optimistic for setup, by the 5% derates that it leaves out. The check allows
 Whole DRC deck with its extra parts
 -----------------------------------
 
-``signoff/oru_deck.toml`` ran the kit's whole deck on the release clone's
-final GDS of each revision. It used ``--only drc -j 2``, beside the release
-run, with each run's processes first in line for the out-of-memory killer.
+``signoff/oru_deck.toml`` runs the kit's whole deck on a revision's final
+GDS, with ``--only drc -j 2``. It was run twice on the release clone's GDS of
+each revision (runs deck_a and deck_b).
 
-- deck_a: revision A's GDS, from 23:40 UTC.
-- deck_b: revision B's GDS, from 23:40 UTC.
+First attempt, beside the release run, from 2026-12-23 23:40 UTC:
 
-In both runs the front-end part (41 rules), the back-end part (540 rules) and
-the wells part (9 rules) ended by 00:03 UTC, and their reports hold no
-marker. The extra part is the kit's maximal rule set, run flat on one thread.
-It started at 23:41 UTC in both runs and had not ended at 04:40 UTC, after
-almost 5 hours on one thread each. That was when the session ended, so the
-session's end stopped both runs. Their logs stayed empty while they ran, since
-KLayout holds its output until the end, so their progress can't be read.
+- The front-end part (41 rules), the back-end part (540 rules) and the wells
+  part (9 rules) ended by 00:03 UTC. Their reports hold no marker.
+- The extra part is the kit's maximal rule set, run flat on one thread. It
+  started at 23:41 UTC in both runs. It had not ended at 04:40 UTC, after
+  almost 5 hours, when the session's end stopped both runs.
+- A diagnostic run of the kit's maximal deck, started by hand at 02:11 UTC
+  in deep mode with 4 threads, had not ended either. It used about one core.
 
-To get an answer sooner, the kit's maximal deck was also started by hand at
-02:11 UTC on the same two checked GDS files, in deep mode with 4 threads.
-This was a diagnostic, not sign-off. It too had not ended at 04:40 UTC, and
-it used about one core.
+Second attempt, on 2026-12-24 from 04:58 UTC, with nothing else running but
+the diagnostics below:
 
-So the extra parts have no result on the final layouts. Both revisions need
-one whole run alone, with more than 5 hours left in the session.
+- The wells, front-end and back-end parts ended at 05:09, 05:17 and 05:25
+  UTC. Again their reports hold no marker, in both runs.
+- The extra part started at 05:02 UTC in both runs. KLayout holds its output
+  until the end, so its progress can't be read from its log.
+- At 09:30 UTC neither run had ended. A read of each process's memory for
+  the deck's buffered per-rule lines (a diagnostic, not its report) found
+  216 of the deck's 272 rules done in deck_a, at the latch-up rules, and 86
+  in deck_b, at Metal1; every rule done had 0 errors. The runs go on; their
+  end is recorded here when it comes.
+
+Why the flat run is slow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A third copy of the kit's maximal deck ran unchanged on revision A's checked
+GDS from 05:52 UTC, flat on one thread. A small Ruby file loaded ahead of it
+(``klayout -rm``) wrote the time at which each of the deck's top-level lines
+started. This was a diagnostic only.
+
+- The deck's layer derivations took 29 minutes before the first slow line.
+- One derivation, ``Abut_PWell_Tie_NAct = NAct.ext_interacting(Abut_PWell_Tie)``,
+  then took 2 h 9 min alone (06:21 to 08:30 UTC). A likely cause, not
+  confirmed: the abutted substrate ties merge into strips along the 2.2 mm
+  rows, and the deck's interaction test compares each N+ Activ shape with
+  whole strips.
+- The rule Act.c (``GatPoly.ext_enclosed(Act_Nsram, 0.23.um, metric:
+  projection)``) followed at 08:30 UTC. It had not ended at 09:30 UTC, after an
+  hour, although it took 4 s on the largest piece below.
+
+The same deck ran on pieces clipped from that GDS. Its time for the
+derivation above grows with the square of the piece's width:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Piece (um)
+     - Whole deck
+     - That derivation
+   * - 282 x 405
+     - 3 min 17 s
+     - 13 s
+   * - 564 x 405
+     - 6 min 52 s
+     - 62 s
+   * - 1128 x 405
+     - 16 min 43 s
+     - 253 s
+   * - 282 x 810
+     - 6 min 33 s
+     - 40 s
+
+Rule Act.c took 4 s on the 1128 x 405 um piece.
+
+The extra part in windows
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make deck-tiles`` and ``make revb-deck-tiles`` (commit 92f8edd, in the
+release clone) run the kit's maximal deck, unchanged, flat on one thread, on
+4 x 4 overlapping windows of the GDS that sign-off's DRC reads
+(``build/signoff/oru/drc/checked.gds`` of the release run, and its revision B
+twin; the kit's SRAMs are abstracts there). Each window is its core box with a
+border of 40 um, twice the deck's longest reach (20 um, LU.a). A marker counts
+once, in the window whose core holds its centre; markers that the cut makes
+lie in the border and are counted apart. The check is
+``signoff/check_deck_tiles.py``. It stands in for the flat run of the extra
+part. It is not signoff's check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Windows
+     - Failed
+     - Markers
+     - Markers from the cut
+     - Time (6 windows at a time)
+   * - A
+     - 16
+     - 0
+     - 0
+     - 31,933
+     - 08:20 to 08:43 UTC
+   * - B
+     - 16
+     - 0
+     - 0
+     - 31,933
+     - 08:21 to 08:45 UTC
+
+``make check-faults-deck-tiles`` gave 4 of 4 cases as required: windows cut
+through the logic pass, so the cut's markers are not counted; an added
+P+ Activ island in an NWell with no tie (LU.a) and a Metal1 square of
+0.04 um2 (M1.d) fail, the square counted once although its centre lies on the
+line between two cores; a missing top cell and a missing deck fail. The
+outputs are in ``deck_tiles.txt``.
 
 Commands
 --------
@@ -255,3 +344,7 @@ Commands
    signoff run signoff/oru_deck.toml --only drc -j 2 --out build/signoff/deck_a
    signoff run signoff/oru_deck.toml --only drc -j 2 -D flow=build/revb/flow \
        -D design=eco/revb/design.json --out build/signoff/deck_b
+   git pull                                         # commit 92f8edd
+   make deck-tiles THREADS=6                        # 08:20 to 08:43, exit 0
+   make revb-deck-tiles THREADS=6                   # 08:21 to 08:45, exit 0
+   make check-faults-deck-tiles                     # exit 0, 4 of 4 cases
