@@ -422,11 +422,10 @@ revisions. Its figures equal those of the earlier sign-off runs so_j
 are not signed off or not checked:
 
 * The sign-off DRC leaves out the kit's extra rule part (the maximal rule set,
-  latch-up included), as a release run does. It passed on the frozen RTL's
-  layout (run so_pre). On the final layouts of both revisions it found no
-  marker when run in 16 overlapping windows by the project's own check
-  (``make deck-tiles``); its flat run on one thread, as sign-off would
-  run it, has not yet ended (see the README).
+  latch-up included), as a release run does. It was run apart on the final
+  GDS of both revisions, with the whole deck, and found no marker (runs
+  deck_a and deck_b, about 5 hours each, flat on one thread). The kit's SRAMs
+  are black boxes there, not checked inside.
 * The block has filler cells but no metal fill, so density rules are not
   checked.
 * The setup margin at the slow corner is 6 ps in revision A and 5 ps in

@@ -17,4 +17,5 @@ g_revision_b,1cfba9d+eco,revision B patch,40,final (flow),-2.512,-5.896,0.242 sl
 i_revision_b (second fix),a5de0e6 (trial),revision B patch,40,final (flow),0.006,0,0.243 slow / 0.100 fast,,0 (router),,,credit logic kept beside the counter; 1 antenna net; two skip nets at 9 loads
 i_revision_b (third fix),a5de0e6,revision B patch,40,final (sign-off so_j_revb),0.005,0,0.243 slow / 0.101 fast,,0 (router),,,antenna nets given spare gate inputs; XOR below Metal1 clean
 j_release,31e08ee (layouts built at 4e00b18),817650f,40,release sign-off of both revisions (make signoff),0.006 (A) / 0.005 (B),0,0.243 slow / 0.101 fast,,0,2038639,58258,fresh clone with an empty build folder; SIGNOFF PASS in --release for both revisions
-j_deck_tiles,92f8edd (GDS of release 1.0),817650f,40,"DRC extra part (kit maximal set) in 4 x 4 windows, both revisions",,,,,0 (A and B),,,"own check make deck-tiles; 31,933 markers from the cuts not counted; fault cases 4 of 4; the flat run had not ended at 09:30 UTC"
+j_deck_tiles,92f8edd (GDS of release 1.0),817650f,40,"DRC extra part (kit maximal set) in 4 x 4 windows, both revisions",,,,,0 (A and B),,,"own check make deck-tiles; 31,933 markers from the cuts not counted; fault cases 4 of 4"
+j_deck,31e08ee (GDS of release 1.0),817650f,40,"whole DRC deck with its extra part, flat (signoff oru_deck.toml --only drc), both revisions",,,,,0 (A and B),,,"deck_a 18398 s, deck_b 17641 s; extra part 292 rule lines each, 0 errors; SRAMs black boxes"

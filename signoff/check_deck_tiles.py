@@ -1,12 +1,12 @@
 # ORU: the DRC deck's extra rule part, run in windows
 #
 # The kit's maximal rule set (the DRC deck's extra part, latch-up included)
-# runs flat on one thread in sign-off, and on this die it has not ended within
-# a working session: some of its derived layers take time that grows with the
-# square of the core's size (the abutted-tie layers, across 2.2 mm rows). This
-# check runs the same deck, unchanged, on overlapping windows of the GDS that
-# sign-off's DRC reads (the kit's SRAMs there are abstracts), and stands in
-# for the flat run until that ends.
+# runs flat on one thread in signoff/oru_deck.toml, and on this die it takes
+# about 5 hours: one of its derived layers (the abutted substrate ties) takes
+# time that grows with the square of the rows' length. This check runs the
+# same deck, unchanged, on overlapping windows of the GDS that sign-off's DRC
+# reads (the kit's SRAMs there are abstracts), in about 25 minutes, for use
+# between layouts. It is the project's check; the flat run is the record.
 #
 # The die is cut into NX x NY core boxes. Each is clipped with a border, run
 # flat on one thread, and a marker counts once: in the window whose core box

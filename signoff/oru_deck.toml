@@ -2,7 +2,8 @@
 # set and latch-up), on either revision's final GDS. The sign-off runs of
 # oru.toml and oru_revb.toml leave the extra parts out, as a release run does
 # over 10,000 cells; this configuration is run with --only drc beside other
-# work, since the extra parts run flat on one thread for over two hours.
+# work, since the extra parts run flat on one thread for about five hours
+# (runs deck_a and deck_b of release 1.0).
 #
 #   signoff run signoff/oru_deck.toml --only drc --out build/signoff/deck_a
 #   signoff run signoff/oru_deck.toml --only drc -D flow=build/revb/flow -D design=eco/revb/design.json --out build/signoff/deck_b

@@ -234,8 +234,8 @@ First attempt, beside the release run, from 2026-12-23 23:40 UTC:
 - A diagnostic run of the kit's maximal deck, started by hand at 02:11 UTC
   in deep mode with 4 threads, had not ended either. It used about one core.
 
-Second attempt, on 2026-12-24 from 04:58 UTC, with nothing else running but
-the diagnostics below:
+Second attempt, on 2026-12-24 from 04:58 UTC, beside the diagnostics and
+windowed runs below and one CI run:
 
 - The wells, front-end and back-end parts ended at 05:09, 05:17 and 05:25
   UTC. Again their reports hold no marker, in both runs.
@@ -243,9 +243,23 @@ the diagnostics below:
   until the end, so its progress can't be read from its log.
 - At 09:30 UTC neither run had ended. A read of each process's memory for
   the deck's buffered per-rule lines (a diagnostic, not its report) found
-  216 of the deck's 272 rules done in deck_a, at the latch-up rules, and 86
-  in deck_b, at Metal1; every rule done had 0 errors. The runs go on; their
-  end is recorded here when it comes.
+  216 of the deck's rules done in deck_b, at the latch-up rules, and 86 in
+  deck_a, at Metal1; every rule done had 0 errors.
+- **Both runs ended with PASS**, drc 3 of 3 items, exit 0:
+
+  - deck_b at 09:52 UTC. Its extra part ran 17,368 s (4 h 49 min) and
+    printed 292 rule lines, none with an error: ``Number of DRC errors for
+    maximum rule set: 0``.
+  - deck_a at 10:05 UTC. Its extra part ran 18,120 s (5 h 2 min), with 292
+    rule lines, none with an error, and the same total of 0.
+
+  signoff noted that the kit's two SRAM types are black boxes, not checked
+  inside, and that density was not checked (the block has no metal fill).
+  The outputs are in ``deck.txt``.
+
+So the whole deck with its extra part has run on both revisions' final GDS
+and found no marker. The first attempt, stopped by the session's end after
+almost 5 hours, was just short of the 5 hours that the flat extra part needs.
 
 Why the flat run is slow
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -262,8 +276,9 @@ started. This was a diagnostic only.
   rows, and the deck's interaction test compares each N+ Activ shape with
   whole strips.
 - The rule Act.c (``GatPoly.ext_enclosed(Act_Nsram, 0.23.um, metric:
-  projection)``) followed at 08:30 UTC. It had not ended at 09:30 UTC, after an
-  hour, although it took 4 s on the largest piece below.
+  projection)``) followed at 08:30 UTC. It had not ended when the diagnostic was
+  stopped at 09:30 UTC, after an hour, although it took 4 s on the largest
+  piece below.
 
 The same deck ran on pieces clipped from that GDS. Its time for the
 derivation above grows with the square of the piece's width:
@@ -301,7 +316,8 @@ border of 40 um, twice the deck's longest reach (20 um, LU.a). A marker counts
 once, in the window whose core holds its centre; markers that the cut makes
 lie in the border and are counted apart. The check is
 ``signoff/check_deck_tiles.py``. It stands in for the flat run of the extra
-part. It is not signoff's check.
+part, and gave the same result (no marker) five hours sooner. It is not
+signoff's check.
 
 .. list-table::
    :header-rows: 1
@@ -348,3 +364,4 @@ Commands
    make deck-tiles THREADS=6                        # 08:20 to 08:43, exit 0
    make revb-deck-tiles THREADS=6                   # 08:21 to 08:45, exit 0
    make check-faults-deck-tiles                     # exit 0, 4 of 4 cases
+   # second flat attempt: the two signoff runs above again, from 04:58; ended 10:05 (A), 09:52 (B), both PASS

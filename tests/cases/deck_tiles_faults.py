@@ -1,4 +1,4 @@
-# Fault cases of the windowed run of the DRC deck's extra part
+# Fault cases of the windowed run of the DRC deck's extra part (check_deck_tiles.py)
 #
 # Each case runs signoff/check_deck_tiles.py on a few small windows of the
 # given GDS (the one that sign-off's DRC reads) and states what it must give:

@@ -27,7 +27,7 @@ The release's figures equal those of the earlier runs `so_j` (revision A, commit
 `runs/f_useful_skew` (RTL of commit 817650f). Revision B is recorded in `runs/i_revision_b`.
 
 A release run's DRC leaves out the kit's extra rule parts for a design of over 10,000 cells;
-their own runs are described under Open.
+their own runs on release 1.0's GDS passed on both revisions (see Closed).
 
 | Target | Specification | Revision A (release 1.0, as so_j) | Revision B (release 1.0, as so_j_revb) |
 |---|---|---|---|
@@ -47,7 +47,7 @@ their own runs are described under Open.
 | Global route overflow | 0 | 0 (e_free_expected) | incremental, 0 router violations |
 | Detailed route | no violation | 0; sign-off routing passes | 0; sign-off routing passes |
 | Antenna | no violation | passes | passes |
-| DRC | no violation | the main deck passes; extra part in 16 windows: 0 markers (`make deck-tiles`, own check; the flat run: see Open) | the main deck passes; extra part in 16 windows: 0 markers (`make revb-deck-tiles`) |
+| DRC | no violation | the main deck passes; the whole deck with its extra part passes (run deck_a, 0 markers) | the main deck passes; the whole deck with its extra part passes (run deck_b, 0 markers) |
 | IR drop | at most 3% | 0.27% | 0.27% |
 | LVS, grid, macros, power, equivalence, gate-level simulation, crossings, structure, clocks | pass | pass | pass |
 | Metal-only change | cells, clock tree, scan order, pins and layers below Metal1 unchanged | | frozen passes (7 items); XOR of 11 layers below Metal1 clean (`make check-xor`) |
@@ -62,8 +62,12 @@ commit 31e08ee); the specification, interface and review table; the Murphi model
 with its own stages, whose final timing equals sign-off's; revision B's metal-only fix,
 its GDS, the XOR and its sign-off; the hand-off views of both revisions (`make views`,
 `make revb-views`, read back by `make check-views`); the project's floorplan, scan-shift
-and reset checks with their fault cases; the DRC deck's extra part in windows on both
-revisions' release GDS (`make deck-tiles`, 0 markers, commit 92f8edd).
+and reset checks with their fault cases; the whole DRC deck with its extra part (the kit's
+maximal rule set, latch-up included) on both revisions' release GDS: `signoff run
+signoff/oru_deck.toml --only drc` passed with no marker (runs deck_a and deck_b, 5 h 2 min and
+4 h 49 min flat on one thread, 2026-12-24, layouts of 31e08ee; the kit's SRAMs are black boxes
+there, as in every sign-off DRC), and the project's windowed
+run of the extra part (`make deck-tiles`, commit 92f8edd) found none either.
 
 Open:
 - Setup after placement misses the trial bound of -0.40 ns (5% of the period) by
@@ -71,22 +75,7 @@ Open:
   timing.
 - The setup margin at the slow corner is 6 ps in revision A and 5 ps in revision B, held
   by two useful-skew clock buffers.
-- The DRC deck's extra part (the kit's maximal rule set, latch-up included) is left out of
-  the release runs, as signoff does for a design of over 10,000 cells. It passed on the
-  frozen RTL's layout (run so_pre). On release 1.0's final GDS of both revisions
-  (`signoff/oru_deck.toml`, runs deck_a and deck_b in `runs/j_release`), the front-end,
-  back-end and well parts found no marker, twice. The extra part, run flat on one thread,
-  had not ended after almost 5 hours in a first attempt, and a second, started alone at
-  05:02 UTC on 2026-12-24, was still running at 09:30 UTC with no error in the rules done
-  so far; its result is open until it ends.
-  A diagnostic copy of the deck showed why: one derivation of the abutted-tie layers took
-  2 h 9 min alone, and on clipped pieces its time grows with the square of the width.
-  In its place, `make deck-tiles` and `make revb-deck-tiles` (own check,
-  `signoff/check_deck_tiles.py`, commit 92f8edd) run the same deck unchanged on 4 x 4
-  windows of sign-off's DRC input with a 40 um border, each marker counted in one window:
-  **0 markers on both revisions** (16 windows each, 23 minutes at 6 windows at a time;
-  fault cases 4 of 4). This is the project's check, not signoff's.
-  Density rules are not checked, since the block has no metal fill.
+- The DRC deck's metal density rules are not checked: the block has no metal fill.
 - A time step of `time_ns` closes the scheduled gates for as long as the step (review
   row 21). Its fix is not a metal-only change; the operating rule is in the integration
   notes.
@@ -127,7 +116,8 @@ OpenROAD-flow-scripts, Yosys, Verilator, Icarus Verilog, KLayout, Tcl and the IH
 | `make signoff` | From a clean checkout: revision A to GDS, revision B's fix, `signoff run --release` on both configurations with the project's floorplan, scan-shift, reset and XOR checks, then both revisions' views and their read-back |
 | `make revb` | Revision B: patched sources, their synthesis, the metal-only fix and its GDS |
 | `make check-xor` | The XOR of the layers below Metal1 between the two revisions' GDS |
-| `make deck-tiles`, `make revb-deck-tiles` | The DRC deck's extra part (the kit's maximal rule set) in 4 x 4 overlapping windows of the GDS that sign-off's DRC read; after `make signoff` |
+| `signoff run signoff/oru_deck.toml --only drc` | The whole DRC deck with its extra part, flat (about 5 hours); `-D flow=build/revb/flow -D design=eco/revb/design.json` for revision B |
+| `make deck-tiles`, `make revb-deck-tiles` | The DRC deck's extra part (the kit's maximal rule set) in 4 x 4 overlapping windows of the GDS that sign-off's DRC read, in about 25 minutes; after `make signoff` |
 | `make size` | The cell count of each unit, from a hierarchical synthesis |
 | `make revb-bench-direct` | The bench on the patched revision B copy |
 | `make bench` | The bench as sign-off runs it |
