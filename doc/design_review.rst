@@ -7,8 +7,9 @@ by working concrete cases through it and recomputing its budgets. A second
 review of the plan added three cases. The first synthesis then showed the design
 far over its cell budget, and the architecture was changed. That change was
 reviewed in the same way, against the requirements, the plan and the change
-alone. Each fault below was shown with a failing case, and the specification now
-carries its fix. Bench runs are named as in the specification, section
+alone. Release 1.1 adds the list search of the gate calendar, and that change was
+reviewed in the same way. Each fault below was shown with a failing case, and
+the specification now carries its fix. Bench runs are named as in the specification, section
 Verification.
 
 First review
@@ -305,12 +306,114 @@ Found during implementation
        ports stay closed for about 2 s. A step back of X ns closes them for
        up to X/8 + 2 cycles.
      - Serious
-     - Open. The schedule stays safe (windows are only ever shorter), but a
-       large step stops scheduled traffic for as long as the step. The fix
-       is to find the current entry directly after a step of more than one
-       list cycle, by a shared sequential division of the time since the
-       base by the cycle time (about 64 cycles a port). Until then the
-       integration notes ask that large corrections be applied by frequency
-       adjustment, or with the gates of every port open.
-     - Measured on the calendar alone (a 1 us step closed the ports for 252
-       cycles). Bench case to be added with the fix.
+     - Closed in release 1.1. A large step sets the walkers' time to
+       ``time_ns`` at once, and a shared search places each list at
+       ``(T - base) mod cycle time`` (specification, section Time steps).
+       All eight ports reopen within 6,500 cycles of the step, or 12,800 in the
+       worst case of pending changes.
+     - Run steps (steps of 1 s, 1 us, one cycle time and back, all eight
+       ports at once). On release 1.0's RTL it fails.
+   * - 22
+     - A port's admin list has a cycle time of 1,000 ns and ``ADMIN_BASE``
+       is 0. The request is taken when ``time_ns`` is 10^15 + 437. Release
+       1.0 starts entry 0 at the check, so this switch runs the list 441 ns
+       out of step with a switch that took the same request one cycle later.
+       IEEE Std 802.1Q (SetConfigChangeTime()) starts it at
+       ``ADMIN_BASE + N x cycle time``, and the specification did not list the
+       difference.
+     - Serious
+     - Closed in release 1.1. A base that has passed at the check gives the
+       change time ``ADMIN_BASE + N x cycle time``, the first such time at
+       least 4,096 ns after the search starts to compute it (specification,
+       section Config change). The port is closed for at most 362 cycles
+       meanwhile.
+     - Run base (base 0 and a base some cycles and a fraction old, with
+       ``time_ns`` near 1.8 x 10^18). On release 1.0's RTL it fails.
+
+Time-step search review
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 23
+     - Port 1 has two entries of 5,000 ns with base 0. Entry 0 opens only
+       class 7 and entry 1 closes every class. After a large step, port 1's
+       search takes its time with the offset at 1,008 ns. During the division
+       ``time_ns`` steps back by 5,000 ns. If the running job goes on, it hands
+       over entry 0 where the aligned schedule is in entry 1, and class 7
+       opens about 3,300 ns early.
+     - Serious
+     - A large step drops the running job of any kind, marks every port with
+       a list or a pending change as lost again and starts the search again
+       from port 0. The walk's position follows the walkers' time.
+     - Run steps (a second large step during a search)
+   * - 24
+     - Port 0 has a change pending with a fixed change time ``CT``. A large
+       step puts the walkers' time 400 ns before ``CT``. The search places the
+       port in the old list 90 cycles later, after ``CT``, and class 7, open in
+       the old list, stays open while the aligned schedule (the admin list from
+       ``CT``) has it closed. The same happens to a request whose check falls
+       inside its own port's search.
+     - Serious
+     - A port stays closed until its change time has been placed again. A
+       check that finds a fixed change time passed has a second search place
+       the port in the admin list. A request taken while its port is searched
+       is checked once the search is done.
+     - Runs steps and base (a step to just before a fixed change time, a
+       request during its port's search)
+   * - 25
+     - A base in the past with an admin cycle time of 1,024 ns. With a margin
+       of 512 ns from the end of the sum pass, the computed change time passes
+       before the walker is placed again in the old list and the change time
+       is placed, for every admin cycle time up to 1,856 ns. The port stays
+       closed far beyond the stated bound.
+     - Serious
+     - The margin is 4,096 ns from the walkers' time at the start of the job,
+       and the walker goes on in the old list during the job, so no second
+       search is needed. Placing takes at most 362 cycles under load.
+     - Run base (past bases at short and long cycle times)
+   * - 26
+     - Eight ports with 64 entries of 128 ns and offsets at the last ns of
+       their cycles. The offset moves almost nine entries during the start,
+       sum pass and division, but the walk pass counted only 5. Each job takes
+       228 cycles and the unloaded bound of 1,800 cycles is missed. The bound
+       also assumed that placed walkers do not read, which they always do.
+     - Moderate
+     - The walk pass counts the entries that pass from the start of the job.
+       The specification gives only the bounds under load and states that the
+       walk wraps at ``LAST``. The bench measures the unloaded case.
+     - Run steps (all eight ports, 64-entry lists)
+   * - 27
+     - All eight ports have lists, port 7 requests a change with base 0, and a
+       1 s step comes before its check. The search then needs eight placements
+       and a change-time job, 6,668 cycles by the plan's own figures, more than
+       the stated 6,600.
+     - Moderate
+     - The bounds list the cases: one placement per port (6,500 cycles), a
+       change-time job as well (9,300) and a second placement (12,800).
+     - Runs steps and base (a step shortly after a request with a base in the
+       past)
+   * - 28
+     - ``time_ns`` increments by 138 ns in one cycle. The specification made
+       this a small step and the interface a large one, so a bench written
+       from either fails against the other.
+     - Minor
+     - Small and large steps are defined once, by the lag that the block
+       measures, with the sizes that are always small and always large and a
+       band between them that can go either way.
+     - Run steps (small steps both ways)
+   * - 29
+     - The integration notes still ask for corrections by rate only, because
+       a 1 s step closed the ports for 2 s, and did not say which revision
+       carries the search.
+     - Minor
+     - The notes describe the search and its bounds. Both revisions of release
+       1.1 carry it.
+     - Integration notes, section Time steps

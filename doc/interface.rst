@@ -446,11 +446,25 @@ cycle in operation. Gate decisions are defined at the release edge, with the
 time at that edge, and are exact under this condition. A step reaches the
 decisions after the block's compensation delay, given in the specification,
 section Derived sizes and margins. An increment of more than 12 ns in one
-cycle, or a decrease, closes the gates of every port that has a list or a
-pending change until the block has caught up. This takes at most
-``X / 4 + 2`` cycles after a step of ``X`` ns forward beyond the normal 8, and
-``X / 8 + 2`` cycles after a step of ``X`` ns back (specification, section
-Windows shorter than exact).
+cycle, or a decrease, is a time step. It closes the gates of every port that
+has a list or a pending change for a bounded time, and each list then stands
+where its base and cycle time put it at the new time:
+
+* After a small step, of less than 120 ns forward beyond the normal 8 or less
+  than 136 ns back, the block catches up in at most ``X / 4 + 2`` cycles after a
+  step of ``X`` ns forward, and ``X / 8 + 2`` cycles after a step of ``X`` ns
+  back. A step of 1 us or more is always large, and a step between these sizes
+  can be handled either way.
+* After a large step, of any size in either direction, the block searches each
+  list for the entry at the new time. With all eight ports stepping at once the
+  last port opens at most 6,500 cycles after the last step, and at most 12,800
+  cycles in the worst case of pending changes.
+* A pending change whose change time a step forward passes takes effect at the
+  step, with its list at the offset it would have reached. A step back leaves a
+  list that has taken effect in place.
+
+The specification gives the details in its sections Time steps and Windows
+shorter than exact.
 
 BIST control
 ------------
@@ -762,7 +776,12 @@ clear only stores the stream number.
 
 When ``GATE_CTRL[p]`` is written with ``CONFIG_CHANGE`` set, the change uses the
 ``ADMIN_LAST`` value written in the same access. A change whose base has already
-passed takes effect within 32 ``core_clk`` cycles after the write's response.
+passed takes effect at ``ADMIN_BASE`` plus a whole number of the admin list's
+cycle times, the first such time at least 4,096 ns after the block starts to
+compute it, which it does within 2,896 ``core_clk`` cycles of the request.
+``CONFIG_CHANGE`` reads 1 until the change takes effect, and the port's classes
+are closed from the check until the change time is placed (specification,
+sections Config change and Windows shorter than exact).
 After a change the port's admin list window shows the list that was operational
 before.
 
@@ -815,8 +834,18 @@ is as follows.
      - ERROR, and nothing is written.
    * - A ``CONFIG_CHANGE`` request and releases on its port
      - Every class of the port is closed for 6 cycles after the core domain
-       takes the request, and longer if the base is less than 13 cycles ahead
-       (specification, section Windows shorter than exact).
+       takes the request, longer if the base is less than 13 cycles ahead, and
+       until the change time has been computed and placed if the base has
+       passed (specification, section Windows shorter than exact).
+   * - A time step and a ``CONFIG_CHANGE`` request on one port
+     - A step that comes before the block has fixed the change time is handled
+       as though the request came after it. A step that comes later keeps the
+       change time as an absolute time, and makes the change take effect at
+       once if it passes it.
+   * - A time step and host accesses to the lists
+     - Both complete. The search that follows the step reads the lists between
+       walker reads and ahead of the host, and a host access still takes the
+       next slot after waiting 8 cycles.
    * - A write to ``GATE_CTRL[p]``, ``ADMIN_BASE_LO[p]`` or ``ADMIN_BASE_HI[p]``
        while port ``p``'s change is pending
      - Ignored with OKAY. The pending change keeps the values it was requested

@@ -485,8 +485,17 @@ Each port has an operational list and an admin list of up to 64 entries. A
 per-port bit ``OPER_SEL`` says which calendar SRAM holds the operational list
 (0 for ``u_cal_a``, 1 for ``u_cal_b``). The other SRAM holds the port's admin
 list. Entry ``i`` lasts ``max(interval, 128)`` ns from its start. After entry
-``LAST`` the list starts again at entry 0. The cycle time is the sum of the
-intervals. There is no separate cycle time, extension or truncation.
+``LAST`` the list starts again at entry 0. The cycle time is the sum of these
+entry lengths, so it lies between 128 ns and 64 x (2^24 - 1) ns. There is no
+cycle time register, extension or truncation, and the block reads the cycle time
+from the list whenever it needs it.
+
+Each operational list has a base, the time at which its entry 0 started when the
+list became operational. At any time ``T`` the list stands at the offset
+``(T - base) mod cycle time`` into its cycle, taken as a number from 0 to the
+cycle time less 1, also for ``T`` before the base. The entry that holds this
+offset is the current entry. This is the aligned schedule, and every rule below
+is stated against it.
 
 After reset no port has an operational list (``OPER_VALID = 0``). All classes are
 then open with an unlimited window.
@@ -500,8 +509,20 @@ that decision, ``T``, is the value of ``time_ns`` at the same edge. The block
 samples ``time_ns`` earlier and adds its pipeline delay (cycles times 8 ns). The
 result is exact while ``time_ns`` advances by 8 ns a cycle, as it does on the
 GMII byte clock. The number of cycles is given under Derived sizes and margins.
-An increment of more than 12 ns in one cycle, or a decrease, is a time step,
-which closes gates for a while (see Windows shorter than exact).
+An increment of more than 12 ns in one cycle, or a decrease, is a time step.
+
+The walkers keep their own time, which runs 48 ns ahead of the sampled
+``time_ns`` (see Window compensation). It advances by at most 12 ns a cycle and
+does not go back, except that a large step sets it to the new time at once. The
+block measures the lag between the two in each cycle in which its base
+subtractor is free. A step after which the lag is measured at under 128 ns
+either way is a small step, and the walkers' time then catches up or waits. A
+step after which it is measured at 128 ns or more is a large step. A step of
+less than 120 ns forward beyond the normal 8, or of less than 136 ns back, is
+always small. A step of 120 ns or more forward, or of 136 ns or more back, is
+large if the lag is measured in the next cycle, and a forward step seen later
+has shrunk by 4 ns for each cycle of delay, so a step near these sizes can be
+handled either way. Every step of 1 us or more is large. See Time steps.
 
 An entry is current at ``T`` when its start is at or before ``T`` and its end is
 after ``T``.
@@ -532,7 +553,7 @@ in bytes and saturate at 4095.
      - ``floor((remaining + lookahead) / 8)``, where ``lookahead`` is the
        interval of the lookahead entry
    * - base window
-     - ``floor((ADMIN_BASE - T) / 8)`` while a change is pending, 4095
+     - ``floor((change time - T) / 8)`` while a change is pending, 4095
        otherwise
    * - selection
      - For each class, which of the three windows it uses, or unlimited
@@ -543,14 +564,14 @@ takes its window from the first of these rules that applies:
 1. Unlimited, if no change is pending, and the port has no operational list or
    class ``c`` is open in every entry of its operational list.
 2. The base window, if a change is pending, class ``c`` is open in every entry
-   of the operational list, and the current entry ends before ``ADMIN_BASE``.
+   of the operational list, and the current entry ends before the change time.
 3. The long window, if class ``c`` is also open in the lookahead entry.
 4. The short window.
 
 The block knows that a class is open in every entry of a list after one whole
-pass of the list since it became operational, or from the scan of the list
-while it waited as an admin list (see Config change). Until then, rules 3 and 4
-apply.
+pass of the list since it became operational, from the scan of the list while
+it waited as an admin list (see Config change), or from the search after a time
+step (see Time steps). Until then, rules 3 and 4 apply.
 
 The block looks one entry ahead and no further. A class that carries frames of
 ``L`` bytes and is not open in every entry therefore needs two consecutive open
@@ -588,31 +609,49 @@ Config change
 
 You change a port's list by writing its admin list, ``ADMIN_LAST`` and
 ``ADMIN_BASE`` (64-bit, in ns of ``time_ns``), and then writing
-``CONFIG_CHANGE = 1``. The change is pending until ``T >= ADMIN_BASE``. If
-``ADMIN_BASE`` has already passed, the change takes effect 13 cycles after the
-core domain takes the request.
-At the change the admin list becomes operational, with entry 0 starting at
-``ADMIN_BASE``. If the base had already passed when the walker checked it, 4
-cycles after the core domain took the request, entry 0 starts at that check.
-``OPER_SEL`` flips, ``OPER_LAST`` takes ``ADMIN_LAST``, and ``OPER_VALID``
-becomes 1. The SRAM of the old operational list becomes the admin side, and the
-port's ``ADMIN_LIST`` addresses then show the list that was operational before.
+``CONFIG_CHANGE = 1``. The change is pending until its change time. At the
+change time the admin list becomes operational, with entry 0 starting at the
+change time, which becomes the list's base. ``OPER_SEL`` flips, ``OPER_LAST``
+takes ``ADMIN_LAST``, and ``OPER_VALID`` becomes 1. The SRAM of the old
+operational list becomes the admin side, and the port's ``ADMIN_LIST`` addresses
+then show the list that was operational before.
+
+The walker checks ``ADMIN_BASE`` against the walkers' time 4 cycles after the
+core domain takes the request, or, if a search is placing the port at that
+time, once the search is done. If the base is at or after the walkers' time, the
+change time is ``ADMIN_BASE``. If it lies before, the base has passed, and the
+change time is ``ADMIN_BASE + N x cycle time`` of the admin list, for the
+smallest ``N`` that puts it at least 4,096 ns after the walkers' time at which
+the search starts to compute it. This follows the SetConfigChangeTime()
+procedure of IEEE Std 802.1Q (Enhancements for scheduled traffic, List Config
+state machine), so that every switch starts the list in step with the others.
+It differs from the standard in one point: the standard takes the first such
+time not before the current time, and the block needs time to read the cycle
+time and to place the change time, so a time that falls within 4,096 ns of the
+start of that work is passed over for the next one. A base of 0, or one some
+cycles old, is the usual way to start a list in step. Bases must lie within
+2^63 ns of ``time_ns``.
+
+While the search computes the change time, the walker goes on in the old list
+and the port's classes are closed. The lookahead entries are then dropped and
+the change time is placed as at a request.
 
 While a change is pending, the current and lookahead entries follow the
 schedule that will actually run. That is the old list (or, without one, a single
-open entry without end) up to ``ADMIN_BASE``, and the admin list from its
+open entry without end) up to the change time, and the admin list from its
 entry 0 on:
 
-* the current entry ends at the earlier of its own end and ``ADMIN_BASE``,
-* if it ends before ``ADMIN_BASE``, the lookahead entry is the old list's next
-  entry, cut at ``ADMIN_BASE``,
-* if it ends at ``ADMIN_BASE``, the lookahead entry is the admin list's entry 0.
+* the current entry ends at the earlier of its own end and the change time,
+* if it ends before the change time, the lookahead entry is the old list's next
+  entry, cut at the change time,
+* if it ends at the change time, the lookahead entry is the admin list's entry
+  0.
 
 A class that is open in every entry of the old list uses the base window
-(rule 2) and stays open up to the change. Its window does not reach past
-``ADMIN_BASE`` into the admin list's entry 0. Because the window saturates at
-4095 anyway, this makes it shorter than the true one only in the last 4095 byte
-times before the change. Once the current entry ends at ``ADMIN_BASE``, rules 3
+(rule 2) and stays open up to the change. Its window does not reach past the
+change time into the admin list's entry 0. Because the window saturates at 4095
+anyway, this makes it shorter than the true one only in the last 4095 byte
+times before the change. Once the current entry ends at the change time, rules 3
 and 4 apply, with the admin list's entry 0 as the lookahead entry.
 
 While a change is pending, the port's walker also scans the admin list. It reads
@@ -637,12 +676,75 @@ at each entry change, even when the entries of all eight ports end together.
 Only the current and the lookahead entry set the windows. Around a config change
 a walker also reads the admin list's entry 0, which lies in the other SRAM.
 
-The walkers and the host share one calendar access a cycle, over both SRAMs.
-Walker reads win over host accesses, and a host access that has waited 8 cycles
-takes the next slot. The scan of a pending admin list uses only free
+The walkers, the list search and the host share one calendar access a cycle,
+over both SRAMs. Walker reads go first, then the check that places a change
+time, then the search's reads, then the host. A host access that has waited 8
+cycles takes the next slot. The scan of a pending admin list uses only free
 cycles, so it delays no walker read and leaves the bound of 8 cycles on a host
-access as it is. In BIST mode the walkers are stopped and host accesses to the
-lists end in ERROR.
+access as it is. In BIST mode the walkers and the search are stopped and host
+accesses to the lists end in ERROR.
+
+Time steps
+----------
+
+After a small step the walkers' time catches up by at most 4 ns a cycle faster
+than ``time_ns``, or waits for ``time_ns`` to come back, and every port that has
+a list or a pending change is closed meanwhile (see Windows shorter than exact).
+
+After a large step each such port's walker is lost. Its classes are closed, and
+a shared search places it again, one port at a time, from port 0 up. A port's
+placement comes before the computation of its change time, and both before the
+next port's. For each port the search
+
+1. decides which list holds the time: the admin list if a change is pending and
+   its change time, once fixed, is at or before the walkers' time, else the
+   operational list, else none,
+2. reads the list once and adds up its entry lengths, which gives the cycle
+   time and the classes open in every entry,
+3. divides the time since the list's base by the cycle time, which gives the
+   offset into the cycle,
+4. reads the list again from entry 0, and on from entry 0 again after
+   ``LAST``, until it reaches the entry that holds the offset, which moves on
+   with the walkers' time while the search runs, and
+5. hands that entry and its end to the walker as the lookahead entry, behind an
+   entry that has already ended, so that the walker moves to it in the next
+   cycle and reads the entries after it as usual.
+
+When the search places a port in its admin list, the change takes effect there:
+the list becomes operational with the change time as its base, exactly as if
+time had reached the change time in steps. A pending change whose change time
+is still ahead stays pending, and its change time is placed again after the
+search, as at a request. If the change time has passed by then, because the
+search itself took that long, the port stays closed and a second search places
+it in the admin list. A port without a list whose change time is still ahead is
+not searched, and stays closed until the search comes to it and its change time
+has been placed again. A port with neither a list nor a pending change is not
+affected by a step.
+
+A large step during a search drops the running job, whatever its kind, marks
+every port that has a list or a pending change as lost again, and starts the
+search again from port 0. The bounds count from the last step. ``OPER_ENTRY``
+shows the entry before the step until the port is placed.
+
+A change time counts as fixed from the check that found it ahead, or from the
+search that computed it for a base in the past. A step that comes before that is
+handled as though the request had come after the step, so the change time is
+then worked out from the new time. A step back does not undo a change that has
+taken effect: the list stays operational and stands at its offset from its base.
+A change time that a step back moves further away stays the same absolute
+time.
+
+The search also computes the change time of a base that has passed. It reads
+the admin list's cycle time as in step 2, divides the time from ``ADMIN_BASE``
+to 4,096 ns ahead of the walkers' time by it, and rounds up to the next cycle
+start.
+
+The walkers' time after a large step equals ``time_ns`` plus the pipeline
+compensation, so the search's result is exact. No gate opens before its
+aligned schedule opens it, and no window is longer than the aligned
+schedule's. The release edges in the six cycles after the first stepped sample
+are still decided on samples from before the step (see Window compensation),
+and follow the schedule of the old time.
 
 Windows shorter than exact
 --------------------------
@@ -661,27 +763,42 @@ under Window compensation.
      - What the calendar does
    * - Change request
      - From the cycle in which the core domain takes the request, every class
-       of the port is closed for 6 cycles while the walker places
-       ``ADMIN_BASE`` in its schedule. The lookahead entry is dropped and read
-       again, so for 6 more cycles the classes use the short window. Each of
-       these waits can grow by up to 8 cycles while other walkers and a host
-       access that has waited 8 cycles take the calendar access.
+       of the port is closed for 6 cycles while the walker places the change
+       time in its schedule. The lookahead entry is dropped and read again, so
+       for 6 more cycles the classes use the short window. Each of these waits
+       can grow by up to 8 cycles while other walkers and a host access that
+       has waited 8 cycles take the calendar access.
    * - Change taking effect early
-     - If ``ADMIN_BASE`` lies less than 13 cycles after the request, or has
-       passed, the port's classes stay closed until the admin list's entry 0
-       has been read, 13 cycles after the request. The entry keeps its start
-       (see Config change), so the closed cycles are lost from it.
-   * - Time step
-     - The walkers follow ``time_ns`` through an internal time that advances at
-       most 12 ns a cycle and never goes back. From the first decision made on a
-       stepped sample, every class of each port that has an operational list or
-       a pending change is closed until that time has caught up. This takes at
-       most ``X / 4 + 2`` cycles after a step of ``X`` ns forward (beyond the
-       normal 8), while the walkers step through the entries in between, and at
-       most ``X / 8 + 2`` cycles after a step of ``X`` ns back, until
-       ``time_ns`` has returned to where it was. A step of 1 µs forward closes
-       the gates for 252 cycles. The lists stay aligned with ``time_ns``, and a
-       port without a list and without a pending change is not affected.
+     - If ``ADMIN_BASE`` lies less than 13 cycles after the request, the port's
+       classes stay closed until the admin list's entry 0 has been read, 13
+       cycles after the request. The entry keeps its start, so the closed
+       cycles are lost from it.
+   * - Base in the past
+     - From the check, 4 cycles after the request, every class of the port is
+       closed while the search computes the change time and the change time is
+       placed. This takes at most 141 + 14 = 155 cycles for one port without
+       load and 340 + 22 = 362 cycles under it (see Search time), and at most
+       8 x 362 = 2,896 cycles when all eight ports make such a request at once,
+       since the search handles one job at a time.
+   * - Small step
+     - From the first decision made on a stepped sample, every class of each
+       port that has a list or a pending change is closed until the walkers'
+       time has caught up. This takes at most ``X / 4 + 2`` cycles after a
+       step of ``X`` ns forward (beyond the normal 8), and at most
+       ``X / 8 + 2`` cycles after a step of ``X`` ns back.
+   * - Large step
+     - From the first decision made on a stepped sample, every class of each
+       port that has a list or a pending change is closed until the search has
+       placed its walker, and while a pending change's time is placed again or
+       computed. Its classes then use the short window until the walker has
+       read the entry after the current one, 6 cycles later, more while other
+       reads take the calendar access. With all eight ports stepping at once,
+       the last port opens at most 6,500 cycles (52 us) after the last step if
+       each port needs one placement, 9,300 cycles if every port also needs its
+       change time computed, and 12,800 cycles (102.4 us) if every port's fixed
+       change time passes during its own search, so that each needs a second
+       placement (see Search time). The time does not depend on the size of
+       the step.
 
 
 Matcher and releases
@@ -1181,6 +1298,61 @@ all fell on one SRAM. In steady state each SRAM carries at most 8 walker reads
 in any 16 cycles. A host access therefore waits for a free slot for at most 8 cycles,
 after which it takes the next slot anyway.
 
+Search time
+-----------
+
+The search handles one job at a time. Its steps for a list of 64 entries take
+the cycles below when it has every calendar access to itself. A read's word
+reaches the search 4 cycles after its slot. The walk pass reads one entry more
+for each 128 ns that the offset moves on from the start of the job, which over
+a job of 228 cycles is 15 entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - Start: pick the port, take the time and the base, subtract, decide (2
+       more for a port whose change time is compared first)
+     - 6
+   * - Sum pass: 64 reads and the last word
+     - 69
+   * - Division of the 64-bit time since the base, one bit a cycle, and the
+       correction of a negative time
+     - 65
+   * - Walk pass: up to 64 + 15 reads and the last word
+     - 84
+   * - Hand-off to the walker and its move to the entry
+     - 2
+   * - One placement
+     - 226
+
+A change-time job takes the start, the sum pass, the division and one cycle to
+store the result, 141 cycles.
+
+Under load the search gets fewer slots. In any 16 cycles the walkers of placed
+ports read at most 9 entries (one entry each, and the lookahead and next entry
+of a port just placed), a host access that has waited takes at most 2 slots, and
+a check that places a change time 1. At least 4 of every 16 slots are left for
+the search, so each read takes at most 4 cycles. A placement of ``T`` cycles
+makes 128 reads plus one for each 16 cycles of the job, so
+``T = 81 + 4 x (128 + T / 16)``, which gives ``T`` at most 791 cycles. A
+change-time job makes 64 reads, at most 340 cycles. The slot argument holds
+over a whole job. Within one 16-cycle window more walkers can read together,
+which costs the search a few slots at most.
+
+After a large step each port needs one placement and 14 cycles to place its
+change time again, at most 8 x (791 + 14) = 6,440 cycles under load. A port
+whose change time was not yet fixed also needs a change-time job and its
+placement, 340 + 22 cycles, which makes 8 x (791 + 340 + 22) = 9,224 cycles.
+A port whose fixed change time passes during its own placement needs a second
+placement, which makes at most 8 x (2 x 791 + 14) = 12,768 cycles. These
+figures are the bounds of 6,500, 9,300 and 12,800 cycles given under Windows
+shorter than exact. Without load a placement takes about 226 cycles, but the
+walkers of placed ports always read, and the bench measures the unloaded case
+for all eight ports.
+
 Backlog count range
 -------------------
 
@@ -1482,6 +1654,19 @@ testbench compares the design against it in the runs below.
        current entry cut at the base, eight ports at the shortest interval
        changing together under host accesses, eight lists changing entry
        together, entry numbers of lists of 34 to 41 entries
+   * - steps
+     - Large steps forward of 1 s, of 1 us, of just over one cycle time and of
+       an exact number of cycle times, steps back of less than one entry and of
+       several cycles, small steps both ways, all eight ports stepping in one
+       cycle, a step while a change is pending, before its change time and
+       across it, a step back past a pending change, a step during
+       back-to-back host accesses to the lists, a step in the first cycle after
+       a core reset ends
+   * - base
+     - A change whose base is 0 and one whose base lies some cycles and a
+       fraction in the past, with ``time_ns`` near today's TAI value, on ports
+       with and without an operational list, at the largest and the smallest
+       cycle time, a step while the change time is being computed
    * - credits
      - Credits from 0, pulses meeting releases and overflow at 63 on every
        port, pulses around a core reset, two ports sharing a bank, the release peak and the successor
