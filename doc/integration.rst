@@ -283,20 +283,37 @@ Time steps
 ``time_ns`` must advance by 8 each ``core_clk`` cycle, because the gate
 decisions take one cycle as 8 ns. The walkers follow an increment of up to
 12 ns a cycle without closing a gate. A larger increment, or any decrease, is
-a time step. After a forward step of X ns every port with a gate list or a
-pending change keeps all its classes closed for up to X/4 + 2 cycles while the
-walkers catch up at 4 ns a cycle. After a step back of X ns they stay closed
-for up to X/8 + 2 cycles. A forward step of 1 s therefore stops scheduled
-traffic for about 2 s. The gates never open early, so no frame overruns its
-window.
+a time step. Each list then stands where its base and cycle time put it at the
+new time, as on a switch that did not step, and no gate opens before that
+schedule opens it.
 
-The fix, which finds the current entry directly after a long step, needs new
-logic. It cannot go into the metal-only revision B, so the fault stays open
-(Crochet-ORU design review, row 21). Until it is fixed, apply every correction
-of ``time_ns`` as a rate adjustment of a few nanoseconds a cycle, within the 0
-to 12 ns a cycle that the walkers follow. Make a step only while no port has a
-gate list or a pending change, which after a core reset is the case until the
-first ``CONFIG_CHANGE``.
+A small step, of less than 120 ns forward beyond the normal 8 or less than
+136 ns back, is absorbed by the walkers: every port with a gate list or a
+pending change keeps its classes closed for up to X/4 + 2 cycles after a step
+of X ns forward and X/8 + 2 cycles after a step of X ns back. A step of 1 us
+or more, in either direction, is a large step. The block then searches each
+port's list for the entry at the new time, one port after the other, and all
+eight ports reopen within 6,500 cycles (52 us) of the step. Pending changes
+can raise this to 12,800 cycles (specification, sections Time steps and
+Windows shorter than exact). The time does not depend on the size of the step,
+so a time-sync block may step ``time_ns`` whenever it must, and small
+corrections are still best made as a rate adjustment.
+
+A pending change whose change time a forward step passes takes effect at the
+step, with the new list at the offset that it would have reached. A step back
+leaves a list that has taken effect in place. Both revisions carry this
+behaviour from release 1.1 on.
+
+Config changes with a base in the past
+======================================
+
+A change whose ``ADMIN_BASE`` has passed when the block checks it takes effect
+at ``ADMIN_BASE + N x cycle time`` of the new list, the first such time at
+least 4,096 ns after the block starts to compute it, as IEEE Std 802.1Q
+describes for SetConfigChangeTime(). Switches that receive the same list and
+base therefore start it in step. A base of 0 is the usual choice. The old list
+keeps running until then, with the port's classes closed for at most 362
+cycles while the change time is computed.
 
 
 BIST
@@ -398,7 +415,8 @@ own final database into ``build/revb/flow/views``, with the same scripts.
      - Parasitics of the routed block on maximum, nominal and minimum wires
    * - ``oru_slow.lib``, ``oru_typ.lib``, ``oru_fast.lib``
      - Timing models of functional mode at the slow, typical and fast corners,
-       written without input drivers and without derates
+       written without input drivers, with the block's derates in their setup
+       and hold constraints
    * - ``oru_func.sdc``, ``oru_bist.sdc``, ``oru_shift.sdc``
      - Constraints of the three modes, with the port budgets set against a
        register near the mean clock arrival
@@ -408,8 +426,20 @@ the netlist, its parasitics and the mode's constraints. Each model was
 written with its corner loaded alone, and with the functional SDC less its
 ``set_driving_cell`` lines, so that its arcs hold no driver of the block's
 own: the chip's driver at a pin is counted once, through the model's input
-transition. The models carry no on-chip variation; apply the chip's derates
-to them.
+transition.
+
+Each setup and hold constraint of a model already holds the block's 5%
+derates, the slew of the hand-off SDC's input drivers and 5 ps for the clock
+pin. Apply the chip's ``-cell_delay`` derates to the block as to any cell,
+because they act on the model's clock-to-output arcs, and no ``-cell_check``
+derate. Setup and hold through the models are then never above the
+netlist's at any corner (``make check-views``). On release 1.0's layouts,
+behind a wrapper with the hand-off SDC, they are 0.002 to 0.018 ns below the
+netlist's at the inputs and 0.08 to 0.19 ns below it at the outputs. At the
+outputs the wrapper counts each budget from one clock arrival at the
+reference register, and so loses the pessimism that the netlist removes along
+the shared clock path. An input transition slower than the drivers' can make
+setup at that input optimistic.
 
 
 Open items
@@ -432,5 +462,3 @@ are not signed off or not checked:
   revision B, and it rests on two useful-skew clock buffers.
 * Setup after placement missed the trial bound of -0.40 ns by 0.03 ns (run
   e_free_expected). The routed layout meets timing.
-* A time step closes the scheduled gates for as long as the step (see Time
-  steps).

@@ -206,11 +206,12 @@ if {"netlist" in $steps} {
 }
 
 # timing model behind a wrapper, against the netlist's port paths
-# The model has none of the 5% derates, so it may differ from the netlist's
-# port paths by a few tenths of a nanosecond; 0.5 ns is 5% of the longest
-# port path plus the clock driver. The model is written without the SDC's
-# drivers, which the wrapper's SDC applies once.
-set model_tolerance 0.5
+# The model must never give more slack than the netlist at the same ports,
+# on either side of the block. It may give less: the wrapper takes each
+# budget from the reference register's late or early arrival, and so loses
+# the pessimism that the netlist removes along the shared clock path. A
+# model more than 0.5 ns below the netlist is taken as broken.
+set model_pessimism 0.5
 if {"model" in $steps} {
   set jobs {}
   dict for {revision views} $revisions {
@@ -233,27 +234,37 @@ if {"model" in $steps} {
   run_sessions $jobs
   dict for {revision views} $revisions {
     puts "$revision: functional mode through the Liberty model and through the netlist"
-    puts [format "  %-5s %9s %9s %9s %9s %s" corner "setup" "netlist" "hold" "netlist" unconstrained]
+    puts [format "  %-5s %-7s %9s %9s %9s %9s %s" corner ports "setup" "netlist" "hold" "netlist" unconstrained]
     foreach {corner full} $corners {
       set key "$revision model $corner"
       set netlist "$revision func $corner"
-      set port_setup none
-      set port_hold none
-      catch {set port_setup [format %.4f [expr {min([figure $netlist input_setup_ns], [figure $netlist output_setup_ns])}]]}
-      catch {set port_hold [format %.4f [expr {min([figure $netlist input_hold_ns], [figure $netlist output_hold_ns])}]]}
-      puts [format "  %-5s %9s %9s %9s %9s %s" $corner [figure $key model_setup_ns] $port_setup \
-        [figure $key model_hold_ns] $port_hold [figure $key model_unconstrained]]
+      foreach side {input output} {
+        puts [format "  %-5s %-7s %9s %9s %9s %9s %s" $corner ${side}s \
+          [figure $key model_${side}_setup_ns] [figure $netlist ${side}_setup_ns] \
+          [figure $key model_${side}_hold_ns] [figure $netlist ${side}_hold_ns] [figure $key model_unconstrained]]
+      }
       foreach line [dict get $verdicts $key] {
         regexp {^(PASS|FAIL) ([^:]+): (.*)$} $line -> verdict name text
         result [expr {$verdict eq "PASS"}] "$revision $corner $name" $text
       }
-      set close 0
-      catch {
-        set close [expr {abs([figure $key model_setup_ns] - $port_setup) <= $model_tolerance
-                         && abs([figure $key model_hold_ns] - $port_hold) <= $model_tolerance}]
+      foreach check {setup hold} {
+        set texts {}
+        set faults {}
+        foreach side {input output} {
+          set model [figure $key model_${side}_${check}_ns]
+          set port [figure $netlist ${side}_${check}_ns]
+          lappend texts "${side}s $model against $port ns"
+          if {![string is double -strict $model] || ![string is double -strict $port]} {
+            lappend faults "no figure at the ${side}s"
+          } elseif {$model > $port} {
+            lappend faults "optimistic at the ${side}s by [format %.4f [expr {$model - $port}]] ns"
+          } elseif {$port - $model > $model_pessimism} {
+            lappend faults "over $model_pessimism ns below the netlist at the ${side}s"
+          }
+        }
+        result [expr {![llength $faults]}] "$revision $corner model $check" \
+          "[join $texts {, }][expr {[llength $faults] ? ", [join $faults {, }]" : ", never above the netlist"}]"
       }
-      result $close "$revision $corner model timing" \
-        "setup [figure $key model_setup_ns] ns and hold [figure $key model_hold_ns] ns, within $model_tolerance ns of the netlist's port paths"
     }
   }
 }

@@ -243,15 +243,21 @@ close $out
 read_sdc $constraints
 puts "$label: read [file tail $::env(VIEW_SDC)] with the reference arrivals"
 
-proc worst {side} {
-  set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+proc worst {side args} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$args]
   if {![llength $ends]} {
     return none
   }
   return [format %.4f [get_property [lindex $ends 0] slack]]
 }
+
+# worst slack, in all and at the ports, as in the netlist session
 puts "FIGURE model_setup_ns [worst max]"
 puts "FIGURE model_hold_ns [worst min]"
+puts "FIGURE model_input_setup_ns [worst max -from [all_inputs -no_clocks]]"
+puts "FIGURE model_input_hold_ns [worst min -from [all_inputs -no_clocks]]"
+puts "FIGURE model_output_setup_ns [worst max -to [all_outputs]]"
+puts "FIGURE model_output_hold_ns [worst min -to [all_outputs]]"
 
 with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
 set unconstrained 0

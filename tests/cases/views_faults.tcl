@@ -12,17 +12,17 @@ proc read_text {path} {
   return $text
 }
 
-# Copy revision A's views as links, and write one changed LEF in their place.
-proc make_case {name lef} {
+# Copy revision A's views as links, and write one changed view in their place.
+proc make_case {name {view ""} {text ""}} {
   set views [file join $::folder $name]
   file mkdir $views
   foreach path [glob [file join $::source *]] {
     file link -symbolic [file join $views [file tail $path]] [file normalize $path]
   }
-  if {$lef ne ""} {
-    file delete [file join $views oru.lef]
-    set file [open [file join $views oru.lef] w]
-    puts -nonewline $file $lef
+  if {$view ne ""} {
+    file delete [file join $views $view]
+    set file [open [file join $views $view] w]
+    puts -nonewline $file $text
     close $file
   }
   return $views
@@ -43,15 +43,19 @@ proc pin_block {lef pin} {
 set block [pin_block $lef desc_valid]
 regexp {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $block rect x1 y1 x2 y2
 set moved [format "RECT  %.3f %s %s %s ;" [expr {$width - ($x2 - $x1)}] $y1 $width $y2]
-make_case moved_pin [string map [list $block [string map [list $rect $moved] $block]] $lef]
+make_case moved_pin oru.lef [string map [list $block [string map [list $rect $moved] $block]] $lef]
 
 # put a north pin on Metal3
 set block [pin_block $lef {time_ns[0]}]
-make_case wrong_layer [string map [list $block [string map {"LAYER Metal2" "LAYER Metal3"} $block]] $lef]
+make_case wrong_layer oru.lef [string map [list $block [string map {"LAYER Metal2" "LAYER Metal3"} $block]] $lef]
 
 # leave a timing model out
-set views [make_case missing_model ""]
+set views [make_case missing_model]
 file delete [file join $views oru_typ.lib]
+
+# use the slow model as write_timing_model gives it, without the derates
+set nominal [file join [file dirname $source] views_model oru_slow_nominal.lib]
+make_case nominal_model oru_slow.lib [read_text $nominal]
 
 # Each case must fail its own item, and the check must exit non-zero.
 set passed 0
@@ -60,6 +64,7 @@ foreach {case check steps} {
   moved_pin {A pin_sides} {abstract}
   wrong_layer {A pin_sides} {abstract}
   missing_model {A files} {files}
+  nominal_model {A slow model setup} {model}
   moved_pin {B abstract equals A} {same}
 } {
   puts "case $case: checking [join $steps {, }]"

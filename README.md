@@ -54,6 +54,18 @@ their own runs on release 1.0's GDS passed on both revisions (see Closed).
 | Spares | about 2%, every cell within 120 um | 1.97%, 117.4 um (check_floorplan) | 21 of 187 clusters used (check_floorplan passes) |
 | Scan | 16 chains, 0 to 14 on core_clk, 15 on hclk | 590 to 595 flops each on core_clk, 64 on hclk; shift simulation passes | same chains; shift simulation passes |
 
+Utilisation is 57.0% against the 56% target because the outline was fixed at RTL freeze from
+the area of that time. The first routed pass (run c_first_route, RTL of 25e0446, with its
+spares and scan flops) had 1,999,664 um2 of cells and SRAMs, which is 55.9% of the
+2236.32 x 1598.94 um core. The frozen RTL of 10999e5 routed at 2,048,403 um2 (57.3%, run
+d_frozen_route). That run also kept 20% slew and load margins in the repair at global route,
+and its new repair stage after routing added 19 hold buffers. The records do not split this
+growth between the RTL and the repair. After the RTL change of 817650f the area was
+2,038,200 um2 (57.0%, run e_free_expected, with 86 cells sized and 238 hold buffers after
+routing). The released layout has 2,038,639 um2 (run f_useful_skew), in which the repair
+after routing also buffered 11 long nets and added 8 hold buffers, and two useful-skew clock
+buffers were added. Release 1.1's figure will be given by its run.
+
 ## Closed and open
 
 Closed: release 1.0 (both revisions SIGNOFF PASS in a `--release` run of `make signoff`,
@@ -66,8 +78,7 @@ and reset checks with their fault cases; the whole DRC deck with its extra part 
 maximal rule set, latch-up included) on both revisions' release GDS: `signoff run
 signoff/oru_deck.toml --only drc` passed with no marker (runs deck_a and deck_b, 5 h 2 min and
 4 h 49 min flat on one thread, 2026-12-24, layouts of 31e08ee; the kit's SRAMs are black boxes
-there, as in every sign-off DRC), and the project's windowed
-run of the extra part (`make deck-tiles`, commit 92f8edd) found none either.
+there, as in every sign-off DRC).
 
 Open:
 - Setup after placement misses the trial bound of -0.40 ns (5% of the period) by
@@ -84,11 +95,16 @@ Open:
   reset edge when the reset synchroniser starts at 0, and keeps its random start. This is a
   simulation effect of the start state; sign-off's runs (mutants from all ones, gate-level
   simulation from random starts) pass.
-- The timing models (`oru_*.lib`) have no on-chip variation, so setup through them is
-  optimistic by the 5% derates. They are written without the block's input drivers, so a
-  chip's clock driver is counted once. Behind a wrapper with the hand-off SDC, hold through
-  them is 0.051 to 0.115 ns below the netlist's, since the wrapper takes each output budget
-  against the reference register's late clock arrival (`runs/j_release`).
+- Release 1.0's timing models (`oru_*.lib`) leave out the 5% derates. Behind a wrapper with
+  the hand-off SDC their setup slack at the inputs is 0.11 to 0.26 ns above the netlist's,
+  and their hold slack 0.03 to 0.04 ns above it. The models are now written with each setup
+  and hold constraint raised by what the derates and the hand-off drivers' slew add to its
+  paths, plus 5 ps for the clock pin, and `make check-views` fails wherever a model gives
+  more setup or hold slack than the netlist. On release 1.0's layouts the new models are
+  0.002 to 0.018 ns below the netlist at the inputs and 0.08 to 0.19 ns below it at the
+  outputs, where the wrapper counts each budget from one clock arrival at the reference
+  register. That pessimism is accepted. The models are written without the block's input
+  drivers, so a chip's clock driver is counted once.
 
 ## RTL freeze
 
@@ -112,12 +128,11 @@ OpenROAD-flow-scripts, Yosys, Verilator, Icarus Verilog, KLayout, Tcl and the IH
 | `make place` | Synthesis through placement under `build/flow` |
 | `make final` | On to the routed database, the GDS and the layout picture |
 | `make views`, `make revb-views` | Each revision's hand-off views: GDS, LEF, netlist, SPEF and Liberty at the slow, typical and fast corners, and one SDC a mode |
-| `make check-views` | Reads both revisions' views back as chip integration does and compares them with sign-off |
+| `make check-views` | Reads both revisions' views back as chip integration does, compares them with sign-off, and fails where a timing model gives more slack than the netlist |
 | `make signoff` | From a clean checkout: revision A to GDS, revision B's fix, `signoff run --release` on both configurations with the project's floorplan, scan-shift, reset and XOR checks, then both revisions' views and their read-back |
 | `make revb` | Revision B: patched sources, their synthesis, the metal-only fix and its GDS |
 | `make check-xor` | The XOR of the layers below Metal1 between the two revisions' GDS |
 | `signoff run signoff/oru_deck.toml --only drc` | The whole DRC deck with its extra part, flat (about 5 hours); `-D flow=build/revb/flow -D design=eco/revb/design.json` for revision B |
-| `make deck-tiles`, `make revb-deck-tiles` | The DRC deck's extra part (the kit's maximal rule set) in 4 x 4 overlapping windows of the GDS that sign-off's DRC read, in about 25 minutes; after `make signoff` |
 | `make size` | The cell count of each unit, from a hierarchical synthesis |
 | `make revb-bench-direct` | The bench on the patched revision B copy |
 | `make bench` | The bench as sign-off runs it |
