@@ -1434,10 +1434,14 @@ cells, as sign-off counts them.
      - 40
      - 106,224
      - 50,287
-   * - RTL of the final layout (commit ``817650f``)
+   * - RTL of release 1.0's layout (commit ``817650f``)
      - 40
      - 123,822
      - 58,258
+   * - Release 1.1, with the list search in the gate calendar
+     - 40
+     - 141,381
+     - 66,464
 
 Most of the first design's cells were the 64:1 window selection at each head,
 which is why the ports were fixed and the windows sent per port. Even at 40
@@ -1446,7 +1450,9 @@ within the accepted 40 to 64 that comes nearest 32,000 cells. No logic is added
 or removed to reach the figure.
 
 The corrected planned size is therefore 58,258 logic cells at 40 streams,
-8,766 of them flops. The first estimate was about 32,000 cells at 64 streams,
+8,766 of them flops. Release 1.1's list search adds 8,206 logic cells, 1,550 of
+them flops (the base and change time of each port, 1,024 flops, and the search's
+registers), which makes 66,464 logic cells with 10,316 flops. The first estimate was about 32,000 cells at 64 streams,
 9,900 of them flops. The flops came in below that estimate, with 40 streams
 instead of 64, but the logic between them, 49,492 cells, is more than twice the
 22,000 or so that it allowed.
@@ -1457,10 +1463,10 @@ Units
 A flat netlist does not tell which unit a gate belongs to, so for the count
 by unit the RTL is synthesized again with every unit kept as a module of its
 own, and each unit's wrappers (synchronizers, clock gates) are counted in it.
-The units then add up to 65,243 logic cells, 12% more than the flat netlist,
+The units then add up to 73,278 logic cells, 10% more than the flat netlist,
 because constants and shared terms are no longer simplified across their
 boundaries. The flops can be traced by name in both netlists. The flat one has
-138 fewer, 128 of them in the matcher.
+138 fewer, 128 of them in the matcher. The figures are those of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -1474,38 +1480,38 @@ boundaries. The flops can be traced by name in both netlists. The flat one has
    * - Slice
      - 4
      - 3,956
-     - 31,843
-     - 48.8%
+     - 31,684
+     - 43.2%
    * - Gate calendar
      - 1
-     - 1,861
-     - 14,927
-     - 22.9%
+     - 3,411
+     - 23,141
+     - 31.6%
    * - Matcher
      - 1
      - 1,065
      - 7,488
-     - 11.5%
+     - 10.2%
    * - Registers (``oru_regs``)
      - 1
      - 985
-     - 4,598
-     - 7.0%
+     - 4,578
+     - 6.2%
    * - Release
      - 1
      - 280
      - 3,628
-     - 5.6%
+     - 5.0%
    * - Ingress
      - 1
      - 329
      - 1,244
-     - 1.9%
+     - 1.7%
    * - BIST
      - 1
      - 39
      - 789
-     - 1.2%
+     - 1.1%
    * - AHB slave
      - 1
      - 60
@@ -1520,18 +1526,19 @@ boundaries. The flops can be traced by name in both netlists. The flat one has
      -
      - 9
      - 36
-     - 0.1%
+     - 0.0%
    * - All units
      -
-     - 8,904
-     - 65,243
+     - 10,454
+     - 73,278
      - 100%
 
-Each slice holds 989 flops and 7,898 to 7,988 logic cells, against the
+Each slice holds 989 flops and 7,887 to 7,967 logic cells, against the
 architecture change's target of 4,000 cells per slice, and the release unit
-3,628 against its 600 (Crochet-ORU design review, row 19). Half the logic lies
-in the slices, which hold the state and eligibility of every head, and nearly
-a quarter in the calendar, whose eight walkers work on the 64-bit time.
+3,628 against its 600 (Crochet-ORU design review, row 19). Over 40% of the
+logic lies in the slices, which hold the state and eligibility of every head,
+and nearly a third in the calendar, whose eight walkers and list search work on
+the 64-bit time.
 
 Final layout
 ~~~~~~~~~~~~

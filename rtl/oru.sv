@@ -572,6 +572,7 @@ module oru
     .clk(core_clk),
     .rst_n(core_reset_n),
     .hold(func_hold),
+    .clock_gate_test(clock_gate_test),
     .time_ns(time_ns),
     .admin_last(admin_last),
     .admin_base(admin_base),

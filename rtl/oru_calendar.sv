@@ -6,6 +6,7 @@ module oru_calendar
   input  logic                                        clk,
   input  logic                                        rst_n,
   input  logic                                        hold,
+  input  logic                                        clock_gate_test,
 
   // time
   input  logic [63:0]                                 time_ns,
@@ -66,6 +67,34 @@ module oru_calendar
   localparam logic [1:0] OP_FETCH = 2'd0;
   localparam logic [1:0] OP_CHECK = 2'd1;
   localparam logic [1:0] OP_SCAN = 2'd2;
+  localparam logic [1:0] OP_SEARCH = 2'd3;
+
+  // list search
+  localparam int CYCLE_W = 30;
+  localparam int POS_W = CYCLE_W + 1;
+  localparam int LEAD_W = 16;
+  localparam int CHANGE_MARGIN_NS = 4096;
+
+  localparam logic [3:0] SEARCH_IDLE = 4'd0;
+  localparam logic [3:0] SEARCH_START = 4'd1;
+  localparam logic [3:0] SEARCH_LOW = 4'd2;
+  localparam logic [3:0] SEARCH_HIGH = 4'd3;
+  localparam logic [3:0] SEARCH_DECIDE = 4'd4;
+  localparam logic [3:0] SEARCH_SUM = 4'd5;
+  localparam logic [3:0] SEARCH_DIVIDE = 4'd6;
+  localparam logic [3:0] SEARCH_FIX = 4'd7;
+  localparam logic [3:0] SEARCH_PREPARE = 4'd8;
+  localparam logic [3:0] SEARCH_WALK = 4'd9;
+  localparam logic [3:0] SEARCH_TIME_LOW = 4'd10;
+  localparam logic [3:0] SEARCH_TIME_HIGH = 4'd11;
+  localparam logic [3:0] SEARCH_STORE = 4'd12;
+  localparam logic [3:0] SEARCH_OPERAND = 4'd13;
+  localparam logic [3:0] SEARCH_HAND = 4'd14;
+
+  localparam logic [1:0] JOB_OPER = 2'd0;
+  localparam logic [1:0] JOB_ADMIN = 2'd1;
+  localparam logic [1:0] JOB_CROSS = 2'd2;
+  localparam logic [1:0] JOB_TIME = 2'd3;
 
   // compensation of the decision pipeline
   localparam int LEAD_NS = 8 * TIME_LEAD_CYCLES;
@@ -98,6 +127,9 @@ module oru_calendar
   logic               lag_small;
   logic               near_q;
   logic               ahead_q;
+  logic               far_q;
+  logic [1:0]         jump_wait_q;
+  logic               jump;
   logic               active;
   logic               synced_d;
   logic [STEADY_W-1:0] time_low_q;
@@ -132,6 +164,12 @@ module oru_calendar
   logic [NUM_PORTS-1:0]              place_want;
   logic [NUM_PORTS-1:0]              change;
   logic [NUM_PORTS-1:0]              kill;
+  logic [NUM_PORTS-1:0]              fixed_all;
+  logic [NUM_PORTS-1:0]              late_all;
+  logic [NUM_PORTS-1:0]              lost_all;
+  logic [NUM_PORTS-1:0]              job_want;
+  logic [NUM_PORTS-1:0][63:0]        base_all;
+  logic [NUM_PORTS-1:0][63:0]        change_all;
 
   // slot arbitration
   logic [PORT_W-1:0]    rr_q;
@@ -146,6 +184,8 @@ module oru_calendar
   logic                 check_slot_q;
   logic                 fetch_take;
   logic                 scan_take;
+  logic                 search_take;
+  logic                 want_search;
   logic                 check_take;
   logic                 engine_take;
   logic                 host_new;
@@ -180,6 +220,7 @@ module oru_calendar
   logic [PORT_W-1:0]    issue_port_q;
   logic [ENTRY_W-1:0]   issue_entry_q;
   logic                 issue_last_q;
+  logic                 issue_search_q;
   logic                 issue_read;
 
   // memory registers
@@ -205,6 +246,7 @@ module oru_calendar
   logic                 s1_first_q;
   logic                 s1_check_q;
   logic                 s1_last_q;
+  logic                 s1_search_q;
   logic                 s2_valid_q;
   logic [1:0]           s2_op_q;
   logic [PORT_W-1:0]    s2_port_q;
@@ -213,6 +255,7 @@ module oru_calendar
   logic                 s2_first_q;
   logic                 s2_check_q;
   logic                 s2_last_q;
+  logic                 s2_search_q;
   logic                 s3_valid_q;
   logic [1:0]           s3_op_q;
   logic [PORT_W-1:0]    s3_port_q;
@@ -221,6 +264,7 @@ module oru_calendar
   logic                 s3_first_q;
   logic                 s3_check_q;
   logic                 s3_last_q;
+  logic                 s3_search_q;
   logic                 s4_valid_q;
   logic [1:0]           s4_op_q;
   logic [PORT_W-1:0]    s4_port_q;
@@ -230,6 +274,8 @@ module oru_calendar
   logic                 s4_cut_q;
   logic                 s4_load_q;
   logic                 s4_base_q;
+  logic                 s4_search_q;
+  logic                 s4_passed_q;
   logic [NUM_CLASSES-1:0] s4_gates_q;
   logic [REM_W-1:0]     s4_value_q;
   logic [15:0]          s4_gap_q;
@@ -251,6 +297,7 @@ module oru_calendar
   logic                 behind;
   logic                 gap_over;
   logic                 gap_under;
+  logic                 within_lag;
   logic [GAP_W-1:0]     gap_clamped;
   logic [GAP_W-1:0]     gap_q;
 
@@ -273,6 +320,53 @@ module oru_calendar
   logic [5:0]            bus_need;
   logic [1:0]            bus_step;
   logic [BYTES_W-1:0]    bus_bytes;
+  logic                  passed;
+
+  // list search
+  logic [3:0]             search_state_q;
+  logic [PORT_W-1:0]      search_port_q;
+  logic [1:0]             search_job_q;
+  logic                   search_side_q;
+  logic [ENTRY_W-1:0]     search_last_q;
+  logic [ENTRY_W-1:0]     search_entry_q;
+  logic                   search_issued_q;
+  logic [63:0]            search_time_q;
+  logic [12:0]            search_lead_ns;
+  logic [63:0]            search_operand;
+  logic [33:0]            search_low;
+  logic [1:0]             search_carry_q;
+  logic [63:0]            search_diff_q;
+  logic [CYCLE_W:0]       search_remainder;
+  logic                   search_negative_q;
+  logic [5:0]             search_count_q;
+  logic [CYCLE_W-1:0]     search_rest_q;
+  logic [CYCLE_W:0]       search_trial;
+  logic [CYCLE_W-1:0]     search_cycle_q;
+  logic [CYCLE_W-1:0]     search_sum_q;
+  logic [NUM_CLASSES-1:0] search_gates_q;
+  logic [CYCLE_W-1:0]     search_phase_q;
+  logic [POS_W-1:0]       search_offset_q;
+  logic [LEAD_W-1:0]      search_lead_q;
+  logic [PORT_W-1:0]      search_next;
+  logic                   search_abort;
+  logic                   search_return;
+  logic [CYCLE_W-1:0]     search_end;
+  logic                   search_found;
+  logic [CYCLE_W-1:0]     search_phase;
+  logic [32:0]            search_time_low;
+  logic                   search_word_q;
+  logic [INTERVAL_W-1:0]  search_length_q;
+  logic [NUM_CLASSES-1:0] search_word_gates_q;
+  logic [ENTRY_W-1:0]     search_word_entry_q;
+  logic                   search_word_last_q;
+  logic                   search_hand_q;
+  logic                   search_inject;
+  logic [REM_W-1:0]       search_hand_value_q;
+  logic [NUM_CLASSES-1:0] search_hand_gates_q;
+  logic [ENTRY_W-1:0]     search_hand_entry_q;
+  logic [63:0]            minuend_q;
+  logic [NUM_PORTS-1:0]   search_none;
+  logic [NUM_PORTS-1:0]   search_timed;
 
   // sample time at the pin
   always_ff @(posedge clk) begin
@@ -300,8 +394,12 @@ module oru_calendar
   // they change, so a step that would carry then waits.
   assign carry_wait = (|high_moved_q) & (virtual_q[LOW_W-1:0] > LOW_W'(255 - DELTA_MAX));
 
+  // A large step sets virtual time to time_ns at once, and every walker with
+  // a list or a change is then placed again by the list search.
+  assign jump = active & ~hold & far_q;
+
   always_comb begin
-    if (hold | ~active | carry_wait) begin
+    if (hold | ~active | carry_wait | jump) begin
       delta_d = '0;
     end else if (near_q & lag_low[7]) begin
       delta_d = '0;
@@ -327,14 +425,14 @@ module oru_calendar
       synced_q <= 1'b1;
       synced_walk_q <= 1'b1;
     end else begin
-      if (!active) begin
+      if (!active || jump) begin
         virtual_q <= time_q;
       end else if (virtual_low[LOW_W]) begin
         virtual_q <= {high_next_q, virtual_low[LOW_W-1:0]};
       end else begin
         virtual_q[LOW_W-1:0] <= virtual_low[LOW_W-1:0];
       end
-      high_moved_q <= {high_moved_q[0], ~active | virtual_low[LOW_W]};
+      high_moved_q <= {high_moved_q[0], ~active | jump | virtual_low[LOW_W]};
       delta_q <= delta_d;
       delta_prev_q <= delta_q;
       synced_q <= synced_d;
@@ -354,7 +452,7 @@ module oru_calendar
 
   // accept change requests
   assign change = change_req & ~pending_all;
-  assign kill = change | {NUM_PORTS{hold}};
+  assign kill = change | search_timed | {NUM_PORTS{hold | jump}};
 
   // gate walkers
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_walker
@@ -421,6 +519,19 @@ module oru_calendar
     logic                   expired;
     logic                   closed;
 
+    // place in the schedule after a step or a base in the past
+    logic                   lost_q;
+    logic                   late_q;
+    logic                   fixed_q;
+    logic                   restart;
+    logic                   searched;
+    logic                   placed;
+    logic                   passed_here;
+    logic                   base_clk;
+    logic                   change_clk;
+    logic [63:0]            base_q;
+    logic [63:0]            change_q;
+
     assign changing = change[p];
     assign done_here = s4_valid_q & (s4_port_q == PORT_W'(p)) & ~kill[p];
     assign fetched_here = done_here & (s4_op_q == OP_FETCH);
@@ -429,6 +540,10 @@ module oru_calendar
     assign check_load = done_here & (s4_op_q == OP_CHECK) & s4_load_q;
     assign base_load = done_here & s4_base_q;
     assign scan_done = done_here & (s4_op_q == OP_SCAN);
+    assign restart = changing | jump | search_timed[p];
+    assign searched = done_here & s4_search_q;
+    assign placed = done_here & (s4_op_q == OP_CHECK) & ~s4_passed_q;
+    assign passed_here = done_here & (s4_op_q == OP_CHECK) & s4_passed_q;
 
     // The current entry has ended once its end is within this step.
     assign ends = rem_q[REM_W-1] | ((rem_q[REM_W-2:DELTA_W] == '0) & (rem_q[DELTA_W-1:0] <= delta_q));
@@ -450,7 +565,9 @@ module oru_calendar
         stage_end_q <= '0;
         base_bytes_q <= '0;
       end else begin
-        if (check_load) begin
+        if (jump | (passed_here & fixed_q)) begin
+          rem_q <= '0;
+        end else if (check_load) begin
           rem_q <= bus_value;
         end else if (advance) begin
           rem_q <= next_step;
@@ -491,6 +608,9 @@ module oru_calendar
         next_first_q <= 1'b0;
         busy_q <= 1'b0;
         checking_q <= 1'b0;
+        lost_q <= 1'b0;
+        late_q <= 1'b0;
+        fixed_q <= 1'b0;
         stage_valid_q <= 1'b0;
         stage_gates_q <= '0;
         stage_entry_q <= '0;
@@ -536,7 +656,7 @@ module oru_calendar
           next_cut_q <= stage_cut_q;
           next_first_q <= stage_first_q;
         end
-        next_valid_q <= ~changing & (fill | promote | (next_valid_q & ~advance));
+        next_valid_q <= ~restart & (fill | promote | (next_valid_q & ~advance));
 
         if (stage_fill) begin
           stage_gates_q <= s4_gates_q;
@@ -544,16 +664,41 @@ module oru_calendar
           stage_cut_q <= s4_cut_q;
           stage_first_q <= s4_first_q;
         end
-        stage_valid_q <= ~changing & (stage_fill | (stage_valid_q & ~advance));
+        stage_valid_q <= ~restart & (stage_fill | (stage_valid_q & ~advance));
 
         // place the base in the current entry
-        if (changing) begin
+        if (restart) begin
           checked_q <= 1'b0;
-        end else if (done_here & (s4_op_q == OP_CHECK)) begin
+        end else if (placed) begin
           checked_q <= 1'b1;
         end
-        if (check_load & s4_cut_q) begin
+        if (jump) begin
+          cut_q <= 1'b0;
+        end else if (check_load & s4_cut_q) begin
           cut_q <= 1'b1;
+        end
+
+        // fix the change time
+        if (changing | switching) begin
+          fixed_q <= 1'b0;
+        end else if (placed | search_timed[p]) begin
+          fixed_q <= 1'b1;
+        end
+
+        // A placing check that finds the base passed leaves the change time to
+        // the search, and the walker goes on in the old list meanwhile. A
+        // fixed change time found passed takes effect through a search.
+        if (passed_here & ~fixed_q) begin
+          late_q <= 1'b1;
+        end else if (search_timed[p]) begin
+          late_q <= 1'b0;
+        end
+        lost_q <= (jump & (valid_q | pending_q)) | (passed_here & fixed_q) | (lost_q & ~searched & ~search_none[p]);
+
+        // take the classes that the search found open in every entry
+        if (searched & ~s4_first_q) begin
+          umask_q <= search_gates_q;
+          full_q <= 1'b1;
         end
 
         // AND the gates of the admin list
@@ -563,6 +708,9 @@ module oru_calendar
         end else if (scan_done) begin
           smask_q <= smask_q & s4_gates_q;
           sdone_q <= sdone_q | s4_last_q;
+        end else if (searched & s4_first_q) begin
+          smask_q <= smask_q & search_gates_q;
+          sdone_q <= 1'b1;
         end
 
         // Keep one fetch and one check of the port in flight. A repeated check
@@ -573,9 +721,9 @@ module oru_calendar
     end
 
     // request fetches and base checks
-    assign fetch_want[p] = ~busy_q & ~hold & (valid_q | pending_q) & (checked_q | ~pending_q) & (valid_q | cut_q | next_valid_q) &
-                           ~stage_valid_q & (~next_valid_q | synced_walk_q);
-    assign check_want[p] = ~busy_q & ~checking_q & ~hold & pending_q;
+    assign fetch_want[p] = ~busy_q & ~hold & ~lost_q & (valid_q | pending_q) & (checked_q | ~pending_q | late_q) &
+                           (valid_q | cut_q | next_valid_q) & ~stage_valid_q & (~next_valid_q | synced_walk_q);
+    assign check_want[p] = ~busy_q & ~checking_q & ~hold & ~lost_q & ~late_q & pending_q & (checked_q | ~next_valid_q);
     assign place_want[p] = check_want[p] & ~checked_q;
 
     // show the state to the engine
@@ -583,6 +731,12 @@ module oru_calendar
     assign sel_all[p] = sel_q;
     assign pending_all[p] = pending_q;
     assign checked_all[p] = checked_q;
+    assign fixed_all[p] = fixed_q;
+    assign late_all[p] = late_q;
+    assign lost_all[p] = lost_q;
+    assign job_want[p] = lost_q | late_q;
+    assign base_all[p] = base_q;
+    assign change_all[p] = change_q;
     assign sdone_all[p] = sdone_q;
     assign cut_all[p] = cut_q;
     assign next_valid_all[p] = next_valid_q;
@@ -605,7 +759,40 @@ module oru_calendar
     // its base, and while an ended entry waits for its successor, because the
     // walker then cannot bound the window.
     assign expired = rem_q[REM_W-1] | (rem_q == '0);
-    assign closed = ((valid_q | pending_q) & ~synced_walk_q) | (pending_q & ~checked_q) | ((valid_q | cut_q) & expired);
+    assign closed = ((valid_q | pending_q) & ~synced_walk_q) | (pending_q & ~checked_q) | ((valid_q | cut_q) & expired) |
+                    lost_q | late_q;
+
+    // Clock gates replace the hold muxes of the rarely loaded base and change
+    // time.
+    oru_clock_gate u_base_gate (
+      .clk(clk),
+      .enable(switching),
+      .test_enable(clock_gate_test),
+      .gclk(base_clk)
+    );
+
+    oru_clock_gate u_change_gate (
+      .clk(clk),
+      .enable(changing | (search_timed[p] & (search_state_q == SEARCH_STORE))),
+      .test_enable(clock_gate_test),
+      .gclk(change_clk)
+    );
+
+    always_ff @(posedge base_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        base_q <= '0;
+      end else begin
+        base_q <= change_q;
+      end
+    end
+
+    always_ff @(posedge change_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        change_q <= '0;
+      end else begin
+        change_q <= changing ? admin_base[p] : search_time_q;
+      end
+    end
 
     // drive the window of each class
     assign gate_short[p] = window_bytes(rem_q);
@@ -626,11 +813,11 @@ module oru_calendar
     end
   end
 
-  // Walker fetches go first, then the check that places a new base, the
-  // host, the other base checks and the admin list scan. A host access that
-  // has waited 8 cycles takes the slot. Repeated checks never take two
-  // cycles in a row, so the shared subtractor also follows the lag of
-  // virtual time.
+  // Walker fetches go first, then the check that places a new base, the list
+  // search, the host, the other base checks and the admin list scan. A host
+  // access that has waited 8 cycles takes the slot. Repeated checks never
+  // take two cycles in a row, so the shared subtractor also follows the lag
+  // of virtual time.
   assign want_fetch = |fetch_want;
   assign want_place = |place_want;
   assign want_check = check_slot_q & (|check_want);
@@ -669,10 +856,11 @@ module oru_calendar
   assign host_new = host_req & ~issue_host_q & ~host_s1_q & ~host_s2_q & ~host_ack_q;
   assign host_side = host_oper ? sel_all[host_port] : ~sel_all[host_port];
   assign host_bad = hold | (host_write & host_oper) | (host_write & ~host_oper & pending_all[host_port]);
-  assign host_take = host_new & ~host_bad & (host_wait_q[3] | ~(want_fetch | want_place));
+  assign host_take = host_new & ~host_bad & (host_wait_q[3] | ~(want_fetch | want_place | want_search));
   assign fetch_take = ~hold & ~host_take & want_fetch;
-  assign check_take = ~hold & ~host_take & ~want_fetch & (want_place | want_check);
-  assign scan_take = ~hold & ~host_take & ~want_fetch & ~want_place & ~want_check & scan_want;
+  assign check_take = ~hold & ~host_take & ~want_fetch & (want_place | (want_check & ~want_search));
+  assign search_take = ~hold & ~host_take & ~want_fetch & ~want_place & want_search;
+  assign scan_take = ~hold & ~host_take & ~want_fetch & ~want_place & ~want_check & ~want_search & scan_want;
   assign engine_take = fetch_take | scan_take | check_take;
 
   // register the choice of the slot
@@ -680,9 +868,11 @@ module oru_calendar
     if (!rst_n) begin
       issue_valid_q <= 1'b0;
       issue_host_q <= 1'b0;
+      issue_search_q <= 1'b0;
     end else begin
       issue_valid_q <= engine_take & ~kill[scan_take ? scan_port_q : pick];
       issue_host_q <= host_take;
+      issue_search_q <= search_take & ~search_abort & ~search_found;
     end
   end
 
@@ -690,12 +880,15 @@ module oru_calendar
     if (scan_take) begin
       issue_op_q <= OP_SCAN;
       issue_port_q <= scan_port_q;
+    end else if (search_take) begin
+      issue_op_q <= OP_SEARCH;
+      issue_port_q <= search_port_q;
     end else begin
       issue_op_q <= check_take ? OP_CHECK : OP_FETCH;
       issue_port_q <= pick;
     end
-    issue_entry_q <= scan_entry_q;
-    issue_last_q <= scan_last;
+    issue_entry_q <= search_take ? search_entry_q : scan_entry_q;
+    issue_last_q <= search_take ? (search_entry_q == search_last_q) : scan_last;
   end
 
   // A cut entry is followed by the admin list's entry 0, and that entry by
@@ -706,7 +899,7 @@ module oru_calendar
   assign tail_first = next_valid_all[issue_port_q] & next_first_all[issue_port_q];
 
   always_comb begin
-    if (issue_op_q == OP_SCAN) begin
+    if (issue_op_q == OP_SCAN || issue_op_q == OP_SEARCH) begin
       target_entry = issue_entry_q;
     end else if (tail_cut) begin
       target_entry = '0;
@@ -719,9 +912,9 @@ module oru_calendar
     end
   end
 
-  assign target_side = sel_all[issue_port_q] ^ (tail_cut | tail_first | (issue_op_q == OP_SCAN));
+  assign target_side = (issue_op_q == OP_SEARCH) ? search_side_q : sel_all[issue_port_q] ^ (tail_cut | tail_first | (issue_op_q == OP_SCAN));
   assign target_first = tail_cut;
-  assign target_check = pending_all[issue_port_q] & ~tail_cut & ~tail_first;
+  assign target_check = pending_all[issue_port_q] & ~late_all[issue_port_q] & ~tail_cut & ~tail_first;
 
   // Scan one pending port's admin list at a time, in slots nobody else
   // wants. The scan stops when the change takes effect.
@@ -746,7 +939,7 @@ module oru_calendar
       scan_port_q <= '0;
       scan_entry_q <= '0;
     end else begin
-      if (hold | (scan_active_q & ~pending_all[scan_port_q])) begin
+      if (hold | jump | (scan_active_q & ~pending_all[scan_port_q])) begin
         scan_active_q <= 1'b0;
       end else if (!scan_active_q) begin
         scan_active_q <= |scan_need;
@@ -784,7 +977,7 @@ module oru_calendar
   end
 
   // drive the memories
-  assign issue_read = issue_valid_q & (issue_op_q != OP_CHECK) & ~kill[issue_port_q];
+  assign issue_read = (issue_valid_q & (issue_op_q != OP_CHECK) & ~kill[issue_port_q]) | (issue_search_q & ~search_abort);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -851,15 +1044,26 @@ module oru_calendar
       s2_valid_q <= 1'b0;
       s3_valid_q <= 1'b0;
       s4_valid_q <= 1'b0;
+      s1_search_q <= 1'b0;
+      s2_search_q <= 1'b0;
+      s3_search_q <= 1'b0;
+      search_word_q <= 1'b0;
+      s4_search_q <= 1'b0;
     end else begin
       s1_valid_q <= issue_valid_q & ~kill[issue_port_q];
       s2_valid_q <= s1_valid_q & ~kill[s1_port_q];
       s3_valid_q <= s2_valid_q & ~kill[s2_port_q];
-      s4_valid_q <= s3_valid_q & ~kill[s3_port_q];
+      s4_valid_q <= (s3_valid_q & ~kill[s3_port_q]) | search_inject;
+      s1_search_q <= issue_search_q & ~search_abort & ~search_found;
+      s2_search_q <= s1_search_q & ~search_abort & ~search_found;
+      s3_search_q <= s2_search_q & ~search_abort & ~search_found;
+      search_word_q <= s3_search_q & ~search_abort & ~search_found;
+      s4_search_q <= search_inject;
     end
   end
 
   always_ff @(posedge clk) begin
+    minuend_q <= change_all[issue_port_q];
     s1_op_q <= issue_op_q;
     s1_port_q <= issue_port_q;
     s1_entry_q <= target_entry;
@@ -887,7 +1091,7 @@ module oru_calendar
   // a cycle. Without a base operation the subtractor measures the lag of
   // virtual time.
   assign base_use = s1_valid_q & ((s1_op_q == OP_CHECK) | ((s1_op_q == OP_FETCH) & s1_check_q));
-  assign minuend = base_use ? admin_base[s1_port_q] : time_q;
+  assign minuend = base_use ? minuend_q : time_q;
   assign low_difference = {1'b0, minuend[31:0]} - {1'b0, virtual_q[31:0]};
   assign high_difference = minuend[63:32] - virtual_q[63:32];
 
@@ -914,15 +1118,29 @@ module oru_calendar
     gap_q <= gap_clamped - GAP_W'(LEAD_NS) - GAP_W'(delta_q);
   end
 
+  // The two measurements in flight at a jump still hold the old virtual time,
+  // so they are dropped.
+  assign within_lag = (within_high & ~(|low_q[31:7])) | (within_low & (&low_q[31:7]));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       near_q <= 1'b0;
       ahead_q <= 1'b0;
-    end else if (!base_used_q) begin
-      near_q <= steady & ((within_high & ~(|low_q[31:7])) | (within_low & (&low_q[31:7])));
-      ahead_q <= ~behind;
+      far_q <= 1'b0;
+      jump_wait_q <= '0;
     end else begin
-      near_q <= steady & near_q;
+      jump_wait_q <= {jump_wait_q[0], jump};
+      if (jump || jump_wait_q != '0) begin
+        near_q <= 1'b1;
+        ahead_q <= 1'b0;
+        far_q <= 1'b0;
+      end else if (!base_used_q) begin
+        near_q <= steady & within_lag;
+        ahead_q <= ~behind;
+        far_q <= ~within_lag;
+      end else begin
+        near_q <= steady & near_q;
+      end
     end
   end
 
@@ -948,6 +1166,7 @@ module oru_calendar
   assign reach_check = ~cut_all[s3_port_q] & (~checked_all[s3_port_q] | ~valid_all[s3_port_q]);
   assign cut_here = open_check ? ($signed(gap_q) <= $signed(GAP_W'(REM_CAP))) : ($signed(distance) <= $signed(GAP_W'(length)));
   assign cut = ((s3_op_q == OP_FETCH) ? s3_check_q : reach_check) & cut_here;
+  assign passed = (s3_op_q == OP_CHECK) & ~checked_all[s3_port_q] & gap_q[GAP_W-1];
 
   always_comb begin
     if (cut & gap_q[GAP_W-1] & (s3_op_q == OP_CHECK)) begin
@@ -962,18 +1181,38 @@ module oru_calendar
   end
   assign gap_near = gap_q[GAP_W-1] ? '0 : ((|gap_q[GAP_W-2:16]) ? '1 : gap_q[15:0]);
 
+  // A search result reaches its walker as a fetched lookahead entry, in a
+  // cycle in which no other operation completes.
   always_ff @(posedge clk) begin
-    s4_op_q <= s3_op_q;
-    s4_port_q <= s3_port_q;
-    s4_entry_q <= s3_entry_q;
-    s4_first_q <= s3_first_q;
+    if (search_inject) begin
+      s4_op_q <= OP_FETCH;
+      s4_port_q <= search_port_q;
+      s4_entry_q <= search_hand_entry_q;
+      s4_first_q <= search_job_q == JOB_ADMIN;
+      s4_gates_q <= search_hand_gates_q;
+      s4_value_q <= search_hand_value_q;
+    end else begin
+      s4_op_q <= s3_op_q;
+      s4_port_q <= s3_port_q;
+      s4_entry_q <= s3_entry_q;
+      s4_first_q <= s3_first_q;
+      s4_gates_q <= fetched[WORD_W-1:INTERVAL_W];
+      s4_value_q <= value;
+    end
     s4_last_q <= s3_last_q;
-    s4_cut_q <= cut;
-    s4_load_q <= reach_check;
-    s4_base_q <= ((s3_op_q == OP_CHECK) | ((s3_op_q == OP_FETCH) & s3_check_q)) & pending_all[s3_port_q];
-    s4_gates_q <= fetched[WORD_W-1:INTERVAL_W];
-    s4_value_q <= value;
+    s4_cut_q <= cut & ~passed & ~search_inject;
+    s4_passed_q <= passed & ~search_inject;
+    s4_load_q <= reach_check & ~passed;
+    s4_base_q <= ((s3_op_q == OP_CHECK) | ((s3_op_q == OP_FETCH) & s3_check_q)) & pending_all[s3_port_q] & ~search_inject;
     s4_gap_q <= gap_near;
+  end
+
+  // take each word that the search reads into its own stage
+  always_ff @(posedge clk) begin
+    search_length_q <= interval;
+    search_word_gates_q <= fetched[WORD_W-1:INTERVAL_W];
+    search_word_entry_q <= s3_entry_q;
+    search_word_last_q <= s3_last_q;
   end
 
   // Stage 4: bring the result into the walkers' time of the next cycle.
@@ -983,5 +1222,263 @@ module oru_calendar
   assign bus_need = {1'b0, delta_pair} - {3'b000, s4_gap_q[2:0]};
   assign bus_step = bus_need[5] ? 2'd0 : 2'((bus_need + 6'd7) >> 3);
   assign bus_bytes = (s4_gap_q[15:3] >= BYTES_W'(bus_step)) ? s4_gap_q[15:3] - BYTES_W'(bus_step) : '0;
+
+  // List search
+  // One job at a time, lowest port first. A sum pass gives the cycle time,
+  // the time since the base divided by it gives the offset into the cycle,
+  // and a walk pass finds the entry that holds the offset, which moves with
+  // virtual time meanwhile. For a base in the past the job gives the change
+  // time instead. A jump or BIST mode drops the job, and the port stays
+  // lost. Wide sums are taken in 32-bit halves over two cycles.
+  assign search_abort = hold | jump;
+  assign search_return = search_word_q;
+  assign search_inject = search_hand_q & ~s3_valid_q;
+
+  always_comb begin
+    search_next = '0;
+    for (int q = NUM_PORTS - 1; q >= 0; q--) begin
+      if (job_want[q]) begin
+        search_next = PORT_W'(q);
+      end
+    end
+  end
+
+  assign want_search = ((search_state_q == SEARCH_SUM) & ~search_issued_q) | (search_state_q == SEARCH_WALK);
+
+  // time since the base, from the walkers' time of the sample
+  assign search_operand = (search_job_q == JOB_OPER) ? base_all[search_port_q] : change_all[search_port_q];
+  assign search_lead_ns = (search_job_q == JOB_TIME) ? 13'(LEAD_NS + CHANGE_MARGIN_NS) : 13'(LEAD_NS);
+  assign search_low = {2'b00, search_time_q[31:0]} + {21'd0, search_lead_ns} - {2'b00, search_diff_q[31:0]};
+
+  // sum pass
+  assign search_end = search_sum_q + CYCLE_W'(search_length_q);
+
+  // The walk keeps the offset from the start of the entry being read, so an
+  // entry holds it when the offset is below the entry's length.
+  assign search_found = search_return & (search_state_q == SEARCH_WALK) & (search_offset_q[POS_W-1:INTERVAL_W] == '0) &
+                        (search_offset_q[INTERVAL_W-1:0] < search_length_q);
+
+  // restoring division, one bit a cycle
+  assign search_trial = {search_rest_q, search_diff_q[63]};
+  assign search_remainder = search_trial - {1'b0, search_cycle_q};
+
+  // A negative time is divided in ones' complement, so its offset is
+  // C - 1 - r. A change time lies C - r ahead, or at the sample for r = 0.
+  assign search_phase = search_cycle_q + ~search_rest_q + CYCLE_W'(search_job_q == JOB_TIME);
+
+  assign search_time_low = {1'b0, search_time_q[31:0]} + {20'd0, search_lead_ns} + {3'd0, search_phase_q};
+
+  // finish a job without a walk
+  always_comb begin
+    search_none = '0;
+    search_timed = '0;
+    if (!search_abort) begin
+      if (search_state_q == SEARCH_START && lost_all[search_port_q] && !(pending_all[search_port_q] && fixed_all[search_port_q]) &&
+          !valid_all[search_port_q]) begin
+        search_none[search_port_q] = 1'b1;
+      end
+      if (search_state_q == SEARCH_DECIDE && search_job_q == JOB_CROSS && search_diff_q[63] && !valid_all[search_port_q]) begin
+        search_none[search_port_q] = 1'b1;
+      end
+      if (search_state_q == SEARCH_DECIDE && search_job_q == JOB_TIME && search_diff_q[63]) begin
+        search_timed[search_port_q] = 1'b1;
+      end
+      if (search_state_q == SEARCH_STORE) begin
+        search_timed[search_port_q] = 1'b1;
+      end
+    end
+  end
+
+  // step the job
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_state_q <= SEARCH_IDLE;
+    end else if (search_abort) begin
+      search_state_q <= SEARCH_IDLE;
+    end else begin
+      case (search_state_q)
+        SEARCH_IDLE: begin
+          if (|job_want) begin
+            search_state_q <= SEARCH_START;
+          end
+        end
+        SEARCH_START: begin
+          search_state_q <= (|search_none) ? SEARCH_IDLE : SEARCH_OPERAND;
+        end
+        SEARCH_OPERAND: begin
+          search_state_q <= SEARCH_LOW;
+        end
+        SEARCH_LOW: begin
+          search_state_q <= SEARCH_HIGH;
+        end
+        SEARCH_HIGH: begin
+          search_state_q <= SEARCH_DECIDE;
+        end
+        SEARCH_DECIDE: begin
+          if (|(search_none | search_timed)) begin
+            search_state_q <= SEARCH_IDLE;
+          end else if (search_job_q == JOB_CROSS && search_diff_q[63]) begin
+            search_state_q <= SEARCH_OPERAND;
+          end else begin
+            search_state_q <= SEARCH_SUM;
+          end
+        end
+        SEARCH_SUM: begin
+          if (search_return && search_word_last_q) begin
+            search_state_q <= SEARCH_DIVIDE;
+          end
+        end
+        SEARCH_DIVIDE: begin
+          if (search_count_q == 6'd63) begin
+            search_state_q <= SEARCH_FIX;
+          end
+        end
+        SEARCH_FIX: begin
+          search_state_q <= (search_job_q == JOB_TIME) ? SEARCH_TIME_LOW : SEARCH_PREPARE;
+        end
+        SEARCH_PREPARE: begin
+          search_state_q <= SEARCH_WALK;
+        end
+        SEARCH_WALK: begin
+          if (search_found) begin
+            search_state_q <= SEARCH_HAND;
+          end
+        end
+        SEARCH_HAND: begin
+          if (search_inject) begin
+            search_state_q <= SEARCH_IDLE;
+          end
+        end
+        SEARCH_TIME_LOW: begin
+          search_state_q <= SEARCH_TIME_HIGH;
+        end
+        SEARCH_TIME_HIGH: begin
+          search_state_q <= SEARCH_STORE;
+        end
+        default: begin
+          search_state_q <= SEARCH_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    search_lead_q <= search_lead_q + LEAD_W'(delta_q);
+
+    case (search_state_q)
+      SEARCH_IDLE: begin
+        search_port_q <= search_next;
+      end
+      SEARCH_START: begin
+        if (!lost_all[search_port_q]) begin
+          search_job_q <= JOB_TIME;
+        end else if (pending_all[search_port_q] & fixed_all[search_port_q]) begin
+          search_job_q <= JOB_CROSS;
+        end else begin
+          search_job_q <= JOB_OPER;
+        end
+        search_time_q <= virtual_q;
+        search_lead_q <= '0;
+      end
+      SEARCH_OPERAND: begin
+        search_diff_q <= search_operand;
+      end
+      SEARCH_LOW: begin
+        search_diff_q[31:0] <= search_low[31:0];
+        search_carry_q <= search_low[33:32];
+      end
+      SEARCH_HIGH: begin
+        search_diff_q[63:32] <= search_time_q[63:32] - search_diff_q[63:32] + {{30{search_carry_q[1]}}, search_carry_q};
+      end
+      SEARCH_DECIDE: begin
+        if (search_job_q == JOB_CROSS && search_diff_q[63]) begin
+          search_job_q <= JOB_OPER;
+        end else if (search_job_q == JOB_CROSS) begin
+          search_job_q <= JOB_ADMIN;
+        end
+        if (search_job_q == JOB_OPER) begin
+          search_side_q <= sel_all[search_port_q];
+          search_last_q <= last_all[search_port_q];
+        end else begin
+          search_side_q <= ~sel_all[search_port_q];
+          search_last_q <= admin_last[search_port_q];
+        end
+        search_diff_q <= search_diff_q ^ {64{search_diff_q[63]}};
+        search_negative_q <= search_diff_q[63];
+        search_entry_q <= '0;
+        search_issued_q <= 1'b0;
+        search_sum_q <= '0;
+        search_gates_q <= '1;
+      end
+      SEARCH_SUM: begin
+        if (search_take) begin
+          search_entry_q <= search_entry_q + 1'b1;
+          search_issued_q <= search_entry_q == search_last_q;
+        end
+        if (search_return) begin
+          search_sum_q <= search_end;
+          search_gates_q <= search_gates_q & search_word_gates_q;
+          search_cycle_q <= search_end;
+        end
+        search_rest_q <= '0;
+        search_count_q <= '0;
+      end
+      SEARCH_DIVIDE: begin
+        search_rest_q <= search_remainder[CYCLE_W] ? search_trial[CYCLE_W-1:0] : search_remainder[CYCLE_W-1:0];
+        search_diff_q <= {search_diff_q[62:0], 1'b0};
+        search_count_q <= search_count_q + 1'b1;
+      end
+      SEARCH_FIX: begin
+        if (search_job_q == JOB_TIME) begin
+          search_phase_q <= (search_rest_q == '0) ? '0 : search_phase;
+        end else begin
+          search_phase_q <= search_negative_q ? search_phase : search_rest_q;
+        end
+      end
+      SEARCH_PREPARE: begin
+        search_offset_q <= POS_W'(search_phase_q) + POS_W'(search_lead_q) + POS_W'(delta_q);
+        search_entry_q <= '0;
+      end
+      SEARCH_WALK: begin
+        if (search_take) begin
+          search_entry_q <= (search_entry_q == search_last_q) ? '0 : search_entry_q + 1'b1;
+        end
+        if (search_return & ~search_found) begin
+          search_offset_q <= search_offset_q + POS_W'(delta_q) - POS_W'(search_length_q);
+        end else begin
+          search_offset_q <= search_offset_q + POS_W'(delta_q);
+        end
+      end
+      SEARCH_TIME_LOW: begin
+        search_time_q[31:0] <= search_time_low[31:0];
+        search_carry_q <= {1'b0, search_time_low[32]};
+      end
+      SEARCH_TIME_HIGH: begin
+        search_time_q[63:32] <= search_time_q[63:32] + {31'd0, search_carry_q[0]};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Hold the entry that the walk found until the walker can take it, moving
+  // its end with virtual time meanwhile.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_hand_q <= 1'b0;
+    end else begin
+      search_hand_q <= ~search_abort & (search_found | (search_hand_q & ~search_inject));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (search_found) begin
+      search_hand_value_q <= REM_W'(search_length_q - search_offset_q[INTERVAL_W-1:0]) - REM_W'(delta_q);
+      search_hand_gates_q <= search_word_gates_q;
+      search_hand_entry_q <= search_word_entry_q;
+    end else begin
+      search_hand_value_q <= search_hand_value_q - REM_W'(delta_q);
+    end
+  end
 
 endmodule

@@ -6,7 +6,11 @@ open_stage 2_4_pdn
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # place
-global_placement -timing_driven -routability_driven -density 0.60
+# Keep the target density about 1.14 times the placed utilization. At 0.60
+# the larger cell area of release 1.1 spread over 4.6% more wire, and the
+# total negative slack after placement was 1.5 to 2.6 times that at 0.66,
+# with no routing overflow either way.
+global_placement -timing_driven -routability_driven -density 0.66
 
 # SRAM read capture
 # A read leaves under 0.5 ns for the wire and the capture flop, so each flop
