@@ -1,7 +1,7 @@
 # ORU testbench targets
 
 BENCH_DIR ?= build/bench
-BENCH_TESTS := workload ordering loss gates change credits resets ahb flush bist
+BENCH_TESTS := workload ordering loss gates change credits resets ahb flush bist steps base
 BENCH_PERIOD_NS := 8
 
 BENCH_RTL_PACKAGES := rtl/oru_pkg.sv

@@ -144,49 +144,24 @@ package oru_model;
     endfunction
   endclass
 
-  // One port's gate calendar: the operational list, a pending change and the time base.
-  class port_calendar;
-    bit oper_valid;
-    int oper_count;
-    bit [7:0] oper_gates[64];
-    longint oper_length[64];
-    longint oper_cycle;
-    longint oper_base;
+  // One gate control list, and the entry that holds a given time
+  class gate_list;
+    int count;
+    bit [7:0] gates[64];
+    longint length[64];
+    longint cycle_time;
     bit [7:0] open_always;
-    longint learned_early_ns;
-    longint learned_late_ns;
-    bit pending;
-    longint pending_base;
-    longint pending_from_ns;
-    longint pending_sure_ns;
-    longint settle_ns;
-    bit scan_certain;
-    int admin_count;
-    bit [7:0] admin_gates[64];
-    longint admin_length[64];
-    bit unknown;
+    bit cache_valid;
     longint cached_time;
+    longint cached_base;
     int cached_entry;
     longint cached_start;
 
     function new();
-      clear();
-    endfunction
-
-    function void clear();
-      oper_valid = 0;
-      oper_count = 0;
-      oper_cycle = 0;
-      oper_base = 0;
+      count = 0;
+      cycle_time = 0;
       open_always = '1;
-      learned_early_ns = 0;
-      learned_late_ns = 0;
-      pending = 0;
-      pending_base = 0;
-      settle_ns = 0;
-      scan_certain = 0;
-      unknown = 0;
-      cached_time = -1;
+      cache_valid = 0;
     endfunction
 
     static function longint entry_length(logic [31:0] word);
@@ -194,93 +169,343 @@ package oru_model;
       return interval < MIN_INTERVAL_NS ? MIN_INTERVAL_NS : interval;
     endfunction
 
-    function void request(logic [31:0] words[64], int last, longint base, longint from_ns, longint sure_ns);
-      admin_count = last + 1;
-      for (int i = 0; i < admin_count; i++) begin
-        admin_gates[i] = words[i][31:24];
-        admin_length[i] = entry_length(words[i]);
-      end
-      pending = 1;
-      pending_base = base;
-      pending_from_ns = from_ns;
-      pending_sure_ns = sure_ns;
-      settle_ns = sure_ns + longint'(CHANGE_SETTLE_CYCLES) * NS_PER_CYCLE;
-      scan_certain = base - sure_ns >= longint'(admin_count + 8) * SCAN_CYCLES_PER_ENTRY * NS_PER_CYCLE;
-      if (base < sure_ns)
-        unknown = 1;
-    endfunction
-
-    // Make the admin list operational once time has reached its base. Its always-open
-    // classes are known at the change if the scan finished, else after the first pass.
-    function bit advance(longint time_ns);
-      if (!pending || time_ns < pending_base)
-        return 0;
-      oper_valid = 1;
-      oper_count = admin_count;
-      oper_cycle = 0;
+    function void load(logic [31:0] words[64], int last);
+      count = last + 1;
+      cycle_time = 0;
       open_always = '1;
-      for (int i = 0; i < oper_count; i++) begin
-        oper_gates[i] = admin_gates[i];
-        oper_length[i] = admin_length[i];
-        oper_cycle += admin_length[i];
-        open_always &= admin_gates[i];
+      for (int i = 0; i < count; i++) begin
+        gates[i] = words[i][31:24];
+        length[i] = entry_length(words[i]);
+        cycle_time += length[i];
+        open_always &= gates[i];
       end
-      oper_base = pending_base;
-      learned_early_ns = pending_base;
-      learned_late_ns = scan_certain ? pending_base : pending_base + oper_cycle + LEARN_SLACK_NS;
-      pending = 0;
-      cached_time = -1;
-      return 1;
+      cache_valid = 0;
     endfunction
 
-    function void locate(longint time_ns);
+    // The offset into the cycle is a floor modulo, so a time before the base falls
+    // into an earlier cycle of the same schedule.
+    function void locate(longint time_ns, longint base);
       longint offset;
-      if (time_ns == cached_time)
+      if (cache_valid && time_ns == cached_time && base == cached_base)
         return;
-      offset = (time_ns - oper_base) % oper_cycle;
+      offset = (time_ns - base) % cycle_time;
       if (offset < 0)
-        offset += oper_cycle;
+        offset += cycle_time;
       cached_start = time_ns - offset;
       cached_entry = 0;
-      while (offset >= oper_length[cached_entry]) begin
-        offset -= oper_length[cached_entry];
-        cached_start += oper_length[cached_entry];
+      while (offset >= length[cached_entry]) begin
+        offset -= length[cached_entry];
+        cached_start += length[cached_entry];
         cached_entry++;
       end
       cached_time = time_ns;
+      cached_base = base;
+      cache_valid = 1;
+    endfunction
+  endclass
+
+  typedef enum int {
+    READ_OLD,
+    READ_PENDING,
+    READ_CHANGED
+  } reading_e;
+
+  // One port's gate calendar: the operational list on its aligned schedule, a pending
+  // change, and the cycles in which a time step or a change may close the port. A change
+  // time that the block works out itself is carried as every candidate it may pick.
+  class port_calendar;
+    bit oper_valid;
+    gate_list oper;
+    longint oper_base;
+    longint learned_cycle;
+
+    bit pending;
+    gate_list admin;
+    longint admin_base;
+    longint from_cycle;
+    longint sure_cycle;
+    longint fix_early_cycle;
+    longint fix_late_cycle;
+    longint check_early_ns;
+    longint check_late_ns;
+    int read_delay_cycles;
+    bit scan_certain;
+    longint changes[$];
+    bit passed[$];
+
+    longint block_until;
+    longint close_from;
+    longint close_until;
+
+    function new();
+      oper = new();
+      admin = new();
+      clear();
     endfunction
 
-    function int entry_at(longint time_ns);
-      if (!oper_valid)
+    function void clear();
+      oper_valid = 0;
+      oper_base = 0;
+      learned_cycle = 0;
+      pending = 0;
+      admin_base = 0;
+      scan_certain = 0;
+      changes.delete();
+      passed.delete();
+      block_until = 0;
+      close_from = 0;
+      close_until = 0;
+    endfunction
+
+    function bit affected();
+      return oper_valid || pending;
+    endfunction
+
+    function void block(longint until_cycle);
+      if (until_cycle > block_until)
+        block_until = until_cycle;
+    endfunction
+
+    function void close(longint first_cycle, longint end_cycle);
+      if (end_cycle <= first_cycle)
+        return;
+      if (close_until <= cycle) begin
+        close_from = first_cycle;
+        close_until = end_cycle;
+      end
+      else if (first_cycle <= close_until) begin
+        if (first_cycle < close_from)
+          close_from = first_cycle;
+        if (end_cycle > close_until)
+          close_until = end_cycle;
+      end
+    endfunction
+
+    // the port may be closed or short at this cycle
+    function bit blocked_at(longint at_cycle);
+      return at_cycle < block_until;
+    endfunction
+
+    // every class of the port must be closed at this release edge
+    function bit must_be_closed();
+      return cycle >= close_from && cycle < close_until;
+    endfunction
+
+    function bit base_passed_sure(longint early_ns);
+      return admin_base + NS_PER_CYCLE * 2 <= early_ns;
+    endfunction
+
+    function bit base_ahead_sure(longint late_ns);
+      return admin_base > late_ns + NS_PER_CYCLE * 2;
+    endfunction
+
+    function void add_change(longint change);
+      foreach (changes[i])
+        if (changes[i] == change)
+          return;
+      changes.push_back(change);
+      passed.push_back(0);
+    endfunction
+
+    // For a base that has passed, the change time is the base plus whole cycle times, the
+    // first at least 4096 ns after the walkers' time at which the search starts its job.
+    // Keep every such time for the starts that the check window and the queue allow.
+    function void add_changes(longint early_ns, longint late_ns, int delay_cycles);
+      longint cycle_time = admin.cycle_time;
+      longint last_start = late_ns + longint'(delay_cycles) * NS_PER_CYCLE;
+      longint change;
+      if (!base_passed_sure(early_ns))
+        add_change(admin_base);
+      if (base_ahead_sure(late_ns))
+        return;
+      change = admin_base;
+      if (early_ns + CHANGE_LEAD_NS > admin_base)
+        change = admin_base + (early_ns + CHANGE_LEAD_NS - admin_base + cycle_time - 1) / cycle_time * cycle_time;
+      forever begin
+        add_change(change);
+        if (change >= last_start + CHANGE_LEAD_NS || changes.size() > 200)
+          break;
+        change += cycle_time;
+      end
+    endfunction
+
+    // A base ahead is fixed at the check. A job for a base in the past ends at least 72
+    // cycles after the check, and at most 362 after its start.
+    function void fix_window(longint from_at, longint sure_at, int delay_cycles);
+      if (base_ahead_sure(check_late_ns)) begin
+        fix_early_cycle = from_at;
+        fix_late_cycle = sure_at;
+      end
+      else begin
+        fix_early_cycle = base_passed_sure(check_early_ns) ? from_at + CHANGE_JOB_LEAST_CYCLES : from_at;
+        fix_late_cycle = sure_at + delay_cycles + CHANGE_JOB_CYCLES;
+      end
+    endfunction
+
+    function void request(logic [31:0] words[64], int last, longint base, longint from_at, longint sure_at,
+                          longint early_ns, longint late_ns, int jobs);
+      admin.load(words, last);
+      pending = 1;
+      admin_base = base;
+      from_cycle = from_at;
+      sure_cycle = sure_at;
+      check_early_ns = early_ns;
+      check_late_ns = late_ns;
+      read_delay_cycles = CHANGE_JOB_CYCLES * (jobs - 1);
+      changes.delete();
+      passed.delete();
+      add_changes(early_ns, late_ns, read_delay_cycles);
+      fix_window(from_at, sure_at, read_delay_cycles);
+      scan_certain = changes[0] - late_ns >= longint'(admin.count + 8) * SCAN_CYCLES_PER_ENTRY * NS_PER_CYCLE;
+      block(sure_at + CHANGE_SETTLE_CYCLES);
+
+      // From the check until the change time is placed, the port is closed.
+      if (base_passed_sure(early_ns)) begin
+        close(sure_at + CALENDAR_TO_RELEASE, from_at + CHANGE_JOB_LEAST_CYCLES + 2 * CALENDAR_TO_RELEASE);
+        block(sure_at + CHANGE_JOB_CYCLES * jobs + CALENDAR_TO_RELEASE + SETTLE_AFTER_PLACING);
+      end
+    endfunction
+
+    // Another port's base in the past queues for the search.
+    function void share_search(int jobs);
+      if (!pending || cycle >= fix_late_cycle || base_ahead_sure(check_late_ns))
+        return;
+      read_delay_cycles = CHANGE_JOB_CYCLES * (jobs - 1);
+      add_changes(check_early_ns, check_late_ns, read_delay_cycles);
+      fix_late_cycle = sure_cycle + read_delay_cycles + CHANGE_JOB_CYCLES;
+      block(sure_cycle + CHANGE_JOB_CYCLES * jobs + CALENDAR_TO_RELEASE + SETTLE_AFTER_PLACING);
+    endfunction
+
+    // Once every reading has reached its change time, the admin list is operational. All
+    // candidates lie whole cycle times apart, so they give the same aligned schedule.
+    function bit advance(longint time_ns);
+      longint change;
+      if (!pending)
         return 0;
-      locate(time_ns);
-      return cached_entry;
-    endfunction
-
-    // 0: not pending, 1: may be pending, 2: pending
-    function int pending_state(longint time_ns);
-      if (!pending || time_ns < pending_from_ns)
+      foreach (changes[i])
+        if (time_ns >= changes[i])
+          passed[i] = 1;
+      if (cycle < sure_cycle)
         return 0;
-      if (time_ns < pending_sure_ns)
-        return 1;
-      return 2;
+      foreach (passed[i])
+        if (!passed[i])
+          return 0;
+      change = changes[0];
+      begin
+        gate_list old = oper;
+        oper = admin;
+        admin = old;
+      end
+      oper_valid = 1;
+      oper_base = change;
+      learned_cycle = scan_certain ? cycle : cycle + (oper.cycle_time + LEARN_SLACK_NS) / NS_PER_CYCLE + 1;
+      pending = 0;
+      changes.delete();
+      passed.delete();
+      return 1;
     endfunction
 
-    // Right after a change request the port's windows may be shorter than exact.
-    function bit settling(longint time_ns);
-      return time_ns >= pending_from_ns && time_ns < settle_ns;
+    // A time step reaches the decisions at edge first_edge. Small steps close the port while
+    // the walkers' time catches up, large ones until the search has placed the walker, which
+    // may take search_cycles for all ports. Steps between the two sizes may go either way.
+    function void time_step(longint first_edge, longint delta_ns, longint after_ns, int search_cycles);
+      longint forward = delta_ns - NS_PER_CYCLE;
+      longint back = -delta_ns;
+      longint size = delta_ns > 0 ? forward : back;
+      longint step_cycle = first_edge - COMPENSATION_CYCLES;
+      bit small_step = delta_ns > 0 ? forward < SMALL_FORWARD_NS : back < SMALL_BACK_NS;
+      bit large_step = size >= LARGE_STEP_NS;
+      longint least;
+      longint most;
+      longint placed;
+      if (!affected())
+        return;
+
+      placed = first_edge + search_cycles + SETTLE_AFTER_PLACING;
+      least = delta_ns > 0 ? forward / 4 : back / NS_PER_CYCLE;
+      most = delta_ns > 0 ? (forward + 3) / 4 + 2 : (back + NS_PER_CYCLE - 1) / NS_PER_CYCLE + 2;
+      if (small_step) begin
+        close(first_edge, first_edge + least - 1);
+        block(first_edge + most + 1);
+        if (oper_valid && learned_cycle > cycle)
+          learned_cycle += most;
+      end
+      else begin
+        close(first_edge, first_edge + (large_step ? DIVISION_CYCLES : least - 1));
+        block(placed);
+        if (oper_valid && learned_cycle > cycle)
+          learned_cycle += search_cycles + most;
+      end
+
+      // A step before the change time is fixed counts as though the request came after it.
+      // The port's job starts after the placements ahead of it.
+      if (!pending || step_cycle > fix_late_cycle)
+        return;
+      begin
+        longint late_ns = after_ns + NS_PER_CYCLE * (sure_cycle > step_cycle ? sure_cycle - step_cycle : 0);
+        if (!large_step)
+          late_ns += SMALL_BACK_NS;
+        if (large_step && step_cycle < fix_early_cycle) begin
+          changes.delete();
+          passed.delete();
+        end
+        check_early_ns = large_step ? after_ns : after_ns - SMALL_BACK_NS;
+        check_late_ns = late_ns;
+        read_delay_cycles = search_cycles;
+        add_changes(check_early_ns, check_late_ns, read_delay_cycles);
+        fix_window(step_cycle, step_cycle > sure_cycle ? step_cycle : sure_cycle, read_delay_cycles);
+        if (!base_ahead_sure(check_late_ns))
+          block(placed + CHANGE_JOB_CYCLES);
+      end
+    endfunction
+
+    // The readings that the uncertain events allow: the request not yet taken, and each
+    // change time, reached or not.
+    function void readings(ref reading_e modes[$], ref longint times[$]);
+      longint reached;
+      bit any_reached = 0;
+      modes.delete();
+      times.delete();
+      if (!pending || cycle < sure_cycle) begin
+        modes.push_back(READ_OLD);
+        times.push_back(0);
+      end
+      if (!pending)
+        return;
+      foreach (changes[i])
+        if (passed[i]) begin
+          any_reached = 1;
+          reached = changes[i];
+        end
+        else begin
+          modes.push_back(READ_PENDING);
+          times.push_back(changes[i]);
+        end
+      if (any_reached) begin
+        modes.push_back(READ_CHANGED);
+        times.push_back(reached);
+      end
+    endfunction
+
+    function bit uncertain();
+      reading_e modes[$];
+      longint times[$];
+      readings(modes, times);
+      return modes.size() > 1;
     endfunction
 
     static function int bytes_of(longint ns);
       return ns / NS_PER_CYCLE > WINDOW_MAX ? WINDOW_MAX : int'(ns / NS_PER_CYCLE);
     endfunction
 
-    // The window of class c at the release edge, under one reading of each uncertain event.
-    // While a change is pending, the current entry ends at the base at the latest. An entry
-    // that ends before the base is followed by the old list's next entry, cut at the base,
-    // and one that ends at the base by the admin list's entry 0.
-    function window_t window(int class_id, longint time_ns, bit assume_pending, bit assume_learned);
+    // The window of class c at the release edge under one reading. While a change is
+    // pending, the current entry ends at the change time at the latest. An entry that ends
+    // before it is followed by the old list's next entry, cut at the change time, and one
+    // that ends at it by the admin list's entry 0.
+    function window_t window(int class_id, longint time_ns, reading_e mode, longint change, bit learned);
       window_t result;
+      gate_list list;
+      longint base;
       longint current_end;
       bit next_open;
       longint next_length;
@@ -293,94 +518,112 @@ package oru_model;
       result.bytes = 0;
 
       // no operational list and no change
-      if (!oper_valid && !assume_pending) begin
+      if (!oper_valid && mode == READ_OLD) begin
         result.unlimited = 1;
         return result;
       end
 
-      // no operational list, one open entry up to the base
-      if (!oper_valid) begin
-        current_end = pending_base;
-        next_open = admin_gates[0][class_id];
-        next_length = admin_length[0];
-        result.bytes = bytes_of(current_end - time_ns + (next_open ? next_length : 0));
+      // no operational list, one open entry up to the change
+      if (!oper_valid && mode == READ_PENDING) begin
+        next_open = admin.gates[0][class_id];
+        next_length = admin.length[0];
+        result.bytes = bytes_of(change - time_ns + (next_open ? next_length : 0));
         return result;
       end
 
       // closed in the current entry
-      locate(time_ns);
-      entry = cached_entry;
-      if (!oper_gates[entry][class_id]) begin
+      list = mode == READ_CHANGED ? admin : oper;
+      base = mode == READ_CHANGED ? change : oper_base;
+      list.locate(time_ns, base);
+      entry = list.cached_entry;
+      if (!list.gates[entry][class_id]) begin
         result.open = 0;
         return result;
       end
-      current_end = cached_start + oper_length[entry];
-      next_entry = (entry + 1) % oper_count;
-      always_known = open_always[class_id] && time_ns >= (assume_learned ? learned_early_ns : learned_late_ns);
+      current_end = list.cached_start + list.length[entry];
+      next_entry = (entry + 1) % list.count;
+      if (mode == READ_CHANGED)
+        always_known = list.open_always[class_id] && (learned || scan_certain);
+      else
+        always_known = list.open_always[class_id] && (learned || cycle >= learned_cycle);
 
       // no change pending
-      if (!assume_pending) begin
+      if (mode != READ_PENDING) begin
         if (always_known) begin
           result.unlimited = 1;
           return result;
         end
-        next_open = oper_gates[next_entry][class_id];
-        next_length = oper_length[next_entry];
+        next_open = list.gates[next_entry][class_id];
+        next_length = list.length[next_entry];
       end
 
-      // current entry ends before the base
-      else if (current_end < pending_base) begin
+      // current entry ends before the change
+      else if (current_end < change) begin
         if (always_known) begin
-          result.bytes = bytes_of(pending_base - time_ns);
+          result.bytes = bytes_of(change - time_ns);
           return result;
         end
-        next_open = oper_gates[next_entry][class_id];
-        next_length = oper_length[next_entry];
-        if (current_end + next_length > pending_base)
-          next_length = pending_base - current_end;
+        next_open = list.gates[next_entry][class_id];
+        next_length = list.length[next_entry];
+        if (current_end + next_length > change)
+          next_length = change - current_end;
       end
 
-      // current entry cut at the base
+      // current entry cut at the change
       else begin
-        current_end = pending_base;
-        next_open = admin_gates[0][class_id];
-        next_length = admin_length[0];
+        current_end = change;
+        next_open = admin.gates[0][class_id];
+        next_length = admin.length[0];
       end
 
       result.bytes = bytes_of(current_end - time_ns + (next_open ? next_length : 0));
       return result;
     endfunction
 
-    // Is a frame of this size allowed under some reading (lenient) or every reading?
+    // Is a frame of this size allowed under some reading (lenient) or every reading? No
+    // reading is sure while the port may still be closed.
     function bit allows(int class_id, longint time_ns, int backlog, int bytes_needed, bit lenient);
-      int state;
+      reading_e modes[$];
+      longint times[$];
       bit any;
       bit all;
       window_t w;
-      state = pending_state(time_ns);
+      if (!lenient && blocked_at(cycle))
+        return 0;
+      readings(modes, times);
       any = 0;
       all = 1;
-      for (int p = 0; p < 2; p++) begin
-        if (p == 0 && state == 2)
-          continue;
-        if (p == 1 && state == 0)
-          continue;
+      foreach (modes[r])
         for (int l = 0; l < 2; l++) begin
-          w = window(class_id, time_ns, p[0], l[0]);
+          w = window(class_id, time_ns, modes[r], times[r], l[0]);
           if (w.open && (w.unlimited || w.bytes - backlog >= bytes_needed))
             any = 1;
           else
             all = 0;
         end
-      end
       return lenient ? any : all;
+    endfunction
+
+    // the window under the first reading, for messages
+    function window_t first_window(int class_id, longint time_ns);
+      reading_e modes[$];
+      longint times[$];
+      readings(modes, times);
+      return window(class_id, time_ns, modes[0], times[0], 1);
+    endfunction
+
+    function int entry_at(longint time_ns);
+      if (!oper_valid)
+        return 0;
+      oper.locate(time_ns, oper_base);
+      return oper.cached_entry;
     endfunction
 
     function bit gate_open(int class_id, longint time_ns);
       if (!oper_valid)
         return 1;
-      locate(time_ns);
-      return oper_gates[cached_entry][class_id];
+      oper.locate(time_ns, oper_base);
+      return oper.gates[oper.cached_entry][class_id];
     endfunction
   endclass
 
@@ -428,6 +671,13 @@ package oru_model;
     int peak_releases;
 
     bit checking;
+
+    // time_ns of the last seven edges, and the times the gate decisions are made for
+    longint time_history[$];
+    longint decision_ns;
+    longint next_decision_ns;
+    longint previous_decision_ns;
+    bit step_in_pipeline;
     int first_edge_misses;
     longint successor_due[64];
     int successor_handle[64];
@@ -477,6 +727,8 @@ package oru_model;
       for (int b = 0; b < 2; b++)
         for (int a = 0; a < 512; a++)
           cal_known[b][a] = 0;
+      time_history.delete();
+      step_in_pipeline = 0;
       for (int h = 0; h < NUM_HANDLES; h++)
         if (handle_state[h] == HANDLE_IN_DUT) begin
           handle_state[h] = HANDLE_POOL;
@@ -592,15 +844,43 @@ package oru_model;
       cal_known[bank][port * 64 + entry] = 1;
     endfunction
 
-    function void request_change(int port, int last, longint base, longint from_ns, longint sure_ns);
+    // The request reaches the core between from_cycle and the end of the write, and the
+    // walker checks the base 4 cycles later, with the walkers' time 48 ns ahead of time_ns.
+    // Bases in the past on several ports share one search.
+    function void request_change(int port, int last, longint base, longint from_cycle, longint from_ns, longint sure_ns);
       logic [31:0] words[64];
       int bank = oper_select[port] ? 0 : 1;
+      int jobs = 1;
+      longint early_ns = from_ns + COMPENSATION_CYCLES * NS_PER_CYCLE;
+      longint late_ns = sure_ns + COMPENSATION_CYCLES * NS_PER_CYCLE;
       for (int e = 0; e < 64; e++) begin
         if (e <= last && !cal_known[bank][port * 64 + e])
           report_error($sformatf("bench: port %0d admin entry %0d used but never written", port, e));
         words[e] = cal_word[bank][port * 64 + e];
       end
-      calendars[port].request(words, last, base, from_ns, sure_ns);
+      for (int p = 0; p < 8; p++)
+        if (p != port && calendars[p].pending && cycle < calendars[p].fix_late_cycle
+            && !calendars[p].base_ahead_sure(calendars[p].check_late_ns))
+          jobs++;
+      calendars[port].request(words, last, base, from_cycle, cycle + (sure_ns - now_edge_ns()) / NS_PER_CYCLE,
+                              early_ns, late_ns, jobs);
+      if (!calendars[port].base_ahead_sure(late_ns))
+        for (int p = 0; p < 8; p++)
+          if (p != port)
+            calendars[p].share_search(jobs);
+    endfunction
+
+    // time_ns at the last edge seen
+    function longint now_edge_ns();
+      return time_history.size() > 0 ? time_history[time_history.size() - 1] : 0;
+    endfunction
+
+    // change times that a port's pending change may take
+    function string change_times(int port);
+      string text = "";
+      foreach (calendars[port].changes[i])
+        text = {text, i > 0 ? ", " : "", $sformatf("%0d", calendars[port].changes[i])};
+      return text;
     endfunction
 
     function void forget_calendars();
@@ -864,9 +1144,12 @@ package oru_model;
       slack_backlog = backlog[r.port] > 2 ? backlog[r.port] - 2 : 0;
       if (slack_backlog > BACKLOG_LIMIT)
         report_error($sformatf("port %0d granted with %0d bytes released and unsent", r.port, backlog[r.port]));
-      if (!calendars[r.port].unknown && !calendars[r.port].allows(r.class_id, time_ns, slack_backlog, need, 1)) begin
+      if (calendars[r.port].must_be_closed())
+        report_error($sformatf("port %0d released class %0d at T=%0d while every class must be closed (%0s)", r.port,
+                               r.class_id, time_ns, calendars[r.port].pending ? "change time not yet placed" : "time step"));
+      else if (!calendars[r.port].allows(r.class_id, time_ns, slack_backlog, need, 1)) begin
         window_t w;
-        w = calendars[r.port].window(r.class_id, time_ns, 0, 1);
+        w = calendars[r.port].first_window(r.class_id, time_ns);
         report_error($sformatf("port %0d released class %0d (%0d bytes) at T=%0d outside its window (open %0d, unlimited %0d, %0d bytes, backlog %0d)",
                                r.port, r.class_id, need, time_ns, w.open, w.unlimited, w.bytes, backlog[r.port]));
       end
@@ -917,7 +1200,7 @@ package oru_model;
       frame = state.head();
       if (cycle - accept_edge[frame.handle] < 4 || credits[p] < CREDIT_NEED || backlog[p] > BACKLOG_LIMIT)
         return;
-      if (calendars[p].unknown || calendars[p].pending_state(successor_ns) == 1 || calendars[p].settling(successor_ns))
+      if (step_in_pipeline || calendars[p].uncertain() || calendars[p].blocked_at(cycle + SUCCESSOR_BOUND + 1))
         return;
       for (longint t = time_ns + NS_PER_CYCLE * SUCCESSOR_BOUND; t <= successor_ns; t += NS_PER_CYCLE)
         if (!calendars[p].allows(frame.class_id, t, backlog[p], frame.length + FRAME_OVERHEAD, 0))
@@ -1082,7 +1365,7 @@ package oru_model;
       if (alternate[s] != null || !state.enabled || state.resync || !state.head_held())
         return 0;
       p = state.port;
-      if (calendars[p].unknown || calendars[p].settling(time_ns) || backlog[p] + SETTLE_CYCLES > BACKLOG_LIMIT)
+      if (calendars[p].blocked_at(cycle + 1) || backlog[p] + SETTLE_CYCLES > BACKLOG_LIMIT)
         return 0;
       frame = state.head();
       return calendars[p].allows(frame.class_id, time_ns, backlog[p] + SETTLE_CYCLES,
@@ -1102,7 +1385,7 @@ package oru_model;
       if (credits[p] < CREDIT_NEED || backlog[p] > BACKLOG_LIMIT + 2)
         return 0;
       frame = state.head();
-      return calendars[p].unknown || calendars[p].allows(frame.class_id, time_ns, 0, frame.length + FRAME_OVERHEAD, 1);
+      return calendars[p].allows(frame.class_id, time_ns, 0, frame.length + FRAME_OVERHEAD, 1);
     endfunction
 
     // A head that waited with its class closed, and that nothing else holds back, goes out at
@@ -1121,15 +1404,15 @@ package oru_model;
           continue;
         p = state.port;
         frame = state.head();
-        if (calendars[p].unknown || cycle - state.head_since < SETTLE_CYCLES || cycle - last_release[p] < SETTLE_CYCLES)
+        if (cycle - state.head_since < SETTLE_CYCLES || cycle - last_release[p] < SETTLE_CYCLES)
           continue;
-        if (backlog[p] != 0 || credit_run[p] < SETTLE_CYCLES || calendars[p].pending_state(time_ns) == 1)
+        if (backlog[p] != 0 || credit_run[p] < SETTLE_CYCLES || calendars[p].uncertain())
           continue;
-        if (calendars[p].settling(time_ns))
+        if (calendars[p].blocked_at(cycle) || time_ns - previous_decision_ns != NS_PER_CYCLE)
           continue;
-        if (calendars[p].oper_valid && time_ns - NS_PER_CYCLE < calendars[p].oper_base)
+        if (calendars[p].oper_valid && previous_decision_ns < calendars[p].oper_base)
           continue;
-        if (calendars[p].gate_open(frame.class_id, time_ns - NS_PER_CYCLE))
+        if (calendars[p].gate_open(frame.class_id, previous_decision_ns))
           continue;
         if (!calendars[p].allows(frame.class_id, time_ns, 0, frame.length + FRAME_OVERHEAD, 0))
           continue;
@@ -1152,12 +1435,55 @@ package oru_model;
       end
     endfunction
 
+    // An increment of more than 12 ns, or a decrease, is a time step.
+    static function bit is_step(longint delta_ns);
+      return delta_ns > 12 || delta_ns < 0;
+    endfunction
+
+    // Every port with a list or a pending change is closed. A large step searches each such
+    // port again, one at a time, and a pending change may add a job or a second placement.
+    function void time_step(longint delta_ns);
+      int affected = 0;
+      int search_cycles = 0;
+      for (int p = 0; p < 8; p++)
+        if (calendars[p].affected()) begin
+          affected++;
+          search_cycles += (calendars[p].pending ? SEARCH_MOST_CYCLES : SEARCH_ONCE_CYCLES) / 8;
+        end
+      note($sformatf("model: a step of time_ns by %0d ns in one cycle reaches the gate decisions, %0d ports with a list or a change",
+                     delta_ns, affected));
+      for (int p = 0; p < 8; p++)
+        calendars[p].time_step(cycle, delta_ns, decision_ns, search_cycles);
+    endfunction
+
     // one rising edge of core_clk, observed half a cycle later
     function void clock_edge(release_t releases[$], bit [7:0] credit_pulses, bit credits_counted,
                              bit desc_taken, descriptor_t desc, bit free_taken, int free_handle,
                              longint time_ns, bit grant_allowed);
       int bank_used[4];
       bit waiting[8];
+
+      // Each decision is made on the time sampled six edges before, plus 48 ns.
+      if (time_history.size() == 0) begin
+        for (int i = COMPENSATION_CYCLES; i > 0; i--)
+          time_history.push_back(time_ns - NS_PER_CYCLE * i);
+        previous_decision_ns = time_ns - NS_PER_CYCLE;
+      end
+      else
+        previous_decision_ns = decision_ns;
+      time_history.push_back(time_ns);
+      while (time_history.size() > COMPENSATION_CYCLES + 1)
+        void'(time_history.pop_front());
+      decision_ns = time_history[0] + COMPENSATION_CYCLES * NS_PER_CYCLE;
+      next_decision_ns = time_history[1] + COMPENSATION_CYCLES * NS_PER_CYCLE;
+      step_in_pipeline = 0;
+      for (int i = 1; i <= COMPENSATION_CYCLES; i++)
+        if (is_step(time_history[i] - time_history[i - 1]))
+          step_in_pipeline = 1;
+
+      // a time step reaching the decisions
+      if (is_step(decision_ns - previous_decision_ns))
+        time_step(decision_ns - previous_decision_ns);
 
       // released-bytes count
       for (int p = 0; p < 8; p++)
@@ -1166,13 +1492,13 @@ package oru_model;
 
       // configuration changes due at this edge
       for (int p = 0; p < 8; p++)
-        if (calendars[p].advance(time_ns)) begin
+        if (calendars[p].advance(decision_ns)) begin
           oper_select[p] = !oper_select[p];
-          note($sformatf("model: port %0d list change at T=%0d", p, time_ns));
+          note($sformatf("model: port %0d list change at T=%0d", p, decision_ns));
         end
 
       // releases
-      check_first_edge(releases, time_ns, grant_allowed);
+      check_first_edge(releases, decision_ns, grant_allowed);
       for (int b = 0; b < 4; b++)
         bank_used[b] = -1;
       if (releases.size() > peak_releases)
@@ -1184,7 +1510,7 @@ package oru_model;
         bank_used[bank] = releases[i].port;
         if (!grant_allowed)
           report_error($sformatf("port %0d released while releases are not allowed", releases[i].port));
-        check_release(releases[i], time_ns);
+        check_release(releases[i], decision_ns);
       end
 
       check_successors();
@@ -1230,7 +1556,7 @@ package oru_model;
       end
       for (int s = 0; s < num_streams; s++) begin
         int p = streams[s].port;
-        elig_run[s] = head_eligible(s, time_ns + NS_PER_CYCLE) ? elig_run[s] + 1 : 0;
+        elig_run[s] = head_eligible(s, next_decision_ns) ? elig_run[s] + 1 : 0;
         settled[s] = grant_allowed && elig_run[s] >= SETTLE_CYCLES && credit_run[p] >= SETTLE_CYCLES
                      && cycle - streams[s].head_since >= SETTLE_CYCLES && cycle - last_release[p] >= SETTLE_CYCLES;
         if (settled[s])

@@ -177,6 +177,32 @@ module oru_tb;
   bit trace = 0;
   int last_accepted[64];
 
+  // time steps
+  longint step_increment = 0;
+  bit step_waiting = 0;
+  bit step_absolute = 0;
+  longint step_target = 0;
+  longint stepped_ns = 0;
+  longint step_edge = 0;
+
+  // heads kept waiting, and probes sent at each step to show when a port opens again
+  bit heads_on = 0;
+  bit head_watch[64];
+  int head_length[64];
+  int head_class[64];
+  int head_seq[64];
+  bit probe_port[8];
+  bit probes_due = 0;
+  longint probe_first_edge = 0;
+  bit probe_armed[8];
+  longint probe_release[8];
+  longint probe_accept[8];
+  int probe_backlog[8];
+  longint probe_last_grant[8];
+
+  // one item of a run, with +item=name
+  string only_item = "";
+
   // clocks
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns))
@@ -247,6 +273,7 @@ module oru_tb;
           last_accepted[driven_desc.stream] = driven_desc.handle;
       end
       queue_manager_take(releases);
+      note_probes(releases);
       if (trace) begin
         if (desc_taken)
           note($sformatf("trace: accepted stream %0d seq %0d handle %0d", driven_desc.stream, driven_desc.seq,
@@ -305,6 +332,14 @@ module oru_tb;
     seen_free_handle = int'(free_handle);
     seen_rel_ready = rel_ready === 1'b1;
 
+    // keep heads waiting and send the probes of a step
+    if (heads_on && core_rst_n === 1'b1)
+      refill_heads();
+    if (probes_due && cycle + COMPENSATION_CYCLES >= probe_first_edge) begin
+      probes_due = 0;
+      send_probes();
+    end
+
     // offer the next descriptor
     if (!offer_valid) begin
       descriptor_t next;
@@ -338,7 +373,18 @@ module oru_tb;
     // drive credits and time
     driven_credit = queue_manager_pulses();
     rel_credit = driven_credit;
-    driven_time = driven_time + NS_PER_CYCLE;
+    if (step_waiting) begin
+      if (step_absolute)
+        step_increment = step_target - driven_time;
+      driven_time = driven_time + step_increment;
+      stepped_ns = driven_time;
+      step_waiting = 0;
+      step_edge = cycle + 1;
+      probe_first_edge = step_edge + COMPENSATION_CYCLES;
+      probes_due = 1;
+    end
+    else
+      driven_time = driven_time + NS_PER_CYCLE;
     time_ns = driven_time;
   endtask
 
@@ -409,6 +455,71 @@ module oru_tb;
       if (credits_owed[p] > 0 || credits_forced[p] > 0)
         return 0;
     return credit_returns.size() == 0;
+  endfunction
+
+  // heads and probes
+
+  // Send a stream's next frame once its last one has left, so that a head always waits.
+  function automatic void refill_heads();
+    descriptor_t d;
+    for (int s = 0; s < num_streams; s++) begin
+      if (!head_watch[s] || !model.streams[s].enabled || head_seq[s] != model.streams[s].expected)
+        continue;
+      d.stream = s;
+      d.seq = head_seq[s];
+      d.handle = 0;
+      d.length = head_length[s];
+      d.class_id = head_class[s];
+      descriptor_queue.push_back(d);
+      head_seq[s] = (head_seq[s] + 1) % 65536;
+    end
+  endfunction
+
+  function automatic int probe_stream(int port);
+    return port + 32;
+  endfunction
+
+  // A probe is a short frame of class 7, which every list opens in every entry. It is
+  // sent after the step, so that only decisions on the stepped time can release it.
+  function automatic void send_probe(int port);
+    descriptor_t d;
+    int s = probe_stream(port);
+    if (head_seq[s] != model.streams[s].expected)
+      return;
+    d.stream = s;
+    d.seq = head_seq[s];
+    d.handle = 0;
+    d.length = PROBE_LENGTH;
+    d.class_id = 7;
+    descriptor_queue.push_front(d);
+    head_seq[s] = (head_seq[s] + 1) % 65536;
+  endfunction
+
+  function automatic void send_probes();
+    for (int p = NUM_PORTS - 1; p >= 0; p--)
+      if (probe_port[p] && probe_armed[p])
+        send_probe(p);
+  endfunction
+
+  function automatic void note_probes(release_t releases[$]);
+    longint first_edge = probe_first_edge;
+    if (cycle == first_edge)
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        probe_backlog[p] = model.backlog[p];
+        probe_last_grant[p] = model.last_release[p];
+      end
+    foreach (releases[i]) begin
+      int p = releases[i].port;
+      if (!probe_armed[p] || releases[i].stream != probe_stream(p))
+        continue;
+      if (cycle < first_edge) begin
+        send_probe(p);
+        continue;
+      end
+      probe_armed[p] = 0;
+      probe_release[p] = cycle;
+      probe_accept[p] = model.accept_edge[releases[i].handle];
+    end
   endfunction
 
   // workload generator
@@ -516,11 +627,53 @@ module oru_tb;
   int ahb_most_waits = 0;
   int ahb_last_waits = 0;
 
+  // Every access runs in one process, which the calls hand their arguments to, so
+  // that the many call sites stay small.
+  typedef struct {
+    bit write;
+    logic [15:0] address;
+    logic [31:0] wdata;
+    logic [2:0] size;
+    bit align;
+    logic [1:0] kind;
+    logic [31:0] rdata;
+    bit error;
+  } ahb_call_t;
+  ahb_call_t ahb_call;
+  bit ahb_posted = 0;
+
   task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                               input logic [2:0] size, output logic [31:0] rdata, output bit error,
                               input bit align = 1, input logic [1:0] kind = 2'b10);
+    wait (!ahb_posted);
+    ahb_call.write = write;
+    ahb_call.address = address;
+    ahb_call.wdata = wdata;
+    ahb_call.size = size;
+    ahb_call.align = align;
+    ahb_call.kind = kind;
+    ahb_posted = 1;
+    wait (!ahb_posted);
+    rdata = ahb_call.rdata;
+    error = ahb_call.error;
+  endtask
+
+  initial
+    forever begin
+      wait (ahb_posted);
+      ahb_execute();
+      ahb_posted = 0;
+    end
+
+  task automatic ahb_execute();
     int waits;
     bit error_first;
+    bit write = ahb_call.write;
+    logic [15:0] address = ahb_call.address;
+    logic [31:0] wdata = ahb_call.wdata;
+    logic [2:0] size = ahb_call.size;
+    bit align = ahb_call.align;
+    logic [1:0] kind = ahb_call.kind;
 
     if (align)
       @(negedge hclk);
@@ -557,12 +710,12 @@ module oru_tb;
       end
       @(negedge hclk);
     end
-    error = hresp === 1'b1;
-    rdata = hrdata;
+    ahb_call.error = hresp === 1'b1;
+    ahb_call.rdata = hrdata;
     if (waits > ahb_most_waits && hresetn === 1'b1)
       ahb_most_waits = waits;
     ahb_last_waits = waits;
-    if (error && !error_first)
+    if (ahb_call.error && !error_first)
       report_error($sformatf("AHB: one-cycle ERROR response at %h", address));
     @(posedge hclk);
     ahb_active = 0;
@@ -710,18 +863,40 @@ module oru_tb;
 
   // program an admin list and its change
   task automatic program_list(int port, logic [31:0] words[$], longint base_ns);
-    longint from_ns;
-    int last = words.size() - 1;
+    write_admin(port, words);
+    request_list(port, words.size() - 1, base_ns);
+  endtask
+
+  task automatic write_admin(int port, logic [31:0] words[$]);
     foreach (words[e]) begin
       reg_write(REG_ADMIN_LIST + 16'(4 * (64 * port + e)), words[e]);
       model.admin_write(port, e, words[e]);
     end
+  endtask
+
+  task automatic request_list(int port, int last, longint base_ns);
+    longint from_ns;
+    longint from_cycle;
     reg_write(REG_GATE_CTRL + 16'(16 * port), 32'(last));
     reg_write(REG_ADMIN_BASE_LO + 16'(16 * port), base_ns[31:0]);
     reg_write(REG_ADMIN_BASE_HI + 16'(16 * port), base_ns[63:32]);
     from_ns = now_ns();
+    from_cycle = cycle;
     reg_write(REG_GATE_CTRL + 16'(16 * port), 32'h100 | 32'(last));
-    model.request_change(port, last, base_ns, from_ns, now_ns() + 64);
+    model.request_change(port, last, base_ns, from_cycle, from_ns, now_ns() + 64);
+  endtask
+
+  // Wait until the pending change of a port has taken effect under every reading.
+  task automatic wait_change(int port, int limit);
+    int waited = 0;
+    while (model.calendars[port].pending && waited < limit && !stop_request) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (model.calendars[port].pending)
+      report_error($sformatf("bench: port %0d change still pending after %0d cycles (change times %s)", port, limit,
+                             model.change_times(port)));
+    wait_cycles(4);
   endtask
 
   task automatic check_counters(string what);
@@ -1809,7 +1984,7 @@ module oru_tb;
 
   // Read the admin lists while no port has a list, so that no walker reads the calendar.
   // A gap of 0 to 3 hclk cycles before each read moves it through the phases of core_clk.
-  task automatic measure_idle_list_access();
+  task automatic measure_idle_list_access(string what = "change");
     logic [31:0] data;
     list_idle_min = 1000;
     list_idle_max = 0;
@@ -1821,7 +1996,7 @@ module oru_tb;
       if (ahb_last_waits > list_idle_max)
         list_idle_max = ahb_last_waits;
     end
-    note($sformatf("change: list accesses on an idle calendar take %0d to %0d wait states", list_idle_min,
+    note($sformatf("%s: list accesses on an idle calendar take %0d to %0d wait states", what, list_idle_min,
                    list_idle_max));
   endtask
 
@@ -2319,7 +2494,7 @@ module oru_tb;
 
     // change a list with a past base
     program_list(2, '{gate_word(8'h5A, 1000), gate_word(8'hA5, 3000), gate_word(8'hFF, 700)}, 64'd1000);
-    wait_cycles(CHANGE_CYCLES);
+    wait_change(2, 2000);
     expect_reg(REG_GATE_CTRL + 16'(16 * 2), 32'h0002_0602, 32'h003F_07FF, "ahb: GATE_CTRL[2] after the change");
     expect_reg(REG_OPER_LIST + 16'(4 * (64 * 2 + 1)), gate_word(8'hA5, 3000), '1, "ahb: OPER_LIST[2][1]");
     expect_reg(REG_OPER_LIST + 16'(4 * (64 * 2 + 2)), gate_word(8'hFF, 700), '1, "ahb: OPER_LIST[2][2]");
@@ -2332,7 +2507,7 @@ module oru_tb;
 
     // change port 5 but not port 1, which shares its low port bits, and read its lists
     program_list(5, '{gate_word(8'h3C, 900), gate_word(8'hC3, 1900)}, 64'd2000);
-    wait_cycles(CHANGE_CYCLES);
+    wait_change(5, 2000);
     expect_reg(REG_GATE_CTRL + 16'(16 * 5), 32'h0001_0601, 32'h003F_07FF, "ahb: GATE_CTRL[5] after the change");
     expect_reg(REG_OPER_LIST + 16'(4 * (64 * 5)), gate_word(8'h3C, 900), '1, "ahb: OPER_LIST[5][0]");
     expect_reg(REG_OPER_LIST + 16'(4 * (64 * 5 + 1)), gate_word(8'hC3, 1900), '1, "ahb: OPER_LIST[5][1]");
@@ -2630,6 +2805,776 @@ module oru_tb;
     check_counters("bist: after recovery");
   endtask
 
+  // steps and base runs
+
+  function automatic bit run_item(string name);
+    return only_item == "" || only_item == name;
+  endfunction
+
+  function automatic int class_a(int port);
+    return 1 + port % 3;
+  endfunction
+
+  function automatic int class_b(int port);
+    return 4 + port % 3;
+  endfunction
+
+  // Class a is open in two entries of every three, class b in two of every four, and
+  // class 7 in all of them.
+  function automatic logic [7:0] pattern_gates(int port, int entry, int shift);
+    logic [7:0] gates = 8'h80;
+    if ((entry + port + shift) % 3 != 2)
+      gates[class_a(port)] = 1'b1;
+    if ((entry + port + shift) % 4 == 1 || (entry + port + shift) % 4 == 2)
+      gates[class_b(port)] = 1'b1;
+    return gates;
+  endfunction
+
+  // the class that entry e opens together with entry e + 1
+  function automatic int pair_class(int entry, int variant);
+    return variant == 0 ? (3 * entry * entry + entry + 5) % 7 : (3 * entry + 1) % 7;
+  endfunction
+
+  // Entries are unit_ns to unit_ns + 384 long, and the last one makes up the cycle time.
+  function automatic void build_list(int port, int count, longint unit_ns, longint cycle_ns, int shift,
+                                     output logic [31:0] words[$]);
+    longint used = 0;
+    longint length;
+    words.delete();
+    for (int e = 0; e < count; e++) begin
+      length = e == count - 1 ? cycle_ns - used : unit_ns + ((e * 3 + port) % 5) * 96;
+      if (length < MIN_INTERVAL_NS || length > 64'hFF_FFFF)
+        report_error($sformatf("bench: port %0d entry %0d of %0d ns", port, e, length));
+      used += length;
+      words.push_back(gate_word(pattern_gates(port, e, shift), int'(length)));
+    end
+  endfunction
+
+  // Reset the core, so that each item starts without lists, and give every port credits.
+  task automatic start_item(string what);
+    note(what);
+    heads_on = 0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      probe_port[p] = 0;
+      probe_armed[p] = 0;
+    end
+    for (int s = 0; s < MAX_STREAMS; s++)
+      head_watch[s] = 0;
+    descriptor_queue.delete();
+    core_reset(20);
+    wait_rel_ready();
+    wait_bridge();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      return_credits[p] = 1;
+      give_credits(p, 8);
+    end
+  endtask
+
+  task automatic watch_stream(int stream, int class_id, int length);
+    if (!model.streams[stream].enabled)
+      enable_stream(stream);
+    head_class[stream] = class_id;
+    head_length[stream] = length;
+    head_seq[stream] = model.streams[stream].expected;
+    head_watch[stream] = 1;
+  endtask
+
+  task automatic probe_only(int port);
+    int s = probe_stream(port);
+    if (!model.streams[s].enabled)
+      enable_stream(s);
+    head_seq[s] = model.streams[s].expected;
+    probe_port[port] = 1;
+  endtask
+
+  // a short and a long head in classes a and b, and a probe
+  task automatic watch_port(int port);
+    watch_stream(port, class_a(port), SHORT_HEAD);
+    watch_stream(port + 8, class_a(port), LONG_HEAD);
+    watch_stream(port + 16, class_b(port), SHORT_HEAD);
+    watch_stream(port + 24, class_b(port), LONG_HEAD);
+    probe_only(port);
+  endtask
+
+  function automatic bit ports_quiet();
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (probe_port[p] && model.backlog[p] > 16)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit any_probe_armed();
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (probe_armed[p])
+        return 1;
+    return 0;
+  endfunction
+
+  // How long each port may stay closed after a step, from the first decision on the
+  // stepped time. A large step searches the ports from 0 up, and the bounds for all
+  // eight ports are shared out per port in that order: one placement, or the worst case
+  // for a port with a pending change.
+  function automatic void step_bounds(longint increment, output int bounds[8]);
+    longint forward = increment - NS_PER_CYCLE;
+    longint back = -increment;
+    int search = 0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      bounds[p] = 0;
+      if (!model.calendars[p].affected())
+        continue;
+      search += (model.calendars[p].pending ? SEARCH_MOST_CYCLES : SEARCH_ONCE_CYCLES) / NUM_PORTS;
+      if (increment > 0 && forward < SMALL_FORWARD_NS)
+        bounds[p] = int'((forward + 3) / 4) + 2;
+      else if (increment <= 0 && back < SMALL_BACK_NS)
+        bounds[p] = int'((back + NS_PER_CYCLE - 1) / NS_PER_CYCLE) + 2;
+      else
+        bounds[p] = search;
+    end
+  endfunction
+
+  function automatic string step_text(longint increment);
+    if (increment > 0)
+      return $sformatf("%0d ns forward", increment - NS_PER_CYCLE);
+    return $sformatf("%0d ns back", -increment);
+  endfunction
+
+  // Step time_ns at the next edge, by an increment or to a time, then send the probes and
+  // report how long each probed port stays closed. One process does the work.
+  typedef struct {
+    string what;
+    longint value;
+    bit absolute;
+    bit prompt;
+  } step_call_t;
+  step_call_t step_call;
+  bit step_posted = 0;
+
+  task automatic step_and_measure(string what, longint value, bit absolute = 0, bit prompt = 0);
+    step_call.what = what;
+    step_call.value = value;
+    step_call.absolute = absolute;
+    step_call.prompt = prompt;
+    step_posted = 1;
+    wait (!step_posted);
+  endtask
+
+  initial
+    forever begin
+      wait (step_posted);
+      step_execute();
+      step_posted = 0;
+    end
+
+  task automatic step_execute();
+    string what = step_call.what;
+    longint value = step_call.value;
+    bit absolute = step_call.absolute;
+    int bounds[8];
+    longint first_edge;
+    longint increment = absolute ? value - now_ns() : value;
+    int limit = 0;
+    bit heads_were_on;
+    step_bounds(increment, bounds);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      probe_armed[p] = probe_port[p];
+      probe_release[p] = 0;
+      if (bounds[p] > limit)
+        limit = bounds[p];
+    end
+
+    // A step is measured from ports that may grant at once, so the heads are let out
+    // first and sent again after the probes. A prompt step does not wait.
+    heads_were_on = heads_on;
+    if (!step_call.prompt) begin
+      heads_on = 0;
+      for (int wait_count = 0; wait_count < 2000 && !(ports_quiet() && model.held_total() == 0); wait_count++)
+        @(negedge core_clk);
+    end
+    step_absolute = absolute;
+    step_target = value;
+    step_increment = value;
+    step_waiting = 1;
+    while (step_waiting)
+      @(negedge core_clk);
+    heads_on = heads_were_on;
+    first_edge = step_edge + COMPENSATION_CYCLES;
+    note($sformatf("%s: time_ns stepped %s to %0d", what, step_text(step_increment), driven_time));
+    while (cycle < first_edge + limit + 64 + BACKLOG_LIMIT + LONG_HEAD && any_probe_armed() && !stop_request)
+      @(negedge core_clk);
+    report_reopen(what, first_edge, bounds);
+  endtask
+
+  // A probe can leave 5 edges after it is taken, 4 after its port's last grant, and once
+  // the port's released bytes are down to 128. Ports without a list may wait for their
+  // bank's other port.
+  task automatic report_reopen(string what, longint first_edge, int bounds[8], string after = "the step");
+    longint allowed;
+    string text = "";
+    int most = 0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (!probe_port[p])
+        continue;
+      if (probe_armed[p]) begin
+        report_error($sformatf("%s: port %0d still closed %0d cycles after %s, bound %0d", what, p,
+                               cycle - first_edge, after, bounds[p]));
+        probe_armed[p] = 0;
+        continue;
+      end
+      allowed = first_edge + bounds[p];
+      if (probe_accept[p] + RELEASE_EDGES > allowed)
+        allowed = probe_accept[p] + RELEASE_EDGES;
+      if (probe_last_grant[p] + 4 > allowed)
+        allowed = probe_last_grant[p] + 4;
+      if (probe_backlog[p] > BACKLOG_LIMIT && first_edge + probe_backlog[p] - BACKLOG_LIMIT + 4 > allowed)
+        allowed = first_edge + probe_backlog[p] - BACKLOG_LIMIT + 4;
+      allowed += bounds[p] == 0 ? 8 : 2;
+      text = {text, $sformatf(" %0d:%0d", p, probe_release[p] - first_edge)};
+      if (probe_backlog[p] > BACKLOG_LIMIT)
+        text = {text, $sformatf(" (%0d bytes unsent)", probe_backlog[p])};
+      if (bounds[p] > 0 && probe_release[p] - first_edge > most)
+        most = probe_release[p] - first_edge;
+      if (probe_release[p] > allowed)
+        report_error($sformatf("%s: port %0d opened again %0d cycles after %s, bound %0d (%0s)", what, p,
+                               probe_release[p] - first_edge, after, bounds[p],
+                               bounds[p] == 0 ? "not affected" : "closed"));
+    end
+    note($sformatf("%s: cycles closed, port:cycles%s (longest %0d)", what, text, most));
+  endtask
+
+  // OPER_ENTRY may show any entry current during the access, give or take 100 ns.
+  task automatic check_entry(int port, string what);
+    logic [31:0] data;
+    int entry_first;
+    int entry_last;
+    int shown;
+    int count = model.calendars[port].oper.count;
+    entry_first = model.calendars[port].entry_at(now_ns() + COMPENSATION_CYCLES * NS_PER_CYCLE - 100);
+    reg_read(REG_GATE_CTRL + 16'(16 * port), data);
+    entry_last = model.calendars[port].entry_at(now_ns() + COMPENSATION_CYCLES * NS_PER_CYCLE + 100);
+    shown = int'(data[29:24]);
+    if ((shown - entry_first + count) % count > (entry_last - entry_first + count) % count)
+      report_error($sformatf("%s: port %0d shows entry %0d, expected %0d to %0d", what, port, shown, entry_first,
+                             entry_last));
+    else
+      note($sformatf("%s: port %0d shows entry %0d", what, port, data[29:24]));
+  endtask
+
+  // CONFIG_CHANGE, OPER_VALID and OPER_SEL as the model has them
+  task automatic check_gate_state(int port, string what);
+    logic [31:0] expected;
+    expected = (model.calendars[port].pending ? 32'h100 : 32'h0) | (model.calendars[port].oper_valid ? 32'h200 : 32'h0)
+               | (model.oper_select[port] ? 32'h400 : 32'h0);
+    expect_reg(REG_GATE_CTRL + 16'(16 * port), expected, 32'h0000_0700, what);
+  endtask
+
+  // Poll GATE_CTRL until each port's change has taken effect, and report the change time
+  // against those the model allows. The walkers' time leads time_ns by 48 ns, and a read
+  // samples the state somewhere inside the access.
+  typedef struct {
+    bit [7:0] ports;
+    longint request_ns[8];
+    string what;
+    int limit;
+  } change_call_t;
+  change_call_t change_call;
+  bit change_posted = 0;
+
+  task automatic measure_changes(bit [7:0] ports, longint request_ns[8], string what, int limit);
+    change_call.ports = ports;
+    change_call.request_ns = request_ns;
+    change_call.what = what;
+    change_call.limit = limit;
+    change_posted = 1;
+    wait (!change_posted);
+  endtask
+
+  initial
+    forever begin
+      wait (change_posted);
+      changes_execute();
+      change_posted = 0;
+    end
+
+  task automatic changes_execute();
+    localparam longint MARGIN_NS = 100;
+    bit [7:0] ports = change_call.ports;
+    longint request_ns[8] = change_call.request_ns;
+    string what = change_call.what;
+    int limit = change_call.limit;
+    longint options[8][$];
+    longint base[8];
+    longint cycle_time[8];
+    longint last_pending[8];
+    bit [7:0] waiting = ports;
+    longint lead = COMPENSATION_CYCLES * NS_PER_CYCLE;
+    longint start = cycle;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      last_pending[p] = request_ns[p];
+      if (ports[p]) begin
+        options[p] = model.calendars[p].changes;
+        base[p] = model.calendars[p].admin_base;
+        cycle_time[p] = model.calendars[p].admin.cycle_time;
+        note($sformatf("%s: port %0d may take change times %s", what, p, model.change_times(p)));
+      end
+    end
+    while (waiting != 0 && cycle < start + limit && !stop_request)
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        logic [31:0] data;
+        longint issued;
+        longint done;
+        bit fits;
+        longint change;
+        if (!waiting[p])
+          continue;
+        if (model.calendars[p].pending)
+          options[p] = model.calendars[p].changes;
+        issued = now_ns();
+        reg_read(REG_GATE_CTRL + 16'(16 * p), data);
+        done = now_ns();
+
+        // still pending: some change time is still ahead
+        if (data[8]) begin
+          fits = 0;
+          foreach (options[p][i])
+            if (options[p][i] - lead > issued - MARGIN_NS)
+              fits = 1;
+          if (!fits) begin
+            report_error($sformatf("%s: port %0d CONFIG_CHANGE reads 1 at T=%0d, after every change time (%s)", what, p,
+                                   issued, model.change_times(p)));
+            waiting[p] = 0;
+          end
+          last_pending[p] = issued;
+          continue;
+        end
+
+        // taken effect: find the change time between the last two reads
+        waiting[p] = 0;
+        fits = 0;
+        foreach (options[p][i])
+          if (options[p][i] - lead > last_pending[p] - MARGIN_NS && options[p][i] - lead <= done + MARGIN_NS) begin
+            fits = 1;
+            change = options[p][i];
+          end
+        if (!fits)
+          report_error($sformatf("%s: port %0d changed between T=%0d and T=%0d, which holds none of its change times", what,
+                                 p, last_pending[p] + lead, done + lead));
+        else
+          note($sformatf("%s: port %0d took change time %0d, ADMIN_BASE + %0d cycle times of %0d ns, %0d ns after T=%0d",
+                         what, p, change, (change - base[p]) / cycle_time[p], cycle_time[p], change - request_ns[p],
+                         request_ns[p]));
+      end
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (waiting[p])
+        report_error($sformatf("%s: port %0d change still pending after %0d cycles", what, p, limit));
+  endtask
+
+  // lists on ports 0 to 3 with one cycle time, and probes on every port
+  localparam longint STEP_CYCLE_NS = 12000;
+
+  task automatic setup_step_lists();
+    logic [31:0] words[$];
+    longint base;
+    for (int p = 0; p < 4; p++)
+      watch_port(p);
+    for (int p = 4; p < NUM_PORTS; p++)
+      probe_only(p);
+    base = now_ns() + 8000;
+    for (int p = 0; p < 4; p++) begin
+      build_list(p, 2 + p, 1100, STEP_CYCLE_NS, 0, words);
+      program_list(p, words, base + 1000 * p);
+    end
+    heads_on = 1;
+    for (int p = 0; p < 4; p++)
+      wait_change(p, 4000);
+    wait_cycles(2 * STEP_CYCLE_NS / NS_PER_CYCLE);
+  endtask
+
+  // a stream of list reads and writes, each checked
+  bit host_loop_on = 0;
+  int host_accesses = 0;
+  int host_most_waits = 0;
+
+  task automatic host_list_loop(int bound);
+    logic [31:0] data;
+    logic [31:0] written;
+    int round = 0;
+    host_accesses = 0;
+    host_most_waits = 0;
+    while (host_loop_on && !stop_request) begin
+      int p = round % NUM_PORTS;
+      int entry = (round * 7) % 64;
+      int bank = model.oper_select[p] ? 1 : 0;
+      reg_read(REG_OPER_LIST + 16'(4 * (64 * p + entry)), data);
+      if (model.cal_known[bank][64 * p + entry] && data !== model.cal_word[bank][64 * p + entry])
+        report_error($sformatf("steps: OPER_LIST[%0d][%0d] reads %s, expected %s", p, entry, hex32(data),
+                               hex32(model.cal_word[bank][64 * p + entry])));
+      if (ahb_last_waits > host_most_waits)
+        host_most_waits = ahb_last_waits;
+      if (ahb_last_waits > bound)
+        report_error($sformatf("steps: list read took %0d wait states, bound %0d", ahb_last_waits, bound));
+      written = $urandom;
+      reg_write(REG_ADMIN_LIST + 16'(4 * (64 * p + entry)), written);
+      model.admin_write(p, entry, written);
+      if (ahb_last_waits > bound)
+        report_error($sformatf("steps: list write took %0d wait states, bound %0d", ahb_last_waits, bound));
+      reg_read(REG_ADMIN_LIST + 16'(4 * (64 * p + entry)), data);
+      if (data !== written)
+        report_error($sformatf("steps: ADMIN_LIST[%0d][%0d] reads %s, written %s", p, entry, hex32(data), hex32(written)));
+      if (ahb_last_waits > host_most_waits)
+        host_most_waits = ahb_last_waits;
+      host_accesses += 3;
+      round++;
+    end
+  endtask
+
+  // Hold the core in reset and step time_ns at the n-th edge after the reset ends.
+  task automatic reset_with_step(int edge_after, longint increment);
+    @(negedge core_clk);
+    #(core_period_ns * 0.2);
+    core_rst_n = 1'b0;
+    heads_on = 0;
+    descriptor_queue.delete();
+    wait_cycles(20 - (edge_after == 1 ? 1 : 0));
+    if (edge_after == 1) begin
+      #0.1;
+      step_absolute = 0;
+      step_increment = increment;
+      step_waiting = 1;
+      wait_cycles(1);
+    end
+    #2.4;
+    core_rst_n = 1'b1;
+    if (edge_after > 1) begin
+      wait_cycles(edge_after - 2);
+      #0.1;
+      step_absolute = 0;
+      step_increment = increment;
+      step_waiting = 1;
+    end
+    while (step_waiting)
+      @(negedge core_clk);
+    note($sformatf("steps: core reset ended, time_ns stepped %s at edge %0d after it", step_text(increment),
+                   edge_after));
+    wait_rel_ready();
+    wait_bridge();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      return_credits[p] = 1;
+      give_credits(p, 8);
+    end
+  endtask
+
+  // steps run
+
+  task automatic step_small();
+    longint increments[4] = '{64 + NS_PER_CYCLE, -64, 116 + NS_PER_CYCLE, -120};
+    foreach (increments[i]) begin
+      step_and_measure($sformatf("steps: small step %s", step_text(increments[i])), increments[i]);
+      wait_cycles(400);
+    end
+  endtask
+
+  task automatic step_pending();
+    logic [31:0] words[$];
+    longint change_at;
+
+    // a change 200 us ahead, a step that stays before it and one across it
+    change_at = now_ns() + 200_000;
+    build_list(0, 3, 900, 4321, 1, words);
+    program_list(0, words, change_at);
+    step_and_measure("steps: 100 us forward, before a pending change", 100_000 + NS_PER_CYCLE);
+    check_gate_state(0, "steps: change still pending after a step before it");
+    wait_cycles(2000);
+    step_and_measure("steps: forward across a pending change", change_at + 2345, 1);
+    check_gate_state(0, "steps: change taken at a step across it");
+    wait_cycles(2000);
+
+    // back to before the base of the list that has just taken effect
+    step_and_measure("steps: back past the base of the new list", change_at - 3000, 1);
+    check_gate_state(0, "steps: list kept after a step back past its base");
+    wait_cycles(2000);
+
+    // a change 12 us ahead that a step back moves further away
+    build_list(1, 5, 700, 4444, 2, words);
+    change_at = now_ns() + 12_000;
+    program_list(1, words, change_at);
+    step_and_measure("steps: 8 us back with a change pending", -8000);
+    check_gate_state(1, "steps: change still pending after a step back");
+    wait_change(1, 4000);
+    check_gate_state(1, "steps: change taken at its own time after a step back");
+  endtask
+
+  // A large step forward at the first edge after the reset ends, and a small one back at
+  // the third, where the core domain is first out of reset. A list then runs on time.
+  task automatic step_after_reset();
+    logic [31:0] words[$];
+    int edges[2] = '{1, 3};
+    longint increments[2] = '{64'd1_000_000_000 + NS_PER_CYCLE, -100};
+    foreach (edges[i]) begin
+      reset_with_step(edges[i], increments[i]);
+      watch_port(i);
+      build_list(i, 2 + i, 1100, STEP_CYCLE_NS, 0, words);
+      program_list(i, words, now_ns() + 4000);
+      heads_on = 1;
+      wait_change(i, 2000);
+      wait_cycles(2 * STEP_CYCLE_NS / NS_PER_CYCLE);
+      check_entry(i, $sformatf("steps: list started after a step at edge %0d after a core reset", edges[i]));
+    end
+  endtask
+
+  // 64 entries of about 2 us on every port, so that placed walkers seldom read
+  task automatic step_eight();
+    logic [31:0] words[$];
+    int bound;
+    for (int p = 0; p < NUM_PORTS; p++)
+      watch_port(p);
+    heads_on = 1;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      build_list(p, 64, 1800, 64 * 2000 + 104 * p, p, words);
+      program_list(p, words, now_ns() + 20_000);
+    end
+    for (int p = 0; p < NUM_PORTS; p++)
+      wait_change(p, 20000);
+    wait_cycles(1000);
+    step_and_measure("steps: eight ports, 1 ms forward", 64'd1_000_000 + NS_PER_CYCLE);
+    wait_cycles(2000);
+
+    // again, under back-to-back list accesses
+    bound = list_idle_max + $ceil(8.0 * core_period_ns / hclk_period_ns);
+    host_loop_on = 1;
+    fork
+      host_list_loop(bound);
+      begin
+        wait_cycles(50);
+        step_and_measure("steps: eight ports under list accesses, 5 ms back", -64'd5_000_000);
+        wait_cycles(200);
+        host_loop_on = 0;
+      end
+    join
+    note($sformatf("steps: %0d list accesses around the step, at most %0d wait states, bound %0d", host_accesses,
+                   host_most_waits, bound));
+  endtask
+
+  task automatic test_steps();
+    string items[$] = '{"forward_1s", "forward_1us", "forward_cycle", "forward_cycles", "back_entry", "back_cycles",
+                        "small", "pending", "reset", "eight"};
+    string titles[$] = '{"1 s forward", "1 us forward", "just over one cycle time forward",
+                         "seven cycle times forward", "back by less than one entry",
+                         "back by several cycles, to before the bases", "small steps both ways",
+                         "steps around pending changes", "a step in the first cycle after a core reset ends",
+                         "all eight ports stepping in one cycle"};
+
+    measure_idle_list_access("steps");
+    foreach (items[i]) begin
+      if (!run_item(items[i]))
+        continue;
+      start_item({"steps: ", titles[i]});
+      if (i < 8)
+        setup_step_lists();
+
+      // Each list ends in a long entry, 6.8 us or more. The lists started about three
+      // cycles ago, so five cycles back lands before their bases.
+      case (items[i])
+        "forward_1s": step_and_measure("steps: 1 s forward", 64'd1_000_000_000 + NS_PER_CYCLE);
+        "forward_1us": step_and_measure("steps: 1 us forward", 1000 + NS_PER_CYCLE);
+        "forward_cycle": step_and_measure("steps: one cycle time and 328 ns forward", STEP_CYCLE_NS + 328 + NS_PER_CYCLE);
+        "forward_cycles": step_and_measure("steps: seven cycle times forward", 7 * STEP_CYCLE_NS + NS_PER_CYCLE);
+        "back_entry": step_and_measure("steps: 9 us back, less than port 0's last entry", -9000);
+        "back_cycles": step_and_measure("steps: five cycle times and 1234 ns back", -(5 * STEP_CYCLE_NS + 1234));
+        "small": step_small();
+        "pending": step_pending();
+        "reset": step_after_reset();
+        "eight": step_eight();
+        default: ;
+      endcase
+      wait_cycles(2 * STEP_CYCLE_NS / NS_PER_CYCLE);
+    end
+    heads_on = 0;
+    wait_cycles(200);
+  endtask
+
+  // base run
+
+  task automatic goto_tai();
+    if (now_ns() < TAI_NS - 64'd1_000_000_000)
+      step_and_measure("base: time_ns to today's TAI", TAI_NS, 1);
+  endtask
+
+  // A change on a port with a list and on the next one, without, with one base for both:
+  // 0, or seven cycle times and a fraction in the past.
+  task automatic base_pair(int port, longint cycle_ns, bit zero);
+    logic [31:0] words[$];
+    longint request_ns[8];
+    longint base;
+    int bounds[8];
+    watch_port(port);
+    watch_port(port + 1);
+    build_list(port, 4, 700, 5432, 0, words);
+    program_list(port, words, now_ns() + 6000);
+    heads_on = 1;
+    wait_change(port, 2000);
+    wait_cycles(1000);
+    for (int p = port; p < port + 2; p++) begin
+      build_list(p, 4, 1100, cycle_ns, 1 + p, words);
+      write_admin(p, words);
+    end
+    base = zero ? 0 : now_ns() - 7 * cycle_ns - cycle_ns * 37 / 100;
+    for (int p = port; p < port + 2; p++) begin
+      request_ns[p] = now_ns();
+      request_list(p, 3, base);
+    end
+
+    // Probes sent now show how long each port stays closed. The second job may wait for
+    // the first.
+    probe_first_edge = cycle + 1;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      probe_armed[p] = probe_port[p];
+      probe_release[p] = 0;
+      bounds[p] = p == port ? CHANGE_JOB_CYCLES + 16 : 2 * CHANGE_JOB_CYCLES + 16;
+    end
+    probes_due = 1;
+    measure_changes(8'b11 << port, request_ns, zero ? "base: base 0" : "base: 7.37 cycle times in the past", 4000);
+    while (any_probe_armed() && cycle < probe_first_edge + 2 * CHANGE_JOB_CYCLES + 64)
+      wait_cycles(1);
+    report_reopen(zero ? "base: base 0" : "base: base in the past", probe_first_edge, bounds, "the requests");
+    for (int p = port; p < port + 2; p++)
+      check_gate_state(p, $sformatf("base: port %0d after its change", p));
+    wait_cycles(3 * cycle_ns / NS_PER_CYCLE);
+  endtask
+
+  // Port 4 has the largest cycle time, 64 entries of 2^24 - 1 ns, with its base 1000
+  // cycles less 30 us in the past. Port 5's list has an odd cycle time of about 1 s and
+  // base 0, so the block divides the whole of time_ns. Its change time may lie a second
+  // ahead, so time_ns is stepped to just before it once it is fixed.
+  task automatic base_largest();
+    logic [31:0] words[$];
+    longint request_ns[8];
+    longint cycle_time = 64 * 64'hFF_FFFF;
+    longint change_at;
+    longint targets[2];
+    watch_port(4);
+    watch_port(5);
+    heads_on = 1;
+    for (int p = 4; p < 6; p++) begin
+      words.delete();
+      for (int e = 0; e < 64; e++)
+        words.push_back(gate_word(pattern_gates(p, e, 0), p == 4 || e == 63 ? 24'hFF_FFFF : 15_000_000 + 1013 * e));
+      write_admin(p, words);
+    end
+    request_ns[4] = now_ns();
+    request_list(4, 63, now_ns() + 30_000 - 1000 * cycle_time);
+    request_ns[5] = now_ns();
+    request_list(5, 63, 0);
+    measure_changes(8'b0001_0000, request_ns, "base: largest cycle time", 6000);
+    check_entry(4, "base: largest cycle time");
+    wait_cycles(400);
+
+    // port 5's change time is fixed by now
+    if (model.calendars[5].pending) begin
+      change_at = model.calendars[5].changes[0];
+      step_and_measure("base: to 20 us before port 5's change time", change_at - 20_000, 1);
+      request_ns[5] = stepped_ns;
+      measure_changes(8'b0010_0000, request_ns, "base: odd cycle time of about 1 s, base 0", 4000);
+      check_entry(5, "base: odd cycle time of about 1 s");
+      wait_cycles(400);
+    end
+
+    // the end of port 4's entry 0, and the wrap from entry 63 to entry 0
+    change_at = model.calendars[4].oper_base;
+    targets = '{change_at + 64'hFF_FFFF - 3000, change_at + 5 * cycle_time - 3000};
+    foreach (targets[i]) begin
+      step_and_measure($sformatf("base: to 3 us before the end of port 4's entry %0d", i == 0 ? 0 : 63), targets[i], 1);
+      wait_cycles(1000);
+      check_entry(4, "base: largest cycle time");
+    end
+  endtask
+
+  // Port 6 has the smallest cycle time, 64 entries of 128 ns, with its base some cycles
+  // and a fraction in the past. Port 7 has short entries of odd lengths and base 0.
+  // Each entry opens a class that the next one keeps open, so a 4-byte head leaves at
+  // the first edge of such a pair.
+  task automatic base_smallest();
+    logic [31:0] words[$];
+    longint request_ns[8];
+    for (int p = 6; p < 8; p++) begin
+      for (int k = 0; k < 4; k++)
+        watch_stream(p + 8 * k, (k + p) % 7, 4);
+      probe_only(p);
+    end
+    heads_on = 1;
+    for (int p = 6; p < 8; p++) begin
+      words.delete();
+      for (int e = 0; e < 64; e++)
+        words.push_back(gate_word(8'h80 | (8'h1 << pair_class(e, p - 6)) | (8'h1 << pair_class((e + 63) % 64, p - 6)),
+                                  p == 6 ? 128 : 128 + (e * 37) % 211));
+      write_admin(p, words);
+    end
+    request_ns[6] = now_ns();
+    request_list(6, 63, now_ns() - 12345 * 8192 - 3000);
+    request_ns[7] = now_ns();
+    request_list(7, 63, 0);
+    measure_changes(8'b1100_0000, request_ns, "base: smallest cycle time", 4000);
+    wait_cycles(2500);
+    for (int p = 6; p < 8; p++)
+      check_entry(p, "base: short entries");
+  endtask
+
+  // A step before the change time is fixed counts as though the request came after it.
+  task automatic base_computing();
+    logic [31:0] words[$];
+    longint request_ns[8];
+    longint cycle_times[2] = '{7001, 8009};
+    longint increments[2] = '{64'd2_000_000 + NS_PER_CYCLE, -64'd1_000_000};
+    for (int p = 0; p < 2; p++) begin
+      watch_port(p);
+      build_list(p, 4 + p, 700, 5432 + 1111 * p, 0, words);
+      program_list(p, words, now_ns() + 8000);
+    end
+    heads_on = 1;
+    for (int p = 0; p < 2; p++)
+      wait_change(p, 2000);
+    wait_cycles(1000);
+    for (int p = 0; p < 2; p++) begin
+      build_list(p, 3 + p, 1500, cycle_times[p], 2, words);
+      write_admin(p, words);
+      request_list(p, 2 + p, now_ns() - (5 - p) * cycle_times[p] - 1111);
+      wait_cycles(30);
+      step_and_measure($sformatf("base: %s while port %0d's change time is computed", step_text(increments[p]), p),
+                       increments[p], 0, 1);
+      request_ns[p] = stepped_ns;
+
+      // After the step back the base lies ahead, so it is the change time.
+      if (increments[p] < 0) begin
+        step_and_measure("base: to 20 us before port 1's base", model.calendars[p].admin_base - 20_000, 1);
+        request_ns[p] = stepped_ns;
+      end
+      measure_changes(8'b1 << p, request_ns, "base: change time after a step", 8000);
+      wait_cycles(2000);
+    end
+  endtask
+
+  task automatic test_base();
+    string items[$] = '{"zero", "past", "largest", "smallest", "computing"};
+    string titles[$] = '{"base 0 on a port with a list and on one without",
+                         "base some cycles and a fraction in the past", "the largest cycle time",
+                         "the smallest cycle time", "steps while a change time is computed"};
+    foreach (items[i]) begin
+      if (!run_item(items[i]))
+        continue;
+      start_item({"base: ", titles[i]});
+      goto_tai();
+      case (items[i])
+        "zero": base_pair(0, 6666, 1);
+        "past": base_pair(2, 7777, 0);
+        "largest": base_largest();
+        "smallest": base_smallest();
+        "computing": base_computing();
+        default: ;
+      endcase
+    end
+    heads_on = 0;
+    wait_cycles(200);
+  endtask
+
   // run selection
 
   initial begin
@@ -2644,11 +3589,16 @@ module oru_tb;
       return_credits[p] = 0;
       line_busy_until[p] = 0;
       last_pulse[p] = 0;
+      probe_port[p] = 0;
+      probe_armed[p] = 0;
     end
+    for (int s = 0; s < MAX_STREAMS; s++)
+      head_watch[s] = 0;
     generator_reset();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     trace = $test$plusargs("trace");
+    void'($value$plusargs("item=%s", only_item));
     power_on();
     case (test_name)
       "workload": test_workload();
@@ -2661,6 +3611,8 @@ module oru_tb;
       "ahb": test_ahb();
       "flush": test_flush();
       "bist": test_bist();
+      "steps": test_steps();
+      "base": test_base();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

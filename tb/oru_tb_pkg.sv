@@ -29,11 +29,38 @@ package oru_tb_pkg;
   localparam int SKIP_CYCLES = 33;
   localparam int RESYNC_CYCLES = 4;
   localparam int CORE_UP_CYCLES = 8;
-  localparam int CHANGE_CYCLES = 32;
 
   // After a change request a port's classes may stay closed, and then keep the short
   // window, for up to 14 cycles each, and the calendar is 4 edges ahead of the release.
   localparam int CHANGE_SETTLE_CYCLES = 32;
+
+  // gate decisions are made for the time sampled this many edges before
+  localparam int COMPENSATION_CYCLES = 6;
+  localparam int CALENDAR_TO_RELEASE = 4;
+
+  // change time of a base in the past
+  localparam longint CHANGE_LEAD_NS = 4096;
+  localparam int CHANGE_JOB_LEAST_CYCLES = 72;
+  localparam int CHANGE_JOB_CYCLES = 362;
+
+  // time steps and the list search, per port in search order
+  localparam longint SMALL_FORWARD_NS = 120;
+  localparam longint SMALL_BACK_NS = 136;
+  localparam longint LARGE_STEP_NS = 1000;
+  localparam int DIVISION_CYCLES = 64;
+  localparam int SEARCH_ONCE_CYCLES = 6500;
+  localparam int SEARCH_MOST_CYCLES = 12800;
+  localparam int SETTLE_AFTER_PLACING = 32;
+
+  // Heads that show a gate: a short one fits any open entry of 240 ns, a long one needs
+  // 1600 ns and so two short entries, and a probe of class 7 shows when a port opens again.
+  localparam int SHORT_HEAD = 10;
+  localparam int LONG_HEAD = 180;
+  localparam int PROBE_LENGTH = 46;
+
+  // today's TAI time, in ns since 1970
+  localparam longint TAI_NS = 64'd1_800_123_456_789_012_345;
+
   localparam int BIST_CYCLES = 10250;
   localparam int BIST_OPERATIONS = 2 * 10 * 512;
 

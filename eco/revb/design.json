@@ -31,7 +31,8 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=ordering", "+test=loss", "+test=gates", "+test=change",
-                 "+test=credits", "+test=resets", "+test=ahb", "+test=flush", "+test=bist"]
+                 "+test=credits", "+test=resets", "+test=ahb", "+test=flush", "+test=bist",
+                 "+test=steps", "+test=base"]
   },
   "spec": "doc/specification.rst",
   "model": "build/revb/src/tb/oru_model.sv",
