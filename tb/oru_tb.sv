@@ -198,6 +198,7 @@ module oru_tb;
   longint probe_release[8];
   longint probe_accept[8];
   int probe_backlog[8];
+  int probe_length[8] = '{default: PROBE_LENGTH};
   longint probe_last_grant[8];
 
   // one item of a run, with +item=name
@@ -489,7 +490,7 @@ module oru_tb;
     d.stream = s;
     d.seq = head_seq[s];
     d.handle = 0;
-    d.length = PROBE_LENGTH;
+    d.length = probe_length[port];
     d.class_id = 7;
     descriptor_queue.push_front(d);
     head_seq[s] = (head_seq[s] + 1) % 65536;
@@ -2857,6 +2858,7 @@ module oru_tb;
     for (int p = 0; p < NUM_PORTS; p++) begin
       probe_port[p] = 0;
       probe_armed[p] = 0;
+      probe_length[p] = PROBE_LENGTH;
     end
     for (int s = 0; s < MAX_STREAMS; s++)
       head_watch[s] = 0;
@@ -3303,6 +3305,31 @@ module oru_tb;
     check_gate_state(1, "steps: change taken at its own time after a step back");
   endtask
 
+  // A step across a fixed change time a few cycles after the request, while the scan of
+  // the 64-entry admin list has not finished: ports 0 to 2 wait for changes a second away
+  // and take every other free cycle with their checks. Class 7 is open in every entry, so
+  // the search's sum pass must give it the unlimited window at once, and a probe of 1500
+  // bytes, far more than two entries hold, leaves before one pass of the list.
+  task automatic step_crossed_open();
+    logic [31:0] words[$];
+    longint change_at;
+    for (int p = 0; p < 3; p++) begin
+      words = '{gate_word(8'h01, 1000), gate_word(8'h02, 1000), gate_word(8'h04, 1000), gate_word(8'h08, 1000)};
+      program_list(p, words, now_ns() + 64'd1_000_000_000);
+    end
+    words.delete();
+    for (int e = 0; e < 64; e++)
+      words.push_back(gate_word(8'h80 | 8'(e % 5), 2000));
+    write_admin(3, words);
+    probe_only(3);
+    probe_length[3] = 1500;
+    change_at = now_ns() + 64'd20_000;
+    request_list(3, 63, change_at);
+    wait_cycles(12);
+    step_and_measure("steps: across a change time with class 7 open in every entry", change_at + 30_000, 1, 1);
+    check_gate_state(3, "steps: change taken at a step across it, 64 entries");
+  endtask
+
   // A large step forward at the first edge after the reset ends, and a small one back at
   // the third, where the core domain is first out of reset. A list then runs on time.
   task automatic step_after_reset();
@@ -3356,12 +3383,13 @@ module oru_tb;
 
   task automatic test_steps();
     string items[$] = '{"forward_1s", "forward_1us", "forward_cycle", "forward_cycles", "back_entry", "back_cycles",
-                        "small", "pending", "reset", "eight"};
+                        "small", "pending", "reset", "eight", "crossed_open"};
     string titles[$] = '{"1 s forward", "1 us forward", "just over one cycle time forward",
                          "seven cycle times forward", "back by less than one entry",
                          "back by several cycles, to before the bases", "small steps both ways",
                          "steps around pending changes", "a step in the first cycle after a core reset ends",
-                         "all eight ports stepping in one cycle"};
+                         "all eight ports stepping in one cycle",
+                         "a step across a change whose list opens class 7 in every entry"};
 
     measure_idle_list_access("steps");
     foreach (items[i]) begin
@@ -3384,6 +3412,7 @@ module oru_tb;
         "pending": step_pending();
         "reset": step_after_reset();
         "eight": step_eight();
+        "crossed_open": step_crossed_open();
         default: ;
       endcase
       wait_cycles(2 * STEP_CYCLE_NS / NS_PER_CYCLE);
