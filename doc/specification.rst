@@ -1666,9 +1666,10 @@ testbench compares the design against it in the runs below.
        an exact number of cycle times, steps back of less than one entry and of
        several cycles, small steps both ways, all eight ports stepping in one
        cycle, a step while a change is pending, before its change time and
-       across it, a step back past a pending change, a step during
-       back-to-back host accesses to the lists, a step in the first cycle after
-       a core reset ends
+       across it, a step across a change whose 64-entry list opens class 7 in
+       every entry before its scan has finished, a step back past a pending
+       change, a step during back-to-back host accesses to the lists, a step in
+       the first cycle after a core reset ends
    * - base
      - A change whose base is 0 and one whose base lies some cycles and a
        fraction in the past, with ``time_ns`` near today's TAI value, on ports
