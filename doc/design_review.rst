@@ -325,7 +325,7 @@ Found during implementation
      - Closed in release 1.1. A base that has passed at the check gives the
        change time ``ADMIN_BASE + N x cycle time``, the first such time at
        least 4,096 ns after the search starts to compute it (specification,
-       section Config change). The port is closed for at most 362 cycles
+       section Config change). The port is closed for at most 367 cycles
        meanwhile.
      - Run base (base 0 and a base some cycles and a fraction old, with
        ``time_ns`` near 1.8 x 10^18). On release 1.0's RTL it fails.
@@ -377,7 +377,7 @@ Time-step search review
      - Serious
      - The margin is 4,096 ns from the walkers' time at the start of the job,
        and the walker goes on in the old list during the job, so no second
-       search is needed. Placing takes at most 362 cycles under load.
+       search is needed. Placing takes at most 367 cycles under load.
      - Run base (past bases at short and long cycle times)
    * - 26
      - Eight ports with 64 entries of 128 ns and offsets at the last ns of

@@ -312,7 +312,7 @@ at ``ADMIN_BASE + N x cycle time`` of the new list, the first such time at
 least 4,096 ns after the block starts to compute it, as IEEE Std 802.1Q
 describes for SetConfigChangeTime(). Switches that receive the same list and
 base therefore start it in step. A base of 0 is the usual choice. The old list
-keeps running until then, with the port's classes closed for at most 362
+keeps running until then, with the port's classes closed for at most 367
 cycles while the change time is computed.
 
 
@@ -441,6 +441,31 @@ reference register, and so loses the pessimism that the netlist removes along
 the shared clock path. An input transition slower than the drivers' can make
 setup at that input optimistic.
 
+
+Changes in release 1.1
+======================
+
+Release 1.1 changes the gate calendar and nothing else that an integrator
+connects to:
+
+* After a time step each list stands where its base and cycle time put it at
+  the new time, within the bounds given under Time steps. A pending change
+  whose change time a step passes takes effect at the step.
+* A change whose ``ADMIN_BASE`` has passed starts at ``ADMIN_BASE + N x cycle
+  time`` (see Config changes with a base in the past). Release 1.0 started it
+  at the check, out of step with other switches.
+* The ports, the register map and the outline are those of release 1.0. No
+  register is added, and ``CONFIG_CHANGE`` keeps reading 1 until the change
+  takes effect.
+* The timing models hold the block's derates in their setup and hold
+  constraints (see Hand-off views), so the chip applies no ``-cell_check``
+  derate to them.
+* The block has 8,206 more logic cells, 1,550 of them flops, so the
+  utilization, the power and the timing figures are those of release 1.1's
+  runs.
+
+Release 1.1 is not yet signed off, and the figures elsewhere in this guide are
+those of release 1.0.
 
 Open items
 ==========

@@ -778,7 +778,7 @@ When ``GATE_CTRL[p]`` is written with ``CONFIG_CHANGE`` set, the change uses the
 ``ADMIN_LAST`` value written in the same access. A change whose base has already
 passed takes effect at ``ADMIN_BASE`` plus a whole number of the admin list's
 cycle times, the first such time at least 4,096 ns after the block starts to
-compute it, which it does within 2,896 ``core_clk`` cycles of the request.
+compute it, which it does within 2,936 ``core_clk`` cycles of the request.
 ``CONFIG_CHANGE`` reads 1 until the change takes effect, and the port's classes
 are closed from the check until the change time is placed (specification,
 sections Config change and Windows shorter than exact).

@@ -776,9 +776,9 @@ under Window compensation.
    * - Base in the past
      - From the check, 4 cycles after the request, every class of the port is
        closed while the search computes the change time and the change time is
-       placed. This takes at most 141 + 14 = 155 cycles for one port without
-       load and 340 + 22 = 362 cycles under it (see Search time), and at most
-       8 x 362 = 2,896 cycles when all eight ports make such a request at once,
+       placed. This takes at most 145 + 14 = 159 cycles for one port without
+       load and 345 + 22 = 367 cycles under it (see Search time), and at most
+       8 x 367 = 2,936 cycles when all eight ports make such a request at once,
        since the search handles one job at a time.
    * - Small step
      - From the first decision made on a stepped sample, every class of each
@@ -1313,9 +1313,10 @@ a job of 228 cycles is 15 entries.
 
    * - Step
      - Cycles
-   * - Start: pick the port, take the time and the base, subtract, decide (2
-       more for a port whose change time is compared first)
-     - 6
+   * - Start: pick the port, take the time and the base, subtract in three
+       32-bit steps, decide (5 more for a port whose change time is compared
+       first)
+     - 7
    * - Sum pass: 64 reads and the last word
      - 69
    * - Division of the 64-bit time since the base, one bit a cycle, and the
@@ -1326,10 +1327,10 @@ a job of 228 cycles is 15 entries.
    * - Hand-off to the walker and its move to the entry
      - 2
    * - One placement
-     - 226
+     - 227
 
-A change-time job takes the start, the sum pass, the division and one cycle to
-store the result, 141 cycles.
+A change-time job takes the start, the sum pass, the division and four cycles to
+add the result to the time and store it, 145 cycles.
 
 Under load the search gets fewer slots. In any 16 cycles the walkers of placed
 ports read at most 9 entries (one entry each, and the lookahead and next entry
@@ -1337,19 +1338,19 @@ of a port just placed), a host access that has waited takes at most 2 slots, and
 a check that places a change time 1. At least 4 of every 16 slots are left for
 the search, so each read takes at most 4 cycles. A placement of ``T`` cycles
 makes 128 reads plus one for each 16 cycles of the job, so
-``T = 81 + 4 x (128 + T / 16)``, which gives ``T`` at most 791 cycles. A
-change-time job makes 64 reads, at most 340 cycles. The slot argument holds
+``T = 82 + 4 x (128 + T / 16)``, which gives ``T`` at most 793 cycles. A
+change-time job makes 64 reads, at most 345 cycles. The slot argument holds
 over a whole job. Within one 16-cycle window more walkers can read together,
 which costs the search a few slots at most.
 
 After a large step each port needs one placement and 14 cycles to place its
-change time again, at most 8 x (791 + 14) = 6,440 cycles under load. A port
+change time again, at most 8 x (793 + 14) = 6,456 cycles under load. A port
 whose change time was not yet fixed also needs a change-time job and its
-placement, 340 + 22 cycles, which makes 8 x (791 + 340 + 22) = 9,224 cycles.
+placement, 345 + 22 cycles, which makes 8 x (793 + 345 + 22) = 9,280 cycles.
 A port whose fixed change time passes during its own placement needs a second
-placement, which makes at most 8 x (2 x 791 + 14) = 12,768 cycles. These
+placement, which makes at most 8 x (2 x 793 + 14) = 12,800 cycles. These
 figures are the bounds of 6,500, 9,300 and 12,800 cycles given under Windows
-shorter than exact. Without load a placement takes about 226 cycles, but the
+shorter than exact. Without load a placement takes about 227 cycles, but the
 walkers of placed ports always read, and the bench measures the unloaded case
 for all eight ports.
 

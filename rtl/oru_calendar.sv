@@ -90,6 +90,7 @@ module oru_calendar
   localparam logic [3:0] SEARCH_STORE = 4'd12;
   localparam logic [3:0] SEARCH_OPERAND = 4'd13;
   localparam logic [3:0] SEARCH_HAND = 4'd14;
+  localparam logic [3:0] SEARCH_LEAD = 4'd15;
 
   localparam logic [1:0] JOB_OPER = 2'd0;
   localparam logic [1:0] JOB_ADMIN = 2'd1;
@@ -333,7 +334,8 @@ module oru_calendar
   logic [63:0]            search_time_q;
   logic [12:0]            search_lead_ns;
   logic [63:0]            search_operand;
-  logic [33:0]            search_low;
+  logic [32:0]            search_low;
+  logic [32:0]            search_lead_sum;
   logic [1:0]             search_carry_q;
   logic [63:0]            search_diff_q;
   logic [CYCLE_W:0]       search_remainder;
@@ -778,20 +780,15 @@ module oru_calendar
       .gclk(change_clk)
     );
 
-    always_ff @(posedge base_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        base_q <= '0;
-      end else begin
-        base_q <= change_q;
-      end
+    // The times have no reset, since they are read only while the port has a
+    // list or a change. This also keeps their gated clocks off the reset
+    // bypass's port registers.
+    always_ff @(posedge base_clk) begin
+      base_q <= change_q;
     end
 
-    always_ff @(posedge change_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        change_q <= '0;
-      end else begin
-        change_q <= changing ? admin_base[p] : search_time_q;
-      end
+    always_ff @(posedge change_clk) begin
+      change_q <= changing ? admin_base[p] : search_time_q;
     end
 
     // drive the window of each class
@@ -1245,10 +1242,12 @@ module oru_calendar
 
   assign want_search = ((search_state_q == SEARCH_SUM) & ~search_issued_q) | (search_state_q == SEARCH_WALK);
 
-  // time since the base, from the walkers' time of the sample
+  // Time since the base, from the walkers' time of the sample: the low half
+  // less the base, then plus the lead, then the high half with both carries.
   assign search_operand = (search_job_q == JOB_OPER) ? base_all[search_port_q] : change_all[search_port_q];
   assign search_lead_ns = (search_job_q == JOB_TIME) ? 13'(LEAD_NS + CHANGE_MARGIN_NS) : 13'(LEAD_NS);
-  assign search_low = {2'b00, search_time_q[31:0]} + {21'd0, search_lead_ns} - {2'b00, search_diff_q[31:0]};
+  assign search_low = {1'b0, search_time_q[31:0]} - {1'b0, search_diff_q[31:0]};
+  assign search_lead_sum = {1'b0, search_diff_q[31:0]} + {20'd0, search_lead_ns};
 
   // sum pass
   assign search_end = search_sum_q + CYCLE_W'(search_length_q);
@@ -1309,6 +1308,9 @@ module oru_calendar
           search_state_q <= SEARCH_LOW;
         end
         SEARCH_LOW: begin
+          search_state_q <= SEARCH_LEAD;
+        end
+        SEARCH_LEAD: begin
           search_state_q <= SEARCH_HIGH;
         end
         SEARCH_HIGH: begin
@@ -1385,7 +1387,11 @@ module oru_calendar
       end
       SEARCH_LOW: begin
         search_diff_q[31:0] <= search_low[31:0];
-        search_carry_q <= search_low[33:32];
+        search_carry_q <= {2{search_low[32]}};
+      end
+      SEARCH_LEAD: begin
+        search_diff_q[31:0] <= search_lead_sum[31:0];
+        search_carry_q <= search_carry_q + {1'b0, search_lead_sum[32]};
       end
       SEARCH_HIGH: begin
         search_diff_q[63:32] <= search_time_q[63:32] - search_diff_q[63:32] + {{30{search_carry_q[1]}}, search_carry_q};

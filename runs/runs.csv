@@ -19,3 +19,5 @@ i_revision_b (third fix),a5de0e6,revision B patch,40,final (sign-off so_j_revb),
 j_release,31e08ee (layouts built at 4e00b18),817650f,40,release sign-off of both revisions (make signoff),0.006 (A) / 0.005 (B),0,0.243 slow / 0.101 fast,,0,2038639,58258,fresh clone with an empty build folder; SIGNOFF PASS in --release for both revisions
 j_deck_tiles,92f8edd (GDS of release 1.0),817650f,40,"DRC extra part (kit maximal set) in 4 x 4 windows, both revisions",,,,,0 (A and B),,,"own check make deck-tiles; 31,933 markers from the cuts not counted; fault cases 4 of 4"
 j_deck,31e08ee (GDS of release 1.0),817650f,40,"whole DRC deck with its extra part, flat (signoff oru_deck.toml --only drc), both revisions",,,,,0 (A and B),,,"deck_a 18398 s, deck_b 17641 s; extra part 292 rule lines each, 0 errors; SRAMs black boxes"
+k_list_search (placement),ab4e6a1,list search of release 1.1,40,placement,-0.477 (ideal clocks) / -0.780 (gate lead),-41.7 / -758.5,not repaired,0 (route estimate),,,66464,density 0.66; 0.60 gave -0.491 / -110.4 ideal
+k_list_search,ab4e6a1,list search of release 1.1,40,final (sign-off so_k1 without --record),-0.325,-27.1,0.268 slow / 0.098 fast,0,0,2242845,66464,196 endpoints on the slices' expected_q; utilisation 62.7%; revision B script stops at port 5's grant

@@ -41,7 +41,7 @@ package oru_tb_pkg;
   // change time of a base in the past
   localparam longint CHANGE_LEAD_NS = 4096;
   localparam int CHANGE_JOB_LEAST_CYCLES = 72;
-  localparam int CHANGE_JOB_CYCLES = 362;
+  localparam int CHANGE_JOB_CYCLES = 367;
 
   // time steps and the list search, per port in search order
   localparam longint SMALL_FORWARD_NS = 120;

@@ -27,7 +27,17 @@ The release's figures equal those of the earlier runs `so_j` (revision A, commit
 `runs/f_useful_skew` (RTL of commit 817650f). Revision B is recorded in `runs/i_revision_b`.
 
 A release run's DRC leaves out the kit's extra rule parts for a design of over 10,000 cells;
-their own runs on release 1.0's GDS passed on both revisions (see Closed).
+their own runs on release 1.0's GDS passed on both revisions (see Closed). To rebuild release
+1.0, check out commit 31e08ee in a fresh clone and run `make signoff` there.
+
+**Release 1.1 is in progress on main and is not signed off.** Its gate calendar places each
+list at `(T - base) mod cycle time` after a time step of any size, and starts a change whose
+base has passed at `ADMIN_BASE + N x cycle time`, as IEEE Std 802.1Q does (specification,
+sections Config change and Time steps; review rows 21 to 29). The function is closed: the
+twelve bench runs, coverage and mutants pass (`make signoff-function` at eebb92a). The first
+layout of revision A (run `runs/k_list_search`, RTL of ab4e6a1) misses setup by 0.325 ns at
+the slow corner, and its utilisation is 62.7%. Revision B's fix does not yet apply to it.
+`make signoff` on main builds this layout and does not pass.
 
 | Target | Specification | Revision A (release 1.0, as so_j) | Revision B (release 1.0, as so_j_revb) |
 |---|---|---|---|
@@ -87,9 +97,18 @@ Open:
 - The setup margin at the slow corner is 6 ps in revision A and 5 ps in revision B, held
   by two useful-skew clock buffers.
 - The DRC deck's metal density rules are not checked: the block has no metal fill.
-- A time step of `time_ns` closes the scheduled gates for as long as the step (review
-  row 21). Its fix is not a metal-only change; the operating rule is in the integration
-  notes.
+- Release 1.1 (main): revision A's first layout (run `runs/k_list_search`, RTL of ab4e6a1)
+  misses setup by -0.325 ns (TNS -27.1 ns) at the slow corner (placement -0.477 ns with
+  ideal clocks), mostly on the slices'
+  `expected_q` paths that also limited release 1.0, and on the list search's 34-bit first
+  sum (-0.38 ns after the first repair round), which is split over two cycles in the next
+  RTL. Its standard cells take 1,469,096 um2 against release 1.0's 1,264,962 um2, so the
+  project's floorplan check fails on utilisation (62.7% against its 60% ceiling and the
+  56% target) and on spares (1.70% of the cell area, farthest cell 124.9 um from a cluster).
+  Revision B's script stops on this layout (no net of port 5's grant within 300 um of its
+  chosen spare multiplexer). The release run and the whole DRC deck on release 1.1's GDS
+  have not run. Release 1.0's layouts do not have the list search: there a time step closes
+  the scheduled gates for as long as the step (review row 21).
 - The RTL bench fails for some seeds (3, 7, 8 and 9) when Verilator starts every flop at a
   random value (`+verilator+rand+reset+2`): the slice's `held_q`, on a gated clock, sees no
   reset edge when the reset synchroniser starts at 0, and keeps its random start. This is a
