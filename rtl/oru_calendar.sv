@@ -347,7 +347,13 @@ module oru_calendar
   logic [CYCLE_W-1:0]     search_sum_q;
   logic [NUM_CLASSES-1:0] search_gates_q;
   logic [CYCLE_W-1:0]     search_phase_q;
-  logic [POS_W-1:0]       search_offset_q;
+  logic [INTERVAL_W-1:0]  search_offset_q;
+  logic [POS_W-INTERVAL_W-1:0] search_above_q;
+  logic                   search_up_q;
+  logic                   search_down_q;
+  logic                   search_within;
+  logic [INTERVAL_W:0]    search_start;
+  logic [INTERVAL_W+1:0]  search_step;
   logic [LEAD_W-1:0]      search_lead_q;
   logic [PORT_W-1:0]      search_next;
   logic                   search_abort;
@@ -1253,9 +1259,18 @@ module oru_calendar
   assign search_end = search_sum_q + CYCLE_W'(search_length_q);
 
   // The walk keeps the offset from the start of the entry being read, so an
-  // entry holds it when the offset is below the entry's length.
-  assign search_found = search_return & (search_state_q == SEARCH_WALK) & (search_offset_q[POS_W-1:INTERVAL_W] == '0) &
-                        (search_offset_q[INTERVAL_W-1:0] < search_length_q);
+  // entry holds it when the offset is below the entry's length. The offset is
+  // the low part plus the part above it in units of 2^24 ns, and the low
+  // part's carry or borrow reaches the part above one cycle later, which
+  // keeps the offset's one-cycle loop to 26 bits.
+  assign search_within = ((search_above_q == '0) & ~search_up_q & ~search_down_q) |
+                         ((search_above_q == (POS_W-INTERVAL_W)'(1)) & search_down_q);
+  assign search_found = search_return & (search_state_q == SEARCH_WALK) & search_within &
+                        (search_offset_q < search_length_q);
+  assign search_start = {1'b0, search_phase_q[INTERVAL_W-1:0]} + (INTERVAL_W+1)'(search_lead_q) +
+                        (INTERVAL_W+1)'(delta_q);
+  assign search_step = {2'b00, search_offset_q} + (INTERVAL_W+2)'(delta_q) -
+                       ((search_return & ~search_found) ? {2'b00, search_length_q} : '0);
 
   // restoring division, one bit a cycle
   assign search_trial = {search_rest_q, search_diff_q[63]};
@@ -1442,18 +1457,20 @@ module oru_calendar
         end
       end
       SEARCH_PREPARE: begin
-        search_offset_q <= POS_W'(search_phase_q) + POS_W'(search_lead_q) + POS_W'(delta_q);
+        search_offset_q <= search_start[INTERVAL_W-1:0];
+        search_above_q <= (POS_W-INTERVAL_W)'(search_phase_q[CYCLE_W-1:INTERVAL_W]);
+        search_up_q <= search_start[INTERVAL_W];
+        search_down_q <= 1'b0;
         search_entry_q <= '0;
       end
       SEARCH_WALK: begin
         if (search_take) begin
           search_entry_q <= (search_entry_q == search_last_q) ? '0 : search_entry_q + 1'b1;
         end
-        if (search_return & ~search_found) begin
-          search_offset_q <= search_offset_q + POS_W'(delta_q) - POS_W'(search_length_q);
-        end else begin
-          search_offset_q <= search_offset_q + POS_W'(delta_q);
-        end
+        search_offset_q <= search_step[INTERVAL_W-1:0];
+        search_above_q <= search_above_q + (POS_W-INTERVAL_W)'(search_up_q) - (POS_W-INTERVAL_W)'(search_down_q);
+        search_up_q <= (search_step[INTERVAL_W+1:INTERVAL_W] == 2'b01);
+        search_down_q <= search_step[INTERVAL_W+1];
       end
       SEARCH_TIME_LOW: begin
         search_time_q[31:0] <= search_time_low[31:0];
@@ -1479,7 +1496,7 @@ module oru_calendar
 
   always_ff @(posedge clk) begin
     if (search_found) begin
-      search_hand_value_q <= REM_W'(search_length_q - search_offset_q[INTERVAL_W-1:0]) - REM_W'(delta_q);
+      search_hand_value_q <= REM_W'(search_length_q - search_offset_q) - REM_W'(delta_q);
       search_hand_gates_q <= search_word_gates_q;
       search_hand_entry_q <= search_word_entry_q;
     end else begin
