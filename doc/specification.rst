@@ -1152,6 +1152,53 @@ assumed at one VDD/VSS pair every 100 µm, cross the block's TopMetal1 straps. I
 stays under 3% of 1.08 V, which is 32.4 mV on each rail. The strap pitches are
 chosen in the power grid script for that budget.
 
+Clock tree
+----------
+
+Each clock is a buffered tree from its pin. The kit's fanout limit of 8 binds
+clock nets too, so each leaf buffer drives at most 8 registers. The trunk and
+the leaves use the 8-x buffer, with wire segments of up to 300 µm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - Branch
+     - Clocked
+     - Reason
+   * - Registers without a clock gate
+     - Balanced
+     - Reference for every other branch
+   * - Registers behind a clock gate
+     - About 0.7 ns late
+     - The gate's own subtree is not balanced out. The slices' head and held
+       registers are gated and end the deepest paths from the expected
+       sequence numbers.
+   * - Each slice's expected sequence registers (``expected_q``)
+     - Balanced, within 20 ps of one another
+     - A subtree of their own from one tap, since they feed one another in
+       the slice's deepest one-cycle loop, and the general tree's leaves
+       clocked them up to 0.2 ns apart
+   * - SRAM clock pins
+     - 0.4 ns early
+     - A read leaves its capture flop about 0.5 ns (see SRAM read capture)
+   * - Each slice's ``desc_local``, the calendar's ``delta_q``, the register
+       file's ``commit_index`` and slice 0's ``ret_valid``
+     - 0.2 to 0.8 ns early
+     - They launch the deepest paths of their units and take their own
+       inputs with over 0.8 ns to spare
+   * - A few registers that still miss setup after routing
+     - A few tens of picoseconds late
+     - Useful skew, where their own paths and hold allow it
+
+An early branch is fed from the first net up its branch that the clock reaches
+by the target time, through one buffer beside its registers. Hold repair pads
+the inputs that this makes too fast.
+
+Tied inputs share a tie cell within a 40 µm square, up to 8 pins a cell. Most
+of them are the reset pins of registers without a reset. Spare cells keep
+their own tie cells.
+
 Spares
 ------
 

@@ -6,6 +6,60 @@ open_stage 3_3_scan_stitch
 # port buffers
 buffer_ports -inputs -outputs
 
+# shared tie cells
+# The floorplan stage gives every tied pin a cell of its own, which global
+# placement puts beside it, and most of them hold the reset of a register
+# that has none. Pins within one 40 um square share a cell, up to the kit's
+# fanout limit of 8. Spare cells keep their own, which revision B rewires.
+set block [ord::get_db_block]
+set tie_square [ord::microns_to_dbu 40]
+set tie_loads {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_tiehi sg13g2_tielo} || [string match spare_* [$inst getName]]} continue
+  set output [lindex [lmap iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set iterm
+  }] 0]
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend tie_loads [list $master [expr {$x / $tie_square}] [expr {$y / $tie_square}]] [list $inst $iterm]
+  }
+}
+set ties_before 0
+set ties_removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+    incr ties_before
+  }
+}
+dict for {square loads} $tie_loads {
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set keeper [lindex $group 0 0]
+    set keeper_net [[lindex $group 0 1] getNet]
+    foreach load [lrange $group 1 end] {
+      lassign $load tie iterm
+      if {$tie eq $keeper} continue
+      $iterm disconnect
+      $iterm connect $keeper_net
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo} || [string match spare_* [$inst getName]]} continue
+  set net [[lindex [lmap iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set iterm
+  }] 0] getNet]
+  if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr ties_removed
+}
+puts "tie cells: $ties_before before, $ties_removed removed"
+
 # clock gates
 # The tree builder moves each clock gate to the middle of its registers and
 # clocks it about 0.65 ns ahead of them. Both are applied here, so that

@@ -44,6 +44,28 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence sizeup -skip_pin_swap
 report_slack_summary setup_repair
 
+# SRAM input slews
+# The SRAM views allow 0.595 ns of input slew at the slow corner, against the
+# cells' 2.5 ns, and a one-x buffer driving a byte of BIST data pins along a
+# macro's edge reached 0.62 ns on extracted wires. Each buffer that drives an
+# SRAM input slower than 0.5 ns is sized up to eight-x.
+set sram_slew 0.5
+foreach macro [macro_insts] {
+  foreach pin [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $sram_slew} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[regexp {^sg13g2_buf_[124]$} $master]} {
+      replace_cell $cell sg13g2_buf_8
+      puts [format "%s: %.3f ns, %s sized up from %s" [get_full_name $pin] $slew [get_full_name $cell] $master]
+    } elseif {$master ne "sg13g2_buf_8" && $master ne "sg13g2_buf_16"} {
+      puts [format "%s: %.3f ns from %s (%s), left as it is" [get_full_name $pin] $slew [get_full_name $cell] $master]
+    }
+  }
+}
+
 # Buffer the long nets on the paths that still miss.
 # Some of the kit's gates come in one size only, and on a routed net of over
 # 20 fF such a gate took up to 0.8 ns at the slow corner. The resizer's own

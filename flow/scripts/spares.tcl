@@ -143,10 +143,11 @@ puts [format "matcher region (%.1f, %.1f) to (%.1f, %.1f)" {*}$matcher_box]
 # sites on each edge of the band. Sites spaced px and py apart reach every
 # point within (px + py) / 2, so py is fitted to the band and px takes the
 # rest of the reach. In the matcher region the sites between lattice points
-# are taken too. Of the reach, 8 um go to the sample spacing and 6 um to
-# legalisation and the cluster's own width, and the lattice gives up 8 um
-# more to the move of each site onto a sample.
-set radius [expr {$reach - 14.0}]
+# are taken too. Of the reach, 8 um go to the sample spacing and 16 um to
+# legalisation and the cluster's own width, since a cluster's centre came to
+# lie up to 15 um from its site, and the lattice gives up 8 um more to the
+# move of each site onto a sample.
+set radius [expr {$reach - 24.0}]
 set lattice_radius [expr {$radius - 8.0}]
 set band_low $core_bottom
 set band_high $core_top
