@@ -21,3 +21,8 @@ j_deck_tiles,92f8edd (GDS of release 1.0),817650f,40,"DRC extra part (kit maxima
 j_deck,31e08ee (GDS of release 1.0),817650f,40,"whole DRC deck with its extra part, flat (signoff oru_deck.toml --only drc), both revisions",,,,,0 (A and B),,,"deck_a 18398 s, deck_b 17641 s; extra part 292 rule lines each, 0 errors; SRAMs black boxes"
 k_list_search (placement),ab4e6a1,list search of release 1.1,40,placement,-0.477 (ideal clocks) / -0.780 (gate lead),-41.7 / -758.5,not repaired,0 (route estimate),,,66464,density 0.66; 0.60 gave -0.491 / -110.4 ideal
 k_list_search,ab4e6a1,list search of release 1.1,40,final (sign-off so_k1 without --record),-0.325,-27.1,0.268 slow / 0.098 fast,0,0,2242845,66464,196 endpoints on the slices' expected_q; utilisation 62.7%; revision B script stops at port 5's grant
+l1,3452c7b,list search with the split first sum,40,global route (stopped in detailed route),-0.930 (placement -0.664 ideal clocks; tree -0.380),-280.8,-0.014,0,,,,flow of 3452c7b; utilisation 62.9% and spares 121.1 um at global route
+l2,3452c7b (flow changes uncommitted),list search with the split first sum,40,global route (stopped in detailed route),-0.947 (tree -0.316),-877.5,-0.050,0,,,,"shared ties (3,857 removed), 218 spare clusters, 8-x/4-x tree at 400 um with gate subtrees counted"
+l3,3452c7b (flow changes uncommitted),list search with the split first sum,40,global route (stopped in detailed route),-0.954 (tree -0.321),-205.3,-0.132,0,,,,as l2 with gate subtrees not counted and desc_local 0.8 ns early
+l4,3452c7b (flow of d3dff02 without the expected_q subtrees),list search with the split first sum,40,final,-0.397,-10.6,0.230 slow / 0.028 fast,0,0,2170318,,"8-x tree at 300 um; worst: walk offset loop, slice 1 expected_q loop, search first sum; utilisation 60.7%, spares 2.08% at 105.0 um"
+l5,840be05,walk offset in halves (cdeb595),40,global route (stopped),-1.162 (placement -1.240 ideal clocks; tree -0.718),-702.5,-0.069,0,,,,synthesis 5% smaller; global placement -1.536 (densities 0.60 and 0.72 gave -1.612 and -1.567)

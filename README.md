@@ -34,10 +34,15 @@ their own runs on release 1.0's GDS passed on both revisions (see Closed). To re
 list at `(T - base) mod cycle time` after a time step of any size, and starts a change whose
 base has passed at `ADMIN_BASE + N x cycle time`, as IEEE Std 802.1Q does (specification,
 sections Config change and Time steps; review rows 21 to 29). The function is closed: the
-twelve bench runs, coverage and mutants pass (`make signoff-function` at eebb92a). The first
-layout of revision A (run `runs/k_list_search`, RTL of ab4e6a1) misses setup by 0.325 ns at
-the slow corner, and its utilisation is 62.7%. Revision B's fix does not yet apply to it.
-`make signoff` on main builds this layout and does not pass.
+twelve bench runs, coverage and mutants pass (`signoff run --only
+lock,design,bench,coverage,mutants` at 840be05). The best layout of revision A so far is that
+of run l4 (`runs/l_clock_tree`, RTL of 3452c7b). Its sign-off run so_l4 fails only on setup,
+-0.397 ns at the slow corner over 143 endpoints, and the project's floorplan check fails
+only on utilisation (60.7% against its 60% ceiling). Main has since split the list search's
+walk offset (cdeb595) and added a clock subtree for each slice's `expected_q` (840be05), which
+remove two of l4's three worst path groups, but its own first layout (run l5) placed worse
+and was stopped. Revision B's fix does not yet apply to the new layouts. `make signoff` on
+main builds main's layout and does not pass.
 
 | Target | Specification | Revision A (release 1.0, as so_j) | Revision B (release 1.0, as so_j_revb) |
 |---|---|---|---|
@@ -74,7 +79,10 @@ growth between the RTL and the repair. After the RTL change of 817650f the area 
 2,038,200 um2 (57.0%, run e_free_expected, with 86 cells sized and 238 hold buffers after
 routing). The released layout has 2,038,639 um2 (run f_useful_skew), in which the repair
 after routing also buffered 11 long nets and added 8 hold buffers, and two useful-skew clock
-buffers were added. Release 1.1's figure will be given by its run.
+buffers were added. Release 1.1's list search added 1,550 flops and their logic, and its
+first layout reached 62.7% (run k_list_search). Shared tie cells and a clock tree of 8-x
+buffers in place of 16-x ones brought the standard cells down by about 70,000 um2, to 60.7%
+in run l4.
 
 ## Closed and open
 
@@ -97,18 +105,18 @@ Open:
 - The setup margin at the slow corner is 6 ps in revision A and 5 ps in revision B, held
   by two useful-skew clock buffers.
 - The DRC deck's metal density rules are not checked: the block has no metal fill.
-- Release 1.1 (main): revision A's first layout (run `runs/k_list_search`, RTL of ab4e6a1)
-  misses setup by -0.325 ns (TNS -27.1 ns) at the slow corner (placement -0.477 ns with
-  ideal clocks), mostly on the slices'
-  `expected_q` paths that also limited release 1.0, and on the list search's 34-bit first
-  sum (-0.38 ns after the first repair round), which is split over two cycles in the next
-  RTL. Its standard cells take 1,469,096 um2 against release 1.0's 1,264,962 um2, so the
-  project's floorplan check fails on utilisation (62.7% against its 60% ceiling and the
-  56% target) and on spares (1.70% of the cell area, farthest cell 124.9 um from a cluster).
-  Revision B's script stops on this layout (no net of port 5's grant within 300 um of its
-  chosen spare multiplexer). The release run and the whole DRC deck on release 1.1's GDS
-  have not run. Release 1.0's layouts do not have the list search: there a time step closes
-  the scheduled gates for as long as the step (review row 21).
+- Release 1.1 (main): revision A's best layout (run l4, `runs/l_clock_tree`, RTL of 3452c7b)
+  misses setup by 0.397 ns (TNS -10.6 ns) at the slow corner, on the list search's walk
+  offset loop, slice 1's `expected_q` loop and the search's 32-bit first sum. Sign-off so_l4
+  passes every other check that had failed on k_list_search (electrical, clocks). Its
+  utilisation is 60.7%, above the floorplan check's 60% ceiling and the 56% target. The
+  RTL of cdeb595 fixes the offset loop, but its synthesis mapped the calendar's walkers
+  slower and its placement was 0.5 ns worse (run l5), so the run was stopped; the next step
+  is to keep each unit's synthesis stable across calendar changes. Revision B's script
+  stops on release 1.1's layouts (port 5's grant is not within 300 um of its chosen spare
+  multiplexer). The release run and the whole DRC deck on release 1.1's GDS have not run.
+  Release 1.0's layouts do not have the list search: there a time step closes the
+  scheduled gates for as long as the step (review row 21).
 - The RTL bench fails for some seeds (3, 7, 8 and 9) when Verilator starts every flop at a
   random value (`+verilator+rand+reset+2`): the slice's `held_q`, on a gated clock, sees no
   reset edge when the reset synchroniser starts at 0, and keeps its random start. This is a
