@@ -193,8 +193,29 @@ by 0.718 ns after the tree. Global placement densities of 0.60 and 0.72 on
 the same netlist gave -1.612 and -1.567 ns. The run was stopped before
 detailed routing.
 
+Sign-off of l4
+--------------
+
+``signoff run signoff/oru.toml -j 8 --out build/signoff/so_l4``, without
+``--record``, in a checkout of d3dff02 holding l4's layout, ended::
+
+  SIGNOFF FAIL oru (not signed off): 26 passed; failed: clocks, electrical,
+  record; open: slack; not applicable: frozen, rebuilt, levels, faults
+
+Setup is open under its pending row (-0.39719 ns, 143 of 21,721 endpoints,
+-10.58 ns in all, in func and bist at the slow corner). Clocks and electrical
+failed only because their pending rows from k_list_search no longer had
+anything to cover: the SRAM input slews and the port skew now pass. The
+record check compares with release 1.0's recorded figures, which this
+layout does not match (cell area 1,408,300 against 1,276,600 µm², setup
+slack). Power fell from 71.8 to 61.2 mW, mostly in the clock tree. Every other
+check passed, among them equivalence, LVS, DRC, IR drop, antenna, gate-level
+simulation and mutants. The project's floorplan check on l4's final database
+passed 7 of 8 items and failed utilisation (60.7%). Spares were 2.08% of the
+cell area, with the farthest cell 105.0 µm from a cluster.
+
 Not run
 -------
 
-Revision B, the sign-off of l4 and the release run were not part of this
-record; see the README for what followed.
+Revision B on l4, the scan-shift, reset and XOR checks on l4, and the release
+run were not part of this record.
