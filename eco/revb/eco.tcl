@@ -118,7 +118,29 @@ proc load_count {net} {
   return $count
 }
 
+# A net that runs to a block pin, directly or through a buffer, takes no new
+# load. Its whole wire would be taken up and routed again, and slice 3's skip
+# event, which runs 1.3 mm to scan_out[8], then broke the antenna rule at the
+# pin's buffer (Metal4, a ratio of 291 against 200).
+proc reaches_pin {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] &&
+        [llength [[pin_net $inst X] getBTerms]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc open_tap {nets inst prefix} {
+  set nets [lmap net $nets {expr {[reaches_pin $net] ? [continue] : $net}}]
+  if {![llength $nets]} {
+    error "every net that [$inst getName] could take runs to a block pin"
+  }
   set open [lmap net $nets {expr {[load_count $net] < 8 ? $net : [continue]}}]
   if {[llength $open]} {
     return [nearest_net $open $inst]
@@ -324,12 +346,12 @@ global_route -start_incremental
 # of the port's credit counter, and the grant is the D input of the
 # register that feeds the port's rel_valid.
 #
-# Revision A's credit_ok logic sits beside the counter, where the grant's
-# buffered tree already reaches, and drives the register from there. The
-# fix keeps that place: one cluster beside the counter compares it, and a
-# second one beside the old logic's last gate selects by the grant and
-# drives the old gate's output net, buffers and all. The grant then passes
-# one MUX2 only.
+# Revision A's credit_ok logic sits beside the counter and drives the
+# register from there, and for most ports the grant's buffered tree already
+# reaches it. The fix keeps that place: one cluster near the counter
+# compares it, and a second one between the old logic's last gate and the
+# grant's tree selects by the grant and drives the old gate's output net,
+# buffers and all. The grant then passes one MUX2 only.
 set ports {}
 for {set port 0} {$port < 8} {incr port} {
   set ok_flop [cell "u_matcher.credit_ok_q\\\[$port\\\]\$_DFF_PN0_"]
@@ -355,23 +377,149 @@ for {set port 0} {$port < 8} {incr port} {
   dict set ports $port [list $ok_flop $bits $grant $ok_net $old_gate]
 }
 
-# Clusters are taken in the order of how late the signal that each one
-# takes arrives in revision A: the counter bits of port 4 (6.8 ns at the slow
-# corner), the grants of ports 2, 6 and 7 (8.1 ns), then the rest.
-set roles {
-  4 compare 2 select 6 select 7 select 4 select 0 compare 5 compare 6 compare
-  1 select 5 select 0 select 3 select 1 compare 2 compare 3 compare 7 compare
+# cluster choice
+# The grants have the least slack, so the selects are chosen first and the
+# compares then around them. A select's distance to a cluster is to the
+# farther of the old last gate and the nearest net of the grant's tree;
+# ranked by the old gate alone, a select can land beyond reach of every
+# grant net. A compare's distance is the length of the path through it, from
+# the farthest gate of the counter's next state to the cluster and on to its
+# port's select cluster, which takes both of its results.
+proc cell_distance {inst other} {
+  lassign [$inst getLocation] x y
+  lassign [$other getLocation] u v
+  return [ord::dbu_to_microns [expr {abs($u - $x) + abs($v - $y)}]]
 }
-foreach {port role} $roles {
-  lassign [dict get $ports $port] ok_flop bits grant ok_net old_gate
-  if {$role eq "select"} {
-    dict set clusters $port select [take_clusters [list $old_gate] 1]
-  } else {
-    dict set clusters $port compare [take_clusters [lmap bit $bits {driver $bit}] 1]
+
+proc output_slack {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+    }
   }
 }
+
+# Find a cluster for a role within the bound, moving roles that hold one on
+# to others where they can (an augmenting path).
+proc augment {key bound free owner_var seen_var} {
+  upvar $owner_var owner $seen_var seen
+  foreach prefix $free {
+    if {[dict get $::distance $key $prefix] > $bound || [dict exists $seen $prefix]} continue
+    dict set seen $prefix 1
+    if {![dict exists $owner $prefix] || [augment [dict get $owner $prefix] $bound $free owner seen]} {
+      dict set owner $prefix $key
+      return 1
+    }
+  }
+  return 0
+}
+
+proc assignable {keys bound free} {
+  set owner {}
+  foreach key $keys {
+    set seen {}
+    if {![augment $key $bound $free owner seen]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Take the smallest bound within which every role has a cluster of its own,
+# then give the roles in order each its nearest cluster that leaves the later
+# roles a complete choice within it.
+proc take_roles {keys} {
+  set free [lmap cluster $::free_clusters {lindex $cluster 0}]
+  set bounds [lsort -real -unique [concat {*}[lmap key $keys {dict values [dict get $::distance $key]}]]]
+  set low 0
+  set high [expr {[llength $bounds] - 1}]
+  while {$low < $high} {
+    set middle [expr {($low + $high) / 2}]
+    if {[assignable $keys [lindex $bounds $middle] $free]} {
+      set high $middle
+    } else {
+      set low [expr {$middle + 1}]
+    }
+  }
+  set bound [lindex $bounds $low]
+  puts [format "  %d roles within %.1f um" [llength $keys] $bound]
+
+  set taken {}
+  set later $keys
+  foreach key $keys {
+    set later [lrange $later 1 end]
+    set ranked [lsort -real -index 1 [lmap prefix $free {list $prefix [dict get $::distance $key $prefix]}]]
+    foreach entry $ranked {
+      lassign $entry prefix farthest
+      set rest [lsearch -all -inline -not -exact $free $prefix]
+      if {$farthest <= $bound && [assignable $later $bound $rest]} {
+        break
+      }
+    }
+    set free $rest
+    set ::free_clusters [lsearch -all -inline -not -index 0 $::free_clusters $prefix]
+    dict set taken $key $prefix
+  }
+  return $taken
+}
+
+# Order each kind of role by revision A's setup slack at the signal that it
+# takes, least first: the grant for a select, the worst counter bit for a
+# compare.
+set selects {}
+set compares {}
 foreach port {0 1 2 3 4 5 6 7} {
-  dict lappend ports $port [dict get $clusters $port select] [dict get $clusters $port compare]
+  lassign [dict get $ports $port] ok_flop bits grant ok_net old_gate
+  lappend selects [list $port select [output_slack [driver $grant]]]
+  lappend compares [list $port compare [tcl::mathfunc::min {*}[lmap bit $bits {output_slack [driver $bit]}]]]
+}
+set selects [lsort -real -index 2 $selects]
+set compares [lsort -real -index 2 $compares]
+puts "credit roles by slack: [join [lmap role [concat $selects $compares] {format {%d %s %.2f} {*}$role}] {, }]"
+set selects [lmap role $selects {lrange $role 0 1}]
+set compares [lmap role $compares {lrange $role 0 1}]
+
+# Measure the selects against every free cluster, and choose them.
+set distance {}
+foreach key $selects {
+  lassign [dict get $ports [lindex $key 0]] ok_flop bits grant ok_net old_gate
+  set taps [grant_taps $grant]
+  foreach cluster $free_clusters {
+    set prefix [lindex $cluster 0]
+    set spare [cell ${prefix}_nand2]
+    dict set distance $key $prefix [expr {max([cell_distance $spare $old_gate], [lindex [nearest_tap $taps $spare] 2])}]
+  }
+}
+set clusters [take_roles $selects]
+
+# Measure the compares around the chosen selects, and choose them.
+foreach key $compares {
+  set port [lindex $key 0]
+  lassign [dict get $ports $port] ok_flop bits grant ok_net old_gate
+  set select [cell [dict get $clusters "$port select"]_nand2]
+  foreach cluster $free_clusters {
+    set prefix [lindex $cluster 0]
+    set spare [cell ${prefix}_nand2]
+    set farthest [tcl::mathfunc::max {*}[lmap bit $bits {cell_distance $spare [driver $bit]}]]
+    dict set distance $key $prefix [expr {$farthest + [cell_distance $spare $select]}]
+  }
+}
+set clusters [dict merge $clusters [take_roles $compares]]
+
+# Report the distances.
+foreach port {0 1 2 3 4 5 6 7} {
+  lassign [dict get $ports $port] ok_flop bits grant ok_net old_gate
+  set select [dict get $clusters "$port select"]
+  set compare [dict get $clusters "$port compare"]
+  set spare [cell ${select}_nand2]
+  lassign [nearest_tap [grant_taps $grant] $spare] tap polarity tap_distance
+  set gates [lmap bit $bits {cell_distance [cell ${compare}_nand2] [driver $bit]}]
+  puts [format "  port %d select %s: %.1f um from %s, %.1f um from grant net %s" $port $select \
+    [cell_distance $spare $old_gate] [$old_gate getName] $tap_distance [$tap getName]]
+  puts [format "  port %d compare %s: %.1f um from the farthest counter gate (%.1f um in all), %.1f um from %s" \
+    $port $compare [tcl::mathfunc::max {*}$gates] [tcl::mathop::+ {*}$gates] \
+    [cell_distance [cell ${compare}_nand2] $spare] $select]
+  dict lappend ports $port $select $compare
 }
 
 foreach port {0 1 2 3 4 5 6 7} {
@@ -527,15 +675,21 @@ connect_pin $flag_flop D $flag_next
 # Read the flag at bit 3 of the command word, which takes the read data in
 # EXECUTE unless a new request loads the write data, as the RTL's priority
 # has it. Only a STATUS access selects the flag. The request load is the
-# other input of the NAND2 that takes hrdata[3] into the command word.
+# input paired with hrdata[3] in the NAND2 or A22OI that takes it into the
+# command word; synthesis has given both forms.
 set data_gate [driver $data_next]
-expect_master $data_gate sg13g2_nand3_*
+expect_master $data_gate sg13g2_nand*
 set write_data [cell "u_ahb.hrdata\\\[3\\\]\$_DFFE_PN0P_"]
 set request_load {}
-foreach pin {A B C} {
-  set inst [driver [pin_net $data_gate $pin]]
-  if {![string match sg13g2_nand2_* [[$inst getMaster] getName]]} continue
-  foreach {data_pin load_pin} {A B B A} {
+foreach iterm [$data_gate getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [driver [$iterm getNet]]
+  switch -glob [[$inst getMaster] getName] {
+    sg13g2_nand2_* {set pairs {A B B A}}
+    sg13g2_a22oi_* {set pairs {A1 A2 A2 A1 B1 B2 B2 B1}}
+    default continue
+  }
+  foreach {data_pin load_pin} $pairs {
     if {[source_cell [pin_net $inst $data_pin]] eq $write_data} {
       set request_load [source_net [pin_net $inst $load_pin]]
     }
@@ -544,6 +698,10 @@ foreach pin {A B C} {
 if {$request_load eq ""} {
   error "no request load beside hrdata[3] in the command word's next state"
 }
+
+# Every net of the load's tree can be full, and the third cluster's first
+# inverter is taken below, so the second cluster's inverters make the copy.
+set request_load [open_tap [buffer_tree $request_load] [cell ${third}_inv_a] $second]
 puts "request load [$request_load getName]"
 
 set execute_word_n [gate [cell ${third}_nand2] Y revb_status_execute_n [list A $execute B $word_two]]
