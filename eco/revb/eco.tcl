@@ -770,6 +770,49 @@ proc antenna_nets {report} {
   return $nets
 }
 
+# A net with no spare gate on it takes the second inverter of the free cluster
+# nearest its farthest load, whose gate area lowers the ratio there.
+proc add_far_donor {net} {
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {![llength $loads] || [llength $loads] >= 8} {
+    return 0
+  }
+  lassign [[driver $net] getLocation] x y
+  set far ""
+  set far_distance -1
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] u v
+    set distance [expr {abs($u - $x) + abs($v - $y)}]
+    if {$distance > $far_distance} {
+      set far_distance $distance
+      set far [$iterm getInst]
+    }
+  }
+  lassign [$far getLocation] x y
+  set best ""
+  set best_distance Inf
+  foreach cluster $::free_clusters {
+    lassign $cluster prefix u v
+    set distance [expr {abs($u - $x) + abs($v - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $prefix
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  set donor [[ord::get_db_block] findInst ${best}_inv_b]
+  connect_pin $donor A $net
+  set ::free_clusters [lsearch -all -inline -not -index 0 $::free_clusters $best]
+  puts [format "  %s takes %s/A, %.1f um from %s" [$net getName] [$donor getName] \
+    [ord::dbu_to_microns $best_distance] [$far getName]]
+  return 1
+}
+
 proc add_donor {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -800,7 +843,7 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
   set ::touched {}
   foreach name $nets {
-    if {![add_donor [$block findNet $name]]} {
+    if {![add_donor [$block findNet $name]] && ![add_far_donor [$block findNet $name]]} {
       puts "  $name has no spare gate at its far end"
     }
   }
