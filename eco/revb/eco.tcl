@@ -643,7 +643,11 @@ set data_flop [cell "u_regs.host_wdata\\\[3\\\]\$_DFFE_PP_"]
 set data_bit [pin_net $data_flop Q]
 set data_next [pin_net $data_flop D]
 
-lassign [take_clusters [list $integrity_flop $data_flop] 3] first second third
+# The second cluster's A21O joins the command word's own next state, which
+# has the least slack of these nets, so that cluster is the one nearest the
+# word's register and its next-state gate.
+set second [take_clusters [list $data_flop [driver $data_next]] 1]
+lassign [take_clusters [list $integrity_flop $data_flop] 2] first third
 set flag_flop [cell ${first}_flop]
 set flag [pin_net $flag_flop Q]
 puts "SKIP_SEEN in [$flag_flop getName]"
