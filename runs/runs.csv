@@ -26,3 +26,4 @@ l2,3452c7b (flow changes uncommitted),list search with the split first sum,40,gl
 l3,3452c7b (flow changes uncommitted),list search with the split first sum,40,global route (stopped in detailed route),-0.954 (tree -0.321),-205.3,-0.132,0,,,,as l2 with gate subtrees not counted and desc_local 0.8 ns early
 l4,3452c7b (flow of d3dff02 without the expected_q subtrees),list search with the split first sum,40,final,-0.397,-10.6,0.230 slow / 0.028 fast,0,0,2170318,,"8-x tree at 300 um; worst: walk offset loop, slice 1 expected_q loop, search first sum; utilisation 60.7%, spares 2.08% at 105.0 um"
 l5,840be05,walk offset in halves (cdeb595),40,global route (stopped),-1.162 (placement -1.240 ideal clocks; tree -0.718),-702.5,-0.069,0,,,,synthesis 5% smaller; global placement -1.536 (densities 0.60 and 0.72 gave -1.612 and -1.567)
+l4_revb,266927a (eco.tcl) on l4's database,revision B patch,40,final (metal-only ECO),-0.398,-10.7,0.231 slow / 0.028 fast,,0,,,"clusters chosen together; 2 antenna nets fixed by far donors; XOR below Metal1 identical; -0.705 on host_wdata[3] before the read cluster was moved"

@@ -214,8 +214,58 @@ simulation and mutants. The project's floorplan check on l4's final database
 passed 7 of 8 items and failed utilisation (60.7%). Spares were 2.08% of the
 cell area, with the farthest cell 105.0 µm from a cluster.
 
+Own checks on l4
+----------------
+
+On l4's final database ``make check-scan`` passed (16 chains shift their
+patterns) and ``make check-reset-x`` passed (every control output is known
+from reset on).
+
+Revision B on l4
+----------------
+
+``eco/revb/eco.tcl`` of 3452c7b stopped on k_list_search's layout (port 5's
+grant not within 300 µm of its chosen MUX2), because it took the clusters one
+role at a time in a fixed order. Commit 26606bc chooses the eight select
+clusters together, each ranked by the farther of its distances to the old
+credit gate and to the grant's tree, and then the eight compare clusters,
+each ranked by the path from its farthest counter gate through it to its
+select. On l4 the grants reached their MUX2s within 8.5 to 258.5 µm.
+
+Two more changes followed on l4's layout:
+
+- The first complete run left port 5's credit net over the antenna limit
+  after two rounds ("_010939_ has no spare gate at its far end"). Such a net
+  now takes the second inverter of the free cluster nearest its farthest
+  load (d13ee07). The ports 5 and 7 nets took one each, 39.2 and 47.9 µm from
+  their registers, and the second round found no net over the limit.
+- The skip flag's read cluster sat 309 µm from the command word's bit 3
+  register, and its A21O on that register's own path left it at -0.705 ns.
+  The cluster nearest the register and its next-state gate (171 µm summed,
+  commit 266927a) brought revision B to the revision A figure.
+
+.. list-table:: Revision B on l4, slow corner, flow's final stage
+   :header-rows: 1
+
+   * - Attempt
+     - Setup WNS / TNS (ns)
+     - Antenna nets after repair
+   * - Clusters of 26606bc
+     - stopped after the second antenna round
+     - 1
+   * - With d13ee07
+     - -0.705 / -11.2 (``host_wdata[3]``)
+     - 0
+   * - With d13ee07 and 266927a
+     - -0.398 / -10.7 (revision A's paths)
+     - 0
+
+Hold is +0.231 ns slow and +0.028 ns fast, as in revision A. The ECO took
+1,277 s at 8 threads. ``make check-xor`` passed: the 11 layers below Metal1
+are identical to revision A's. The floorplan check passed 7 of 8 items and
+failed utilisation, as revision A does.
+
 Not run
 -------
 
-Revision B on l4, the scan-shift, reset and XOR checks on l4, and the release
-run were not part of this record.
+The release run and the whole DRC deck on release 1.1's GDS.

@@ -41,8 +41,9 @@ of run l4 (`runs/l_clock_tree`, RTL of 3452c7b). Its sign-off run so_l4 fails on
 only on utilisation (60.7% against its 60% ceiling). Main has since split the list search's
 walk offset (cdeb595) and added a clock subtree for each slice's `expected_q` (840be05), which
 remove two of l4's three worst path groups, but its own first layout (run l5) placed worse
-and was stopped. Revision B's fix does not yet apply to the new layouts. `make signoff` on
-main builds main's layout and does not pass.
+and was stopped. Revision B's fix, reworked to choose its spare clusters together
+(26606bc, d13ee07, 266927a), applies to l4 with the XOR below Metal1 clean and setup at
+revision A's -0.398 ns. `make signoff` on main builds main's layout and does not pass.
 
 | Target | Specification | Revision A (release 1.0, as so_j) | Revision B (release 1.0, as so_j_revb) |
 |---|---|---|---|
@@ -112,9 +113,9 @@ Open:
   utilisation is 60.7%, above the floorplan check's 60% ceiling and the 56% target. The
   RTL of cdeb595 fixes the offset loop, but its synthesis mapped the calendar's walkers
   slower and its placement was 0.5 ns worse (run l5), so the run was stopped; the next step
-  is to keep each unit's synthesis stable across calendar changes. Revision B's script
-  stops on release 1.1's layouts (port 5's grant is not within 300 um of its chosen spare
-  multiplexer). The release run and the whole DRC deck on release 1.1's GDS have not run.
+  is to keep each unit's synthesis stable across calendar changes. Revision B on l4 passes
+  the XOR and follows revision A's timing. The release run and the whole DRC deck on
+  release 1.1's GDS have not run.
   Release 1.0's layouts do not have the list search: there a time step closes the
   scheduled gates for as long as the step (review row 21).
 - The RTL bench fails for some seeds (3, 7, 8 and 9) when Verilator starts every flop at a
