@@ -265,6 +265,19 @@ Hold is +0.231 ns slow and +0.028 ns fast, as in revision A. The ECO took
 are identical to revision A's. The floorplan check passed 7 of 8 items and
 failed utilisation, as revision A does.
 
+``signoff run signoff/oru_revb.toml -j 8 -D flow=build/revb/flow --out
+build/signoff/so_l4_revb``, without ``--record``, ended::
+
+  SIGNOFF FAIL oru_revb (not signed off): 29 passed; failed: slack, record;
+  not applicable: rebuilt, levels, faults
+
+Setup failed at -0.39782 ns on revision A's paths (143 endpoints, -10.75 ns),
+which had no pending row for this configuration then; ``signoff/pending``
+now has one. The record check compares with release 1.0's figures. Frozen (7
+of 7), equivalence, LVS, DRC, antenna, electrical, clocks, gate-level
+simulation and IR drop passed. On revision B's final database the scan-shift
+and reset checks passed.
+
 Not run
 -------
 
