@@ -44,7 +44,7 @@ final: $(FLOW)/6_final.gds $(FLOW)/reports/final.png
 # A stamp is rewritten only when the files it lists change, so each stage
 # reruns after a real edit and not after a fresh checkout.
 COMMON := flow/config.mk flow/constraints/oru.sdc flow/scripts/common.tcl
-STAMP_synth := $(RTL) flow/config.mk flow/constraints/oru.sdc
+STAMP_synth := $(RTL) flow/config.mk flow/constraints/oru.sdc flow/scripts/flatten.tcl
 STAMP_floorplan := $(COMMON) flow/scripts/floorplan.tcl
 STAMP_pins := $(COMMON) flow/scripts/pins.tcl
 STAMP_scan_replace := $(COMMON) flow/scripts/scan_replace.tcl
@@ -72,7 +72,9 @@ $(FLOW)/1_synth.v: $(FLOW)/stamps/synth.sum
 	@test -n "$(RTL)" || { echo "no RTL sources in rtl/"; exit 1; }
 	@mkdir -p $(FLOW)/logs
 	/usr/bin/time -f 'synth: %e s' $(ORFS) do-yosys-canonicalize do-yosys 2>&1 | tee $(FLOW)/logs/synth.log
-	cp $(FLOW)/synth/results/ihp-sg13g2/oru/base/1_2_yosys.v $@
+	$(if $(strip $(SYNTH_KEEP_MODULES)),FLATTEN_IN=$(FLOW)/synth/results/ihp-sg13g2/oru/base/1_2_yosys.v \
+	FLATTEN_OUT=$@ FLATTEN_STAT=$(FLOW)/logs/flatten_stat.txt yosys -q -c flow/scripts/flatten.tcl 2>&1 | tee $(FLOW)/logs/flatten.log,\
+	cp $(FLOW)/synth/results/ihp-sg13g2/oru/base/1_2_yosys.v $@)
 
 # floorplan, pins, scan flops and power grid
 $(FLOW)/2_1_floorplan.odb: $(FLOW)/1_synth.v $(FLOW)/stamps/floorplan.sum

@@ -37,7 +37,20 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(AD
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # synthesis
+# Each unit below is mapped by ABC in a run of its own, and flow/scripts/flatten.tcl
+# then joins them into one flat netlist with flat synthesis's register names. In
+# one flat mapping run, ABC recovers area on every path up to the delay of the
+# deepest cone in the whole block, so a change in one unit remapped the others:
+# with the slice RTL unchanged, run l5 placed 0.5 ns worse than run l4 on slice 3's
+# expected_q loop once the calendar changed. Mapped unit by unit, the same RTL
+# placed at -0.002 ns with ideal clocks against -1.240 ns (run m1 against l5), for
+# 4.4% more cell area after buffer removal, since equal registers of two units are
+# no longer merged and no logic is optimised across a unit's edge. Keeping only the
+# calendar and the slices gave -0.538 ns after global placement against -0.218 ns.
 export SYNTH_HIERARCHICAL = 0
+export SYNTH_KEEP_MODULES = oru_calendar$$oru.u_calendar oru_slice$$oru.u_slice0 oru_slice$$oru.u_slice1 \
+	oru_slice$$oru.u_slice2 oru_slice$$oru.u_slice3 oru_matcher$$oru.u_matcher oru_regs$$oru.u_regs \
+	oru_ingress$$oru.u_ingress oru_release$$oru.u_release oru_ahb$$oru.u_ahb oru_bist$$oru.u_bist
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8000
 export REMOVE_ABC_BUFFERS = 1

@@ -306,7 +306,11 @@ module oru_calendar
   logic [WORD_W-1:0]     fetched;
   logic [INTERVAL_W-1:0] interval;
   logic [REM_W-1:0]      tail_q;
-  logic [INTERVAL_W-1:0] length;
+  logic                  short_word;
+  logic [REM_W-1:0]      tail_now;
+  logic [REM_W-1:0]      reach_word;
+  logic [REM_W-1:0]      reach_min;
+  logic                  within_length;
   logic [REM_W-1:0]      reach;
   logic [GAP_W-1:0]      distance;
   logic                  open_check;
@@ -1158,16 +1162,27 @@ module oru_calendar
   // check cuts the current entry, or for a port without a list the open
   // entry, at the base, and at once if the base has passed.
   assign fetched = cal_dout_q[s3_side_q];
-  assign interval = (fetched[INTERVAL_W-1:0] < MIN_INTERVAL) ? MIN_INTERVAL : fetched[INTERVAL_W-1:0];
-  assign length = (s3_op_q == OP_CHECK) ? '0 : interval;
+  assign short_word = fetched[INTERVAL_W-1:0] < MIN_INTERVAL;
+  assign interval = short_word ? MIN_INTERVAL : fetched[INTERVAL_W-1:0];
 
-  // The distance from the last known end to the base needs no word, so the
-  // cut is a compare against the length that arrives late.
-  assign reach = tail_q - REM_W'(delta_prev_q) + REM_W'(length);
+  // The entry's length is the interval raised to the minimum, or 0 for a
+  // check. The word arrives late in the cycle, so the sum and the cut compare
+  // each take the raw interval and the minimum side by side, and the raise
+  // only selects a result: max(w, m) + t is w + t or m + t, and d <= max(w, m)
+  // is d <= w or d <= m. The sum from the last known end needs no word.
+  assign tail_now = tail_q - REM_W'(delta_prev_q);
+  assign reach_word = tail_now + REM_W'(fetched[INTERVAL_W-1:0]);
+  assign reach_min = tail_now + REM_W'(MIN_INTERVAL);
+  assign reach = (s3_op_q == OP_CHECK) ? tail_now : (short_word ? reach_min : reach_word);
+
+  // The distance from the last known end to the base needs no word either.
   assign distance = gap_q - GAP_W'($signed(tail_q)) + GAP_W'(delta_prev_q);
+  assign within_length = (s3_op_q == OP_CHECK) ? ($signed(distance) <= $signed(GAP_W'(0))) :
+                         (($signed(distance) <= $signed(GAP_W'(fetched[INTERVAL_W-1:0]))) |
+                          ($signed(distance) <= $signed(GAP_W'(MIN_INTERVAL))));
   assign open_check = (s3_op_q == OP_CHECK) & ~valid_all[s3_port_q];
   assign reach_check = ~cut_all[s3_port_q] & (~checked_all[s3_port_q] | ~valid_all[s3_port_q]);
-  assign cut_here = open_check ? ($signed(gap_q) <= $signed(GAP_W'(REM_CAP))) : ($signed(distance) <= $signed(GAP_W'(length)));
+  assign cut_here = open_check ? ($signed(gap_q) <= $signed(GAP_W'(REM_CAP))) : within_length;
   assign cut = ((s3_op_q == OP_FETCH) ? s3_check_q : reach_check) & cut_here;
   assign passed = (s3_op_q == OP_CHECK) & ~checked_all[s3_port_q] & gap_q[GAP_W-1];
 
