@@ -5,6 +5,7 @@
     "rtl/oru_sync.sv",
     "rtl/oru_reset_sync.sv",
     "rtl/oru_clock_gate.sv",
+    "rtl/oru_add.sv",
     "rtl/oru_sram_2p.sv",
     "rtl/oru_sram_1p.sv",
     "rtl/oru_ingress.sv",

@@ -122,7 +122,7 @@ module oru_calendar
   logic [63:0]        time_q;
   logic [63:0]        virtual_q;
   logic [DELTA_W-1:0] delta_q;
-  logic [DELTA_W-1:0] delta_prev_q;
+  logic [DELTA_W:0]   delta_pair_q;
   logic [DELTA_W-1:0] delta_d;
   logic [7:0]         lag_low;
   logic               lag_small;
@@ -305,7 +305,7 @@ module oru_calendar
   // completion
   logic [WORD_W-1:0]     fetched;
   logic [INTERVAL_W-1:0] interval;
-  logic [REM_W-1:0]      tail_q;
+  logic [GAP_W-1:0]      tail_now_q;
   logic                  short_word;
   logic [REM_W-1:0]      tail_now;
   logic [REM_W-1:0]      reach_word;
@@ -321,7 +321,6 @@ module oru_calendar
   logic [15:0]           gap_near;
   logic                  done;
   logic [REM_W-1:0]      bus_value;
-  logic [DELTA_W:0]      delta_pair;
   logic [5:0]            bus_need;
   logic [1:0]            bus_step;
   logic [BYTES_W-1:0]    bus_bytes;
@@ -366,6 +365,13 @@ module oru_calendar
   logic                   search_found;
   logic [CYCLE_W-1:0]     search_phase;
   logic [32:0]            search_time_low;
+  logic [31:0]            search_high;
+  logic [31:0]            search_high_z;
+  logic [2:0]             search_high_k;
+  logic [31:0]            search_high_s;
+  logic [31:0]            search_high_c;
+  logic [31:0]            search_time_high;
+  logic                   search_low_carry;
   logic                   search_word_q;
   logic [INTERVAL_W-1:0]  search_length_q;
   logic [NUM_CLASSES-1:0] search_word_gates_q;
@@ -433,7 +439,7 @@ module oru_calendar
       virtual_q <= '0;
       high_moved_q <= 2'b11;
       delta_q <= '0;
-      delta_prev_q <= '0;
+      delta_pair_q <= '0;
       synced_q <= 1'b1;
       synced_walk_q <= 1'b1;
     end else begin
@@ -446,7 +452,7 @@ module oru_calendar
       end
       high_moved_q <= {high_moved_q[0], ~active | jump | virtual_low[LOW_W]};
       delta_q <= delta_d;
-      delta_prev_q <= delta_q;
+      delta_pair_q <= {1'b0, delta_d} + {1'b0, delta_q};
       synced_q <= synced_d;
       synced_walk_q <= synced_q;
     end
@@ -1151,10 +1157,13 @@ module oru_calendar
     end
   end
 
-  // Take the end of the last known entry a cycle early. The walker moves
-  // it by one step before the next stage.
+  // Take the end of the last known entry a cycle early, less the step by
+  // which the walker moves it before the next stage, so that stage 3 starts
+  // from the end in its own time. It is kept sign-extended to the width of
+  // the base distance.
   always_ff @(posedge clk) begin
-    tail_q <= next_valid_all[s2_port_q] ? next_end_all[s2_port_q] : rem_all[s2_port_q];
+    tail_now_q <= GAP_W'($signed(next_valid_all[s2_port_q] ? next_end_all[s2_port_q] : rem_all[s2_port_q]))
+                - GAP_W'(delta_q);
   end
 
   // Stage 3: the word is in the capture flops. The fetched entry ends its
@@ -1170,13 +1179,13 @@ module oru_calendar
   // each take the raw interval and the minimum side by side, and the raise
   // only selects a result: max(w, m) + t is w + t or m + t, and d <= max(w, m)
   // is d <= w or d <= m. The sum from the last known end needs no word.
-  assign tail_now = tail_q - REM_W'(delta_prev_q);
+  assign tail_now = tail_now_q[REM_W-1:0];
   assign reach_word = tail_now + REM_W'(fetched[INTERVAL_W-1:0]);
   assign reach_min = tail_now + REM_W'(MIN_INTERVAL);
   assign reach = (s3_op_q == OP_CHECK) ? tail_now : (short_word ? reach_min : reach_word);
 
   // The distance from the last known end to the base needs no word either.
-  assign distance = gap_q - GAP_W'($signed(tail_q)) + GAP_W'(delta_prev_q);
+  assign distance = gap_q - tail_now_q;
   assign within_length = (s3_op_q == OP_CHECK) ? ($signed(distance) <= $signed(GAP_W'(0))) :
                          (($signed(distance) <= $signed(GAP_W'(fetched[INTERVAL_W-1:0]))) |
                           ($signed(distance) <= $signed(GAP_W'(MIN_INTERVAL))));
@@ -1235,9 +1244,8 @@ module oru_calendar
 
   // Stage 4: bring the result into the walkers' time of the next cycle.
   assign done = s4_valid_q & ~kill[s4_port_q];
-  assign delta_pair = {1'b0, delta_prev_q} + {1'b0, delta_q};
-  assign bus_value = s4_value_q - REM_W'(delta_pair);
-  assign bus_need = {1'b0, delta_pair} - {3'b000, s4_gap_q[2:0]};
+  assign bus_value = s4_value_q - REM_W'(delta_pair_q);
+  assign bus_need = {1'b0, delta_pair_q} - {3'b000, s4_gap_q[2:0]};
   assign bus_step = bus_need[5] ? 2'd0 : 2'((bus_need + 6'd7) >> 3);
   assign bus_bytes = (s4_gap_q[15:3] >= BYTES_W'(bus_step)) ? s4_gap_q[15:3] - BYTES_W'(bus_step) : '0;
 
@@ -1267,11 +1275,42 @@ module oru_calendar
   // less the base, then plus the lead, then the high half with both carries.
   assign search_operand = (search_job_q == JOB_OPER) ? base_all[search_port_q] : change_all[search_port_q];
   assign search_lead_ns = (search_job_q == JOB_TIME) ? 13'(LEAD_NS + CHANGE_MARGIN_NS) : 13'(LEAD_NS);
-  assign search_low = {1'b0, search_time_q[31:0]} - {1'b0, search_diff_q[31:0]};
-  assign search_lead_sum = {1'b0, search_diff_q[31:0]} + {20'd0, search_lead_ns};
+  // The search's wide sums are split adders (oru_add), each 16 bits long.
+  oru_add #(.W(32)) u_low_add (
+    .a(search_time_q[31:0]), .b(~search_diff_q[31:0]), .cin(1'b1),
+    .sum(search_low[31:0]), .cout(search_low_carry)
+  );
+  assign search_low[32] = ~search_low_carry;
+
+  oru_add #(.W(32)) u_lead_add (
+    .a(search_diff_q[31:0]), .b({19'd0, search_lead_ns}), .cin(1'b0),
+    .sum(search_lead_sum[31:0]), .cout(search_lead_sum[32])
+  );
+
+  // high half: time - operand + carry, as time + ~operand + (carry + 1), whose
+  // three terms a carry-save row brings to two
+  assign search_high_k = {search_carry_q[1], search_carry_q} + 3'd1;
+  assign search_high_z = {{29{search_high_k[2]}}, search_high_k};
+  assign search_high_s = search_time_q[63:32] ^ ~search_diff_q[63:32] ^ search_high_z;
+  assign search_high_c = ((search_time_q[63:32] & ~search_diff_q[63:32]) |
+                          (search_time_q[63:32] & search_high_z) |
+                          (~search_diff_q[63:32] & search_high_z)) << 1;
+
+  oru_add #(.W(32)) u_high_add (
+    .a(search_high_s), .b(search_high_c), .cin(1'b0),
+    .sum(search_high), .cout()
+  );
+
+  oru_add #(.W(32)) u_time_add (
+    .a(search_time_q[63:32]), .b(32'd0), .cin(search_carry_q[0]),
+    .sum(search_time_high), .cout()
+  );
 
   // sum pass
-  assign search_end = search_sum_q + CYCLE_W'(search_length_q);
+  oru_add #(.W(CYCLE_W)) u_end_add (
+    .a(search_sum_q), .b(CYCLE_W'(search_length_q)), .cin(1'b0),
+    .sum(search_end), .cout()
+  );
 
   // The walk keeps the offset from the start of the entry being read, so an
   // entry holds it when the offset is below the entry's length. The offset is
@@ -1289,7 +1328,10 @@ module oru_calendar
 
   // restoring division, one bit a cycle
   assign search_trial = {search_rest_q, search_diff_q[63]};
-  assign search_remainder = search_trial - {1'b0, search_cycle_q};
+  oru_add #(.W(CYCLE_W + 1)) u_divide_add (
+    .a(search_trial), .b(~{1'b0, search_cycle_q}), .cin(1'b1),
+    .sum(search_remainder), .cout()
+  );
 
   // A negative time is divided in ones' complement, so its offset is
   // C - 1 - r. A change time lies C - r ahead, or at the sample for r = 0.
@@ -1424,7 +1466,7 @@ module oru_calendar
         search_carry_q <= search_carry_q + {1'b0, search_lead_sum[32]};
       end
       SEARCH_HIGH: begin
-        search_diff_q[63:32] <= search_time_q[63:32] - search_diff_q[63:32] + {{30{search_carry_q[1]}}, search_carry_q};
+        search_diff_q[63:32] <= search_high;
       end
       SEARCH_DECIDE: begin
         if (search_job_q == JOB_CROSS && search_diff_q[63]) begin
@@ -1492,7 +1534,7 @@ module oru_calendar
         search_carry_q <= {1'b0, search_time_low[32]};
       end
       SEARCH_TIME_HIGH: begin
-        search_time_q[63:32] <= search_time_q[63:32] + {31'd0, search_carry_q[0]};
+        search_time_q[63:32] <= search_time_high;
       end
       default: begin
       end

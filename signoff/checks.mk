@@ -20,3 +20,13 @@ check-faults-scan:
 
 check-faults-reset:
 	CHECK_NETLIST=$(RESET_NETLIST) tclsh tests/cases/reset_x_faults.tcl
+
+# sequential equivalence of the calendar against a reference commit, and its
+# fault cases
+EQUIV_REF ?= HEAD
+.PHONY: check-equiv check-faults-equiv
+check-equiv:
+	tclsh tests/equiv/equiv.tcl $(EQUIV_REF) oru_calendar
+
+check-faults-equiv:
+	tclsh tests/cases/equiv_faults.tcl

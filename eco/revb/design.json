@@ -5,6 +5,7 @@
     "build/revb/src/rtl/oru_sync.sv",
     "build/revb/src/rtl/oru_reset_sync.sv",
     "build/revb/src/rtl/oru_clock_gate.sv",
+    "build/revb/src/rtl/oru_add.sv",
     "build/revb/src/rtl/oru_sram_2p.sv",
     "build/revb/src/rtl/oru_sram_1p.sv",
     "build/revb/src/rtl/oru_ingress.sv",
