@@ -24,6 +24,14 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW)/synth NUM_CORES=$(THREADS) VERILOG_FILES="$(abspath $(RTL))"
 
+# The netlist of a synthesis run in folder $(1), as $(2): the units that
+# SYNTH_KEEP_MODULES names are mapped alone and joined into one flat netlist.
+define synth_netlist
+	$(if $(strip $(SYNTH_KEEP_MODULES)),FLATTEN_IN=$(1)/synth/results/ihp-sg13g2/oru/base/1_2_yosys.v \
+	FLATTEN_OUT=$(2) FLATTEN_STAT=$(1)/logs/flatten_stat.txt yosys -q -c flow/scripts/flatten.tcl 2>&1 | tee $(1)/logs/flatten.log,\
+	cp $(1)/synth/results/ihp-sg13g2/oru/base/1_2_yosys.v $(2))
+endef
+
 # Run one stage script in its own session, with its log and run time.
 define openroad
 	@mkdir -p $(FLOW)/logs
@@ -72,9 +80,7 @@ $(FLOW)/1_synth.v: $(FLOW)/stamps/synth.sum
 	@test -n "$(RTL)" || { echo "no RTL sources in rtl/"; exit 1; }
 	@mkdir -p $(FLOW)/logs
 	/usr/bin/time -f 'synth: %e s' $(ORFS) do-yosys-canonicalize do-yosys 2>&1 | tee $(FLOW)/logs/synth.log
-	$(if $(strip $(SYNTH_KEEP_MODULES)),FLATTEN_IN=$(FLOW)/synth/results/ihp-sg13g2/oru/base/1_2_yosys.v \
-	FLATTEN_OUT=$@ FLATTEN_STAT=$(FLOW)/logs/flatten_stat.txt yosys -q -c flow/scripts/flatten.tcl 2>&1 | tee $(FLOW)/logs/flatten.log,\
-	cp $(FLOW)/synth/results/ihp-sg13g2/oru/base/1_2_yosys.v $@)
+	$(call synth_netlist,$(FLOW),$@)
 
 # floorplan, pins, scan flops and power grid
 $(FLOW)/2_1_floorplan.odb: $(FLOW)/1_synth.v $(FLOW)/stamps/floorplan.sum

@@ -55,12 +55,12 @@ REVB_RTL = $(sort $(wildcard $(REVB_SRC)/rtl/*.sv))
 
 revb: $(REVB_FLOW)/6_final.gds $(REVB_FLOW)/1_synth.v
 
-$(REVB_FLOW)/1_synth.v: $(REVB_SRC)/patched.stamp flow/config.mk flow/constraints/oru.sdc
+$(REVB_FLOW)/1_synth.v: $(REVB_SRC)/patched.stamp flow/config.mk flow/constraints/oru.sdc flow/scripts/flatten.tcl
 	@mkdir -p $(REVB_FLOW)/logs
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 		WORK_HOME=$(CURDIR)/$(REVB_FLOW)/synth NUM_CORES=$(THREADS) VERILOG_FILES="$(abspath $(REVB_RTL))" \
 		do-yosys-canonicalize do-yosys 2>&1 | tee $(REVB_FLOW)/logs/synth.log
-	cp $(REVB_FLOW)/synth/results/ihp-sg13g2/oru/base/1_2_yosys.v $@
+	$(call synth_netlist,$(REVB_FLOW),$@)
 
 $(REVB_FLOW)/6_1_fill.odb: $(FLOW)/6_final.odb eco/revb/eco.tcl $(COMMON)
 	@mkdir -p $(REVB_FLOW)/logs

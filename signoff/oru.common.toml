@@ -54,12 +54,11 @@ from = ["core_rst_n", "hresetn"]
 modes = ["shift"]
 reason = "test mode drives every asynchronous reset straight from its pin"
 
-# outputs and inputs that the design leaves fixed or unread
-[[allow]]
-what = "constant_output"
-names = ["rel_data[28]", "rel_data[29]", "rel_data[63]", "rel_data[96]", "rel_data[164]", "rel_data[165]", "rel_data[199]", "rel_data[232]"]
-reason = "stream number bits that the port fixes: stream = 4 x local + bank and port = 4 x (local mod 2) + bank, so bits 0 and 1 of a released stream equal those of its port, and synthesis ties the bits that are 0"
-
+# inputs that the design leaves unread
+# (Flat synthesis also tied eight stream-number bits of rel_data that the port
+# fixes. Mapped unit by unit, the release unit does not see that its input
+# bits are fixed, so those outputs stay at 0 through its registers instead of
+# tie cells, and the structure check no longer finds them constant.)
 [[allow]]
 what = "unread_input"
 names = ["htrans[0]"]

@@ -12,12 +12,14 @@ set core_chains 15
 set host_chain 15
 
 # Follow a clock pin's net back through clock gates, buffers and inverters
-# to its port, and return the port and whether the clock arrives inverted.
+# to its port, and return the port, whether the clock arrives inverted and
+# whether it passes a clock gate.
 proc clock_source {net} {
   set inverted 0
+  set gated 0
   while 1 {
     foreach bterm [$net getBTerms] {
-      return [list [$bterm getName] $inverted]
+      return [list [$bterm getName] $inverted $gated]
     }
     set driver {}
     foreach iterm [$net getITerms] {
@@ -32,6 +34,7 @@ proc clock_source {net} {
     switch -glob $master {
       sg13g2_slgcp_* - sg13g2_lgcp_* {
         set net [[$driver findITerm CLK] getNet]
+        set gated 1
       }
       sg13g2_buf_* {
         set net [[$driver findITerm A] getNet]
@@ -50,12 +53,13 @@ proc clock_source {net} {
 # find the scan flops and their domains
 set flops {}
 set domain_of {}
+set gated_flops {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
   if {[[$inst findITerm Q] getNet] eq "NULL"} {
     [$inst findITerm Q] connect [odb::dbNet_create $block [$inst getName]_q]
   }
-  lassign [clock_source [[$inst findITerm CLK] getNet]] port inverted
+  lassign [clock_source [[$inst findITerm CLK] getNet]] port inverted gated
   if {$inverted} {
     error "[$inst getName] is clocked on the falling edge of $port"
   }
@@ -64,6 +68,23 @@ foreach inst [$block getInsts] {
   }
   lappend flops $inst
   dict set domain_of [$inst getName] $port
+  if {$gated} {
+    dict set gated_flops [$inst getName] 1
+  }
+}
+
+# The clock tree also clocks a few small register groups up to 0.8 ns early
+# (early_groups in cts.tcl), so they are kept off the chain ends as well.
+set early_prefixes {
+  u_slice0.desc_local u_slice1.desc_local u_slice2.desc_local u_slice3.desc_local
+  u_calendar.delta_q u_regs.commit_index u_slice0.ret_valid
+}
+foreach inst $flops {
+  foreach prefix $early_prefixes {
+    if {[string match $prefix* [$inst getName]]} {
+      dict set gated_flops [$inst getName] 1
+    }
+  }
 }
 
 # Keep each flop that feeds only the next flop's D right before it in its
@@ -159,17 +180,36 @@ for {set chain 0} {$chain <= $host_chain} {incr chain} {
     error "chain $chain has no flops"
   }
 
-  # The last flop drives scan_out too, so end on a unit whose output is no port.
+  # The first flop takes scan_in and the last one drives scan_out, so both
+  # lie on port paths, whose registers sign-off holds within 0.5 ns of the
+  # clock's mean arrival. The tree clocks registers behind a clock gate up
+  # to 0.7 ns late (see cts.tcl), and a chain that ended on a walker's
+  # gated base register failed that bar by 0.074 ns (run m1). Both ends are
+  # therefore on the tree's common timing, neither gated nor early, and the
+  # last one's output is no port.
   set position [llength $chain_units]
   while {[incr position -1] >= 0} {
     set last [lindex $chain_units $position end]
-    if {![llength [[[$last findITerm Q] getNet] getBTerms]]} break
+    if {![llength [[[$last findITerm Q] getNet] getBTerms]] && ![dict exists $gated_flops [$last getName]]} break
   }
   if {$position < 0} {
-    error "every flop of chain $chain drives a port"
+    error "chain $chain has no flop on the common clock to end on whose output is no port"
   }
   set chain_units [concat [lreplace $chain_units $position $position] [list [lindex $chain_units $position]]]
+  set position -1
+  while {[incr position] < [llength $chain_units] - 1} {
+    if {![dict exists $gated_flops [[lindex $chain_units $position 0] getName]]} break
+  }
+  if {$position == [llength $chain_units] - 1} {
+    error "chain $chain has no flop on the common clock to start on"
+  }
+  set chain_units [concat [list [lindex $chain_units $position]] [lreplace $chain_units $position $position]]
   set members [concat {*}$chain_units]
+  foreach end [list [lindex $members 0] [lindex $members end]] {
+    if {[dict exists $gated_flops [$end getName]]} {
+      error "chain $chain starts or ends on the gated or early flop [$end getName]"
+    }
+  }
 
   set net [port_net scan_in\[$chain\]]
   foreach inst $members {
