@@ -7,11 +7,39 @@ read_db $database
 set block [ord::get_db_block]
 set passed 0
 set failed 0
+set open 0
+
+# Items that the project lists as open, as rows 'floorplan:ITEM reason' of
+# signoff/pending (rows with keys of the project's own, which sign-off leaves
+# to the project). A listed item that fails is printed as OPEN and does not
+# fail the check; as in sign-off, a listed item that passes fails the check,
+# since its row must then be removed.
+set pending {}
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+  set in [open $pending_file]
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^floorplan:(\S+)\s+(.*)$} $line -> item reason]} {
+      dict set pending $item $reason
+    }
+  }
+  close $in
+}
+set judged {}
 
 proc result {ok name text} {
+  lappend ::judged $name
   if {$ok} {
-    incr ::passed
-    puts "PASS $name: $text"
+    if {[dict exists $::pending $name]} {
+      incr ::failed
+      puts "FAIL $name: $text, but signoff/pending lists it as open; remove the row floorplan:$name"
+    } else {
+      incr ::passed
+      puts "PASS $name: $text"
+    }
+  } elseif {[dict exists $::pending $name]} {
+    incr ::open
+    puts "OPEN $name: $text (pending: [dict get $::pending $name])"
   } else {
     incr ::failed
     puts "FAIL $name: $text"
@@ -478,7 +506,13 @@ if {$unchained} {
 result [expr {![llength $chain_problems]}] scan_chains \
   [expr {[llength $chain_problems] ? [join [lrange $chain_problems 0 4] "; "] : "16 chains of [lrange $chain_lengths 0 14] flops on core_clk and [lindex $chain_lengths 15] on hclk"}]
 
-puts "$passed passed, $failed failed"
+foreach item [dict keys $pending] {
+  if {$item ni $judged} {
+    incr failed
+    puts "FAIL pending: signoff/pending lists floorplan:$item, which this check does not judge"
+  }
+}
+puts "$passed passed, $failed failed, $open open"
 if {$failed} {
   exit 1
 }

@@ -103,6 +103,22 @@ foreach {case check} {
     puts $output
   }
 }
+# A row of the pending list over an item that passes must fail the check, as
+# a stale row does in sign-off.
+set stale [file join $folder stale_pending]
+set out [open $stale w]
+puts $out "floorplan:macro_placement listed although it passes"
+close $out
+set status [catch {exec env CHECK_DB=$source CHECK_PENDING=$stale openroad -no_init -no_splash -exit signoff/check_floorplan.tcl} output]
+if {$status && [regexp -line {^FAIL macro_placement:.*remove the row.*$} $output line]} {
+  incr passed
+  puts "case stale_pending: failed as it must ($line)"
+} else {
+  incr failed
+  puts "case stale_pending: the check did not fail macro_placement"
+  puts $output
+}
+
 puts "$passed passed, $failed failed"
 if {$failed} {
   exit 1
