@@ -1490,6 +1490,10 @@ cells, as sign-off counts them.
      - 40
      - 141,381
      - 66,464
+   * - Release 1.1, each unit mapped alone (RTL of ``ea1766a``)
+     - 40
+     - 81,988
+     - 73,167
 
 Most of the first design's cells were the 64:1 window selection at each head,
 which is why the ports were fixed and the windows sent per port. Even at 40
@@ -1504,6 +1508,16 @@ registers), which makes 66,464 logic cells with 10,316 flops. The first estimate
 9,900 of them flops. The flops came in below that estimate, with 40 streams
 instead of 64, but the logic between them, 49,492 cells, is more than twice the
 22,000 or so that it allowed.
+
+Since commit ``91548f8`` synthesis maps each of the eleven units (ingress,
+slices, matcher, release, calendar, register file, AHB bridge and BIST) in a
+mapping run of its own and then joins them into one flat netlist with the
+register names of flat synthesis. Mapped as one network, ABC kept only the
+block's deepest cone at its best delay and recovered area on every other path
+up to that delay, so a change in one unit remapped the others (run l5). The
+cost is the count of the hierarchical synthesis below: no register or logic
+is shared across units. The cells column counts ABC's buffers, which the
+floorplan removes. Figures of the last row are from sign-off run so_m3.
 
 Units
 ~~~~~

@@ -27,3 +27,6 @@ l3,3452c7b (flow changes uncommitted),list search with the split first sum,40,gl
 l4,3452c7b (flow of d3dff02 without the expected_q subtrees),list search with the split first sum,40,final,-0.397,-10.6,0.230 slow / 0.028 fast,0,0,2170318,,"8-x tree at 300 um; worst: walk offset loop, slice 1 expected_q loop, search first sum; utilisation 60.7%, spares 2.08% at 105.0 um"
 l5,840be05,walk offset in halves (cdeb595),40,global route (stopped),-1.162 (placement -1.240 ideal clocks; tree -0.718),-702.5,-0.069,0,,,,synthesis 5% smaller; global placement -1.536 (densities 0.60 and 0.72 gave -1.612 and -1.567)
 l4_revb,266927a (eco.tcl) on l4's database,revision B patch,40,final (metal-only ECO),-0.398,-10.7,0.231 slow / 0.028 fast,,0,,,"clusters chosen together; 2 antenna nets fixed by far donors; XOR below Metal1 identical; -0.705 on host_wdata[3] before the read cluster was moved"
+m1,91548f8,each unit mapped alone; stage 3 sums and compares the raw interval and the minimum side by side,40,final,-0.325,-0.954,0.279 slow / 0.100 fast,0,0,2222587,73276,"global placement -0.218; placement -0.002 ideal clocks; tree -0.231; 18 misses all in the list search's 32-bit sums; sign-off so_m1: 26 passed, structure (stale allow entry), clocks (port skew 0.574 ns at a chain end behind the base gate) and record failed; utilisation 62.2%"
+m2,ea1766a's stage 3 and step pair without the split adders,same,40,detailed route (stopped),-1.053 (global route),-161.0,0.054,0,,,,"no better than m1 at global route; stopped for m3"
+m3,ea1766a,the list search's wide sums as split adders,40,final,0.052,0,0.257 slow / 0.054 fast,0,0,2222603,,"placement -0.138 ideal clocks; tree -0.104; global route -0.795; routed -0.546 then +0.055 after two repair rounds; chain ends behind clock gates"

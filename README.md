@@ -33,17 +33,27 @@ their own runs on release 1.0's GDS passed on both revisions (see Closed). To re
 **Release 1.1 is in progress on main and is not signed off.** Its gate calendar places each
 list at `(T - base) mod cycle time` after a time step of any size, and starts a change whose
 base has passed at `ADMIN_BASE + N x cycle time`, as IEEE Std 802.1Q does (specification,
-sections Config change and Time steps; review rows 21 to 29). The function is closed: the
-twelve bench runs, coverage and mutants pass (`signoff run --only
-lock,design,bench,coverage,mutants` at 840be05). The best layout of revision A so far is that
-of run l4 (`runs/l_clock_tree`, RTL of 3452c7b). Its sign-off run so_l4 fails only on setup,
--0.397 ns at the slow corner over 143 endpoints, and the project's floorplan check fails
-only on utilisation (60.7% against its 60% ceiling). Main has since split the list search's
-walk offset (cdeb595) and added a clock subtree for each slice's `expected_q` (840be05), which
-remove two of l4's three worst path groups, but its own first layout (run l5) placed worse
-and was stopped. Revision B's fix, reworked to choose its spare clusters together
-(26606bc, d13ee07, 266927a), applies to l4 with the XOR below Metal1 clean and setup at
-revision A's -0.398 ns. `make signoff` on main builds main's layout and does not pass.
+sections Config change and Time steps; review rows 21 to 29). The function is closed: on the
+RTL of ea1766a the bench passes 16 of 16 items, coverage is 98.52% of lines and 97.72% of
+branches, and mutants 28 of 30 and 20 of 20 are caught (`signoff run --only
+lock,design,bench,coverage,mutants`).
+
+Setup is closed in the flow since this session's runs (`runs/m_unit_mapping`):
+- Synthesis maps each unit alone and joins them into one flat netlist (91548f8). Mapped
+  as one network, ABC relaxed every path up to the block's deepest cone, and a change in
+  the calendar moved the unchanged slices by 0.5 ns (runs l4 and l5).
+- The list search's 32-bit sums are split adders (`rtl/oru_add.sv`, ea1766a); run m1 had
+  ended at -0.325 ns on them alone. Each RTL change is proven equivalent to the one before
+  by `make check-equiv` (Yosys, reset held inactive).
+- Run m3 (ea1766a) ends at **+0.052 ns setup** at the slow corner, hold +0.257 ns slow and
+  +0.054 ns fast, 0 routing violations. Its chains start and end on registers behind clock
+  gates, which sign-off holds to the port-skew bar, so run m4 (a1c5bd5) stitches them
+  again from m3's spares stage onward. See Closed and open for the sign-off runs.
+
+Utilisation is now 62.2% after routing (60.1% after scan stitching), above the floorplan
+check's 60% ceiling and the 56% target; it is listed in `signoff/pending`
+(`floorplan:utilisation`). Revision B's fix has not yet been applied to these layouts, and
+the release run and the whole DRC deck on release 1.1's GDS have not run.
 
 | Target | Specification | Revision A (release 1.0, as so_j) | Revision B (release 1.0, as so_j_revb) |
 |---|---|---|---|
@@ -83,7 +93,8 @@ after routing also buffered 11 long nets and added 8 hold buffers, and two usefu
 buffers were added. Release 1.1's list search added 1,550 flops and their logic, and its
 first layout reached 62.7% (run k_list_search). Shared tie cells and a clock tree of 8-x
 buffers in place of 16-x ones brought the standard cells down by about 70,000 um2, to 60.7%
-in run l4.
+in run l4. Mapping each unit alone added 4.4% of cell area (no register or logic is shared
+across units any more), which made 62.2% in runs m1 and m3.
 
 ## Closed and open
 
@@ -106,16 +117,16 @@ Open:
 - The setup margin at the slow corner is 6 ps in revision A and 5 ps in revision B, held
   by two useful-skew clock buffers.
 - The DRC deck's metal density rules are not checked: the block has no metal fill.
-- Release 1.1 (main): revision A's best layout (run l4, `runs/l_clock_tree`, RTL of 3452c7b)
-  misses setup by 0.397 ns (TNS -10.6 ns) at the slow corner, on the list search's walk
-  offset loop, slice 1's `expected_q` loop and the search's 32-bit first sum. Sign-off so_l4
-  passes every other check that had failed on k_list_search (electrical, clocks). Its
-  utilisation is 60.7%, above the floorplan check's 60% ceiling and the 56% target. The
-  RTL of cdeb595 fixes the offset loop, but its synthesis mapped the calendar's walkers
-  slower and its placement was 0.5 ns worse (run l5), so the run was stopped; the next step
-  is to keep each unit's synthesis stable across calendar changes. Revision B on l4 passes
-  the XOR and follows revision A's timing. The release run and the whole DRC deck on
-  release 1.1's GDS have not run.
+- Release 1.1 (main), revision A: run m3 (`runs/m_unit_mapping`, RTL of ea1766a) meets
+  setup and hold. Its sign-off so_m3 passed 27 checks and failed clocks (port skew 0.607 ns
+  against 0.5 ns at the slow corner, on a scan chain's end behind a walker's clock gate),
+  slack only on a stale pending row (setup +0.052 ns; the row is removed) and record (no
+  `--record` run yet). Run m4 (a1c5bd5) restitches the chains so that none starts or ends
+  behind a clock gate or on an early-clocked register; it had not finished routing when
+  this was written, and its sign-off has not run. Utilisation is 62.2% (pending row
+  `floorplan:utilisation`). Revision B's fix has not been applied to the new layouts (the
+  pending row `oru_revb:slack` still describes it on run l4). The release run, the views
+  and the whole DRC deck on release 1.1's GDS have not run.
   Release 1.0's layouts do not have the list search: there a time step closes the
   scheduled gates for as long as the step (review row 21).
 - The RTL bench fails for some seeds (3, 7, 8 and 9) when Verilator starts every flop at a
@@ -159,6 +170,7 @@ OpenROAD-flow-scripts, Yosys, Verilator, Icarus Verilog, KLayout, Tcl and the IH
 | `make check-views` | Reads both revisions' views back as chip integration does, compares them with sign-off, and fails where a timing model gives more slack than the netlist |
 | `make signoff` | From a clean checkout: revision A to GDS, revision B's fix, `signoff run --release` on both configurations with the project's floorplan, scan-shift, reset and XOR checks, then both revisions' views and their read-back |
 | `make revb` | Revision B: patched sources, their synthesis, the metal-only fix and its GDS |
+| `make check-equiv EQUIV_REF=commit`, `make check-faults-equiv` | The calendar's sequential equivalence with that of another commit (Yosys, reset held inactive), and its fault cases |
 | `make check-xor` | The XOR of the layers below Metal1 between the two revisions' GDS |
 | `signoff run signoff/oru_deck.toml --only drc` | The whole DRC deck with its extra part, flat (about 5 hours); `-D flow=build/revb/flow -D design=eco/revb/design.json` for revision B |
 | `make size` | The cell count of each unit, from a hierarchical synthesis |
