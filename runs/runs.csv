@@ -30,3 +30,4 @@ l4_revb,266927a (eco.tcl) on l4's database,revision B patch,40,final (metal-only
 m1,91548f8,each unit mapped alone; stage 3 sums and compares the raw interval and the minimum side by side,40,final,-0.325,-0.954,0.279 slow / 0.100 fast,0,0,2222587,73276,"global placement -0.218; placement -0.002 ideal clocks; tree -0.231; 18 misses all in the list search's 32-bit sums; sign-off so_m1: 26 passed, structure (stale allow entry), clocks (port skew 0.574 ns at a chain end behind the base gate) and record failed; utilisation 62.2%"
 m2,ea1766a's stage 3 and step pair without the split adders,same,40,detailed route (stopped),-1.053 (global route),-161.0,0.054,0,,,,"no better than m1 at global route; stopped for m3"
 m3,ea1766a,the list search's wide sums as split adders,40,final,0.052,0,0.257 slow / 0.054 fast,0,0,2222603,,"placement -0.138 ideal clocks; tree -0.104; global route -0.795; routed -0.546 then +0.055 after two repair rounds; chain ends behind clock gates"
+m4,a1c5bd5,m3's RTL; scan chains restitched from m3's spares stage,40,final,0.007,0,0.250 slow / 0.054 fast,0,0,2222451,73167,"global route -0.848; routed -0.657, then +0.009 after two repair rounds; sign-off so_m4 (--record) SIGNOFF PASS, 29 passed, setup +0.0066 ns; utilisation 62.15% (own floorplan check open); revision B's ECO stops on port 2 (no cluster within 300 um of the grant)"

@@ -142,18 +142,19 @@ Slow corner, setup WNS / TNS in ns, from each stage's log.
    * - Second repair round
      - -0.334 / -1.79
      - +0.055 / 0
-     - (running)
+     - +0.009 / 0
    * - Final
      - -0.325 / -0.954
      - +0.052 / 0
-     - (running)
+     - +0.007 / 0
 
 Hold at the end: m1 +0.279 ns slow and +0.100 ns fast, m3 +0.257 ns slow and
-+0.054 ns fast. Both routed with 0 violations.
++0.054 ns fast, m4 +0.250 ns slow and +0.054 ns fast. All routed with 0
+violations.
 
 .. image:: final_small.png
 
-Run m3's final layout (``build/m3/reports/final.png``, reduced).
+Run m4's final layout (``build/m4/reports/final.png``, reduced).
 
 Sign-off
 --------
@@ -178,4 +179,27 @@ crossings, power (63.67 mW) and the function checks passed. Utilisation
 62.16%, 73,167 logic cells, 10,459 registers.
 
 Run m4 takes m3's database up to the spares and stitches the chains again so
-that both ends of every chain are on the tree's common timing (a1c5bd5).
+that both ends of every chain are on the tree's common timing (a1c5bd5). Its
+database up to the spares is m3's, copied; the scan stitching script was
+edited once more during the run (the early groups kept off the chain ends),
+and the edited script gives the same chains on that database (compared file
+for file), so the stamp of that stage was brought to the committed script.
+
+**so_m4** (m4's layout, ``signoff run signoff/oru.toml -D flow=build/m4
+--record -j 6`` at d6537db, RTL of ea1766a): **SIGNOFF PASS, 29 passed**; not
+applicable: frozen, rebuilt, levels, faults, and record (its 16 figures were
+written to ``runs/signoff.csv``). Setup +0.0066 ns at the slow corner (func and
+bist), shift +1.626 ns; hold +0.054 ns fast and +0.250 ns slow; port skew
+0.418 ns; IR drop 0.12%; power 63.65 mW; 73,167 logic cells and 10,459
+registers; utilisation 62.15%.
+
+Own checks on m4's final database: floorplan 7 passed and utilisation open
+(62.2%, the row ``floorplan:utilisation``), its fault cases 7 of 7; scan
+shift passes on all 16 chains, its fault cases 4 of 4; the four-state reset
+check passes, its fault cases 2 of 2.
+
+Revision B on m4 (``make revb FLOW=build/m4 REVB_DIR=build/revb_m4``) stopped
+in ``eco/revb/eco.tcl``: the only free cluster for port 2's credit select,
+spare_83, lies 355 µm from the old gate and 359 µm from the grant's tree, over
+the script's 300 µm reach, and the old logic has no buffer left to carry the
+grant. Revision B has no layout on release 1.1's current revision A.

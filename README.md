@@ -30,7 +30,8 @@ A release run's DRC leaves out the kit's extra rule parts for a design of over 1
 their own runs on release 1.0's GDS passed on both revisions (see Closed). To rebuild release
 1.0, check out commit 31e08ee in a fresh clone and run `make signoff` there.
 
-**Release 1.1 is in progress on main and is not signed off.** Its gate calendar places each
+**Release 1.1 is in progress on main and is not released: revision A is signed off, revision
+B is not.** Its gate calendar places each
 list at `(T - base) mod cycle time` after a time step of any size, and starts a change whose
 base has passed at `ADMIN_BASE + N x cycle time`, as IEEE Std 802.1Q does (specification,
 sections Config change and Time steps; review rows 21 to 29). The function is closed: on the
@@ -38,22 +39,29 @@ RTL of ea1766a the bench passes 16 of 16 items, coverage is 98.52% of lines and 
 branches, and mutants 28 of 30 and 20 of 20 are caught (`signoff run --only
 lock,design,bench,coverage,mutants`).
 
-Setup is closed in the flow since this session's runs (`runs/m_unit_mapping`):
+Setup closed in runs m1 to m4 (`runs/m_unit_mapping`):
 - Synthesis maps each unit alone and joins them into one flat netlist (91548f8). Mapped
   as one network, ABC relaxed every path up to the block's deepest cone, and a change in
   the calendar moved the unchanged slices by 0.5 ns (runs l4 and l5).
 - The list search's 32-bit sums are split adders (`rtl/oru_add.sv`, ea1766a); run m1 had
   ended at -0.325 ns on them alone. Each RTL change is proven equivalent to the one before
   by `make check-equiv` (Yosys, reset held inactive).
-- Run m3 (ea1766a) ends at **+0.052 ns setup** at the slow corner, hold +0.257 ns slow and
-  +0.054 ns fast, 0 routing violations. Its chains start and end on registers behind clock
-  gates, which sign-off holds to the port-skew bar, so run m4 (a1c5bd5) stitches them
-  again from m3's spares stage onward. See Closed and open for the sign-off runs.
+- Run m3 (ea1766a) ends at +0.052 ns setup. Its chains started and ended on registers
+  behind clock gates, which failed sign-off's port-skew bar, so run m4 (a1c5bd5) stitches
+  them again from m3's spares stage onward.
+- **Revision A of release 1.1 is signed off on run m4: sign-off so_m4 (`signoff run
+  signoff/oru.toml -D flow=build/m4 --record`, at d6537db) ended SIGNOFF PASS with 29
+  checks passed.** Setup +0.0066 ns at the slow corner, hold +0.054 ns fast and +0.250 ns
+  slow, power 63.65 mW, 73,167 logic cells. The project's floorplan, scan-shift and reset
+  checks pass on it, with utilisation open (below).
 
 Utilisation is now 62.2% after routing (60.1% after scan stitching), above the floorplan
 check's 60% ceiling and the 56% target; it is listed in `signoff/pending`
-(`floorplan:utilisation`). Revision B's fix has not yet been applied to these layouts, and
-the release run and the whole DRC deck on release 1.1's GDS have not run.
+(`floorplan:utilisation`). Revision B's fix does not yet apply to m4: `eco/revb/eco.tcl`
+finds no free cluster within its 300 um reach of port 2's grant. Release 1.1 is therefore
+not declared, and the release run, the views and the whole DRC deck on release 1.1's GDS
+have not run. `make signoff` on main builds revision A from m4's inputs (not yet run in a fresh clone)
+and stops at revision B.
 
 | Target | Specification | Revision A (release 1.0, as so_j) | Revision B (release 1.0, as so_j_revb) |
 |---|---|---|---|
@@ -117,16 +125,12 @@ Open:
 - The setup margin at the slow corner is 6 ps in revision A and 5 ps in revision B, held
   by two useful-skew clock buffers.
 - The DRC deck's metal density rules are not checked: the block has no metal fill.
-- Release 1.1 (main), revision A: run m3 (`runs/m_unit_mapping`, RTL of ea1766a) meets
-  setup and hold. Its sign-off so_m3 passed 27 checks and failed clocks (port skew 0.607 ns
-  against 0.5 ns at the slow corner, on a scan chain's end behind a walker's clock gate),
-  slack only on a stale pending row (setup +0.052 ns; the row is removed) and record (no
-  `--record` run yet). Run m4 (a1c5bd5) restitches the chains so that none starts or ends
-  behind a clock gate or on an early-clocked register; it had not finished routing when
-  this was written, and its sign-off has not run. Utilisation is 62.2% (pending row
-  `floorplan:utilisation`). Revision B's fix has not been applied to the new layouts (the
-  pending row `oru_revb:slack` still describes it on run l4). The release run, the views
-  and the whole DRC deck on release 1.1's GDS have not run.
+- Release 1.1 (main): revision A is signed off on run m4 (so_m4, SIGNOFF PASS, see above;
+  `runs/m_unit_mapping`). Open: utilisation 62.2% against the 60% ceiling and the 56%
+  target (pending row `floorplan:utilisation`); revision B, whose ECO stops on m4's
+  placement (port 2's credit select has no free cluster within 300 um of its grant; pending
+  row `oru_revb:slack`); the setup margin of 6.6 ps; the release run, the views and the
+  whole DRC deck on release 1.1's GDS.
   Release 1.0's layouts do not have the list search: there a time step closes the
   scheduled gates for as long as the step (review row 21).
 - The RTL bench fails for some seeds (3, 7, 8 and 9) when Verilator starts every flop at a
