@@ -168,101 +168,6 @@ proc open_tap {nets inst prefix} {
   return $copy
 }
 
-# The grant's nets, through buffers and inverters, each with its polarity
-proc grant_taps {net} {
-  set taps [list [list $net 1]]
-  for {set index 0} {$index < [llength $taps]} {incr index} {
-    lassign [lindex $taps $index] tap polarity
-    foreach iterm [$tap getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match sg13g2_buf_* $master]} {
-        lappend taps [list [pin_net $inst X] $polarity]
-      } elseif {[string match sg13g2_inv_* $master]} {
-        lappend taps [list [pin_net $inst Y] [expr {!$polarity}]]
-      }
-    }
-  }
-  return $taps
-}
-
-# distance in um from a cell to the nearest pin of a net
-proc pin_distance {net inst} {
-  lassign [$inst getLocation] x y
-  set best Inf
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] u v
-    set best [expr {min($best, abs($u - $x) + abs($v - $y))}]
-  }
-  return [ord::dbu_to_microns $best]
-}
-
-proc nearest_tap {taps inst} {
-  set best {}
-  set best_distance Inf
-  foreach entry $taps {
-    lassign $entry net polarity
-    set distance [pin_distance $net $inst]
-    if {$distance < $best_distance} {
-      set best [list $net $polarity $distance]
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
-# Cells that fed only a gate taken off its output, and nothing else
-proc dead_cone {gate} {
-  set dead [dict create $gate 1]
-  set queue [list $gate]
-  while {[llength $queue]} {
-    set queue [lassign $queue inst]
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      set net [$iterm getNet]
-      set source {}
-      set live 0
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          set source [$other getInst]
-        } elseif {![dict exists $dead [$other getInst]]} {
-          set live 1
-        }
-      }
-      if {$live || $source eq "" || [llength [$net getBTerms]] || [dict exists $dead $source]} continue
-      set master [$source getMaster]
-      if {[$master isBlock] || [$master isSequential]} continue
-      set outputs 0
-      foreach other [$source getITerms] {
-        if {[$other isOutputSignal]} {
-          incr outputs
-        }
-      }
-      if {$outputs != 1} continue
-      dict set dead $source 1
-      lappend queue $source
-    }
-  }
-  return [dict keys $dead]
-}
-
-proc nearest_buffer {insts target} {
-  lassign [$target getLocation] x y
-  set best {}
-  set best_distance Inf
-  foreach inst $insts {
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-    lassign [$inst getLocation] u v
-    set distance [expr {abs($u - $x) + abs($v - $y)}]
-    if {$distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
 # spare clusters
 # A cluster is free until the fix takes it; it is found by its NAND2.
 set free_clusters {}
@@ -342,16 +247,25 @@ global_route -start_incremental
 
 # credit rule
 # Each port's credit_ok register takes credits_next >= 2 without this
-# cycle's grant and >= 3 with it. The bits of credits_next are the D inputs
-# of the port's credit counter, and the grant is the D input of the
-# register that feeds the port's rel_valid.
+# cycle's grant and >= 3 with it. The bits b0 to b5 of credits_next are the
+# D inputs of the port's credit counter.
 #
-# Revision A's credit_ok logic sits beside the counter and drives the
-# register from there, and for most ports the grant's buffered tree already
-# reaches it. The fix keeps that place: one cluster near the counter
-# compares it, and a second one between the old logic's last gate and the
-# grant's tree selects by the grant and drives the old gate's output net,
-# buffers and all. The grant then passes one MUX2 only.
+# Revision A's last gate on credit_ok is a NAND whose one input is a NAND2
+# of the inverted grant g' and b0, and whose other inputs give credits_next
+# >= 2 from b1 to b5:
+#
+#   ok = (g' & b0) | (credits_next >= 2)
+#
+# The grant has the least slack of these signals, and its path through the
+# NAND2 and the last gate stays as it is. The fix moves the NAND2's b0 input
+# to b1 and gives the last gate's other inputs credits_next >= 3 from one
+# spare cluster beside the counter:
+#
+#   ok = (g' & b1) | (credits_next >= 3)
+#
+# which is credits_next >= 3 with the grant and b1 | (credits_next >= 3),
+# that is credits_next >= 2, without it. Sign-off's equivalence check proves
+# the result against the patched RTL.
 set ports {}
 for {set port 0} {$port < 8} {incr port} {
   set ok_flop [cell "u_matcher.credit_ok_q\\\[$port\\\]\$_DFF_PN0_"]
@@ -360,9 +274,6 @@ for {set port 0} {$port < 8} {incr port} {
     set index [expr {6 * $port + $bit}]
     lappend bits [pin_net [cell "u_matcher.credits\\\[$index\\\]\$_DFF_PN0_"] D]
   }
-  set valid_flop [source_cell [pin_net [cell "u_release.rel_valid\\\[$port\\\]\$_DFF_PN0_"] D]]
-  expect_master $valid_flop sg13g2_sdfrbpq_*
-  set grant [source_net [pin_net $valid_flop D]]
   set ok_net [source_net [pin_net $ok_flop D]]
   set old_gate [driver $ok_net]
   foreach net [buffer_tree $ok_net] {
@@ -373,18 +284,45 @@ for {set port 0} {$port < 8} {incr port} {
       }
     }
   }
-  puts "port $port: grant [$grant getName], credit_ok from [$old_gate getName] ([[$old_gate getMaster] getName]) on [$ok_net getName]"
-  dict set ports $port [list $ok_flop $bits $grant $ok_net $old_gate]
+
+  # the last gate, its grant NAND2 and its other inputs
+  set master [[$old_gate getMaster] getName]
+  if {![regexp {^sg13g2_nand(2|3|3b|4)_} $master]} {
+    error "credit_ok_q\[$port\]'s last gate [$old_gate getName] is $master, not a NAND"
+  }
+  set grant_gate {}
+  set others {}
+  foreach iterm [$old_gate getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [[$iterm getMTerm] getName]
+    set inst [driver [$iterm getNet]]
+    set bit_pin {}
+    if {$pin ne "A_N" && $inst ne "" && [string match sg13g2_nand2_* [[$inst getMaster] getName]]} {
+      foreach {data other} {A B B A} {
+        if {[pin_net $inst $data] eq [lindex $bits 0] && [pin_net $inst $other] ni $bits} {
+          set bit_pin $data
+        }
+      }
+    }
+    if {$bit_pin ne "" && $grant_gate eq ""} {
+      set grant_gate [list $inst $bit_pin]
+    } else {
+      lappend others $pin
+    }
+  }
+  if {$grant_gate eq ""} {
+    error "credit_ok_q\[$port\]'s last gate [$old_gate getName] has no NAND2 of b0 and the grant"
+  }
+  puts "port $port: credit_ok from [$old_gate getName] ($master), grant NAND2\
+    [[lindex $grant_gate 0] getName] (b0 on [lindex $grant_gate 1]), other inputs [join $others {, }]"
+  dict set ports $port [list $ok_flop $bits $ok_net $old_gate $grant_gate $others]
 }
 
 # cluster choice
-# The grants have the least slack, so the selects are chosen first and the
-# compares then around them. A select's distance to a cluster is to the
-# farther of the old last gate and the nearest net of the grant's tree;
-# ranked by the old gate alone, a select can land beyond reach of every
-# grant net. A compare's distance is the length of the path through it, from
-# the farthest gate of the counter's next state to the cluster and on to its
-# port's select cluster, which takes both of its results.
+# A compare's distance is the length of the path through it, from the
+# farthest gate of the counter's next state to the cluster and on to the
+# last gate. Each port is given its cluster in order of revision A's setup
+# slack at the worst counter bit, least first.
 proc cell_distance {inst other} {
   lassign [$inst getLocation] x y
   lassign [$other getLocation] u v
@@ -463,119 +401,62 @@ proc take_roles {keys} {
   return $taken
 }
 
-# Order each kind of role by revision A's setup slack at the signal that it
-# takes, least first: the grant for a select, the worst counter bit for a
-# compare.
-set selects {}
 set compares {}
 foreach port {0 1 2 3 4 5 6 7} {
-  lassign [dict get $ports $port] ok_flop bits grant ok_net old_gate
-  lappend selects [list $port select [output_slack [driver $grant]]]
-  lappend compares [list $port compare [tcl::mathfunc::min {*}[lmap bit $bits {output_slack [driver $bit]}]]]
+  lassign [dict get $ports $port] ok_flop bits ok_net old_gate
+  lappend compares [list $port [tcl::mathfunc::min {*}[lmap bit $bits {output_slack [driver $bit]}]]]
 }
-set selects [lsort -real -index 2 $selects]
-set compares [lsort -real -index 2 $compares]
-puts "credit roles by slack: [join [lmap role [concat $selects $compares] {format {%d %s %.2f} {*}$role}] {, }]"
-set selects [lmap role $selects {lrange $role 0 1}]
-set compares [lmap role $compares {lrange $role 0 1}]
+set compares [lsort -real -index 1 $compares]
+puts "compares by slack: [join [lmap role $compares {format {%d %.2f} {*}$role}] {, }]"
+set compares [lmap role $compares {lindex $role 0}]
 
-# Measure the selects against every free cluster, and choose them.
 set distance {}
-foreach key $selects {
-  lassign [dict get $ports [lindex $key 0]] ok_flop bits grant ok_net old_gate
-  set taps [grant_taps $grant]
-  foreach cluster $free_clusters {
-    set prefix [lindex $cluster 0]
-    set spare [cell ${prefix}_nand2]
-    dict set distance $key $prefix [expr {max([cell_distance $spare $old_gate], [lindex [nearest_tap $taps $spare] 2])}]
-  }
-}
-set clusters [take_roles $selects]
-
-# Measure the compares around the chosen selects, and choose them.
-foreach key $compares {
-  set port [lindex $key 0]
-  lassign [dict get $ports $port] ok_flop bits grant ok_net old_gate
-  set select [cell [dict get $clusters "$port select"]_nand2]
+foreach port $compares {
+  lassign [dict get $ports $port] ok_flop bits ok_net old_gate
   foreach cluster $free_clusters {
     set prefix [lindex $cluster 0]
     set spare [cell ${prefix}_nand2]
     set farthest [tcl::mathfunc::max {*}[lmap bit $bits {cell_distance $spare [driver $bit]}]]
-    dict set distance $key $prefix [expr {$farthest + [cell_distance $spare $select]}]
+    dict set distance $port $prefix [expr {$farthest + [cell_distance $spare $old_gate]}]
   }
 }
-set clusters [dict merge $clusters [take_roles $compares]]
+set clusters [take_roles $compares]
 
-# Report the distances.
 foreach port {0 1 2 3 4 5 6 7} {
-  lassign [dict get $ports $port] ok_flop bits grant ok_net old_gate
-  set select [dict get $clusters "$port select"]
-  set compare [dict get $clusters "$port compare"]
-  set spare [cell ${select}_nand2]
-  lassign [nearest_tap [grant_taps $grant] $spare] tap polarity tap_distance
+  lassign [dict get $ports $port] ok_flop bits ok_net old_gate grant_gate others
+  set compare [dict get $clusters $port]
   set gates [lmap bit $bits {cell_distance [cell ${compare}_nand2] [driver $bit]}]
-  puts [format "  port %d select %s: %.1f um from %s, %.1f um from grant net %s" $port $select \
-    [cell_distance $spare $old_gate] [$old_gate getName] $tap_distance [$tap getName]]
   puts [format "  port %d compare %s: %.1f um from the farthest counter gate (%.1f um in all), %.1f um from %s" \
     $port $compare [tcl::mathfunc::max {*}$gates] [tcl::mathop::+ {*}$gates] \
-    [cell_distance [cell ${compare}_nand2] $spare] $select]
-  dict lappend ports $port $select $compare
-}
-
-foreach port {0 1 2 3 4 5 6 7} {
-  lassign [dict get $ports $port] ok_flop bits grant ok_net old_gate select compare
+    [cell_distance [cell ${compare}_nand2] $old_gate] [$old_gate getName]]
   lassign $bits bit0 bit1 bit2 bit3 bit4 bit5
   set prefix revb_credit_$port
 
-  # Take the old logic off its output net. Its cells stay, unloaded.
-  set old_output {}
-  foreach iterm [$old_gate getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] eq $ok_net} {
-      set old_output $iterm
-    }
-  }
-  set held [$old_gate isDoNotTouch]
-  $old_gate setDoNotTouch 0
-  $old_output disconnect
-  $old_gate setDoNotTouch $held
-  dict set touched [$ok_net getName] 1
-
-  # The MUX2's A1 and the A21O's A2 stay on the tie-high cell.
+  # credits_next >= 3 = b2 | b3 | b4 | b5 | (b1 & b0). The MUX2's A1 stays
+  # on the tie-high cell, so that it gives b2 | b3.
   set none_4_5 [gate [cell ${compare}_nor2] Y ${prefix}_none_4_5 [list A $bit4 B $bit5]]
   set any_2_3 [gate [cell ${compare}_mux2] X ${prefix}_any_2_3 [list A0 $bit2 S $bit3]]
   set none_2_3 [gate [cell ${compare}_inv_a] Y ${prefix}_none_2_3 [list A $any_2_3]]
   set at_least_4 [gate [cell ${compare}_nand2] Y ${prefix}_at_least_4 [list A $none_4_5 B $none_2_3]]
   set at_least_3 [gate [cell ${compare}_a21o] X ${prefix}_at_least_3 [list A1 $bit1 A2 $bit0 B1 $at_least_4]]
-  set at_least_2 [gate [cell ${select}_a21o] X ${prefix}_at_least_2 [list A1 $bit1 B1 $at_least_4]]
 
-  # The grant comes from the net of its tree, through buffers and
-  # inverters, nearest the MUX2; an inverted tap swaps the MUX2's inputs.
-  # Where none comes near, a buffer of the old logic that leads from the
-  # grant's side to the counter takes the grant instead.
-  set mux [cell ${select}_mux2]
-  lassign [nearest_tap [grant_taps $grant] $mux] tap polarity distance
-  if {$distance > 300.0} {
-    set dead [dead_cone $old_gate]
-    set carrier [nearest_buffer $dead [driver $grant]]
-    if {$carrier eq ""} {
-      error "no net of port $port's grant comes within 300 um of [$mux getName]"
-    }
-    puts "  port $port: grant carried by [$carrier getName], freed from the old logic"
-    connect_pin $carrier A $grant
-    set tap [pin_net $carrier X]
-    set polarity 1
-    set distance [pin_distance $tap $mux]
-  }
-  puts [format "  port %d: grant tap %s, polarity %d, %.1f um from %s" $port [$tap getName] $polarity $distance [$mux getName]]
-  if {$polarity} {
-    set inputs [list A0 $at_least_2 A1 $at_least_3 S $tap]
+  # The grant NAND2 takes b1 in place of b0.
+  lassign $grant_gate grant_nand bit_pin
+  connect_pin $grant_nand $bit_pin $bit1
+
+  # The last gate's first other input takes credits_next >= 3, inverted on
+  # a plain input; the rest take the cluster's tie cells, so that they drop
+  # out of the NAND.
+  set first [lindex $others 0]
+  if {$first eq "A_N"} {
+    set ge3 $at_least_3
   } else {
-    set inputs [list A0 $at_least_3 A1 $at_least_2 S $tap]
+    set ge3 [gate [cell ${compare}_inv_b] Y ${prefix}_below_3 [list A $at_least_3]]
   }
-  foreach {pin net} $inputs {
-    connect_pin $mux $pin $net
+  connect_pin $old_gate $first $ge3
+  foreach pin [lrange $others 1 end] {
+    connect_pin $old_gate $pin [$block findNet ${compare}_[expr {$pin eq "A_N" ? "low" : "high"}]]
   }
-  connect_pin $mux X $ok_net
 }
 
 # skipped-sequence flag
@@ -645,9 +526,13 @@ set data_next [pin_net $data_flop D]
 
 # The second cluster's A21O joins the command word's own next state, which
 # has the least slack of these nets, so that cluster is the one nearest the
-# word's register and its next-state gate.
+# word's register and its next-state gate. The first cluster holds the flag
+# and takes the write strobe, which arrives late, so it is the one nearest
+# the strobe's gate and the integrity bit that the strobe also clears. The
+# third decodes a STATUS read between the two.
 set second [take_clusters [list $data_flop [driver $data_next]] 1]
-lassign [take_clusters [list $integrity_flop $data_flop] 2] first third
+set first [take_clusters [list $integrity_flop $strobe_gate] 1]
+set third [take_clusters [list $integrity_flop $data_flop] 1]
 set flag_flop [cell ${first}_flop]
 set flag [pin_net $flag_flop Q]
 puts "SKIP_SEEN in [$flag_flop getName]"
@@ -671,8 +556,16 @@ foreach {low high} {0 1 2 3} {
   lappend pairs [gate $nor Y revb_skip_none_${low}_$high [list A [lindex $taps 0] B [lindex $taps 1]]]
 }
 set skip [gate [cell ${first}_nand2] Y revb_skip_any [list A [lindex $pairs 0] B [lindex $pairs 1]]]
-set write_strobe [gate [cell ${first}_inv_a] Y revb_status_write [list A $write_strobe_n]]
-set keep [gate [cell ${second}_nand2] Y revb_skip_keep [list A $write_strobe B $data_bit]]
+
+# The flag is kept unless a STATUS write carries bit 3: the first cluster's
+# MUX2, with A0 on its tie-high cell, gives bit 3 ? write_strobe_n : 1, so
+# that the late strobe passes one gate beside the flag. The command word's
+# bit, a register output, is taken from the net of its buffer tree nearest
+# the MUX2; a direct wire from the register, some 800 um long, broke the antenna
+# rule after three rounds of repair.
+set data_tap [open_tap [buffer_tree $data_bit] [cell ${first}_mux2] $first]
+puts "command word bit 3 taken from [$data_tap getName]"
+set keep [gate [cell ${first}_mux2] X revb_skip_keep [list S $data_tap A1 $write_strobe_n]]
 set flag_next [gate [cell ${first}_a21o] X revb_skip_next [list A1 $flag A2 $keep B1 $skip]]
 connect_pin $flag_flop D $flag_next
 
@@ -680,9 +573,12 @@ connect_pin $flag_flop D $flag_next
 # EXECUTE unless a new request loads the write data, as the RTL's priority
 # has it. Only a STATUS access selects the flag. The request load is the
 # input paired with hrdata[3] in the NAND2 or A22OI that takes it into the
-# command word; synthesis has given both forms.
+# command word; synthesis has given both forms, behind a last NAND or, with
+# the units mapped one by one, an O21AI.
 set data_gate [driver $data_next]
-expect_master $data_gate sg13g2_nand*
+if {![string match sg13g2_nand* [[$data_gate getMaster] getName]]} {
+  expect_master $data_gate sg13g2_o21ai_*
+}
 set write_data [cell "u_ahb.hrdata\\\[3\\\]\$_DFFE_PN0P_"]
 set request_load {}
 foreach iterm [$data_gate getITerms] {
@@ -731,6 +627,31 @@ dict for {name unused} $touched {
   }
 }
 puts "[dict size $touched] nets changed, $destroyed wires taken up"
+
+# Revision A's setup margin at the slow corner is 6.6 ps. A first routing of
+# this fix ran the SKIP_SEEN flag's 800 um net beside a calendar net, whose
+# 8.4 fF of new coupling cost 10 ps on its path (-0.003 ns). Changed nets that
+# span over 200 um therefore keep three times the layers' spacing.
+create_ndr -name revb_spaced -spacing {*3} -width {*1}
+set spaced {}
+dict for {name unused} $touched {
+  set net [$block findNet $name]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} continue
+  set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {$span > 200.0} {
+    $net setNonDefaultRule [$block findNonDefaultRule revb_spaced]
+    lappend spaced [format "%s (%.0f um)" $name $span]
+  }
+}
+puts "[llength $spaced] nets spaced: [join $spaced {, }]"
 global_route -end_incremental
 
 # Stop here for a trial: time the fix on the global routes.
