@@ -9,7 +9,7 @@ set passed 0
 set failed 0
 set open 0
 
-# Items that the project lists as open, as rows 'floorplan:ITEM reason' of
+# Items that the project lists as open, as rows 'floorplan_ITEM reason' of
 # signoff/pending (rows with keys of the project's own, which sign-off leaves
 # to the project). A listed item that fails is printed as OPEN and does not
 # fail the check; as in sign-off, a listed item that passes fails the check,
@@ -19,7 +19,7 @@ set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDIN
 if {[file exists $pending_file]} {
   set in [open $pending_file]
   foreach line [split [read $in] "\n"] {
-    if {[regexp {^floorplan:(\S+)\s+(.*)$} $line -> item reason]} {
+    if {[regexp {^floorplan_(\S+)\s+(.*)$} $line -> item reason]} {
       dict set pending $item $reason
     }
   }
@@ -32,7 +32,7 @@ proc result {ok name text} {
   if {$ok} {
     if {[dict exists $::pending $name]} {
       incr ::failed
-      puts "FAIL $name: $text, but signoff/pending lists it as open; remove the row floorplan:$name"
+      puts "FAIL $name: $text, but signoff/pending lists it as open; remove the row floorplan_$name"
     } else {
       incr ::passed
       puts "PASS $name: $text"
@@ -509,7 +509,7 @@ result [expr {![llength $chain_problems]}] scan_chains \
 foreach item [dict keys $pending] {
   if {$item ni $judged} {
     incr failed
-    puts "FAIL pending: signoff/pending lists floorplan:$item, which this check does not judge"
+    puts "FAIL pending: signoff/pending lists floorplan_$item, which this check does not judge"
   }
 }
 puts "$passed passed, $failed failed, $open open"

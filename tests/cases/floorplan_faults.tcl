@@ -107,7 +107,7 @@ foreach {case check} {
 # a stale row does in sign-off.
 set stale [file join $folder stale_pending]
 set out [open $stale w]
-puts $out "floorplan:macro_placement listed although it passes"
+puts $out "floorplan_macro_placement listed although it passes"
 close $out
 set status [catch {exec env CHECK_DB=$source CHECK_PENDING=$stale openroad -no_init -no_splash -exit signoff/check_floorplan.tcl} output]
 if {$status && [regexp -line {^FAIL macro_placement:.*remove the row.*$} $output line]} {
