@@ -67,8 +67,10 @@ read.
 
 In each port's field of ``rel_data`` the two lowest stream bits always equal
 the port's own. The eight of them that are 0 (``rel_data[28]``, ``[29]``,
-``[63]``, ``[96]``, ``[164]``, ``[165]``, ``[199]`` and ``[232]``) are tied low
-in the netlist, so expect them as constant outputs.
+``[63]``, ``[96]``, ``[164]``, ``[165]``, ``[199]`` and ``[232]``) are 0 in
+operation. In release 1.1 they are driven by the release registers like the
+other bits, not by tie cells, so they are not constant in the netlist and can
+change during scan shift.
 
 
 Power
@@ -103,8 +105,8 @@ figures below.
 The specification's static drop limit is 3% of 1.08 V (32.4 mV) on each
 rail, and it is shared between the block and the chip, since their drops add.
 The block's share is what it drops from the feed points to its cells. In
-sign-off run so_i it was measured at the typical corner, with the power of the
-bench's sustained workload (71.8 mW):
+sign-off run so_m4 it was measured at the typical corner, with the power of the
+bench's sustained workload (63.65 mW):
 
 .. list-table::
    :header-rows: 1
@@ -115,16 +117,17 @@ bench's sustained workload (71.8 mW):
      - Of 1.2 V
      - Worst point
    * - ``VSS``
-     - 3.22 mV
-     - 0.27%
-     - ``clkbuf_leaf_356_core_clk`` at (1194.96, 1516.17) µm
+     - 1.46 mV
+     - 0.12%
+     - ``hold41816`` at (2239.88, 502.53) µm
    * - ``VDD``
-     - 1.57 mV
-     - 0.13%
-     - ``clkbuf_6_26_0_core_clk`` at (1358.64, 892.59) µm
+     - 1.36 mV
+     - 0.11%
+     - ``u_slice0_expected_clock_1_3_buffer`` at (534.00, 627.99) µm
 
-The chip's grid, from its supplies to the TopMetal2 straps over the block, may
-therefore drop up to 29.1 mV on ``VSS`` and 30.8 mV on ``VDD``. The block's
+Revision B's run so_m4_revb2 gives the same drops at the same points. The
+chip's grid, from its supplies to the TopMetal2 straps over the block, may
+therefore drop up to 30.9 mV on ``VSS`` and 31.0 mV on ``VDD``. The block's
 drop scales with its power, so a workload that draws more than the bench's
 leaves the chip less.
 
@@ -139,7 +142,7 @@ run at 25 MHz.
 
 Each clock has its own tree inside the block. The budgets of the next section
 count from the mean arrival of each clock at the block's registers, which
-comes this long after the edge at the clock pin (sign-off run so_i):
+comes this long after the edge at the clock pin (sign-off run so_m4):
 
 .. list-table::
    :header-rows: 1
@@ -150,17 +153,19 @@ comes this long after the edge at the clock pin (sign-off run so_i):
      - Typical (1.2 V, 25 °C)
      - Fast (1.32 V, -40 °C)
    * - ``core_clk``
-     - 2.008 ns
-     - 1.315 ns
-     - 0.927 ns
+     - 2.059 ns
+     - 1.301 ns
+     - 0.867 ns
    * - ``hclk``
-     - 0.412 ns
-     - 0.264 ns
-     - 0.182 ns
+     - 0.430 ns
+     - 0.268 ns
+     - 0.179 ns
+
+Revision B's run so_m4_revb2 gives the same delays within 1 ps.
 
 Balance the chip's tree so that the block's registers are clocked together with
 their neighbours. That is, bring each clock to the block's pin earlier by the
-delay above. The registers at the ports are clocked within 0.38 ns of the mean
+delay above. The registers at the ports are clocked within 0.42 ns of the mean
 arrival. The timing models carry these delays in their arcs, so chip-level
 timing with them needs no correction.
 
@@ -343,7 +348,7 @@ Scan
 ====
 
 The block has 16 scan chains, each from ``scan_in[c]`` to ``scan_out[c]``.
-They are stitched after placement and hold every flop, the 187 spare flops
+They are stitched after placement and hold every flop, the 222 spare flops
 included.
 
 .. list-table::
@@ -355,7 +360,7 @@ included.
      - Flops
    * - 0 to 14
      - ``core_clk``
-     - 590 to 595 each, 8,889 in all
+     - 707 to 708 each, 10,617 in all
    * - 15
      - ``hclk``
      - 64
@@ -388,8 +393,8 @@ Revision B changes two things, only in metal:
 No cell is added or moved, and the clock tree and scan order are those of
 revision A. All layers below Metal1 must be identical, and a GDS XOR of the two
 revisions is the check (``make check-xor``): its 11 layers below Metal1 are
-identical. Revision B's sign-off run so_j_revb ended in SIGNOFF PASS, with
-setup +0.005 ns at the slow corner and hold +0.101 ns at the fast corner.
+identical. Revision B's sign-off run so_m4_revb2 ended in SIGNOFF PASS, with
+setup +0.0064 ns at the slow corner and hold +0.054 ns at the fast corner.
 
 
 Hand-off views
@@ -439,7 +444,8 @@ netlist's at the inputs and 0.08 to 0.19 ns below it at the outputs. At the
 outputs the wrapper counts each budget from one clock arrival at the
 reference register, and so loses the pessimism that the netlist removes along
 the shared clock path. An input transition slower than the drivers' can make
-setup at that input optimistic.
+setup at that input optimistic. This check and its figures are release 1.0's
+and have not yet been repeated on release 1.1's views.
 
 
 Changes in release 1.1
@@ -460,12 +466,17 @@ connects to:
 * The timing models hold the block's derates in their setup and hold
   constraints (see Hand-off views), so the chip applies no ``-cell_check``
   derate to them.
-* The block has 8,206 more logic cells, 1,550 of them flops, so the
-  utilization, the power and the timing figures are those of release 1.1's
-  runs.
+* The block has 73,167 logic cells, 10,459 of them flops, against release
+  1.0's 58,258 and 8,766. The list search adds 8,206 cells and 1,550 flops,
+  and synthesis, which now maps each unit alone, adds the rest (specification,
+  section Cell count). The utilization, the power and the timing figures
+  therefore differ from release 1.0's.
 
-Release 1.1 is not yet signed off, and the figures elsewhere in this guide are
-those of release 1.0.
+Both revisions of release 1.1 are signed off in their own runs. Revision A's
+run so_m4 (commit d6537db) and revision B's run so_m4_revb2 (commit 65790c1)
+both ended in SIGNOFF PASS. The measured figures in this guide are those of
+these runs unless they are marked as release 1.0's. The release run of release
+1.1, from a fresh clone, is not yet recorded.
 
 Open items
 ==========
@@ -473,17 +484,20 @@ Open items
 Release 1.0 is commit 31e08ee. Its ``make signoff`` run, from a fresh clone
 with an empty build folder, gave SIGNOFF PASS in a ``--release`` run for both
 revisions. Its figures equal those of the earlier sign-off runs so_j
-(revision A) and so_j_revb (revision B), which this guide quotes. These items
-are not signed off or not checked:
+(revision A) and so_j_revb (revision B). These items are not signed off or not
+checked:
 
 * The sign-off DRC leaves out the kit's extra rule part (the maximal rule set,
-  latch-up included), as a release run does. It was run apart on the final
-  GDS of both revisions, with the whole deck, and found no marker (runs
-  deck_a and deck_b, about 5 hours each, flat on one thread). The kit's SRAMs
-  are black boxes there, not checked inside.
+  latch-up included), as a release run does. It was run apart on release
+  1.0's final GDS of both revisions, with the whole deck, and found no marker
+  (runs deck_a and deck_b, about 5 hours each, flat on one thread). The kit's
+  SRAMs are black boxes there, not checked inside. Release 1.1's layouts have
+  no such run recorded yet.
 * The block has filler cells but no metal fill, so density rules are not
   checked.
-* The setup margin at the slow corner is 6 ps in revision A and 5 ps in
-  revision B, and it rests on two useful-skew clock buffers.
-* Setup after placement missed the trial bound of -0.40 ns by 0.03 ns (run
-  e_free_expected). The routed layout meets timing.
+* The setup margin at the slow corner is 6.6 ps in revision A and 6.4 ps in
+  revision B. Release 1.0's margin rested on two useful-skew clock buffers,
+  and release 1.1's layout has none.
+* In release 1.0, setup after placement missed the trial bound of -0.40 ns by
+  0.03 ns (run e_free_expected). This figure is release 1.0's, and release
+  1.1's sign-off runs do not measure it. The routed layouts meet timing.

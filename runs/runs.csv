@@ -31,3 +31,7 @@ m1,91548f8,each unit mapped alone; stage 3 sums and compares the raw interval an
 m2,ea1766a's stage 3 and step pair without the split adders,same,40,detailed route (stopped),-1.053 (global route),-161.0,0.054,0,,,,"no better than m1 at global route; stopped for m3"
 m3,ea1766a,the list search's wide sums as split adders,40,final,0.052,0,0.257 slow / 0.054 fast,0,0,2222603,,"placement -0.138 ideal clocks; tree -0.104; global route -0.795; routed -0.546 then +0.055 after two repair rounds; chain ends behind clock gates"
 m4,a1c5bd5,m3's RTL; scan chains restitched from m3's spares stage,40,final,0.007,0,0.250 slow / 0.054 fast,0,0,2222451,73167,"global route -0.848; routed -0.657, then +0.009 after two repair rounds; sign-off so_m4 (--record) SIGNOFF PASS, 29 passed, setup +0.0066 ns; utilisation 62.15% (own floorplan check open); revision B's ECO stops on port 2 (no cluster within 300 um of the grant)"
+n1,not committed (eco.tcl with grant repeaters),revision B patch on m4,40,final (metal-only ECO),-1.990,-6.052,0.250 slow / 0.054 fast,,0,,,"SKIP_SEEN flag -1.990 (strobe through two far clusters); credit_ok -1.30 to -0.88 through MUX2 selects; granted_q[1] -0.027"
+n2,not committed (credit fix on revision A's grant path),same,40,final (metal-only ECO),-0.003,-0.003,0.250 slow / 0.054 fast,,0,,,"high_one_q: 8.4 fF of new coupling from the flag's net on a calendar net; host_wdata[3] antenna left after three rounds"
+n3,not committed (command word bit from its tree),same,40,final (metal-only ECO),-0.003,-0.003,0.250 slow / 0.054 fast,,0,,,"antenna clean after one round; same coupling"
+n4,65790c1,same,40,final (metal-only ECO),0.006,0,0.250 slow / 0.054 fast,,0,,,"changed nets over 200 um at three times the spacing; sign-off so_m4_revb2 SIGNOFF PASS, 30 passed, setup +0.0064 ns; XOR below Metal1 identical; 13 of 222 clusters used"

@@ -194,7 +194,7 @@ bist), shift +1.626 ns; hold +0.054 ns fast and +0.250 ns slow; port skew
 registers; utilisation 62.15%.
 
 Own checks on m4's final database: floorplan 7 passed and utilisation open
-(62.2%, the row ``floorplan:utilisation``), its fault cases 7 of 7; scan
+(62.2%, the row ``floorplan:utilisation``, keyed ``floorplan_utilisation`` since f49c947), its fault cases 7 of 7; scan
 shift passes on all 16 chains, its fault cases 4 of 4; the four-state reset
 check passes, its fault cases 2 of 2.
 
@@ -203,3 +203,6 @@ in ``eco/revb/eco.tcl``: the only free cluster for port 2's credit select,
 spare_83, lies 355 µm from the old gate and 359 µm from the grant's tree, over
 the script's 300 µm reach, and the old logic has no buffer left to carry the
 grant. Revision B has no layout on release 1.1's current revision A.
+
+The fix was then rewritten for m4's placement and signed off (runs n1 to n4,
+``runs/n_revision_b``).

@@ -6,155 +6,116 @@ build), returns duplicates and out-of-window handles, and releases each head on 
 inside the port's IEEE 802.1Qbv gate windows. It is one flat block in IHP SG13G2 at 125 MHz
 with six SRAMs.
 
-![Routed layout](runs/f_useful_skew/final_small.png)
+![Routed layout, release 1.1](runs/m_unit_mapping/final_small.png)
 
-**Release 1.0 is commit 31e08ee.** `make signoff` ran at that commit in a fresh clone, with
-an empty build folder, at 8 threads. It rebuilt revision A from RTL to GDS, built revision B's
-metal-only fix (`eco/revb/eco.tcl`), and ran `signoff run --release` on both configurations.
-Both ended **SIGNOFF PASS**:
+## Status
 
-- revision A, `signoff/oru.toml`: 30 checks passed;
-- revision B, `signoff/oru_revb.toml`: 31 checks passed.
+**Release 1.1 is commit f49c947, and both of its revisions are signed off in their own
+sign-off runs.** Its release run, `make signoff` at 8 threads in a fresh clone of that commit
+with an empty build folder, is not recorded yet (see Open).
 
-The same run passed the project's floorplan, scan-shift, reset and XOR checks, and
-`check-views` (29 of 29). The run is recorded in `runs/j_release`. The clone started at
-4e00b18, whose Makefile passed `--record` with `--release`, which signoff refuses. The layouts
-built there were kept for the second `make signoff` at 31e08ee, since that commit changes none
-of their inputs.
+Release 1.1 changes the gate calendar. It places each list at `(T - base) mod cycle time`
+after a time step of any size, and starts a change whose base has passed at
+`ADMIN_BASE + N x cycle time`, as IEEE Std 802.1Q does (specification, sections Config
+change and Time steps; review rows 21 to 29). Ports, register map and outline are those of
+release 1.0.
 
-The release's figures equal those of the earlier runs `so_j` (revision A, commit a5de0e6) and
-`so_j_revb` (revision B, commit d702a73). Revision A's layout is that of run
-`runs/f_useful_skew` (RTL of commit 817650f). Revision B is recorded in `runs/i_revision_b`.
+- Revision A is run m4 (`runs/m_unit_mapping`, RTL of ea1766a). Sign-off so_m4
+  (`signoff run signoff/oru.toml --record`, commit d6537db) ended **SIGNOFF PASS**, 29
+  checks passed.
+- Revision B is the metal-only fix of `eco/revb/eco.tcl` (commit 65790c1) on m4's routed
+  database (`runs/n_revision_b`). Sign-off so_m4_revb2 ended **SIGNOFF PASS**, 30 checks
+  passed, with the frozen items, equivalence with the patched RTL and the XOR of the layers
+  below Metal1 (`make check-xor`) clean.
+- The project's own checks pass on both layouts: floorplan (7 items, utilisation open),
+  scan shift through all 16 chains, four-state reset, and every check's fault cases.
 
-A release run's DRC leaves out the kit's extra rule parts for a design of over 10,000 cells;
-their own runs on release 1.0's GDS passed on both revisions (see Closed). To rebuild release
-1.0, check out commit 31e08ee in a fresh clone and run `make signoff` there.
+Release 1.0 is commit 31e08ee (`runs/j_release`). Its `make signoff` run, from a fresh
+clone, gave SIGNOFF PASS in `--release` runs for both revisions. Its layouts do not have the
+list search, so a time step there closes the scheduled gates for as long as the step. To
+rebuild it, check out 31e08ee in a fresh clone and run `make signoff`.
 
-**Release 1.1 is in progress on main and is not released: revision A is signed off, revision
-B is not.** Its gate calendar places each
-list at `(T - base) mod cycle time` after a time step of any size, and starts a change whose
-base has passed at `ADMIN_BASE + N x cycle time`, as IEEE Std 802.1Q does (specification,
-sections Config change and Time steps; review rows 21 to 29). The function is closed: on the
-RTL of ea1766a the bench passes 16 of 16 items, coverage is 98.52% of lines and 97.72% of
-branches, and mutants 28 of 30 and 20 of 20 are caught (`signoff run --only
-lock,design,bench,coverage,mutants`).
-
-Setup closed in runs m1 to m4 (`runs/m_unit_mapping`):
-- Synthesis maps each unit alone and joins them into one flat netlist (91548f8). Mapped
-  as one network, ABC relaxed every path up to the block's deepest cone, and a change in
-  the calendar moved the unchanged slices by 0.5 ns (runs l4 and l5).
-- The list search's 32-bit sums are split adders (`rtl/oru_add.sv`, ea1766a); run m1 had
-  ended at -0.325 ns on them alone. Each RTL change is proven equivalent to the one before
-  by `make check-equiv` (Yosys, reset held inactive).
-- Run m3 (ea1766a) ends at +0.052 ns setup. Its chains started and ended on registers
-  behind clock gates, which failed sign-off's port-skew bar, so run m4 (a1c5bd5) stitches
-  them again from m3's spares stage onward.
-- **Revision A of release 1.1 is signed off on run m4: sign-off so_m4 (`signoff run
-  signoff/oru.toml -D flow=build/m4 --record`, at d6537db) ended SIGNOFF PASS with 29
-  checks passed.** Setup +0.0066 ns at the slow corner, hold +0.054 ns fast and +0.250 ns
-  slow, power 63.65 mW, 73,167 logic cells. The project's floorplan, scan-shift and reset
-  checks pass on it, with utilisation open (below).
-
-Utilisation is now 62.2% after routing (60.1% after scan stitching), above the floorplan
-check's 60% ceiling and the 56% target; it is listed in `signoff/pending`
-(`floorplan:utilisation`). Revision B's fix does not yet apply to m4: `eco/revb/eco.tcl`
-finds no free cluster within its 300 um reach of port 2's grant. Release 1.1 is therefore
-not declared, and the release run, the views and the whole DRC deck on release 1.1's GDS
-have not run. `make signoff` on main builds revision A from m4's inputs (not yet run in a fresh clone)
-and stops at revision B.
-
-| Target | Specification | Revision A (release 1.0, as so_j) | Revision B (release 1.0, as so_j_revb) |
+| Target | Specification | Revision A (release 1.1, so_m4) | Revision B (release 1.1, so_m4_revb2) |
 |---|---|---|---|
 | Ingress rate | 100 per 100 cycles | 100 | 100 |
 | Release peak | 4 a cycle | 4 | 4 |
 | Successor interval less one | at most 5 | 4 | 4 |
-| Bench | every run passes | 14 of 14 items | 14 of 14 items |
-| Own targets of revision B | two-credit rule, sticky write-one-to-clear SKIP_SEEN | not present (the revision B bench fails on revision A's RTL) | patched bench passes, 10 of 10 tests |
+| Bench | every run passes | 16 of 16 items | 16 of 16 items, with the two-credit rule and SKIP_SEEN |
 | Mutants | 85% of all, 70% of control | 93.3% (28 of 30) and 100% (20 of 20) | 93.3% (28 of 30) and 100% (20 of 20) |
-| Coverage | 90% of lines and branches | 98.3% lines, 97.8% branches, no exclusions | 98.3% lines, 97.8% branches |
-| Cells | about 32,000 | 58,258 logic cells at `NUM_STREAMS` 40, buffers and ties aside (size passes, at most 96,000); by unit in the specification | the same cells, with 21 spare clusters rewired; its patched RTL synthesises to 58,371 |
-| Die area (goal at RTL freeze) | at most 3,660,000 um2 | 3,659,153 um2 (2256.48 x 1621.62 um) | same outline (frozen check) |
-| Setup, placed, slow corner | at least -0.40 ns (trial bound, 5% of the period) | -0.430 ns with ideal clocks, -0.490 ns with the gate lead (missed, run e_free_expected) | revision A's placement |
-| Setup, routed, every mode and corner | 0 | +0.006 ns slow in func and bist; shift +1.660 ns | +0.005 ns slow in func and bist; shift +1.658 ns |
-| Hold, routed | 0 | +0.101 ns fast, +0.243 ns slow | +0.101 ns fast, +0.243 ns slow |
-| Utilisation | 56% | 57.0% of 2236.32 x 1598.94 um (check_floorplan) | 57.0% (check_floorplan) |
-| Global route overflow | 0 | 0 (e_free_expected) | incremental, 0 router violations |
-| Detailed route | no violation | 0; sign-off routing passes | 0; sign-off routing passes |
-| Antenna | no violation | passes | passes |
-| DRC | no violation | the main deck passes; the whole deck with its extra part passes (run deck_a, 0 markers) | the main deck passes; the whole deck with its extra part passes (run deck_b, 0 markers) |
-| IR drop | at most 3% | 0.27% | 0.27% |
-| LVS, grid, macros, power, equivalence, gate-level simulation, crossings, structure, clocks | pass | pass | pass |
-| Metal-only change | cells, clock tree, scan order, pins and layers below Metal1 unchanged | | frozen passes (7 items); XOR of 11 layers below Metal1 clean (`make check-xor`) |
-| Spares | about 2%, every cell within 120 um | 1.97%, 117.4 um (check_floorplan) | 21 of 187 clusters used (check_floorplan passes) |
-| Scan | 16 chains, 0 to 14 on core_clk, 15 on hclk | 590 to 595 flops each on core_clk, 64 on hclk; shift simulation passes | same chains; shift simulation passes |
+| Coverage | 90% of lines and branches | 98.52% lines, 97.72% branches | 98.52% lines, 97.72% branches |
+| Cells | about 32,000 | 73,167 logic cells at `NUM_STREAMS` 40, buffers and ties aside (81,988 synthesised; size passes) | the same cells, 13 of its 222 spare clusters rewired; the patched RTL synthesises to 73,121 logic cells (81,971 synthesised) |
+| Die area (goal at RTL freeze) | at most 3,660,000 um2 | 3,659,153 um2 (2256.48 x 1621.62 um) | same outline (frozen passes) |
+| Setup, placed, slow corner | at least -0.40 ns (trial bound) | -0.138 ns with ideal clocks (run m3, whose placement m4 keeps up to the spares) | revision A's placement |
+| Setup, routed, every mode and corner | 0 | +0.0066 ns slow in func and bist; shift +1.626 ns | +0.0064 ns slow in func and bist; shift +1.625 ns |
+| Hold, routed | 0 | +0.054 ns fast, +0.250 ns slow | +0.054 ns fast, +0.250 ns slow |
+| Utilisation | 56% (floorplan check: 50% to 60%) | 62.2% (open, see below) | 62.2% |
+| Global route overflow | 0 | 0 | incremental, 0 router violations |
+| Detailed route, antenna | no violation | 0; routing and antenna pass | 0; routing and antenna pass |
+| DRC | no violation | the main deck passes; the whole deck is running on m4's GDS (run deck_a11) and not yet recorded | the main deck passes; the whole deck was started on n4's GDS (run deck_b11) and is not yet recorded |
+| IR drop | at most 3% | 0.12% | 0.12% |
+| Power (sustained workload) | | 63.65 mW | 63.66 mW |
+| LVS, grid, macros, equivalence, gate-level simulation, crossings, structure, clocks | pass | pass | pass |
+| Metal-only change | cells, clock tree, scan order, pins and layers below Metal1 unchanged | | frozen passes (7 items); XOR of 11 layers below Metal1 clean |
+| Spares | about 2%, every cell within 120 um | 222 clusters, 2.04%, farthest cell 102.5 um | 13 of 222 clusters used |
+| Scan | 16 chains, 0 to 14 on core_clk, 15 on hclk | 707 or 708 flops a chain on core_clk, 64 on hclk; shift simulation passes | same chains; shift simulation passes |
 
-Utilisation is 57.0% against the 56% target because the outline was fixed at RTL freeze from
-the area of that time. The first routed pass (run c_first_route, RTL of 25e0446, with its
-spares and scan flops) had 1,999,664 um2 of cells and SRAMs, which is 55.9% of the
-2236.32 x 1598.94 um core. The frozen RTL of 10999e5 routed at 2,048,403 um2 (57.3%, run
-d_frozen_route). That run also kept 20% slew and load margins in the repair at global route,
-and its new repair stage after routing added 19 hold buffers. The records do not split this
-growth between the RTL and the repair. After the RTL change of 817650f the area was
-2,038,200 um2 (57.0%, run e_free_expected, with 86 cells sized and 238 hold buffers after
-routing). The released layout has 2,038,639 um2 (run f_useful_skew), in which the repair
-after routing also buffered 11 long nets and added 8 hold buffers, and two useful-skew clock
-buffers were added. Release 1.1's list search added 1,550 flops and their logic, and its
-first layout reached 62.7% (run k_list_search). Shared tie cells and a clock tree of 8-x
-buffers in place of 16-x ones brought the standard cells down by about 70,000 um2, to 60.7%
-in run l4. Mapping each unit alone added 4.4% of cell area (no register or logic is shared
-across units any more), which made 62.2% in runs m1 and m3.
+Utilisation is 62.2% after routing (60.1% after scan stitching), above the floorplan
+check's 60% ceiling and the 56% target, so it is listed in `signoff/pending`
+(`floorplan_utilisation`). The outline was fixed at RTL freeze from the area of that time:
+the first routed pass (run c_first_route) had 1,999,664 um2 of cells and SRAMs, 55.9% of the
+2236.32 x 1598.94 um core, and release 1.0 routed at 57.0%. Release 1.1's list search added
+1,550 flops and their logic (62.7% in run k_list_search). Shared tie cells and a clock tree
+of 8-x buffers brought that to 60.7% (run l4), and mapping each unit alone added 4.4% of cell
+area (62.2%, runs m1 to m4), because ABC had relaxed the unchanged units up to the
+calendar's deepest cone when mapped as one network.
 
 ## Closed and open
 
-Closed: release 1.0 (both revisions SIGNOFF PASS in a `--release` run of `make signoff`,
-commit 31e08ee); the specification, interface and review table; the Murphi models; the full RTL at
-`NUM_STREAMS` 40 with a passing bench, mutants and coverage; the flow from synthesis to GDS
-with its own stages, whose final timing equals sign-off's; revision B's metal-only fix,
-its GDS, the XOR and its sign-off; the hand-off views of both revisions (`make views`,
-`make revb-views`, read back by `make check-views`); the project's floorplan, scan-shift
-and reset checks with their fault cases; the whole DRC deck with its extra part (the kit's
-maximal rule set, latch-up included) on both revisions' release GDS: `signoff run
-signoff/oru_deck.toml --only drc` passed with no marker (runs deck_a and deck_b, 5 h 2 min and
-4 h 49 min flat on one thread, 2026-12-24, layouts of 31e08ee; the kit's SRAMs are black boxes
-there, as in every sign-off DRC).
+Closed:
+- Release 1.0, both revisions, and release 1.1's revision A and revision B in their own
+  sign-off runs (above).
+- The specification, interface and review table, the Murphi models, the full RTL at
+  `NUM_STREAMS` 40 with a passing bench, mutants and coverage, and the calendar's sequential
+  equivalence check between RTL steps (`make check-equiv`).
+- The flow from synthesis to GDS with its own stages, whose final timing equals sign-off's,
+  and revision B's metal-only fix with its GDS and XOR.
+- The hand-off views of both revisions (`make views`, `make revb-views`, read back by
+  `make check-views`): release 1.1's views are built (from m4 and n4) and not yet read back.
+- The project's floorplan, scan-shift and reset checks with their fault cases.
+- The whole DRC deck with its extra part (the kit's maximal rule set, latch-up included) on
+  release 1.0's GDS of both revisions: `signoff run signoff/oru_deck.toml --only drc` passed
+  with no marker (runs deck_a and deck_b, 5 h 2 min and 4 h 49 min flat, layouts of
+  31e08ee; the kit's SRAMs are black boxes there, as in every sign-off DRC).
 
 Open:
-- Setup after placement misses the trial bound of -0.40 ns (5% of the period) by
-  0.03 ns with ideal clocks (-0.430 ns) on run e_free_expected; the routed design meets
-  timing.
-- The setup margin at the slow corner is 6 ps in revision A and 5 ps in revision B, held
-  by two useful-skew clock buffers.
+- Release 1.1's release run (`make signoff` in a fresh clone of f49c947) and the whole DRC
+  deck with its extra part on release 1.1's GDS (runs deck_a11 and deck_b11) are not
+  recorded yet.
+- Utilisation 62.2% against the 60% ceiling and the 56% target (above).
+- The setup margin at the slow corner is 6.6 ps in revision A and 6.4 ps in revision B.
 - The DRC deck's metal density rules are not checked: the block has no metal fill.
-- Release 1.1 (main): revision A is signed off on run m4 (so_m4, SIGNOFF PASS, see above;
-  `runs/m_unit_mapping`). Open: utilisation 62.2% against the 60% ceiling and the 56%
-  target (pending row `floorplan:utilisation`); revision B, whose ECO stops on m4's
-  placement (port 2's credit select has no free cluster within 300 um of its grant; pending
-  row `oru_revb:slack`); the setup margin of 6.6 ps; the release run, the views and the
-  whole DRC deck on release 1.1's GDS.
-  Release 1.0's layouts do not have the list search: there a time step closes the
-  scheduled gates for as long as the step (review row 21).
 - The RTL bench fails for some seeds (3, 7, 8 and 9) when Verilator starts every flop at a
   random value (`+verilator+rand+reset+2`): the slice's `held_q`, on a gated clock, sees no
   reset edge when the reset synchroniser starts at 0, and keeps its random start. This is a
   simulation effect of the start state; sign-off's runs (mutants from all ones, gate-level
   simulation from random starts) pass.
-- Release 1.0's timing models (`oru_*.lib`) leave out the 5% derates. Behind a wrapper with
-  the hand-off SDC their setup slack at the inputs is 0.11 to 0.26 ns above the netlist's,
-  and their hold slack 0.03 to 0.04 ns above it. The models are now written with each setup
-  and hold constraint raised by what the derates and the hand-off drivers' slew add to its
-  paths, plus 5 ps for the clock pin, and `make check-views` fails wherever a model gives
-  more setup or hold slack than the netlist. On release 1.0's layouts the new models are
-  0.002 to 0.018 ns below the netlist at the inputs and 0.08 to 0.19 ns below it at the
-  outputs, where the wrapper counts each budget from one clock arrival at the reference
-  register. That pessimism is accepted. The models are written without the block's input
-  drivers, so a chip's clock driver is counted once.
+- The timing models (`oru_*.lib`) are written with each setup and hold constraint raised by
+  what the 5% derates and the hand-off drivers' slew add to its paths, plus 5 ps for the
+  clock pin, and `make check-views` fails wherever a model gives more setup or hold slack
+  than the netlist. On release 1.0's layouts the models were 0.002 to 0.018 ns below the
+  netlist at the inputs and 0.08 to 0.19 ns below it at the outputs, where the wrapper counts
+  each budget from one clock arrival at the reference register. That pessimism is accepted.
+  The models are written without the block's input drivers, so a chip's clock driver is
+  counted once.
 
 ## RTL freeze
 
 The RTL was frozen at commit 10999e5 and changed once since, in commit 817650f, for the reason
 that sign-off gave on the frozen RTL's layout (run `runs/d_frozen_route`): every worst setup
 path started at a stream's `expected_q` behind its clock gate. The RTL is frozen again at
-817650f; later changes need a reason from a report, a review or a failing test. At the
+817650f; later changes need a reason from a report, a review or a failing test. Release
+1.1 changed the gate calendar for review rows 21 to 29, and its list search's wide sums in
+ea1766a for the setup misses of run m1. At the
 first routed pass's area of 1,999,664 um2 (cells and SRAMs), 56% utilisation at about 1.4:1
 gives a core of 2236.32 x 1598.94 um and a die of 2256.48 x 1621.62 um, which the floorplan
 uses.
