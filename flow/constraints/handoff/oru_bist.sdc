@@ -28,13 +28,18 @@ set_load 0.020 [all_outputs]
 
 # reference registers
 # The budgets count from the mean clock arrival at the registers. Each is set
-# against the clock pin of the register nearest that mean at every corner. On
-# revision A's layout core_clk reaches it 1.901 ns after the port at the slow
-# corner, 1.242 ns at typical and 0.876 ns at fast, and hclk 0.412, 0.263 and
-# 0.181 ns. Where the block is timed by its Liberty model, which has no inner
-# pins, count the budgets from these arrivals instead.
-set core_reference [get_pins {u_calendar.g_walker[4].next_end_q[23]$_DFF_PN0_/CLK}]
-set host_reference [get_pins {u_ahb.hrdata[15]$_DFFE_PN0P_/CLK}]
+# against the clock pin of the register nearest that mean, which for core_clk
+# is another register at the fast corner. On release 1.1's layouts the mean
+# arrival of core_clk is 2.059 ns after the port at the slow corner, 1.301 ns
+# at typical and 0.867 ns at fast, and that of hclk 0.430, 0.268 and 0.179 ns.
+# Where the block is timed by its Liberty model, which has no inner pins,
+# count the budgets from these arrivals instead.
+if {[llength [get_libs -quiet sg13g2_stdcell_fast_*]]} {
+  set core_reference [get_pins {u_slice1.g_stream[6].g_present.expected_q[14]$_DFFE_PN0P_/CLK}]
+} else {
+  set core_reference [get_pins {u_slice3.g_stream[0].g_present.head_q[5]$_DFFE_PP_/CLK}]
+}
+set host_reference [get_pins {u_ahb.hrdata[5]$_DFFE_PN0P_/CLK}]
 
 # descriptors and free buffers
 set_input_delay -clock core_clk -reference_pin $core_reference -max 3.6 [get_ports {desc_valid desc_data[*] free_ready}]
