@@ -438,14 +438,17 @@ derates, the slew of the hand-off SDC's input drivers and 5 ps for the clock
 pin. Apply the chip's ``-cell_delay`` derates to the block as to any cell,
 because they act on the model's clock-to-output arcs, and no ``-cell_check``
 derate. Setup and hold through the models are then never above the
-netlist's at any corner (``make check-views``). On release 1.0's layouts,
-behind a wrapper with the hand-off SDC, they are 0.002 to 0.018 ns below the
-netlist's at the inputs and 0.08 to 0.19 ns below it at the outputs. At the
-outputs the wrapper counts each budget from one clock arrival at the
-reference register, and so loses the pessimism that the netlist removes along
-the shared clock path. An input transition slower than the drivers' can make
-setup at that input optimistic. This check and its figures are release 1.0's
-and have not yet been repeated on release 1.1's views.
+netlist's at any corner (``make check-views``, 35 of 35 items on release
+1.1's views of both revisions). Behind a wrapper with the hand-off SDC they
+are 0.004 to 0.020 ns below the netlist's at the inputs and 0.08 to 0.22 ns
+below it at the outputs. At the outputs the wrapper counts each budget from
+one clock arrival at the reference register, and so loses the pessimism that
+the netlist removes along the shared clock path. An input transition slower
+than the drivers' can make setup at that input optimistic.
+
+The register nearest the mean arrival of ``core_clk`` is not the same at
+every corner, so the hand-off SDCs take another reference register when the
+fast library is loaded. Time each corner in a session of its own.
 
 
 Changes in release 1.1

@@ -107,3 +107,34 @@ Own checks on n4's layout (revision A: run m4):
   clusters, farthest cell 102.5 um from one; fault cases 7 of 7.
 - ``check-scan`` on n4's database: all 16 chains shift; ``check-reset-x`` on
   its netlist: passes.
+
+Hand-off views
+--------------
+
+``make views`` and ``make revb-views`` built both revisions' views from m4
+and n4. The first ``make check-views`` (at f49c947) failed only its
+comparison with sign-off, in every mode and corner of both revisions: the
+hand-off SDCs still set the port budgets against release 1.0's reference
+register (``u_calendar.g_walker[4].next_end_q[23]``), which m4's tree clocks
+far from the mean, so input paths set the views' worst slack::
+
+  mode   corner     setup  sign-off      hold  sign-off
+  func   fast      2.7661  2.666467   -0.0012  0.053566
+
+The register nearest the mean arrival, as the flow's SDC finds it in a
+session of one corner, is ``u_slice3.g_stream[0].g_present.head_q[5]`` at
+the slow and typical corners but ``u_slice1.g_stream[6].g_present.expected_q[14]``
+at the fast one, and ``u_ahb.hrdata[5]`` for ``hclk`` at all three. With the
+first register alone, fast setup still read 2.6233 against 2.6665 ns. The
+hand-off SDCs now take the second register when the fast library is loaded
+(b7b00d2).
+
+=============================  ===========  ===========
+``make check-views`` (ns)      f49c947      b7b00d2
+=============================  ===========  ===========
+Items passed                   33 of 35     35 of 35
+Fault cases                    5 of 5       5 of 5
+Model below netlist, inputs    0.004-0.020  0.004-0.020
+Model below netlist, outputs   0.02-0.17    0.08-0.22
+=============================  ===========  ===========
+

@@ -10,7 +10,7 @@ with six SRAMs.
 
 ## Status
 
-**Release 1.1 is commit f49c947, and both of its revisions are signed off in their own
+**Release 1.1 is commit b7b00d2, and both of its revisions are signed off in their own
 sign-off runs.** Its release run, `make signoff` at 8 threads in a fresh clone of that commit
 with an empty build folder, is not recorded yet (see Open).
 
@@ -80,7 +80,8 @@ Closed:
 - The flow from synthesis to GDS with its own stages, whose final timing equals sign-off's,
   and revision B's metal-only fix with its GDS and XOR.
 - The hand-off views of both revisions (`make views`, `make revb-views`, read back by
-  `make check-views`): release 1.1's views are built (from m4 and n4) and not yet read back.
+  `make check-views`): release 1.1's views, built from m4 and n4 at b7b00d2, pass 35 of
+  35 items and the fault cases 5 of 5.
 - The project's floorplan, scan-shift and reset checks with their fault cases.
 - The whole DRC deck with its extra part (the kit's maximal rule set, latch-up included) on
   release 1.0's GDS of both revisions: `signoff run signoff/oru_deck.toml --only drc` passed
@@ -88,7 +89,7 @@ Closed:
   31e08ee; the kit's SRAMs are black boxes there, as in every sign-off DRC).
 
 Open:
-- Release 1.1's release run (`make signoff` in a fresh clone of f49c947) and the whole DRC
+- Release 1.1's release run (`make signoff` in a fresh clone of b7b00d2) and the whole DRC
   deck with its extra part on release 1.1's GDS (runs deck_a11 and deck_b11) are not
   recorded yet.
 - Utilisation 62.2% against the 60% ceiling and the 56% target (above).
@@ -102,8 +103,8 @@ Open:
 - The timing models (`oru_*.lib`) are written with each setup and hold constraint raised by
   what the 5% derates and the hand-off drivers' slew add to its paths, plus 5 ps for the
   clock pin, and `make check-views` fails wherever a model gives more setup or hold slack
-  than the netlist. On release 1.0's layouts the models were 0.002 to 0.018 ns below the
-  netlist at the inputs and 0.08 to 0.19 ns below it at the outputs, where the wrapper counts
+  than the netlist. On release 1.1's layouts the models are 0.004 to 0.020 ns below the
+  netlist at the inputs and 0.08 to 0.22 ns below it at the outputs, where the wrapper counts
   each budget from one clock arrival at the reference register. That pessimism is accepted.
   The models are written without the block's input drivers, so a chip's clock driver is
   counted once.
