@@ -206,3 +206,8 @@ grant. Revision B has no layout on release 1.1's current revision A.
 
 The fix was then rewritten for m4's placement and signed off (runs n1 to n4,
 ``runs/n_revision_b``).
+
+The whole DRC deck with its extra part (``signoff run signoff/oru_deck.toml
+--only drc -j 2 -D flow=build/m4``, run deck_a11, started at d8a5530) passed
+on m4's GDS with no marker, in 15,165 s. The kit's SRAMs are black boxes
+there, and density was not checked.

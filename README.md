@@ -51,7 +51,7 @@ rebuild it, check out 31e08ee in a fresh clone and run `make signoff`.
 | Utilisation | 56% (floorplan check: 50% to 60%) | 62.2% (open, see below) | 62.2% |
 | Global route overflow | 0 | 0 | incremental, 0 router violations |
 | Detailed route, antenna | no violation | 0; routing and antenna pass | 0; routing and antenna pass |
-| DRC | no violation | the main deck passes; the whole deck is running on m4's GDS (run deck_a11) and not yet recorded | the main deck passes; the whole deck was started on n4's GDS (run deck_b11) and is not yet recorded |
+| DRC | no violation | the main deck passes; the whole deck passes with no marker (run deck_a11) | the main deck passes; the whole deck was started on n4's GDS (run deck_b11) and is not yet recorded |
 | IR drop | at most 3% | 0.12% | 0.12% |
 | Power (sustained workload) | | 63.65 mW | 63.66 mW |
 | LVS, grid, macros, equivalence, gate-level simulation, crossings, structure, clocks | pass | pass | pass |
@@ -83,16 +83,24 @@ Closed:
   `make check-views`): release 1.1's views, built from m4 and n4 at b7b00d2, pass 35 of
   35 items and the fault cases 5 of 5.
 - The project's floorplan, scan-shift and reset checks with their fault cases.
-- The whole DRC deck with its extra part (the kit's maximal rule set, latch-up included) on
-  release 1.0's GDS of both revisions: `signoff run signoff/oru_deck.toml --only drc` passed
-  with no marker (runs deck_a and deck_b, 5 h 2 min and 4 h 49 min flat, layouts of
-  31e08ee; the kit's SRAMs are black boxes there, as in every sign-off DRC).
+- The whole DRC deck with its extra part (the kit's maximal rule set, latch-up included):
+  `signoff run signoff/oru_deck.toml --only drc` passed with no marker on release 1.1's
+  revision A (run deck_a11, `-D flow=build/m4`, 4 h 13 min flat, started at commit
+  d8a5530) and on release 1.0's GDS of both revisions (runs deck_a and deck_b, 5 h
+  2 min and 4 h 49 min, layouts of 31e08ee). The kit's SRAMs are black boxes there, as in
+  every sign-off DRC, and density is not checked.
 
 Open:
 - Release 1.1's release run (`make signoff` in a fresh clone of b7b00d2) and the whole DRC
-  deck with its extra part on release 1.1's GDS (runs deck_a11 and deck_b11) are not
-  recorded yet.
+  deck with its extra part on release 1.1's revision B (run deck_b11) are not recorded yet.
 - Utilisation 62.2% against the 60% ceiling and the 56% target (above).
+- Synthesis depends on the build folder's path. The calendar's split adders keep two nets
+  of equal function (`high_sum0[16]` of `u_lead_add` and of `u_time_add`), and which of them
+  drives the other through a buffer changes with the path that Yosys records in its source
+  attributes. Synthesis under `build/synthtest2` gave m3's netlist exactly, one under
+  `build/synthtest` gave another (334 differing lines), and a repeat in the same folder gave
+  the same netlist again. The release clone's netlist differs from m4's in 74 lines, so a
+  fresh `make signoff` builds a layout of its own, equivalent to m4's but not the same one.
 - The setup margin at the slow corner is 6.6 ps in revision A and 6.4 ps in revision B.
 - The DRC deck's metal density rules are not checked: the block has no metal fill.
 - The RTL bench fails for some seeds (3, 7, 8 and 9) when Verilator starts every flop at a
