@@ -96,8 +96,8 @@ Open:
 - Utilisation 62.2% against the 60% ceiling and the 56% target (above).
 - Synthesis depends on the build folder's path. The calendar's split adders keep two nets
   of equal function (`high_sum0[16]` of `u_lead_add` and of `u_time_add`), and which of them
-  drives the other through a buffer changes with the path that Yosys records in its source
-  attributes. Synthesis under `build/synthtest2` gave m3's netlist exactly, one under
+  drives the other through a buffer changes with the path. Yosys records the path in its
+  source attributes, which is the likely cause; it has not been proven. Synthesis under `build/synthtest2` gave m3's netlist exactly, one under
   `build/synthtest` gave another (334 differing lines), and a repeat in the same folder gave
   the same netlist again. The release clone's netlist differs from m4's in 74 lines, so a
   fresh `make signoff` builds a layout of its own, equivalent to m4's but not the same one.
