@@ -478,8 +478,9 @@ connects to:
 Both revisions of release 1.1 are signed off in their own runs. Revision A's
 run so_m4 (commit d6537db) and revision B's run so_m4_revb2 (commit 65790c1)
 both ended in SIGNOFF PASS. The measured figures in this guide are those of
-these runs unless they are marked as release 1.0's. The release run of release
-1.1, from a fresh clone, is not yet recorded.
+these runs unless they are marked as release 1.0's. Release 1.1 is not yet
+released: its release run from a fresh clone built a layout of its own, whose
+figures differ from the recorded ones, and revision B's fix stopped on it.
 
 Open items
 ==========

@@ -35,3 +35,4 @@ n1,not committed (eco.tcl with grant repeaters),revision B patch on m4,40,final 
 n2,not committed (credit fix on revision A's grant path),same,40,final (metal-only ECO),-0.003,-0.003,0.250 slow / 0.054 fast,,0,,,"high_one_q: 8.4 fF of new coupling from the flag's net on a calendar net; host_wdata[3] antenna left after three rounds"
 n3,not committed (command word bit from its tree),same,40,final (metal-only ECO),-0.003,-0.003,0.250 slow / 0.054 fast,,0,,,"antenna clean after one round; same coupling"
 n4,65790c1,same,40,final (metal-only ECO),0.006,0,0.250 slow / 0.054 fast,,0,,,"changed nets over 200 um at three times the spacing; sign-off so_m4_revb2 SIGNOFF PASS, 30 passed, setup +0.0064 ns; XOR below Metal1 identical; 13 of 222 clusters used"
+rel11,b7b00d2,release 1.1 (fresh clone),40,final (release run),0.101,0,0.280 slow / 0.048 fast,0,0,,,"make signoff in a fresh clone; synthesis 74 lines from m4's (build-path dependent); placement -0.086, tree -0.063, routed -0.539, +0.105 after two repair rounds; --release sign-off 29 passed, record failed (excepted_endpoints 14074 vs 14070); revision B's ECO stopped (misc_hit net at 8 loads); check-views 15 of 41"

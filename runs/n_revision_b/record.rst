@@ -108,6 +108,12 @@ Own checks on n4's layout (revision A: run m4):
 - ``check-scan`` on n4's database: all 16 chains shift; ``check-reset-x`` on
   its netlist: passes.
 
+The whole DRC deck with its extra part (``signoff run signoff/oru_deck.toml
+--only drc -j 2 -D flow=build/revb_m4/flow -D design=eco/revb/design.json``,
+run deck_b11, started at 65790c1) passed on n4's GDS with no marker, in
+15,265 s. The kit's SRAMs are black boxes there, and density was not
+checked.
+
 Hand-off views
 --------------
 

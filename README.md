@@ -10,9 +10,15 @@ with six SRAMs.
 
 ## Status
 
-**Release 1.1 is commit b7b00d2, and both of its revisions are signed off in their own
-sign-off runs.** Its release run, `make signoff` at 8 threads in a fresh clone of that commit
-with an empty build folder, is not recorded yet (see Open).
+**Release 1.1 is not released.** Its candidate is commit b7b00d2, and both of its revisions
+are signed off in their own sign-off runs (SIGNOFF PASS, below). Its release run, `make
+signoff` at 8 threads in a fresh clone of b7b00d2 with an empty build folder
+(`runs/o_release`), built a layout of its own, since synthesis depends on the build folder's
+path (see Open). On that layout revision A's `--release` sign-off passed 29 checks, with
+setup +0.101 ns and hold +0.039 ns, and failed only `record`: 14,074 endpoints under the
+SDC's exceptions against the 14,070 recorded from m4. Revision B's fix then stopped on that
+layout, and the views' comparison with sign-off failed (see Open). Release 1.0 remains the
+released state. The figures below are those of runs m4 and n4.
 
 Release 1.1 changes the gate calendar. It places each list at `(T - base) mod cycle time`
 after a time step of any size, and starts a change whose base has passed at
@@ -51,7 +57,7 @@ rebuild it, check out 31e08ee in a fresh clone and run `make signoff`.
 | Utilisation | 56% (floorplan check: 50% to 60%) | 62.2% (open, see below) | 62.2% |
 | Global route overflow | 0 | 0 | incremental, 0 router violations |
 | Detailed route, antenna | no violation | 0; routing and antenna pass | 0; routing and antenna pass |
-| DRC | no violation | the main deck passes; the whole deck passes with no marker (run deck_a11) | the main deck passes; the whole deck was started on n4's GDS (run deck_b11) and is not yet recorded |
+| DRC | no violation | the main deck passes; the whole deck passes with no marker (run deck_a11) | the main deck passes; the whole deck passes with no marker (run deck_b11) |
 | IR drop | at most 3% | 0.12% | 0.12% |
 | Power (sustained workload) | | 63.65 mW | 63.66 mW |
 | LVS, grid, macros, equivalence, gate-level simulation, crossings, structure, clocks | pass | pass | pass |
@@ -86,13 +92,21 @@ Closed:
 - The whole DRC deck with its extra part (the kit's maximal rule set, latch-up included):
   `signoff run signoff/oru_deck.toml --only drc` passed with no marker on release 1.1's
   revision A (run deck_a11, `-D flow=build/m4`, 4 h 13 min flat, started at commit
-  d8a5530) and on release 1.0's GDS of both revisions (runs deck_a and deck_b, 5 h
+  d8a5530) and revision B (run deck_b11, on n4's GDS, 4 h 14 min, started at commit
+  65790c1) and on release 1.0's GDS of both revisions (runs deck_a and deck_b, 5 h
   2 min and 4 h 49 min, layouts of 31e08ee). The kit's SRAMs are black boxes there, as in
   every sign-off DRC, and density is not checked.
 
 Open:
-- Release 1.1's release run (`make signoff` in a fresh clone of b7b00d2) and the whole DRC
-  deck with its extra part on release 1.1's revision B (run deck_b11) are not recorded yet.
+- Release 1.1's release run (`runs/o_release`) fails `record` on revision A (above). On
+  the clone's layout revision B's fix stops, since the inverted `misc_hit` net that its
+  STATUS read decode takes already has 8 loads there (m4's had room), so revision B was not
+  built, signed off or XORed in that run. `make check-views` failed 26 of 41 items: all of
+  revision B's, and revision A's comparison with sign-off, because the hand-off SDCs name
+  the reference registers of m4's tree. The own checks on the clone's revision A passed.
+  All three misses come from the clean build's layout not being m4's. Next: synthesis
+  independent of the build folder's path, the decode nets through `open_tap` in
+  `eco/revb/eco.tcl`, then a new record and hand-off SDCs from the rebuilt layout.
 - Utilisation 62.2% against the 60% ceiling and the 56% target (above).
 - Synthesis depends on the build folder's path. The calendar's split adders keep two nets
   of equal function (`high_sum0[16]` of `u_lead_add` and of `u_time_add`), and which of them
