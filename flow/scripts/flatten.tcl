@@ -17,4 +17,9 @@ flatten
 opt_clean -purge
 tee -o $::env(FLATTEN_STAT) stat {*}[concat {*}[lmap lib $::env(LIB_FILES) {list -liberty $lib}]]
 check -assert
+
+# Drop the source attributes, which name the build folder, so that the netlist
+# is the same wherever it is built.
+setattr -unset src
+setattr -mod -unset src
 write_verilog -nohex -nodec $::env(FLATTEN_OUT)
