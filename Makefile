@@ -212,7 +212,7 @@ ci-flow:
 signoff: $(FLOW)/6_final.gds
 	@status=0; \
 	$(MAKE) --keep-going signoff-run check-floorplan check-scan check-faults-scan check-reset-x check-faults-reset \
-		PLACED=$(FLOW)/6_final.odb || status=1; \
+		PLACED=$(FLOW)/6_final.odb RESET_NETLIST=$(FLOW)/6_final.v || status=1; \
 	$(MAKE) revb-signoff || status=1; \
 	$(MAKE) --keep-going views revb-views check-views check-faults-views || status=1; \
 	exit $$status
