@@ -104,7 +104,8 @@ proc expect_master {inst pattern} {
 
 # Of a signal's nets, the nearest to a cell that can take one more load
 # within the kit's fanout limit of 8. Antenna diodes don't count. Where every
-# net is full, the cluster's two inverters make a copy of the nearest one,
+# net is full, the cluster's two inverters (or, once they are lent, those of
+# the free cluster nearest the cell) make a copy of the nearest one,
 # which takes over that net's functional load with the most setup slack and
 # gives the new load its place. Scan pins stay, to leave the chains as they
 # are.
@@ -157,8 +158,10 @@ proc open_tap {nets inst prefix} {
       set best $slack
     }
   }
-  if {[[[cell ${prefix}_inv_a] findITerm A] getNet] ne [[ord::get_db_block] findNet ${prefix}_low]} {
-    error "$prefix has lent its inverters already"
+  set low [[ord::get_db_block] findNet ${prefix}_low]
+  if {[[[cell ${prefix}_inv_a] findITerm A] getNet] ne $low || [[[cell ${prefix}_inv_b] findITerm A] getNet] ne $low} {
+    set prefix [take_clusters [list $inst] 1]
+    puts "  $prefix lends its inverters in place of a used cluster"
   }
   set inverted [gate [cell ${prefix}_inv_a] Y ${prefix}_copy_n [list A $net]]
   set copy [gate [cell ${prefix}_inv_b] Y ${prefix}_copy [list A $inverted]]
@@ -565,7 +568,8 @@ set skip [gate [cell ${first}_nand2] Y revb_skip_any [list A [lindex $pairs 0] B
 # rule after three rounds of repair.
 set data_tap [open_tap [buffer_tree $data_bit] [cell ${first}_mux2] $first]
 puts "command word bit 3 taken from [$data_tap getName]"
-set keep [gate [cell ${first}_mux2] X revb_skip_keep [list S $data_tap A1 $write_strobe_n]]
+set strobe_tap [open_tap [buffer_tree $write_strobe_n] [cell ${first}_mux2] $first]
+set keep [gate [cell ${first}_mux2] X revb_skip_keep [list S $data_tap A1 $strobe_tap]]
 set flag_next [gate [cell ${first}_a21o] X revb_skip_next [list A1 $flag A2 $keep B1 $skip]]
 connect_pin $flag_flop D $flag_next
 
@@ -600,13 +604,17 @@ if {$request_load eq ""} {
 }
 
 # Every net of the load's tree can be full, and the third cluster's first
-# inverter is taken below, so the second cluster's inverters make the copy.
+# inverter inverts the load, so the second cluster's inverters make the copy.
 set request_load [open_tap [buffer_tree $request_load] [cell ${third}_inv_a] $second]
 puts "request load [$request_load getName]"
+set request_load_n [gate [cell ${third}_inv_a] Y revb_request_load_n [list A $request_load]]
 
+# Take the decode nets from their trees, where a net may already be full.
+set execute [open_tap [buffer_tree $execute] [cell ${third}_nand2] $third]
+set word_two [open_tap [buffer_tree $word_two] [cell ${third}_nand2] $third]
+set misc_n [open_tap [buffer_tree $misc_n] [cell ${third}_nor2] $third]
 set execute_word_n [gate [cell ${third}_nand2] Y revb_status_execute_n [list A $execute B $word_two]]
 set status_execute [gate [cell ${third}_nor2] Y revb_status_execute [list A $execute_word_n B $misc_n]]
-set request_load_n [gate [cell ${third}_inv_a] Y revb_request_load_n [list A $request_load]]
 
 # The A21O's B1 moves to the cluster's tie-low cell, which makes it an AND.
 set status_read [gate [cell ${third}_a21o] X revb_status_read \
