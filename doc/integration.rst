@@ -293,16 +293,16 @@ new time, as on a switch that did not step, and no gate opens before that
 schedule opens it.
 
 A small step, of less than 120 ns forward beyond the normal 8 or less than
-136 ns back, is absorbed by the walkers: every port with a gate list or a
-pending change keeps its classes closed for up to X/4 + 2 cycles after a step
-of X ns forward and X/8 + 2 cycles after a step of X ns back. A step of 1 us
-or more, in either direction, is a large step. The block then searches each
-port's list for the entry at the new time, one port after the other, and all
-eight ports reopen within 6,500 cycles (52 us) of the step. Pending changes
-can raise this to 12,800 cycles (specification, sections Time steps and
-Windows shorter than exact). The time does not depend on the size of the step,
-so a time-sync block may step ``time_ns`` whenever it must, and small
-corrections are still best made as a rate adjustment.
+136 ns back from it (a fall of less than 128 ns), is absorbed by the walkers:
+every port with a gate list or a pending change keeps its classes closed for up
+to X/4 + 2 cycles after a step of X ns forward and X/8 + 2 cycles after a step
+of X ns back. A step of 1 us or more, in either direction, is a large step.
+The block then searches each port's list for the entry at the new time, one
+port after the other, and all eight ports reopen within 6,500 cycles (52 us)
+of the step. Pending changes can raise this to 12,800 cycles (specification,
+sections Time steps and Windows shorter than exact). The time does not depend
+on the size of the step, so a time-sync block may step ``time_ns`` whenever it
+must, and small corrections are still best made as a rate adjustment.
 
 A pending change whose change time a forward step passes takes effect at the
 step, with the new list at the offset that it would have reached. A step back

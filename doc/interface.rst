@@ -446,15 +446,17 @@ cycle in operation. Gate decisions are defined at the release edge, with the
 time at that edge, and are exact under this condition. A step reaches the
 decisions after the block's compensation delay, given in the specification,
 section Derived sizes and margins. An increment of more than 12 ns in one
-cycle, or a decrease, is a time step. It closes the gates of every port that
-has a list or a pending change for a bounded time, and each list then stands
-where its base and cycle time put it at the new time:
+cycle, or a decrease, is a time step. A step of ``X`` ns back leaves the
+sample ``X`` ns behind where the normal increment of 8 ns would have put it.
+A step closes the gates of every port that has a list or a pending change for
+a bounded time, and each list then stands where its base and cycle time put it
+at the new time:
 
 * After a small step, of less than 120 ns forward beyond the normal 8 or less
-  than 136 ns back, the block catches up in at most ``X / 4 + 2`` cycles after a
-  step of ``X`` ns forward, and ``X / 8 + 2`` cycles after a step of ``X`` ns
-  back. A step of 1 us or more is always large, and a step between these sizes
-  can be handled either way.
+  than 136 ns back from it (a fall of less than 128 ns), the block catches up
+  in at most ``X / 4 + 2`` cycles after a step of ``X`` ns forward, and
+  ``X / 8 + 2`` cycles after a step of ``X`` ns back. A step of 1 us or more
+  is always large, and a step between these sizes can be handled either way.
 * After a large step, of any size in either direction, the block searches each
   list for the entry at the new time. With all eight ports stepping at once the
   last port opens at most 6,500 cycles after the last step, and at most 12,800
@@ -770,9 +772,9 @@ Fields
 A list entry has the gate states in bits 31:24 (bit ``c`` set opens class ``c``)
 and the interval in ns in bits 23:0.
 
-A write to ``FLUSH`` with bit 31 set starts a flush only if the stream is
-disabled and no flush is running. Otherwise it is ignored. A write with bit 31
-clear only stores the stream number.
+A write to ``FLUSH`` with bit 31 set starts a flush only if the stream exists,
+is disabled and no flush is running. Otherwise it is ignored. A write with
+bit 31 clear only stores the stream number.
 
 When ``GATE_CTRL[p]`` is written with ``CONFIG_CHANGE`` set, the change uses the
 ``ADMIN_LAST`` value written in the same access. A change whose base has already
@@ -812,6 +814,8 @@ is as follows.
    * - A descriptor and a skip or resynchronization of its stream
      - The two take effect one after the other, in either order. If the
        descriptor goes first and supplies frame ``E``, the skip does not happen.
+       If the descriptor goes first and is accepted, the resynchronization
+       does not happen.
    * - A descriptor for a stream that is being flushed
      - The stream is disabled, and the descriptor is refused (rule 1).
    * - A refusal and a flush return for the free FIFO
@@ -822,7 +826,9 @@ is as follows.
    * - A ``STREAM[s]`` write that clears ``ENABLE`` and a grant of that
        stream
      - Either order. A frame granted before the write reaches the stream is
-       released.
+       released. The matcher sees the write up to 2 cycles after the
+       classifier, so a grant registered up to 2 edges after the edge that took
+       a descriptor refused as disabled is still released.
    * - Eligible heads on both ports of one bank (``b`` and ``b + 4``)
      - One port releases per cycle. While both keep asking, the port that did
        not have the bank last goes first.
@@ -921,9 +927,8 @@ An access in the first cycle after a reset ends has the following outcome.
    * - AHB access
      - Ends in ERROR until the bridge is up, within 16 ``hclk`` cycles.
        Accesses then complete normally.
-     - Answered from the first cycle. It ends in ERROR until the bridge is up,
-       within 16 ``hclk`` cycles, and does not complete with OKAY without
-       effect.
+     - Answered from the first cycle. It ends in ERROR, without effect, until
+       the bridge is up, within 16 ``hclk`` cycles.
 
 
 Modes

@@ -518,11 +518,12 @@ block measures the lag between the two in each cycle in which its base
 subtractor is free. A step after which the lag is measured at under 128 ns
 either way is a small step, and the walkers' time then catches up or waits. A
 step after which it is measured at 128 ns or more is a large step. A step of
-less than 120 ns forward beyond the normal 8, or of less than 136 ns back, is
-always small. A step of 120 ns or more forward, or of 136 ns or more back, is
-large if the lag is measured in the next cycle, and a forward step seen later
-has shrunk by 4 ns for each cycle of delay, so a step near these sizes can be
-handled either way. Every step of 1 us or more is large. See Time steps.
+less than 120 ns forward beyond the normal 8, or of less than 136 ns back from
+it (a fall of less than 128 ns), is always small. A step of 120 ns or more
+forward, or of 136 ns or more back, is large if the lag is measured in the next
+cycle, and a forward step seen later has shrunk by 4 ns for each cycle of
+delay, so a step near these sizes can be handled either way. Every step of
+1 us or more is large. See Time steps.
 
 An entry is current at ``T`` when its start is at or before ``T`` and its end is
 after ``T``.
@@ -785,7 +786,7 @@ under Window compensation.
        port that has a list or a pending change is closed until the walkers'
        time has caught up. This takes at most ``X / 4 + 2`` cycles after a
        step of ``X`` ns forward (beyond the normal 8), and at most
-       ``X / 8 + 2`` cycles after a step of ``X`` ns back.
+       ``X / 8 + 2`` cycles after a step of ``X`` ns back (from the normal 8).
    * - Large step
      - From the first decision made on a stepped sample, every class of each
        port that has a list or a pending change is closed until the search has
@@ -814,8 +815,9 @@ because each grant changes the next cycle's requests.
 
 A port's requests come only from its own streams, which all lie in its bank.
 Each port arbiter takes its highest requesting class and grants round robin
-within that class, starting from the stream after the one it granted last. A
-port does not grant a lower class while a higher one is requesting.
+within that class, starting from the stream after the one that it granted last
+in that class. A port does not grant a lower class while a higher one is
+requesting.
 
 Ports ``b`` and ``b + 4`` share bank ``b``, and each cycle the bank goes to at
 most one of them. When both ports have a grant to make, the one that did not
@@ -916,8 +918,11 @@ that condition is false. The stream times out at the tick that brings its timer
 to ``LOSS_LIMIT``, where a limit of 0 counts as 1. A timeout therefore comes
 between ``(LOSS_LIMIT - 1) x LOSS_TICK + 1`` and ``LOSS_LIMIT x LOSS_TICK``
 cycles after the condition began. With the reset values this is 11,251 to
-12,500 cycles (90 to 100 µs). A resynchronization takes effect up to 4 cycles
-after its timeout, and a skip takes longer (see below).
+12,500 cycles (90 to 100 µs). A stream times out only at a tick. If
+``LOSS_LIMIT`` is lowered to or below a running timer's count, the stream times
+out at the next tick. A resynchronization takes effect up to 4 cycles after
+its timeout, and waits, like a skip, for a skip or flush that its slice is
+running.
 
 Skip and resynchronization
 --------------------------
@@ -956,11 +961,11 @@ Flush
 You flush a stream by disabling it and writing ``FLUSH`` with the go bit and
 the stream number. A flush of an enabled stream, or a write while a flush runs,
 does nothing. While the flush runs, ``FLUSH.busy`` reads 1, and the slice returns
-all handles that the stream holds on the free-buffer port. It then clears ``B``
-and the head and puts the stream in resync. ``E`` and the fresh flag are kept,
-so late copies are still refused, and a stream flushed before it ever accepted
-a descriptor still takes any number. Do not enable the stream again until
-``FLUSH.busy`` has fallen.
+all handles that the stream holds on the free-buffer port. It then clears ``B``,
+the stray flag and the head and puts the stream in resync. ``E`` and the fresh
+flag are kept, so late copies are still refused, and a stream flushed before
+it ever accepted a descriptor still takes any number. Do not enable the stream
+again until ``FLUSH.busy`` has fallen.
 
 The flush starts when its slice has no skip running. It first waits a fixed 3
 cycles, so that ring reads of the stream already in flight can land, and then
@@ -1088,10 +1093,10 @@ Floorplan
 Outline
 -------
 
-The core is a rectangle of about 2.13 x 1.52 mm (1.4:1). Utilization is the
-area of the standard cells, spares included and fill excluded, plus the macros,
-over the core area. It is 56%. The outline is set from the placed area of the
-first full pass and is fixed at RTL freeze.
+The core is 2236.32 x 1598.94 µm (1.4:1), in a die of 2256.48 x 1621.62 µm.
+Utilization is the area of the standard cells, spares included and fill
+excluded, plus the macros, over the core area. Its target is 56%. The outline
+is set from the placed area of the first full pass and is fixed at RTL freeze.
 
 ::
 
