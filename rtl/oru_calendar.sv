@@ -543,6 +543,7 @@ module oru_calendar
     logic                   fixed_q;
     logic                   restart;
     logic                   searched;
+    logic                   handing;
     logic                   placed;
     logic                   passed_here;
     logic                   base_clk;
@@ -752,7 +753,6 @@ module oru_calendar
     assign fixed_all[p] = fixed_q;
     assign late_all[p] = late_q;
     assign lost_all[p] = lost_q;
-    assign job_want[p] = lost_q | late_q;
     assign base_all[p] = base_q;
     assign change_all[p] = change_q;
     assign sdone_all[p] = sdone_q;
@@ -765,6 +765,15 @@ module oru_calendar
     assign last_all[p] = last_q;
     assign rem_all[p] = rem_q;
     assign next_end_all[p] = next_end_q;
+
+    // Mask a port in the cycle in which it takes the search's entry, because
+    // its lost flag clears only at the next edge and the idle search would
+    // otherwise start a job for it again. A request in that cycle drops the
+    // entry, so it leaves the port wanted. A jump or hold needs no term here,
+    // because it stops the search. The terms are registered to keep the
+    // search's own decode off this path.
+    assign handing = s4_search_q & (s4_port_q == PORT_W'(p)) & ~changing;
+    assign job_want[p] = (lost_q & ~handing) | late_q;
 
     // report the list status
     assign change_pending[p] = pending_q;
