@@ -54,14 +54,15 @@ module oru_matcher
   endfunction
 
   // declare state shared between steps
-  logic [MAX_STREAMS-1:0]                 granted_q;
-  logic [MAX_STREAMS-1:0]                 granted_next;
-  logic [NUM_BANKS-1:0]                   bank_grant_valid_next;
-  logic [NUM_BANKS-1:0][LOCAL_W-1:0]      bank_grant_local_next;
-  logic [NUM_PORTS-1:0]                   grant_now;
-  logic [NUM_PORTS-1:0]                   credit_ok_q;
-  logic [NUM_PORTS-1:0]                   recent_grant;
-  logic [NUM_PORTS-1:0][PORT_INDEX_W-1:0] last_index_q;
+  logic [MAX_STREAMS-1:0]                                  granted_q;
+  logic [MAX_STREAMS-1:0]                                  granted_next;
+  logic [NUM_BANKS-1:0]                                    bank_grant_valid_next;
+  logic [NUM_BANKS-1:0][LOCAL_W-1:0]                       bank_grant_local_next;
+  logic [NUM_PORTS-1:0]                                    grant_now;
+  logic [NUM_PORTS-1:0]                                    credit_ok_q;
+  logic [NUM_PORTS-1:0]                                    recent_grant;
+  logic [NUM_PORTS-1:0][CLASS_W-1:0]                       grant_class_q;
+  logic [NUM_PORTS-1:0][NUM_CLASSES-1:0][PORT_INDEX_W-1:0] last_index_q;
 
   // Mask a granted stream for two cycles. Its slice clears the head at the edge after the
   // grant edge, so the requests loaded at the grant edge and at the next edge are stale.
@@ -106,18 +107,20 @@ module oru_matcher
   logic [NUM_PORTS-1:0]                   port_found;
   logic [NUM_PORTS-1:0][PORT_STREAMS-1:0] port_pick;
   logic [NUM_PORTS-1:0][PORT_INDEX_W-1:0] port_pick_index;
+  logic [NUM_PORTS-1:0][CLASS_W-1:0]      port_top_class;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_arbiter
-    logic [PORT_STREAMS-1:0]              requests;
-    logic [PORT_STREAMS-1:0][CLASS_W-1:0] classes;
-    logic [NUM_CLASSES-1:0]               present;
-    logic [NUM_CLASSES-1:0]               top;
-    logic [PORT_STREAMS-1:0]              at_top;
-    logic [PORT_STREAMS-1:0]              after_last;
-    logic [PORT_STREAMS-1:0]              later;
-    logic [PORT_STREAMS-1:0]              pick;
-    logic [PORT_INDEX_W-1:0]              last;
-    logic [PORT_INDEX_W-1:0]              pick_index;
+    logic [PORT_STREAMS-1:0]                  requests;
+    logic [PORT_STREAMS-1:0][CLASS_W-1:0]     classes;
+    logic [NUM_CLASSES-1:0]                   present;
+    logic [NUM_CLASSES-1:0]                   top;
+    logic [PORT_STREAMS-1:0]                  at_top;
+    logic [NUM_CLASSES-1:0][PORT_STREAMS-1:0] class_after;
+    logic [PORT_STREAMS-1:0]                  after_last;
+    logic [PORT_STREAMS-1:0]                  later;
+    logic [PORT_STREAMS-1:0]                  pick;
+    logic [PORT_INDEX_W-1:0]                  pick_index;
+    logic [CLASS_W-1:0]                       top_class;
 
     for (genvar k = 0; k < PORT_STREAMS; k++) begin : g_stream
       assign requests[k] = active[p + NUM_PORTS * k];
@@ -141,13 +144,19 @@ module oru_matcher
       assign at_top[k] = requests[k] && top[classes[k]];
     end
 
-    // rotate from the stream after the last grant
-    assign last = last_index_q[p];
-
+    // Rotate from the stream after the last grant in the top class. Each stream takes
+    // the mask of its own class, which comes from registers alone, so the per-class
+    // pointers settle before the class priority does and add no depth to the grant.
     always_comb begin
-      for (int k = 0; k < PORT_STREAMS; k++) begin
-        after_last[k] = PORT_INDEX_W'(k) > last;
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        for (int k = 0; k < PORT_STREAMS; k++) begin
+          class_after[c][k] = PORT_INDEX_W'(k) > last_index_q[p][c];
+        end
       end
+    end
+
+    for (genvar k = 0; k < PORT_STREAMS; k++) begin : g_after
+      assign after_last[k] = class_after[classes[k]][k];
     end
 
     assign later = at_top & after_last;
@@ -163,6 +172,16 @@ module oru_matcher
     end
 
     assign port_pick_index[p] = pick_index;
+
+    // encode the top class for the pointer update
+    always_comb begin
+      top_class = '0;
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        top_class = top_class | ({CLASS_W{top[c]}} & CLASS_W'(c));
+      end
+    end
+
+    assign port_top_class[p] = top_class;
   end
 
   // find the free ports
@@ -213,18 +232,25 @@ module oru_matcher
     end
   end
 
-  // Remember each port's last granted stream from the grant register. The copy is a cycle
-  // late, which is safe because a port that granted is held for three cycles.
-  logic [NUM_PORTS-1:0][PORT_INDEX_W-1:0] last_index_next;
+  // Remember the last granted stream of each port and class from the grant register. The
+  // copy is a cycle late, which is safe because a port that granted is held for three
+  // cycles. The top class is registered with the grant, so grant_class_q is the class of
+  // the grant while port_grant_valid is asserted.
+  logic [NUM_PORTS-1:0][NUM_CLASSES-1:0][PORT_INDEX_W-1:0] last_index_next;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_last
-    assign last_index_next[p] = port_grant_valid[p] ? bank_grant_local[p % NUM_BANKS][LOCAL_W-1:1] : last_index_q[p];
+    for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_class
+      assign last_index_next[p][c] = port_grant_valid[p] && grant_class_q[p] == CLASS_W'(c)
+                                   ? bank_grant_local[p % NUM_BANKS][LOCAL_W-1:1] : last_index_q[p][c];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      grant_class_q <= '0;
       last_index_q <= '1;
     end else begin
+      grant_class_q <= port_top_class;
       last_index_q <= last_index_next;
     end
   end

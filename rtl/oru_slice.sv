@@ -185,11 +185,13 @@ module oru_slice
   logic               port_b_issue;
   logic               successor_read;
 
-  // timer limit, where 0 counts as 1
-  logic [3:0] limit;
+  // Compare the timers with the limit only at a tick and hold the result, so that a limit
+  // lowered to or below a running timer's count times the stream out at the next tick and
+  // never while LOSS_TICK is 0. A limit of 0 counts as 1.
+  logic [3:0] last_count;
   logic       tick;
 
-  assign limit = loss_limit == '0 ? 4'd1 : loss_limit;
+  assign last_count = loss_limit == '0 ? '0 : loss_limit - 4'd1;
   assign tick = loss_tick & !hold;
 
   // Slice register. The stream is kept both as an index, which only steers the
@@ -338,6 +340,7 @@ module oru_slice
       logic                  stray_q;
       logic                  enable_q;
       logic [3:0]            timer_q;
+      logic                  expired_q;
       frame_t                head_q;
       logic                  enabled;
       logic                  sequenced;
@@ -434,23 +437,30 @@ module oru_slice
         end
       end
 
-      // loss timer, frozen while the bitmap is rotated
+      // loss timer and timeout, frozen while the bitmap is rotated
       assign others = |held_q[RING_SLOTS-1:1];
       assign running = enabled & !resync_q & !held_q[0] & (others | stray_q);
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           timer_q <= '0;
+          expired_q <= 1'b0;
         end else if (!rotating_here) begin
           if (!running) begin
             timer_q <= '0;
-          end else if (tick & timer_q != '1) begin
-            timer_q <= timer_q + 4'd1;
+            expired_q <= 1'b0;
+          end else if (tick) begin
+            if (timer_q != '1) begin
+              timer_q <= timer_q + 4'd1;
+            end
+            if (timer_q >= last_count) begin
+              expired_q <= 1'b1;
+            end
           end
         end
       end
 
-      assign stream_expired[i] = running & timer_q >= limit & !rotating_here;
+      assign stream_expired[i] = running & expired_q & !rotating_here;
 
       // head payload on a gated clock
       // The gate opens on registered terms, any descriptor of the stream or a
