@@ -204,7 +204,7 @@ and it has settled by its budget before the next one.
      - 3.2 ns
      -
      - 10 ns
-   * - AHB-Lite
+   * - AHB-Lite, ``hresetn``
      - ``hclk``
      - 5.0 ns
      - 5.0 ns
@@ -225,9 +225,11 @@ and it has settled by its budget before the next one.
      - 4.0 ns
      - 10 ns
 
-The resets assert asynchronously and carry no budget. Everything at the ports
-is timed with 0.25 ns of setup uncertainty (0.30 ns on ``hclk``), 50 ps of
-hold uncertainty and 5% on-chip variation, at the slow and fast corners.
+``hresetn`` may assert at any time, and only its release has a budget.
+``core_rst_n`` asserts and releases asynchronously and carries no budget.
+Everything at the ports is timed with 0.25 ns of setup uncertainty (0.30 ns on
+``hclk``), 50 ps of hold uncertainty and 5% on-chip variation, at the slow and
+fast corners.
 
 
 Resets
@@ -235,9 +237,10 @@ Resets
 
 Either reset can be asserted alone, at any time, and asserts asynchronously.
 ``core_rst_n`` may also be released asynchronously, since the block
-synchronizes it. ``hresetn`` must be released synchronously to ``hclk``, as the
-AHB system does for ``HRESETn``, because the AHB slave's own flops take it
-without a synchronizer and answer from the first ``hclk`` edge after it.
+synchronizes it. ``hresetn`` must be released synchronously to ``hclk``, within
+its budget, as the AHB system does for ``HRESETn``, because the AHB slave's own
+flops take it without a synchronizer and answer from the first ``hclk`` edge
+after it.
 
 A core reset alone clears all stream state, configuration, counters, credits
 and gate lists, and forgets every handle that the block held. Reset the buffer
@@ -343,6 +346,10 @@ gate lists, so every handle held before it is lost, and the reset in step 6 is
 needed before any functional use. Lowering ``bist_mode`` during a run aborts it
 with ``bist_done`` and ``bist_fail`` low.
 
+Because ``bist_mode`` changes while the core runs, it is timed against its
+budget like any other ``core_clk`` input, and the timing models carry its setup
+and hold checks.
+
 
 Scan
 ====
@@ -421,7 +428,8 @@ own final database into ``build/revb/flow/views``, with the same scripts.
    * - ``oru_slow.lib``, ``oru_typ.lib``, ``oru_fast.lib``
      - Timing models of functional mode at the slow, typical and fast corners,
        written without input drivers, with the block's derates in their setup
-       and hold constraints
+       and hold constraints and in the recovery and removal constraints of
+       ``hresetn``
    * - ``oru_func.sdc``, ``oru_bist.sdc``, ``oru_shift.sdc``
      - Constraints of the three modes, with the port budgets set against a
        register near the mean clock arrival
@@ -433,9 +441,8 @@ written with its corner loaded alone, and with the functional SDC less its
 own: the chip's driver at a pin is counted once, through the model's input
 transition.
 
-Each setup and hold constraint of a model already holds the block's 5%
-derates, the slew of the hand-off SDC's input drivers and 5 ps for the clock
-pin. Apply the chip's ``-cell_delay`` derates to the block as to any cell,
+Each constraint of a model already holds the block's 5% derates, the slew of
+the hand-off SDC's input drivers and 5 ps for the clock pin. Apply the chip's ``-cell_delay`` derates to the block as to any cell,
 because they act on the model's clock-to-output arcs, and no ``-cell_check``
 derate. Setup and hold through the models are then never above the
 netlist's at any corner (``make check-views``, 35 of 35 items on release

@@ -52,7 +52,8 @@ Clocks and resets
      - in
      - 1
      - North
-     - AHB reset, active low, asserted asynchronously
+     - AHB reset, active low, asserted asynchronously and released with a
+       budget of 5.0 ns on ``hclk``
 
 Descriptors and free buffers
 ----------------------------

@@ -100,7 +100,7 @@ Units
      - Functional and BIST sides of one macro
    * - ``oru_sync``, ``oru_reset_sync``, ``oru_clock_gate``
      - several
-     - Two-flop synchronizer, reset synchronizer with test bypass, clock gate
+     - Flop synchronizer, reset synchronizer with test bypass, clock gate
      - One signal each
 
 The memories are instantiated in the top module ``oru``, where the BIST
@@ -1038,20 +1038,32 @@ Clocks, resets and modes
      - AHB slave and the ``hclk`` half of the bridge
 
 The two clocks are asynchronous. The bridge carries one access at a time with a
-toggle handshake through two-flop synchronizers, and its data stays stable while
-the toggle crosses.
+toggle handshake through synchronizers of two flops (three for the request
+toggle), and its data stays stable while the toggle crosses.
 
 ``core_rst_n`` and ``hresetn`` assert asynchronously. Every flop releases
 through a two-flop reset synchronizer on its own clock, which ``test_mode``
-bypasses, except the AHB slave's own transfer and response flops. These take
-``hresetn`` directly, because the AHB system releases ``HRESETn`` synchronously
-to ``hclk`` and a master may start a transfer in the first cycle after it.
+bypasses, except the AHB slave's own transfer flops (``state``, ``hreadyout``,
+``hresp``). These take ``hresetn`` directly, because the AHB system releases
+``HRESETn`` synchronously to ``hclk`` and a master may start a transfer in the
+first cycle after it. Its release is timed against ``hclk`` with the AHB budget.
 
-Either reset clears both halves of the bridge, and each half releases through a
-synchronizer on its own clock, so that the toggles stay in step. An access in
-the first cycle after ``hresetn`` rises therefore reaches the slave and ends in
-ERROR until the bridge is up. In general an AHB access ends in ERROR until both
-halves of the bridge and the core domain are out of reset.
+Each reset reaches only its own clock domain. The other half of the bridge
+learns of it from a status flag (``core_up`` from the core half, ``host_down``
+from the ``hclk`` half) through a two-flop synchronizer, and goes down at an
+edge of its own clock. From the edge after it goes down, the ``hclk`` half holds
+its request toggle at 0. That toggle crosses through one flop more than
+``host_down``, so the core half always sees the ``hclk`` half down before the
+toggle changes. The core half keeps its response toggle through a core reset and
+holds it at 0 only while it sees the ``hclk`` half down, so that half never
+takes a reset for an answer. After a core reset the core half comes up only
+once it has seen the ``hclk`` half down, and it starts work two edges after it
+sees that half up again. A core reset therefore ends an access in progress in
+ERROR unless the core had answered it, and after an ``hclk`` reset a write in
+progress has taken effect completely or not at all. An access in the first
+cycle after ``hresetn`` rises reaches the slave and ends in ERROR until the
+bridge is up. In general an AHB access ends in ERROR until both halves of the
+bridge and the core domain are up.
 
 A core reset alone clears all stream state, configuration, counters, credits
 and list state, and forgets the handles that the block held. The buffer manager and

@@ -59,12 +59,10 @@ module oru
 );
 
   // reset synchronisers
+  // Each reset reaches only its own clock domain. The other half of the bridge
+  // learns of it through core_up or host_down and goes down at its own edge.
   logic core_reset_n;
   logic host_reset_n;
-  logic core_reset_host_n;
-  logic host_reset_core_n;
-  logic core_bridge_reset_n;
-  logic host_bridge_reset_n;
 
   oru_reset_sync u_core_rst_sync (
     .clk(core_clk),
@@ -79,26 +77,6 @@ module oru
     .test_mode(test_mode),
     .rst_out_n(host_reset_n)
   );
-
-  // bridge resets
-  // Either reset clears both halves of the bridge, each released on its own
-  // clock, so the request and response toggles restart together.
-  oru_reset_sync u_core_bridge_rst_sync (
-    .clk(core_clk),
-    .rst_in_n(hresetn),
-    .test_mode(test_mode),
-    .rst_out_n(host_reset_core_n)
-  );
-
-  oru_reset_sync u_host_bridge_rst_sync (
-    .clk(hclk),
-    .rst_in_n(core_rst_n),
-    .test_mode(test_mode),
-    .rst_out_n(core_reset_host_n)
-  );
-
-  assign core_bridge_reset_n = core_reset_n & host_reset_core_n;
-  assign host_bridge_reset_n = host_reset_n & core_reset_host_n;
 
   // release side ready
   always_ff @(posedge core_clk or negedge core_reset_n) begin
@@ -215,6 +193,7 @@ module oru
   logic [31:0] resp_rdata;
   logic        resp_error;
   logic        core_up;
+  logic        host_down;
 
   // ring banks, functional side
   logic [NUM_BANKS-1:0]             bank_a_men;
@@ -609,8 +588,8 @@ module oru
   ) u_regs (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .bridge_rst_n(core_bridge_reset_n),
     .clock_gate_test(clock_gate_test),
+    .host_down(host_down),
     .req_toggle(req_toggle),
     .req_write(req_write),
     .req_addr(req_addr),
@@ -666,7 +645,7 @@ module oru
   oru_ahb u_ahb (
     .hclk(hclk),
     .hresetn(hresetn),
-    .bridge_rst_n(host_bridge_reset_n),
+    .rst_n(host_reset_n),
     .hsel(hsel),
     .haddr(haddr),
     .htrans(htrans),
@@ -678,6 +657,7 @@ module oru
     .hresp(hresp),
     .hrdata(hrdata),
     .core_up(core_up),
+    .host_down(host_down),
     .req_toggle(req_toggle),
     .req_write(req_write),
     .req_addr(req_addr),

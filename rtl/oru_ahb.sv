@@ -3,7 +3,7 @@
 module oru_ahb (
   input  logic        hclk,
   input  logic        hresetn,
-  input  logic        bridge_rst_n,
+  input  logic        rst_n,
 
   // AHB-Lite slave
   input  logic        hsel,
@@ -19,6 +19,7 @@ module oru_ahb (
 
   // bridge
   input  logic        core_up,
+  output logic        host_down,
   output logic        req_toggle,
   output logic        req_write,
   output logic [15:0] req_addr,
@@ -44,14 +45,17 @@ module oru_ahb (
   logic transfer;
   logic legal;
   logic response;
+  logic accept;
 
   // core side status and response toggle
+  // core_up_sync also tells the core that this half is up. It falls at once
+  // with the hclk reset, and when the core half is seen down.
   oru_sync #(
     .WIDTH(1),
     .RESET_VALUE(1'b0)
   ) u_core_up_sync (
     .clk(hclk),
-    .rst_n(bridge_rst_n),
+    .rst_n(rst_n),
     .d(core_up),
     .q(core_up_sync)
   );
@@ -61,31 +65,34 @@ module oru_ahb (
     .RESET_VALUE(1'b0)
   ) u_resp_sync (
     .clk(hclk),
-    .rst_n(bridge_rst_n),
+    .rst_n(rst_n),
     .d(resp_toggle),
     .q(resp_toggle_sync)
   );
+
+  assign host_down = ~core_up_sync;
 
   // address phase checks
   assign transfer = hsel & hready & (htrans == HTRANS_NONSEQ || htrans == HTRANS_SEQ);
   assign legal = (hsize == 3'b010) & (haddr[1:0] == 2'b00);
   assign response = (resp_toggle_sync == req_toggle);
 
+  // A response still on its way after a reset keeps the bridge busy.
+  assign accept = transfer & legal & core_up_sync & response;
+
   // transfer sequence and response flops
   // hresetn reaches these flops without a synchroniser because a master may
   // start a transfer in the first cycle after AHB releases it on an hclk edge.
-  // With no transfer each next state equals the reset state, so a late release
-  // is harmless.
+  // Its release is timed against hclk like the other AHB inputs.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       state <= IDLE;
       hreadyout <= 1'b1;
       hresp <= 1'b0;
-      hrdata <= '0;
     end else begin
       case (state)
         IDLE: begin
-          if (transfer && legal && core_up_sync) begin
+          if (accept) begin
             state <= DATA;
             hreadyout <= 1'b0;
             hresp <= 1'b0;
@@ -100,15 +107,14 @@ module oru_ahb (
         end
         DATA: begin
           state <= WAIT;
-          hrdata <= hwdata;
         end
         WAIT: begin
-          // A bridge reset also makes the toggles match, so test core_up_sync first.
+          // The core half clears its response toggle only after it has seen
+          // this half down, so core_up_sync falls first.
           if (!core_up_sync) begin
             state <= ERROR;
             hresp <= 1'b1;
           end else if (response) begin
-            hrdata <= resp_rdata;
             if (resp_error) begin
               state <= ERROR;
               hresp <= 1'b1;
@@ -126,9 +132,20 @@ module oru_ahb (
     end
   end
 
-  // launch the request once the write data is valid
-  always_ff @(posedge hclk or negedge bridge_rst_n) begin
-    if (!bridge_rst_n) begin
+  // Keep hrdata out of the hclk reset. It holds the write data while the
+  // request crosses, and clearing it could tear a word that the core is taking.
+  always_ff @(posedge hclk) begin
+    if (state == DATA) begin
+      hrdata <= hwdata;
+    end else if (state == WAIT && core_up_sync && response) begin
+      hrdata <= resp_rdata;
+    end
+  end
+
+  // Launch the request once the write data is valid. The toggle restarts at 0
+  // an edge after core_up_sync falls, so the core sees this half down first.
+  always_ff @(posedge hclk) begin
+    if (!core_up_sync) begin
       req_toggle <= 1'b0;
     end else if (state == DATA) begin
       req_toggle <= ~req_toggle;
@@ -137,7 +154,7 @@ module oru_ahb (
 
   // hold the request fields until the next transfer
   always_ff @(posedge hclk) begin
-    if (state == IDLE && transfer) begin
+    if (state == IDLE && accept) begin
       req_addr <= haddr;
       req_write <= hwrite;
     end

@@ -7,10 +7,10 @@ module oru_regs
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
-  input  logic                               bridge_rst_n,
   input  logic                               clock_gate_test,
 
   // bridge
+  input  logic                               host_down,
   input  logic                               req_toggle,
   input  logic                               req_write,
   input  logic [15:0]                        req_addr,
@@ -119,8 +119,12 @@ module oru_regs
   endfunction
 
   state_t state;
+  logic              host_down_sync;
+  logic [1:0]        host_up_delay;
+  logic              bridge_up;
   logic              req_toggle_sync;
   logic              request;
+  logic              answer;
   logic [15:0]       cmd_addr;
   logic              cmd_write;
   logic [WORD_W-1:0] cmd_data;
@@ -174,24 +178,51 @@ module oru_regs
   logic [WORD_W-1:0]                    counter_sum;
   logic [WORD_W-1:LOW_MIN]              counter_next;
 
-  // core side status
-  // The bridge reset includes the core reset, so core_up also tells that the
-  // registers behind the bridge are out of reset.
-  always_ff @(posedge clk or negedge bridge_rst_n) begin
-    if (!bridge_rst_n) begin
+  // hclk half status
+  oru_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b0)
+  ) u_host_down_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(host_down),
+    .q(host_down_sync)
+  );
+
+  // After a core reset, core_up rises only once the hclk half has been seen
+  // down, so that both halves have restarted their toggles. It stays high
+  // through an hclk reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       core_up <= 1'b0;
-    end else begin
+    end else if (host_down_sync) begin
       core_up <= 1'b1;
     end
   end
 
-  // synchronise the request toggle
+  // This half works only while the hclk half is up. It starts two edges after
+  // that half is seen up, by when the longer request synchronizer shows the
+  // toggle that the hclk half left behind.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_up_delay <= '0;
+    end else begin
+      host_up_delay <= {host_up_delay[0], ~host_down_sync};
+    end
+  end
+
+  assign bridge_up = core_up & ~host_down_sync & (&host_up_delay);
+
+  // synchronize the request toggle
+  // One stage more than host_down_sync, so that a toggle restarted by an hclk
+  // reset reaches the state machine no earlier than the reset itself.
   oru_sync #(
     .WIDTH(1),
-    .RESET_VALUE(1'b0)
+    .RESET_VALUE(1'b0),
+    .STAGES(3)
   ) u_req_sync (
     .clk(clk),
-    .rst_n(bridge_rst_n),
+    .rst_n(rst_n),
     .d(req_toggle),
     .q(req_toggle_sync)
   );
@@ -202,10 +233,13 @@ module oru_regs
   assign request = (req_toggle_sync != resp_toggle) & ~host_req;
 
   // sequence the access
-  always_ff @(posedge clk or negedge bridge_rst_n) begin
-    if (!bridge_rst_n) begin
+  // The hclk half going down ends an access at a core_clk edge, so a write in
+  // progress takes effect whole or not at all.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       state <= IDLE;
-      resp_toggle <= 1'b0;
+    end else if (!bridge_up) begin
+      state <= IDLE;
     end else begin
       case (state)
         IDLE: begin
@@ -218,19 +252,30 @@ module oru_regs
             state <= CALENDAR;
           end else begin
             state <= IDLE;
-            resp_toggle <= ~resp_toggle;
           end
         end
         CALENDAR: begin
           if (host_ack) begin
             state <= IDLE;
-            resp_toggle <= ~resp_toggle;
           end
         end
         default: begin
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // answer the access
+  // Keep the response toggle through a core reset, and restart it only once
+  // the hclk half is down, so that half never takes the restart for an answer.
+  assign answer = (state == EXECUTE && !calendar_access) || (state == CALENDAR && host_ack);
+
+  always_ff @(posedge clk) begin
+    if (host_down_sync) begin
+      resp_toggle <= 1'b0;
+    end else if (answer) begin
+      resp_toggle <= ~resp_toggle;
     end
   end
 

@@ -26,8 +26,14 @@ sdc = ["flow/constraints/oru.sdc"]
 # bridge crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.req_toggle", "u_regs.resp_toggle", "u_regs.core_up"]
-reason = "the bridge's request and response toggles and the core's ready flag, each through a two-flop synchroniser"
+from = ["u_regs.resp_toggle", "u_regs.core_up", "u_ahb.u_core_up_sync.q"]
+reason = "the bridge's response toggle and the two halves' up flags (the hclk half's as host_down), each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req_toggle"]
+stages = 3
+reason = "the request toggle, through three flops. The hclk half's up flag falls before the toggle restarts and crosses through two, so the core always sees it first"
 
 [[crossing]]
 scheme = "qualified"
@@ -38,15 +44,15 @@ reason = "request and response words, held until their toggle has crossed; hrdat
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-to = ["u_ahb.state", "u_ahb.hreadyout", "u_ahb.hresp", "u_ahb.hrdata"]
+to = ["u_ahb.state", "u_ahb.hreadyout", "u_ahb.hresp"]
 modes = ["func", "bist"]
-reason = "the AHB slave's transfer flops take hresetn unsynchronised, since AHB releases it on an hclk edge and without a transfer their next state equals the reset state"
+reason = "the AHB slave's transfer flops take hresetn unsynchronised, since AHB releases it on an hclk edge. The SDC gives that release the AHB budget on hclk, and recovery and removal are timed at these flops"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "hresetn"]
 modes = ["func", "bist"]
-reason = "both resets assert asynchronously and release through reset synchronisers"
+reason = "each reset asserts asynchronously, reaches only its own clock domain and is released there through a reset synchroniser. The other domain's half of the bridge learns of it from the up flags through their synchronisers, so that half goes down and comes up again at its own clock edges"
 
 [[crossing]]
 scheme = "other"

@@ -583,7 +583,7 @@ set data_gate [driver $data_next]
 if {![string match sg13g2_nand* [[$data_gate getMaster] getName]]} {
   expect_master $data_gate sg13g2_o21ai_*
 }
-set write_data [cell "u_ahb.hrdata\\\[3\\\]\$_DFFE_PN0P_"]
+set write_data [cell "u_ahb.hrdata\\\[3\\\]\$_DFFE_PP_"]
 set request_load {}
 foreach iterm [$data_gate getITerms] {
   if {![$iterm isInputSignal]} continue

@@ -33,14 +33,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # mode
 switch $mode {
   func {
-    # Functional mode holds the scan and BIST controls inactive.
+    # Functional mode holds the scan controls inactive and the BIST controller
+    # off. The BIST procedure changes bist_mode while the core runs, so its pin
+    # stays a timed input, and the controller's state flops carry the case
+    # value instead (every one of them is low at reset, the off state).
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
-    set_case_analysis 0 [get_ports bist_mode]
+    set_case_analysis 0 [get_pins {u_bist.state_q*/Q}]
   }
   bist {
-    # BIST mode runs at the functional clocks with the macros on their BIST ports.
-    set_case_analysis 1 [get_ports bist_mode]
+    # BIST mode runs at the functional clocks with the macros on their BIST
+    # ports and the functional logic held. The hold flop carries the case
+    # value, so that bist_mode stays a timed input.
+    set_case_analysis 1 [get_pins {u_bist.func_hold*/Q}]
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
   }
@@ -67,7 +72,9 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set host [at_mean_arrival hclk]
 
-set host_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+# hresetn is released on an hclk edge, so it takes the AHB budget, and its
+# recovery and removal are timed at the flops that take it directly.
+set host_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn}]
 set host_outputs [get_ports {hreadyout hresp hrdata[*]}]
 
 # Chains 0 to 14 shift on core_clk and chain 15 on hclk.
@@ -145,15 +152,15 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
 # static test controls
 if {$mode eq "flow"} {
-  # Scan enable and test mode are held in every signed-off mode, and BIST
-  # mode in all but shift, whose 40 ns period needs no repair. The flow
+  # Scan enable and test mode are held in every signed-off mode. The flow
   # therefore times no path that starts at them, while paths through the
   # scan and test multiplexers stay timed.
-  set_false_path -from [get_ports {scan_en test_mode bist_mode}]
+  set_false_path -from [get_ports {scan_en test_mode}]
 }
 
-# asynchronous resets
-# Both resets assert asynchronously and release through reset synchronisers, so
-# their paths get the same one-period bound and no hold check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
-set_false_path -hold -from [get_ports {core_rst_n hresetn}]
+# core reset
+# core_rst_n asserts and releases asynchronously, into its reset synchroniser
+# or in test mode straight to the flops, so its paths get a one-period bound
+# and no hold check.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]

@@ -79,6 +79,7 @@ close $file
 # constraint arcs of the model
 set lines [split $text \n]
 set arcs {}
+set edges {}
 foreach line $lines {
   if {[regexp {^\s*pin\("(.+)"\) \{} $line -> pin]} {
     set clock ""
@@ -90,8 +91,28 @@ foreach line $lines {
       error "the $type constraint of $pin is not a scalar setup or hold"
     }
     dict set arcs $pin $clock $check $rf 1
+    dict set edges $pin $rf 1
   }
 }
+
+# reset inputs
+# write_timing_model gives the recovery and removal checks of a reset input
+# as setup and hold. An input whose constraints are all on its rising edge,
+# and whose paths all end in the asynchronous group, is an active-low reset
+# released on the clock (hresetn), and its constraints are written as recovery
+# and removal.
+set resets {}
+dict for {pin rfs} $edges {
+  if {[dict keys $rfs] ne "rise"} continue
+  set port [get_ports $pin]
+  set any [llength [find_timing_paths -from $port -path_delay min_max -group_path_count 1 -endpoint_path_count 1]]
+  set async [llength [find_timing_paths -from $port -path_delay min_max -group_path_count 1 -endpoint_path_count 1 \
+    -path_group asynchronous]]
+  if {$any && $any == $async} {
+    lappend resets $pin
+  }
+}
+puts "views $view: recovery and removal constraints on [expr {[llength $resets] ? [join $resets {, }] : "no input"}]"
 
 # Measure each input's required time in the present state of the session:
 # through pin slack where the input serves one clock, else by paths to each.
@@ -197,6 +218,9 @@ foreach line $lines {
   } elseif {[regexp {related_pin : "(.+)";} $line -> clock]} {
   } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
     set check [lindex [split $type _] 0]
+    if {$pin in $resets} {
+      set line [string map {setup_ recovery_ hold_ removal_} $line]
+    }
   } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> rf]} {
   } elseif {$check in {setup hold} && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head value tail]} {
     set margin [dict get $margins $pin $clock $check $rf]

@@ -10,10 +10,13 @@ set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 set_propagated_clock [all_clocks]
 
 # mode
-# Functional mode holds the scan and BIST controls inactive.
+# Functional mode holds the scan controls inactive and the BIST controller
+# off. The BIST procedure changes bist_mode while the core runs, so its pin
+# stays a timed input, and the controller's state flops carry the case value
+# instead (every one of them is low at reset, the off state).
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports bist_mode]
+set_case_analysis 0 [get_pins {u_bist.state_q*/Q}]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -39,7 +42,7 @@ if {[llength [get_libs -quiet sg13g2_stdcell_fast_*]]} {
 } else {
   set core_reference [get_pins {u_slice3.g_stream[0].g_present.head_q[5]$_DFFE_PP_/CLK}]
 }
-set host_reference [get_pins {u_ahb.hrdata[5]$_DFFE_PN0P_/CLK}]
+set host_reference [get_pins {u_ahb.hrdata[5]$_DFFE_PP_/CLK}]
 
 # descriptors and free buffers
 set_input_delay -clock core_clk -reference_pin $core_reference -max 3.6 [get_ports {desc_valid desc_data[*] free_ready}]
@@ -58,8 +61,10 @@ set_input_delay -clock core_clk -reference_pin $core_reference -max 3.2 [get_por
 set_input_delay -clock core_clk -reference_pin $core_reference -min 0.0 [get_ports {time_ns[*]}]
 
 # AHB-Lite
-set_input_delay -clock hclk -reference_pin $host_reference -max 5.0 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
-set_input_delay -clock hclk -reference_pin $host_reference -min 0.0 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+# hresetn is released on an hclk edge, so it takes the AHB budget, and its
+# recovery and removal are timed at the flops that take it directly.
+set_input_delay -clock hclk -reference_pin $host_reference -max 5.0 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn}]
+set_input_delay -clock hclk -reference_pin $host_reference -min 0.0 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn}]
 set_output_delay -clock hclk -reference_pin $host_reference -max 5.0 [get_ports {hreadyout hresp hrdata[*]}]
 set_output_delay -clock hclk -reference_pin $host_reference -min 0.0 [get_ports {hreadyout hresp hrdata[*]}]
 
@@ -93,8 +98,8 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks 
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
-# asynchronous resets
-# Both resets assert asynchronously and release through reset synchronizers,
-# so their paths get the same one-period bound and no hold check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
-set_false_path -hold -from [get_ports {core_rst_n hresetn}]
+# core reset
+# core_rst_n asserts and releases asynchronously into its reset synchronizer,
+# so its paths get a one-period bound and no hold check.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]

@@ -39,18 +39,18 @@ if {[llength [get_libs -quiet sg13g2_stdcell_fast_*]]} {
 } else {
   set core_reference [get_pins {u_slice3.g_stream[0].g_present.head_q[5]$_DFFE_PP_/CLK}]
 }
-set host_reference [get_pins {u_ahb.hrdata[5]$_DFFE_PN0P_/CLK}]
+set host_reference [get_pins {u_ahb.hrdata[5]$_DFFE_PP_/CLK}]
 
 # every port
 # Chains 0 to 14 shift on core_clk and chain 15 on hclk, and every port has a
-# budget of 10 ns.
+# budget of 10 ns. hresetn is released on an hclk edge, so it is one of them.
 set core_inputs [get_ports {desc_valid desc_data[*] free_ready rel_credit[*] time_ns[*] bist_mode bist_start
   scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
   scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_outputs [get_ports {desc_ready free_valid free_handle[*] rel_valid[*] rel_data[*] rel_ready bist_done bist_fail
   scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
   scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set host_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[15]}]
+set host_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn scan_in[15]}]
 set host_outputs [get_ports {hreadyout hresp hrdata[*] scan_out[15]}]
 set_input_delay -clock core_clk -reference_pin $core_reference -max 10.0 $core_inputs
 set_input_delay -clock core_clk -reference_pin $core_reference -min 0.0 $core_inputs
@@ -70,8 +70,8 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks 
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
-# asynchronous resets
-# Test mode takes both resets straight from their pins to the flops. Their
-# paths keep the one-core-period bound of the other modes and no hold check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
-set_false_path -hold -from [get_ports {core_rst_n hresetn}]
+# core reset
+# Test mode takes core_rst_n straight from its pin to the flops. Its paths
+# keep the one-core-period bound of the other modes and no hold check.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
