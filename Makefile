@@ -11,7 +11,7 @@ include tb/bench.mk
 include signoff/checks.mk
 include flow/size.mk
 
-THREADS := 8
+THREADS := 12
 FLOW ?= build/flow
 PLACED ?= $(FLOW)/3_4_place.odb
 RTL ?= $(sort $(wildcard rtl/*.sv))
