@@ -237,7 +237,7 @@ revb-function: revb-src
 # every landing: function checks, then the flow through global placement and its checks
 ci:
 	@passed=0; failed=0; \
-	for step in signoff-function revb-function ci-flow; do \
+	for step in signoff-function revb-function bench-bridge ci-flow; do \
 	  echo "ci: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \

@@ -11,7 +11,7 @@ BENCH_MODELS := $(wildcard tb/models/*.sv)
 BENCH_SOURCES := $(BENCH_RTL_PACKAGES) $(BENCH_PACKAGES) $(BENCH_MODELS) $(BENCH_RTL) tb/oru_tb.sv
 BENCH_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-.PHONY: bench bench-direct bench-build
+.PHONY: bench bench-direct bench-build bench-bridge
 
 # the bench as sign-off runs it
 bench:
@@ -35,3 +35,17 @@ bench-direct: $(BENCH_DIR)/obj/bench
 	  grep -q "^BENCH PASS" $(BENCH_DIR)/$$test.log || status=1; \
 	done; \
 	exit $$status
+
+# bridge resets, with probes and forces inside the design
+BRIDGE_SOURCES := $(BENCH_RTL_PACKAGES) tb/oru_tb_pkg.sv $(BENCH_MODELS) $(BENCH_RTL) tb/bridge_reset_tb.sv
+
+$(BENCH_DIR)/bridge/bench: $(BRIDGE_SOURCES)
+	@mkdir -p $(BENCH_DIR)/bridge
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  -j 2 --Mdir $(BENCH_DIR)/bridge --top-module bridge_reset_tb -o bench $(BRIDGE_SOURCES) \
+	  -v $(BENCH_CELLS)/sg13g2_stdcell.v -v $(BENCH_CELLS)/sg13g2_udp.v
+
+bench-bridge: $(BENCH_DIR)/bridge/bench
+	$(BENCH_DIR)/bridge/bench 2>&1 | tee $(BENCH_DIR)/bridge.log; \
+	grep -q "^BRIDGE PASS" $(BENCH_DIR)/bridge.log
