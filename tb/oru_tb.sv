@@ -862,6 +862,16 @@ module oru_tb;
     model.set_loss(tick, limit);
   endtask
 
+  task automatic set_loss_tick(int tick);
+    reg_write(REG_LOSS_TICK, 32'(tick));
+    model.set_loss(tick, model.loss_limit);
+  endtask
+
+  task automatic set_loss_limit(int limit);
+    reg_write(REG_LOSS_LIMIT, 32'(limit));
+    model.set_loss(model.loss_tick, limit);
+  endtask
+
   // program an admin list and its change
   task automatic program_list(int port, logic [31:0] words[$], longint base_ns);
     write_admin(port, words);
@@ -1154,6 +1164,12 @@ module oru_tb;
     bit reached[int];
     logged_release_t pair[$];
 
+    // run a chosen item alone
+    if (only_item != "") begin
+      ordering_items();
+      return;
+    end
+
     configure_streams(0, 16);
     for (int p = 0; p < NUM_PORTS; p++) begin
       return_credits[p] = p != 4;
@@ -1354,6 +1370,100 @@ module oru_tb;
     check_credits("ordering");
     check_expected(2, "ordering");
     check_expected(9, "ordering");
+    ordering_items();
+  endtask
+
+  // items that start from a core reset
+  task automatic ordering_items();
+    if (run_item("class_rotation")) begin
+      start_item("ordering: round robin in class 3 with class 6 grants in between");
+      ordering_class_rotation();
+    end
+  endtask
+
+  // Port 1's class 3 streams must take turns while the port's highest stream asks again in
+  // class 6 before each grant, so that a class 6 grant comes between every two of class 3.
+  // The released bytes of each 200-byte frame space the grants by about 90 cycles.
+  task automatic ordering_class_rotation();
+    int rotation[4] = '{1, 9, 17, 25};
+    int high_stream = 1 + NUM_PORTS * ((num_streams - 2) / NUM_PORTS);
+    int frames = 14;
+    int high_seq = 500;
+    int order[$];
+    int between[$];
+    int checked = 0;
+    int waited = 0;
+    int misses = 0;
+    int interleaved = 0;
+    string text = "";
+
+    // take every class 3 frame before the first credit
+    pulse_hold = 1;
+    foreach (rotation[i])
+      enable_stream(rotation[i]);
+    enable_stream(high_stream);
+    for (int q = 0; q < frames; q++)
+      foreach (rotation[i])
+        send(rotation[i], 1000 + q, 200, 3);
+    send(high_stream, high_seq++, 200, 6);
+    wait_returns();
+    note($sformatf("ordering: %0d class 3 frames held on streams 1, 9, 17 and 25, stream %0d in class 6",
+                   model.streams[1].held_count() + model.streams[9].held_count() + model.streams[17].held_count()
+                   + model.streams[25].held_count(), high_stream));
+
+    // release, and give the class 6 stream a frame at each class 3 release
+    release_log.delete();
+    log_releases = 1;
+    give_credits(1, 48);
+    pulse_hold = 0;
+    between.push_back(0);
+    while (order.size() < 4 * frames && waited < 40000 && !stop_request) begin
+      @(negedge core_clk);
+      waited++;
+      for (; checked < release_log.size(); checked++) begin
+        if (release_log[checked].item.port != 1)
+          continue;
+        if (release_log[checked].item.class_id == 3) begin
+          order.push_back(release_log[checked].item.stream);
+          between.push_back(0);
+          send(high_stream, high_seq++, 200, 6);
+        end
+        else
+          between[between.size() - 1]++;
+      end
+    end
+    log_releases = 0;
+    wait_drained(3000);
+    if (order.size() != 4 * frames)
+      report_error($sformatf("ordering: %0d class 3 releases on port 1 in %0d cycles, expected %0d", order.size(),
+                             waited, 4 * frames));
+
+    // each class 3 grant goes to the stream after the last one
+    for (int i = 1; i < order.size(); i++) begin
+      int last = 0;
+      foreach (rotation[k])
+        if (rotation[k] == order[i - 1])
+          last = k;
+      if (between[i] > 0)
+        interleaved++;
+      if (order[i] != rotation[(last + 1) % 4]) begin
+        misses++;
+        if (misses <= 4)
+          report_error($sformatf("ordering: class 3 release %0d went to stream %0d after stream %0d, expected stream %0d (%0d class 6 grants between)",
+                                 i, order[i], order[i - 1], rotation[(last + 1) % 4], between[i]));
+      end
+    end
+    foreach (order[i])
+      text = {text, $sformatf(" %0d", order[i])};
+    note({"ordering: class 3 releases to streams", text});
+    note($sformatf("ordering: %0d of %0d class 3 grants out of turn, %0d with a class 6 grant before them", misses,
+                   order.size() - 1, interleaved));
+    if (misses > 4)
+      report_error($sformatf("ordering: %0d class 3 grants in all were out of turn", misses));
+    if (2 * interleaved < order.size())
+      report_error($sformatf("ordering: a class 6 grant came between only %0d of %0d class 3 grants", interleaved,
+                             order.size() - 1));
+    check_counters("ordering: class rotation");
   endtask
 
   // The successor interval is at most 5 for a frame held at its predecessor's grant
@@ -1405,6 +1515,12 @@ module oru_tb;
     int start;
     int waited;
     int after_release;
+
+    // run a chosen item alone
+    if (only_item != "") begin
+      loss_items();
+      return;
+    end
 
     configure_streams(0, 40);
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -1629,6 +1745,121 @@ module oru_tb;
     check_counters("loss");
     check_expected(10, "loss");
     check_expected(11, "loss");
+    loss_items();
+  endtask
+
+  // items that start from a core reset
+  task automatic loss_items();
+    if (run_item("limit_lowered")) begin
+      start_item("loss: LOSS_LIMIT lowered below a running timer's count");
+      loss_limit_lowered();
+    end
+  endtask
+
+  // Lower LOSS_LIMIT below a running timer's count while LOSS_TICK is 0. The stream must
+  // not time out until the timers run again, and then at the next tick.
+  task automatic loss_limit_lowered();
+    localparam int RESTART_TICK = 200;
+    int stream = 2;
+    int stray_stream = 5;
+    int e;
+    int handle;
+    int skipped = 0;
+    int waited;
+    longint restart;
+
+    enable_stream(stream);
+    e = 100;
+    for (int ticks = 2; ticks <= 10; ticks++) begin
+      // hold E + 2 with E + 1 missing
+      set_loss(10, 15);
+      send(stream, e, 80, 2);
+      send(stream, e + 2, 80, 2);
+      wait_sent();
+      wait_held(stream, 1, 500);
+      handle = model.streams[stream].slot[(e + 2) % RING_SLOTS].handle;
+      waited = 0;
+      while (!model.streams[stream].timer_on && waited < 200) begin
+        wait_cycles(1);
+        waited++;
+      end
+
+      // stop the timers after some ticks, then lower the limit to 1
+      while (cycle < model.streams[stream].timer_start + 10 * ticks + 4)
+        @(negedge core_clk);
+      set_loss_tick(0);
+      wait_cycles(50);
+      set_loss_limit(1);
+      wait_cycles(300);
+      if (model.handle_state[handle] != HANDLE_IN_DUT)
+        report_error($sformatf("loss: stream %0d skipped with LOSS_TICK 0, after about %0d ticks and LOSS_LIMIT lowered to 1",
+                               stream, ticks));
+      expect_reg(REG_CNT_SKIPPED, 32'(skipped), '1, "loss: CNT_SKIPPED while LOSS_TICK is 0");
+      check_expected(stream, "loss: E while LOSS_TICK is 0");
+
+      // The model no longer follows a stream that has skipped, so the trials end there.
+      if (model.handle_state[handle] != HANDLE_IN_DUT)
+        break;
+
+      // run the timers again
+      set_loss_tick(RESTART_TICK);
+      restart = cycle;
+      while (model.handle_state[handle] == HANDLE_IN_DUT && cycle < restart + RESTART_TICK + SKIP_CYCLES + 40)
+        @(negedge core_clk);
+      if (model.handle_state[handle] == HANDLE_IN_DUT)
+        report_error($sformatf("loss: stream %0d did not skip within %0d cycles of LOSS_TICK %0d", stream,
+                               cycle - restart, RESTART_TICK));
+      else
+        note($sformatf("loss: %0d ticks counted, stream %0d released seq %0d %0d cycles after LOSS_TICK %0d", ticks,
+                       stream, e + 2, model.release_edge[handle] - restart, RESTART_TICK));
+      skipped++;
+      wait_drained(500);
+      expect_reg(REG_CNT_SKIPPED, 32'(skipped), '1, "loss: CNT_SKIPPED after the timers run again");
+      e = model.streams[stream].expected;
+    end
+    if (skipped == 9)
+      check_counters("loss: skips after LOSS_TICK 0");
+
+    // Hold a stream by its stray flag alone: 341 is out of window with E at 301.
+    start_item("loss: stray flag alone, LOSS_LIMIT lowered from 4 to 2");
+    enable_stream(stray_stream);
+    set_loss(40, 4);
+    send(stray_stream, 300, 80, 2);
+    wait_drained(500);
+    send(stray_stream, 341, 80, 2);
+    wait_returns();
+    waited = 0;
+    while (!model.streams[stray_stream].timer_on && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    while (cycle < model.streams[stray_stream].timer_start + 90)
+      @(negedge core_clk);
+    set_loss_tick(0);
+    wait_cycles(50);
+    set_loss_limit(2);
+    wait_cycles(100);
+
+    // the stream is not in resync, so 350 is still out of window
+    send(stray_stream, 350, 80, 2);
+    wait_returns();
+    expect_reg(REG_CNT_RESYNC, 32'h0, '1, "loss: CNT_RESYNC while LOSS_TICK is 0");
+    expect_reg(REG_CNT_OUT_OF_WINDOW, 32'h2, '1, "loss: CNT_OUT_OF_WINDOW while LOSS_TICK is 0");
+
+    // resynchronize at the next tick, and take 360 in order
+    set_loss_tick(40);
+    wait_cycles(40 + RESYNC_CYCLES + TIMER_SLACK);
+    expect_reg(REG_CNT_RESYNC, 32'h1, '1, "loss: CNT_RESYNC one tick after LOSS_TICK 40");
+    waited = 0;
+    while (!model.streams[stray_stream].resync && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    send(stray_stream, 360, 80, 2);
+    wait_drained(500);
+    check_expected(stray_stream, "loss: E after the resync");
+    wait_credits_idle();
+    check_counters("loss: LOSS_LIMIT lowered");
   endtask
 
   // gates run
@@ -3381,15 +3612,170 @@ module oru_tb;
                    host_most_waits, bound));
   endtask
 
+  // Every port has a list of 1 to 12 entries of 2 to 20 us, with one base for all.
+  function automatic void placing_list(int port, output logic [31:0] words[$]);
+    words.delete();
+    for (int e = 0; e <= (5 * port) % 12; e++)
+      words.push_back(gate_word(8'h80 | (8'h1 << ((e + port) % 7)), 2000 + ((7 * e + 5 * port) % 10) * 2000));
+  endfunction
+
+  // Port 3's admin list, 39 us long
+  localparam longint PLACING_CYCLE_NS = 39_000;
+
+  function automatic void placing_admin(output logic [31:0] words[$]);
+    words = '{gate_word(8'h01, 3000), gate_word(8'h02, 5000), gate_word(8'h04, 7000), gate_word(8'h08, 11000),
+              gate_word(8'h10, 13000)};
+  endfunction
+
+  // The step puts port 3 in the middle of its entry 2. ADMIN_BASE follows the step by 60 us
+  // or a little more, half an admin cycle off the phase of port 3's base, so that a
+  // change worked out from that base shows in OPER_ENTRY.
+  localparam longint PLACING_STEP_NS = 64'd16_599_256_500;
+  localparam longint PLACING_BASE_NS = 60_000;
+
+  // Start from a core reset with every list running, and step time_ns far forward.
+  task automatic placing_setup(string what, output longint step_at, output longint admin_base,
+                               output int write_cycles);
+    logic [31:0] words[$];
+    longint base;
+    longint from;
+    start_item(what);
+    base = now_ns() + 10_000;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      placing_list(p, words);
+      program_list(p, words, base);
+    end
+    for (int p = 0; p < NUM_PORTS; p++)
+      wait_change(p, 4000);
+    placing_admin(words);
+    write_admin(3, words);
+    from = cycle;
+    reg_write(REG_GATE_CTRL + 16'(16 * 3), 32'(words.size() - 1));
+    write_cycles = int'(cycle - from);
+
+    // step
+    step_absolute = 1;
+    step_target = base + PLACING_STEP_NS;
+    step_waiting = 1;
+    while (step_waiting)
+      @(negedge core_clk);
+    step_at = step_edge;
+    note($sformatf("%s: time_ns stepped %s to %0d", what, step_text(step_increment), driven_time));
+
+    // write ADMIN_BASE just after the step
+    admin_base = stepped_ns + PLACING_BASE_NS;
+    admin_base += ((base + PLACING_CYCLE_NS / 2 - admin_base) % PLACING_CYCLE_NS + PLACING_CYCLE_NS) % PLACING_CYCLE_NS;
+    while (cycle < step_at + 10)
+      @(negedge core_clk);
+    reg_write(REG_ADMIN_BASE_LO + 16'(16 * 3), admin_base[31:0]);
+    reg_write(REG_ADMIN_BASE_HI + 16'(16 * 3), admin_base[63:32]);
+  endtask
+
+  // Find the cycle after the step at which OPER_ENTRY of port 3 moves to the entry that
+  // the search has placed it in.
+  task automatic placing_measure(output int placed);
+    logic [31:0] data;
+    longint step_at;
+    longint admin_base;
+    longint last_old;
+    int write_cycles;
+    int old_entry;
+    placing_setup("steps: the moment the search places port 3", step_at, admin_base, write_cycles);
+    reg_read(REG_GATE_CTRL + 16'(16 * 3), data);
+    old_entry = int'(data[29:24]);
+    do begin
+      last_old = cycle;
+      reg_read(REG_GATE_CTRL + 16'(16 * 3), data);
+    end while (int'(data[29:24]) == old_entry && cycle < step_at + 4000);
+    placed = int'((last_old + cycle) / 2 - step_at);
+    if (int'(data[29:24]) == old_entry)
+      report_error($sformatf("steps: port 3 still shows entry %0d %0d cycles after the step", old_entry, cycle - step_at));
+    else
+      note($sformatf("steps: port 3 moved from entry %0d to entry %0d about %0d cycles after the step", old_entry,
+                     data[29:24], placed));
+  endtask
+
+  // Request port 3's change so that the write ends some cycles after the search has placed
+  // the port, and check that it waits for ADMIN_BASE. With second_step, time_ns steps past
+  // ADMIN_BASE 2,500 cycles after the request, and the list must stand at its offset from
+  // ADMIN_BASE.
+  task automatic placing_request(int offset, int placed, bit second_step);
+    logic [31:0] data;
+    longint request_ns[8];
+    longint step_at;
+    longint admin_base;
+    longint from_cycle;
+    int write_cycles;
+    int waited;
+    string what;
+    what = $sformatf("steps: request %0d cycles after port 3 is placed", offset);
+    if (second_step)
+      what = {what, ", and a step past the base"};
+    placing_setup(what, step_at, admin_base, write_cycles);
+
+    // request the change
+    while (cycle < step_at + placed + offset - write_cycles)
+      @(negedge core_clk);
+    from_cycle = cycle;
+    request_ns[3] = now_ns();
+    reg_write(REG_GATE_CTRL + 16'(16 * 3), 32'h104);
+    model.request_change(3, 4, admin_base, from_cycle, request_ns[3], now_ns() + 64);
+    note($sformatf("%s: write ended %0d cycles after the step, ADMIN_BASE %0d ns after it", what, cycle - step_at,
+                   admin_base - stepped_ns));
+
+    // wait for the change at ADMIN_BASE
+    if (!second_step) begin
+      measure_changes(8'b1000, request_ns, what, int'((admin_base - now_ns()) / NS_PER_CYCLE) + 2000);
+      while (now_ns() < admin_base + 1000)
+        wait_cycles(10);
+    end
+
+    // step past ADMIN_BASE, and wait for the search to place port 3
+    else begin
+      while (cycle < from_cycle + 2500)
+        @(negedge core_clk);
+      check_gate_state(3, {what, ": before the second step"});
+      step_absolute = 1;
+      step_target = admin_base + 12_345;
+      step_waiting = 1;
+      while (step_waiting)
+        @(negedge core_clk);
+      note($sformatf("%s: time_ns stepped to ADMIN_BASE + 12345 ns", what));
+      waited = 0;
+      do begin
+        reg_read(REG_GATE_CTRL + 16'(16 * 3), data);
+        waited = int'(cycle - step_edge);
+      end while (data[8] && waited < SEARCH_MOST_CYCLES);
+      note($sformatf("%s: CONFIG_CHANGE reads %0d %0d cycles after the step", what, data[8], waited));
+      wait_cycles(100);
+    end
+
+    // the list runs on the schedule of ADMIN_BASE
+    check_gate_state(3, {what, ": after the change"});
+    check_entry(3, what);
+    wait_cycles(1500);
+    check_entry(3, what);
+  endtask
+
+  task automatic step_placing();
+    int placed;
+    placing_measure(placed);
+    for (int offset = -20; offset <= 120; offset += 10)
+      placing_request(offset, placed, 0);
+    for (int offset = 10; offset <= 70; offset += 30)
+      placing_request(offset, placed, 1);
+  endtask
+
   task automatic test_steps();
     string items[$] = '{"forward_1s", "forward_1us", "forward_cycle", "forward_cycles", "back_entry", "back_cycles",
-                        "small", "pending", "reset", "eight", "crossed_open"};
+                        "small", "pending", "reset", "eight", "crossed_open", "placing"};
     string titles[$] = '{"1 s forward", "1 us forward", "just over one cycle time forward",
                          "seven cycle times forward", "back by less than one entry",
                          "back by several cycles, to before the bases", "small steps both ways",
                          "steps around pending changes", "a step in the first cycle after a core reset ends",
                          "all eight ports stepping in one cycle",
-                         "a step across a change whose list opens class 7 in every entry"};
+                         "a step across a change whose list opens class 7 in every entry",
+                         "a change requested around the moment the search places its port"};
 
     measure_idle_list_access("steps");
     foreach (items[i]) begin
@@ -3413,6 +3799,7 @@ module oru_tb;
         "reset": step_after_reset();
         "eight": step_eight();
         "crossed_open": step_crossed_open();
+        "placing": step_placing();
         default: ;
       endcase
       wait_cycles(2 * STEP_CYCLE_NS / NS_PER_CYCLE);
