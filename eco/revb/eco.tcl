@@ -255,13 +255,13 @@ global_route -start_incremental
 #
 # Revision A's last gate on credit_ok is a NAND whose one input is a NAND2
 # of the inverted grant g' and b0, and whose other inputs give credits_next
-# >= 2 from b1 to b5:
+# >= 2 from b1 to b5, or an A21O with g' and b0 on its AND:
 #
 #   ok = (g' & b0) | (credits_next >= 2)
 #
 # The grant has the least slack of these signals, and its path through the
-# NAND2 and the last gate stays as it is. The fix moves the NAND2's b0 input
-# to b1 and gives the last gate's other inputs credits_next >= 3 from one
+# NAND2 and the last gate stays as it is. The fix moves the b0 input of the
+# AND to b1 and gives the last gate's other inputs credits_next >= 3 from one
 # spare cluster beside the counter:
 #
 #   ok = (g' & b1) | (credits_next >= 3)
@@ -289,9 +289,26 @@ for {set port 0} {$port < 8} {incr port} {
   }
 
   # the last gate, its grant NAND2 and its other inputs
+  # An A21O forms the AND of the grant and b0 itself, on A1 and A2, and takes
+  # credits_next >= 2 on B1 uninverted.
   set master [[$old_gate getMaster] getName]
+  if {[string match sg13g2_a21o_* $master]} {
+    set grant_gate {}
+    foreach {data other} {A1 A2 A2 A1} {
+      if {[pin_net $old_gate $data] eq [lindex $bits 0] && [pin_net $old_gate $other] ni $bits} {
+        set grant_gate [list $old_gate $data]
+      }
+    }
+    if {$grant_gate eq "" || [pin_net $old_gate B1] in $bits} {
+      error "credit_ok_q\[$port\]'s last gate [$old_gate getName] is an A21O without the grant and b0 on A1 and A2"
+    }
+    puts "port $port: credit_ok from [$old_gate getName] ($master), grant and b0 on its AND (b0 on\
+      [lindex $grant_gate 1]), credits_next >= 2 on B1"
+    dict set ports $port [list $ok_flop $bits $ok_net $old_gate $grant_gate B1 or]
+    continue
+  }
   if {![regexp {^sg13g2_nand(2|3|3b|4)_} $master]} {
-    error "credit_ok_q\[$port\]'s last gate [$old_gate getName] is $master, not a NAND"
+    error "credit_ok_q\[$port\]'s last gate [$old_gate getName] is $master, not a NAND or an A21O"
   }
   set grant_gate {}
   set others {}
@@ -318,7 +335,7 @@ for {set port 0} {$port < 8} {incr port} {
   }
   puts "port $port: credit_ok from [$old_gate getName] ($master), grant NAND2\
     [[lindex $grant_gate 0] getName] (b0 on [lindex $grant_gate 1]), other inputs [join $others {, }]"
-  dict set ports $port [list $ok_flop $bits $ok_net $old_gate $grant_gate $others]
+  dict set ports $port [list $ok_flop $bits $ok_net $old_gate $grant_gate $others nand]
 }
 
 # cluster choice
@@ -426,7 +443,7 @@ foreach port $compares {
 set clusters [take_roles $compares]
 
 foreach port {0 1 2 3 4 5 6 7} {
-  lassign [dict get $ports $port] ok_flop bits ok_net old_gate grant_gate others
+  lassign [dict get $ports $port] ok_flop bits ok_net old_gate grant_gate others form
   set compare [dict get $clusters $port]
   set gates [lmap bit $bits {cell_distance [cell ${compare}_nand2] [driver $bit]}]
   puts [format "  port %d compare %s: %.1f um from the farthest counter gate (%.1f um in all), %.1f um from %s" \
@@ -448,10 +465,10 @@ foreach port {0 1 2 3 4 5 6 7} {
   connect_pin $grant_nand $bit_pin $bit1
 
   # The last gate's first other input takes credits_next >= 3, inverted on
-  # a plain input; the rest take the cluster's tie cells, so that they drop
-  # out of the NAND.
+  # a plain NAND input; the rest take the cluster's tie cells, so that they
+  # drop out of the NAND.
   set first [lindex $others 0]
-  if {$first eq "A_N"} {
+  if {$first eq "A_N" || $form eq "or"} {
     set ge3 $at_least_3
   } else {
     set ge3 [gate [cell ${compare}_inv_b] Y ${prefix}_below_3 [list A $at_least_3]]
