@@ -357,6 +357,8 @@ module oru_calendar
   logic                   search_within;
   logic [INTERVAL_W:0]    search_start;
   logic [INTERVAL_W+1:0]  search_step;
+  (* keep *) logic [INTERVAL_W+1:0] search_step_on;
+  (* keep *) logic [INTERVAL_W+1:0] search_step_back;
   logic [LEAD_W-1:0]      search_lead_q;
   logic [PORT_W-1:0]      search_next;
   logic                   search_abort;
@@ -380,6 +382,8 @@ module oru_calendar
   logic                   search_hand_q;
   logic                   search_inject;
   logic [REM_W-1:0]       search_hand_value_q;
+  (* keep *) logic [REM_W-1:0] search_hand_found;
+  (* keep *) logic [REM_W-1:0] search_hand_held;
   logic [NUM_CLASSES-1:0] search_hand_gates_q;
   logic [ENTRY_W-1:0]     search_hand_entry_q;
   logic [63:0]            minuend_q;
@@ -1332,8 +1336,12 @@ module oru_calendar
                         (search_offset_q < search_length_q);
   assign search_start = {1'b0, search_phase_q[INTERVAL_W-1:0]} + (INTERVAL_W+1)'(search_lead_q) +
                         (INTERVAL_W+1)'(delta_q);
-  assign search_step = {2'b00, search_offset_q} + (INTERVAL_W+2)'(delta_q) -
-                       ((search_return & ~search_found) ? {2'b00, search_length_q} : '0);
+  // Form both steps and select one, so that the entry compare and the sum
+  // run side by side. Sharing one adder behind a select on the compare had
+  // put the two carry chains in series.
+  assign search_step_on = {2'b00, search_offset_q} + (INTERVAL_W+2)'(delta_q);
+  assign search_step_back = {2'b00, search_offset_q} + (INTERVAL_W+2)'(delta_q) - {2'b00, search_length_q};
+  assign search_step = (search_return & ~search_found) ? search_step_back : search_step_on;
 
   // restoring division, one bit a cycle
   assign search_trial = {search_rest_q, search_diff_q[63]};
@@ -1560,13 +1568,18 @@ module oru_calendar
     end
   end
 
+  // The found and the held value are formed apart for the same reason as
+  // the walk's steps.
+  assign search_hand_found = REM_W'(search_length_q - search_offset_q) - REM_W'(delta_q);
+  assign search_hand_held = search_hand_value_q - REM_W'(delta_q);
+
   always_ff @(posedge clk) begin
     if (search_found) begin
-      search_hand_value_q <= REM_W'(search_length_q - search_offset_q) - REM_W'(delta_q);
+      search_hand_value_q <= search_hand_found;
       search_hand_gates_q <= search_word_gates_q;
       search_hand_entry_q <= search_word_entry_q;
     end else begin
-      search_hand_value_q <= search_hand_value_q - REM_W'(delta_q);
+      search_hand_value_q <= search_hand_held;
     end
   end
 
