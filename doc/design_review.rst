@@ -80,11 +80,12 @@ First review
        fresh registers, and the next AHB access completes at once with stale
        data. An AHB reset alone is the mirror case.
      - Serious
-     - Either reset clears both halves of the bridge, each through a
-       synchronizer on its own clock, and accesses end in ERROR until both
-       halves are up.
+     - Each reset stays in its own clock domain. The other half of the bridge
+       sees the up flag of the reset half through a synchronizer, and goes down
+       and comes up again at an edge of its own clock. Both toggles restart at
+       0, and accesses end in ERROR until both halves are up.
      - Run resets (each reset alone in mid-access, then an access in the first
-       cycle after it ends).
+       cycle after it ends). Bridge reset bench (``make bench-bridge``).
    * - 7
      - Port 3 holds 2 credits, and the core reset is held for 1 µs while the
        queue manager drains and pulses ``rel_credit[3]`` six times. Reset to 0,
@@ -417,3 +418,89 @@ Time-step search review
      - The notes describe the search and its bounds. Both revisions of release
        1.1 carry it.
      - Integration notes, section Time steps
+
+Found on release 1.1
+====================
+
+Cases run against release 1.1's signed-off layout (m4) showed four faults in
+its RTL. The specification, the interface and the integration notes carry their
+fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 30
+     - A large step sends all ports to the search, which places port 3 640
+       cycles later. Port 3's admin list has a cycle time of 39,000 ns and
+       ``ADMIN_BASE`` 150 µs after the stepped time, and the core takes its
+       change request 8 cycles after the placement. Before the port's lost
+       flag clears, the idle search picks it again and runs a change-time job
+       that nobody asked for, which replaces ``ADMIN_BASE`` with a time from
+       the previous change time. The change takes effect about 110 µs early,
+       off its base. Requests that end 649 to 729 cycles after the step fail
+       alike.
+     - Serious
+     - The search starts a job only for a port that is lost or late. A port
+       is masked from the job selection in the cycle in which it takes the
+       search's entry, because its lost flag clears only at the next edge. The
+       mask is formed from registers.
+     - Run steps, item ``placing`` (a change requested from 20 cycles before
+       to 120 cycles after the port is placed, and with a second step past
+       ``ADMIN_BASE``). On the RTL of release 1.1's signed-off layout (m4) it fails.
+   * - 31
+     - ``LOSS_TICK`` is 10 and ``LOSS_LIMIT`` 15. A stream holds frame 102
+       with 101 missing, and its timer has counted 2 to 10 ticks when
+       ``LOSS_TICK`` is written 0. When ``LOSS_LIMIT`` is then lowered to 1,
+       the stream skips within a few cycles although its timer is stopped. A
+       stream held by its stray flag alone resynchronizes in the same way and
+       takes its next descriptor in order instead of refusing it.
+     - Moderate
+     - A stream's timeout is set at the tick that brings its timer to
+       ``LOSS_LIMIT``, and held. A limit lowered to or below a running timer's
+       count takes effect at the next tick, and never while ``LOSS_TICK`` is
+       0.
+     - Run loss, item ``limit_lowered`` (the limit lowered after 2 to 10
+       ticks, and from 4 to 2 on a stream held by its stray flag, then the
+       timers started again). On the RTL of release 1.1's signed-off layout (m4) it
+       fails.
+   * - 32
+     - Streams 1, 9, 17 and 25 of port 1 hold class 3 frames, and stream 33
+       asks again in class 6 before each grant of the port. The port keeps one
+       round-robin position for all classes, and each class 6 grant to stream
+       33, its highest stream, sends the class 3 rotation back to stream 1.
+       All 12 class 3 releases go to stream 1. Streams 9, 17 and 25 get none,
+       and their talkers' later frames fall outside the window.
+     - Serious
+     - Each port keeps a round-robin position for each class, which only a
+       grant in that class moves. Each stream is compared with the position of
+       its own class, which comes from registers alone and adds no depth to the
+       one-cycle grant loop.
+     - Run ordering, item ``class_rotation`` (four class 3 streams of port 1
+       granted in turn while a class 6 stream asks between grants). On the RTL
+       of release 1.1's signed-off layout (m4) it fails.
+   * - 33
+     - A core reset alone asserts during a read that the core has not
+       answered. It clears the ``hclk`` half's request toggle and its two
+       synchronizers asynchronously, each through its own branch of the reset
+       net, while ``hclk`` runs. An ``hclk`` edge between these clears ends the
+       read in OKAY with the core's stale command word. An AHB reset alone
+       during a write clears the core half's sequencer between ``core_clk``
+       edges, and each flop of ``LOSS_TICK``, ``GATE_CTRL`` or ``ADMIN_BASE``
+       can take its old or its new value.
+     - Serious
+     - Each reset stays in its own clock domain, and the other half of the
+       bridge goes down at an edge of its own clock (row 6). The request
+       toggle crosses through one flop more than the ``hclk`` half's up flag,
+       so the core half sees that half down before the toggle restarts. An
+       access cut by a core reset ends in ERROR unless the core had answered
+       it, and a write cut by an AHB reset takes effect whole or not at all.
+     - Bridge reset bench (``make bench-bridge``), items 1 and 2 (a read cut by
+       a core reset and a write cut by an AHB reset, at five phases of the
+       other clock's cycle). On the RTL of release 1.1's signed-off layout (m4) it
+       fails.
