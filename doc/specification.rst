@@ -1722,13 +1722,15 @@ testbench compares the design against it in the runs below.
        (with the port idle and with a short frame still counted in its
        released bytes), a copy exactly 1024 behind ``E``, one number beyond
        the history, round robin, free-buffer back-pressure, streams that are
-       refused, streams at and beyond ``NUM_STREAMS``
+       refused, streams at and beyond ``NUM_STREAMS``, round robin within a
+       class while a higher class of the same port is granted in between
    * - loss
      - A late copy after a resync, an acceptance meeting the timeout, skip at
        timeout, a 40-frame gap, sequence restarts, late copies after release,
        arrivals meeting the skip, an arrival behind the skip search in each
        slice, a skip and resync with late copies on every stream, a limit of 0
-       and a tick of 0
+       and a tick of 0, a limit lowered below a running timer while the tick
+       is 0
    * - gates
      - Exact fit and a miss by one byte, the one-entry list, a list that breaks
        the lookahead rule, four long heads offered to a 3000-byte window, an
@@ -1748,7 +1750,8 @@ testbench compares the design against it in the runs below.
        across it, a step across a change whose 64-entry list opens class 7 in
        every entry before its scan has finished, a step back past a pending
        change, a step during back-to-back host accesses to the lists, a step in
-       the first cycle after a core reset ends
+       the first cycle after a core reset ends, a change requested around the
+       moment the search places its port
    * - base
      - A change whose base is 0 and one whose base lies some cycles and a
        fraction in the past, with ``time_ns`` near today's TAI value, on ports
@@ -1771,6 +1774,12 @@ testbench compares the design against it in the runs below.
    * - bist
      - A passing run, credit pulses in BIST mode, a stuck-at cell, an aborted
        run and the recovery
+
+A separate bench (``make bench-bridge``) forces the bridge's flops inside the
+design, which the sign-off bench may not do. It asserts each reset alone at five
+phases of the other clock's cycle during an access, and checks that the other
+half enters reset only at its own clock edge, that a cut read ends in ERROR and
+that a cut write takes effect whole or not at all.
 
 .. list-table::
    :header-rows: 1
