@@ -367,10 +367,10 @@ included.
      - Flops
    * - 0 to 14
      - ``core_clk``
-     - 707 to 708 each, 10,617 in all
+     - 723 to 724 each, 10,857 in all
    * - 15
      - ``hclk``
-     - 64
+     - 62
 
 For shift, hold ``scan_en = 1`` and ``test_mode = 1`` and clock both clocks
 at 25 MHz. ``test_mode`` opens every clock gate and bypasses the reset

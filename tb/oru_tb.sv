@@ -1379,6 +1379,12 @@ module oru_tb;
       start_item("ordering: round robin in class 3 with class 6 grants in between");
       ordering_class_rotation();
     end
+    if (run_item("rotation_all")) begin
+      // keep the first credits back until the heads are in
+      pulse_hold = 1;
+      start_item("ordering: round robin in every class of every port");
+      ordering_rotation_all();
+    end
   endtask
 
   // Port 1's class 3 streams must take turns while the port's highest stream asks again in
@@ -1464,6 +1470,156 @@ module oru_tb;
       report_error($sformatf("ordering: a class 6 grant came between only %0d of %0d class 3 grants", interleaved,
                              order.size() - 1));
     check_counters("ordering: class rotation");
+  endtask
+
+  // In round r every stream of port p holds frames in class (p + r) mod 8, so that eight
+  // rounds cover every class at every position. A grant must go to the first stream after
+  // the port's last grant in that class that still holds frames. In odd rounds the port's
+  // highest stream leaves the class after three frames and then asks in class 7 before each
+  // grant. Each credit is spent once, so that a port can't grant while the heads load.
+  task automatic ordering_rotation_all();
+    int length = 60;
+    int seq[64];
+    int last[8][8];
+    int held[8][8];
+    int count[8];
+    int round_class[8];
+    int top[8];
+    bit asking[8];
+    int high_pending[8];
+    bit high_before[8];
+    int remaining;
+    int spendable;
+    int checked;
+    int waited;
+    int in_turn;
+    int misses = 0;
+    int candidates = 0;
+    int between = 0;
+    bit mixed;
+
+    for (int s = 0; s < MAX_STREAMS; s++)
+      seq[s] = 3000 + s;
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int c = 0; c < NUM_CLASSES; c++)
+        last[p][c] = -1;
+    for (int p = 0; p < NUM_PORTS; p++)
+      return_credits[p] = 0;
+    configure_streams(0, num_streams);
+
+    for (int round = 0; round < NUM_CLASSES; round++) begin
+      mixed = round % 2 == 1;
+      note({$sformatf("ordering: rotation round %0d, port 0 in class %0d", round, round),
+            mixed ? ", highest streams asking in class 7 between grants" : ""});
+
+      // load every head with the pulses held
+      pulse_hold = 1;
+      remaining = 0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        round_class[p] = (p + round) % NUM_CLASSES;
+        count[p] = (num_streams - p + NUM_PORTS - 1) / NUM_PORTS;
+        top[p] = count[p] - 1;
+        asking[p] = 0;
+        high_pending[p] = 0;
+        high_before[p] = 0;
+        for (int k = 0; k < 8; k++) begin
+          held[p][k] = mixed ? 5 : 3;
+          if (k >= count[p])
+            held[p][k] = 0;
+          else if (mixed && round_class[p] < 7 && k == top[p])
+            held[p][k] = 3;
+        end
+      end
+      for (int q = 0; q < 5; q++)
+        for (int s = 0; s < num_streams; s++)
+          if (q < held[s % NUM_PORTS][s / NUM_PORTS]) begin
+            send(s, seq[s]++, length, round_class[s % NUM_PORTS]);
+            remaining++;
+          end
+      wait_returns();
+      wait_cycles(20);
+
+      // give each port one credit for each frame
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        int frames = 0;
+        for (int k = 0; k < count[p]; k++)
+          frames += held[p][k];
+        spendable = model.credits[p] + credits_owed[p] - (CREDIT_NEED - 1);
+        give_credits(p, frames - spendable);
+      end
+      release_log.delete();
+      checked = 0;
+      in_turn = 0;
+      waited = 0;
+      log_releases = 1;
+      pulse_hold = 0;
+
+      // check each grant against the port's last one in its class
+      while (remaining > 0 && waited < 20000 && !stop_request) begin
+        @(negedge core_clk);
+        waited++;
+        for (; checked < release_log.size(); checked++) begin
+          release_t item = release_log[checked].item;
+          int p = item.port;
+          int c = item.class_id;
+          int k = item.stream / NUM_PORTS;
+          int expected = -1;
+          remaining--;
+          if (c != round_class[p]) begin
+            high_pending[p]--;
+            high_before[p] = 1;
+            last[p][c] = k;
+            continue;
+          end
+          for (int j = 1; j <= count[p] && expected < 0 && last[p][c] >= 0; j++)
+            if (held[p][(last[p][c] + j) % count[p]] > 0)
+              expected = (last[p][c] + j) % count[p];
+          if (last[p][c] >= 0 && k != expected) begin
+            misses++;
+            if (misses <= 4)
+              report_error($sformatf("ordering: round %0d, port %0d granted stream %0d in class %0d after stream %0d, expected stream %0d",
+                                     round, p, item.stream, c, p + NUM_PORTS * last[p][c], p + NUM_PORTS * expected));
+          end
+          else if (last[p][c] >= 0)
+            in_turn++;
+          if (asking[p]) begin
+            candidates++;
+            if (high_before[p])
+              between++;
+          end
+          high_before[p] = 0;
+          held[p][k]--;
+          last[p][c] = k;
+
+          // ask again in class 7 once the highest stream's own frames are out
+          if (mixed && c < 7 && held[p][top[p]] == 0 && high_pending[p] == 0) begin
+            int left = 0;
+            for (int j = 0; j < count[p]; j++)
+              left += held[p][j];
+            if (left > 0) begin
+              send(p + NUM_PORTS * top[p], seq[p + NUM_PORTS * top[p]]++, length, 7);
+              give_credits(p, 1);
+              high_pending[p]++;
+              remaining++;
+              asking[p] = 1;
+            end
+          end
+        end
+      end
+      log_releases = 0;
+      if (remaining > 0)
+        report_error($sformatf("ordering: round %0d left %0d frames after %0d cycles", round, remaining, waited));
+      wait_drained(2000);
+      note($sformatf("ordering: round %0d took %0d cycles, %0d grants in turn", round, waited, in_turn));
+    end
+
+    note($sformatf("ordering: %0d grants out of turn, %0d of %0d with a class 7 grant before them", misses, between,
+                   candidates));
+    if (misses > 4)
+      report_error($sformatf("ordering: %0d grants in all were out of turn", misses));
+    if (2 * between < candidates)
+      report_error($sformatf("ordering: a class 7 grant came between only %0d of %0d grants", between, candidates));
+    check_counters("ordering: rotation in every class");
   endtask
 
   // The successor interval is at most 5 for a frame held at its predecessor's grant
