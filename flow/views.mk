@@ -16,7 +16,7 @@ VIEW_FILES := $(addprefix $(VIEWS)/,oru.gds oru.lef oru.v) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/oru_$(corner).spef $(VIEWS)/oru_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS)/oru_$(mode).sdc)
 
-.PHONY: views check-views check-faults-views check-handoff-sdc
+.PHONY: views check-views check-faults-views check-handoff-sdc handoff-reference
 
 views: $(VIEW_FILES)
 
@@ -65,3 +65,10 @@ check-handoff-sdc:
 # fault cases, each of which must fail
 check-faults-views:
 	VIEWS_A=$(VIEWS) tclsh tests/cases/views_faults.tcl
+
+# the register nearest each clock's mean arrival at each corner, which the
+# hand-off SDCs name as their reference
+handoff-reference: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/oru_$(corner).spef)
+	@for corner in $(VIEW_CORNERS); do \
+	  VIEW=$$corner $(OPENROAD) flow/scripts/handoff_reference.tcl | grep "^$$corner " || exit 1; \
+	done
