@@ -67,6 +67,7 @@ STAMP_detail_route := $(COMMON) flow/scripts/detail_route.tcl
 STAMP_extract := $(COMMON) flow/scripts/extract.tcl
 STAMP_route_repair := $(COMMON) flow/scripts/corners.tcl flow/scripts/route_repair.tcl
 STAMP_useful_skew := $(COMMON) flow/scripts/corners.tcl flow/scripts/useful_skew.tcl
+STAMP_electrical := $(COMMON) flow/scripts/corners.tcl flow/scripts/electrical.tcl
 STAMP_fill := $(COMMON) flow/scripts/fill.tcl
 STAMP_final := $(COMMON) flow/scripts/corners.tcl flow/scripts/final.tcl
 
@@ -151,8 +152,16 @@ $(FLOW)/5_4_route_repair.spef: $(FLOW)/5_4_route_repair.odb $(FLOW)/stamps/extra
 $(FLOW)/5_5_useful_skew.odb: $(FLOW)/5_4_route_repair.spef $(FLOW)/stamps/useful_skew.sum
 	$(call openroad,useful_skew)
 
+# capacitance and slew with a margin, on the last round's wires
+$(FLOW)/5_5_useful_skew.spef: $(FLOW)/5_5_useful_skew.odb $(FLOW)/stamps/extract.sum
+	@mkdir -p $(FLOW)/logs
+	EXTRACT_STAGE=5_5_useful_skew $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(FLOW)/logs/extract_4.log
+
+$(FLOW)/5_6_electrical.odb: $(FLOW)/5_5_useful_skew.spef $(FLOW)/stamps/electrical.sum
+	$(call openroad,electrical)
+
 # fill and the final database
-$(FLOW)/6_1_fill.odb: $(FLOW)/5_5_useful_skew.odb $(FLOW)/stamps/fill.sum
+$(FLOW)/6_1_fill.odb: $(FLOW)/5_6_electrical.odb $(FLOW)/stamps/fill.sum
 	$(call openroad,fill)
 
 $(FLOW)/6_final.odb: $(FLOW)/6_1_fill.odb $(FLOW)/stamps/final.sum

@@ -2,7 +2,7 @@
 
 source flow/scripts/common.tcl
 set ::clock_tree_built 1
-open_stage 5_5_useful_skew
+open_stage 5_6_electrical
 
 # Fill with plain fillers only, because the kit's decap cells break its
 # Metal1 rules once the rows are routed.
