@@ -36,3 +36,5 @@ n2,not committed (credit fix on revision A's grant path),same,40,final (metal-on
 n3,not committed (command word bit from its tree),same,40,final (metal-only ECO),-0.003,-0.003,0.250 slow / 0.054 fast,,0,,,"antenna clean after one round; same coupling"
 n4,65790c1,same,40,final (metal-only ECO),0.006,0,0.250 slow / 0.054 fast,,0,,,"changed nets over 200 um at three times the spacing; sign-off so_m4_revb2 SIGNOFF PASS, 30 passed, setup +0.0064 ns; XOR below Metal1 identical; 13 of 222 clusters used"
 rel11,b7b00d2,release 1.1 (fresh clone),40,final (release run),0.101,0,0.280 slow / 0.048 fast,0,0,,,"make signoff in a fresh clone; synthesis 74 lines from m4's (build-path dependent); placement -0.086, tree -0.063, routed -0.539, +0.105 after two repair rounds; --release sign-off 29 passed, record failed (excepted_endpoints 14074 vs 14070); revision B's ECO stopped (misc_hit net at 8 loads); check-views 15 of 41"
+p1,b80f60d,issue 23's mends (search job mask, tick-qualified timeout, per-class round robin, bridge resets in their own domains),40,global route (stopped in detailed route),-1.113,-79.5,0.095 slow,0,,,,"placement -0.225 ideal clocks; tree -0.344; 207 calendar endpoints failing at global route, worst search_hand_value_q (entry compare ahead of a shared adder); slices to -0.51"
+p2,0d0525e,p1's RTL with the walk's steps and hand-off values formed apart,40,final,0.059,0,0.271 slow / 0.086 fast,0,0,2250737,,"placement -0.029 ideal clocks; tree +0.001; global route -0.807 (slice 2 expected_q, BIST data broadcast -0.60, calendar -0.57); routed -0.518, +0.082 after the first repair round; utilisation 62.9%; 227 spare clusters"

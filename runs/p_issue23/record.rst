@@ -1,0 +1,61 @@
+Runs p1 and p2: the mended RTL
+===============================
+
+Four faults of release 1.1's RTL were mended, with a bench item for each that
+fails on the old RTL: the list search's unrequested change-time job after a
+placement (3712fc8), a loss timeout without a tick when ``LOSS_LIMIT`` is
+lowered, a round-robin position shared by all classes of a port (50646d7),
+and bridge resets that reached the other clock domain asynchronously
+(b80f60d). The same commit times ``hresetn`` as an AHB input and ``bist_mode``
+against its budget. Both layouts were built by ``make final`` at 12 threads
+on the floorplan of release 1.0, with synthesis now independent of the build
+folder's path (c9521ad).
+
+Run p1: the calendar's search paths
+-----------------------------------
+
+Run p1 (RTL of b80f60d) was stopped in detailed routing. At global route 207
+calendar endpoints failed, the worst at the hand-off value of the list
+search::
+
+  global_route_repaired slow: setup WNS -1.113 TNS -79.690
+  u_calendar: 207 -1.113 u_calendar.search_hand_value_q[26]/D
+  u_slice2:    27 -0.511 u_slice2.g_stream[2].g_present.expected_q[14]/D
+
+Synthesis had shared one adder between the found and the held hand-off value,
+behind a select on the entry compare, so the compare's carry chain and the
+adder's ran in series (6.78 ns of the 8 ns period at synthesis, without
+wires). The walk's step had the same form. Commit 0d0525e forms both values
+apart and selects at the end, with kept nets. The calendar's worst path at
+synthesis fell to 4.77 ns for 0.5% more cell area, and ``make check-equiv``
+proved the unit unchanged in function (9,058 of 9,058 cells).
+
+Run p2
+------
+
+==========================  ===========  ===========  ===========
+Flow stage, slow corner     m4           p1           p2
+==========================  ===========  ===========  ===========
+Placement, ideal clocks     -0.138 ns    -0.225 ns    -0.029 ns
+Clock tree                  -0.104 ns    -0.344 ns    +0.001 ns
+Global route, repaired      -0.848 ns    -1.113 ns    -0.806 ns
+Detailed route              -0.657 ns                 -0.518 ns
+After two repair rounds     +0.009 ns                 +0.101 ns
+Final setup, slow           +0.007 ns                 +0.059 ns
+Final hold, slow / fast     0.250/0.054               0.273/0.086
+==========================  ===========  ===========  ===========
+
+Utilisation is 62.9% (own floorplan check, open as before), with 227 spare
+clusters at 2.05% of the cell area. The scan chains hold 723 or 724 flops on
+``core_clk`` and 62 on ``hclk``.
+
+A first sign-off of p2 (``signoff run signoff/oru.toml --record``, 07:12 to
+07:53 UTC) failed only ``electrical``::
+
+  fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place40895/X 300.4 fF (at most 300)
+
+A one-x buffer drove a 1 mm net, which the flow's extraction read at 300 fF.
+The new stage ``5_6_electrical`` (``flow/scripts/electrical.tcl``) sizes up
+each one-x driver above 285 fF on the extracted wires and routes the changed
+nets again. On p2 it sized up that buffer alone, and setup and hold stayed as
+they were.
