@@ -613,6 +613,8 @@ foreach iterm [$data_gate getITerms] {
   foreach {data_pin load_pin} $pairs {
     if {[source_cell [pin_net $inst $data_pin]] eq $write_data} {
       set request_load [source_net [pin_net $inst $load_pin]]
+      set host_pin [[$iterm getMTerm] getName]
+      set host_net [$iterm getNet]
     }
   }
 }
@@ -636,8 +638,22 @@ set status_execute [gate [cell ${third}_nor2] Y revb_status_execute [list A $exe
 # The A21O's B1 moves to the cluster's tie-low cell, which makes it an AND.
 set status_read [gate [cell ${third}_a21o] X revb_status_read \
   [list A1 $status_execute A2 $request_load_n B1 [$block findNet ${third}_low]]]
-set data_with_flag [gate [cell ${second}_a21o] X revb_status_data_3 [list A1 $status_read A2 $flag B1 $data_next]]
-connect_pin $data_flop D $data_with_flag
+# The flag joins the command word's next state at the data gate's input from
+# the host data, which has slack to spare, and not behind the gate, where the
+# late read data would pass one more cell (0.3 ns). ORing the flag into a
+# NAND's output is ANDing its inverse into one input, and an O21AI's B1 serves
+# as one.
+if {[string match sg13g2_nand* [[$data_gate getMaster] getName]] || $host_pin eq "B1"} {
+  set flag_n [gate [cell ${second}_nand2] Y revb_status_flag_n [list A $status_read B $flag]]
+  set host_gated [gate [cell ${second}_a21o] X revb_status_host_3 \
+    [list A1 $host_net A2 $flag_n B1 [$block findNet ${second}_low]]]
+  connect_pin $data_gate $host_pin $host_gated
+  puts "flag joins [$data_gate getName]/$host_pin"
+} else {
+  set data_with_flag [gate [cell ${second}_a21o] X revb_status_data_3 [list A1 $status_read A2 $flag B1 $data_next]]
+  connect_pin $data_flop D $data_with_flag
+  puts "flag joins behind [$data_gate getName]"
+}
 
 # route the changed nets
 set destroyed 0
