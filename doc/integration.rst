@@ -105,8 +105,8 @@ figures below.
 The specification's static drop limit is 3% of 1.08 V (32.4 mV) on each
 rail, and it is shared between the block and the chip, since their drops add.
 The block's share is what it drops from the feed points to its cells. In
-sign-off run so_m4 it was measured at the typical corner, with the power of the
-bench's sustained workload (63.65 mW):
+revision A's sign-off on run p2 it was measured at the typical corner, with the
+power of the bench's sustained workload (65.56 mW):
 
 .. list-table::
    :header-rows: 1
@@ -117,17 +117,17 @@ bench's sustained workload (63.65 mW):
      - Of 1.2 V
      - Worst point
    * - ``VSS``
-     - 1.46 mV
-     - 0.12%
-     - ``hold41816`` at (2239.88, 502.53) µm
-   * - ``VDD``
-     - 1.36 mV
+     - 1.30 mV
      - 0.11%
-     - ``u_slice0_expected_clock_1_3_buffer`` at (534.00, 627.99) µm
+     - ``u_slice3_expected_clock_2_buffer`` at (1274.64, 790.41) µm
+   * - ``VDD``
+     - 1.22 mV
+     - 0.10%
+     - ``place38725`` at (1292.71, 793.52) µm
 
-Revision B's run so_m4_revb2 gives the same drops at the same points. The
-chip's grid, from its supplies to the TopMetal2 straps over the block, may
-therefore drop up to 30.9 mV on ``VSS`` and 31.0 mV on ``VDD``. The block's
+Revision B's sign-off gives the same drops at the same points. The chip's
+grid, from its supplies to the TopMetal2 straps over the block, may therefore
+drop up to 31.1 mV on ``VSS`` and 31.2 mV on ``VDD``. The block's
 drop scales with its power, so a workload that draws more than the bench's
 leaves the chip less.
 
@@ -142,7 +142,7 @@ run at 25 MHz.
 
 Each clock has its own tree inside the block. The budgets of the next section
 count from the mean arrival of each clock at the block's registers, which
-comes this long after the edge at the clock pin (sign-off run so_m4):
+comes this long after the edge at the clock pin (run p2):
 
 .. list-table::
    :header-rows: 1
@@ -153,15 +153,16 @@ comes this long after the edge at the clock pin (sign-off run so_m4):
      - Typical (1.2 V, 25 °C)
      - Fast (1.32 V, -40 °C)
    * - ``core_clk``
-     - 2.059 ns
-     - 1.301 ns
-     - 0.867 ns
+     - 2.015 ns
+     - 1.263 ns
+     - 0.836 ns
    * - ``hclk``
-     - 0.430 ns
+     - 0.429 ns
      - 0.268 ns
      - 0.179 ns
 
-Revision B's run so_m4_revb2 gives the same delays within 1 ps.
+Revision B keeps revision A's clock tree, and its views give the same
+sign-off slack within 1 ps.
 
 Balance the chip's tree so that the block's registers are clocked together with
 their neighbours. That is, bring each clock to the block's pin earlier by the
@@ -400,8 +401,9 @@ Revision B changes two things, only in metal:
 No cell is added or moved, and the clock tree and scan order are those of
 revision A. All layers below Metal1 must be identical, and a GDS XOR of the two
 revisions is the check (``make check-xor``): its 11 layers below Metal1 are
-identical. Revision B's sign-off run so_m4_revb2 ended in SIGNOFF PASS, with
-setup +0.0064 ns at the slow corner and hold +0.054 ns at the fast corner.
+identical. On run p2, revision B's sign-off passes 29 checks, with setup
++0.054 ns at the slow corner and hold +0.086 ns at the fast corner, and fails
+its comparison of the final netlist with the patched RTL (see Open items).
 
 
 Hand-off views
@@ -444,18 +446,19 @@ transition.
 Each constraint of a model already holds the block's 5% derates, the slew of
 the hand-off SDC's input drivers and 5 ps for the clock pin. Apply the chip's ``-cell_delay`` derates to the block as to any cell,
 because they act on the model's clock-to-output arcs, and no ``-cell_check``
-derate. Setup and hold through the models are then never above the
-netlist's at any corner (``make check-views``, 35 of 35 items on release
-1.1's views of both revisions). Behind a wrapper with the hand-off SDC they
-are 0.004 to 0.020 ns below the netlist's at the inputs and 0.08 to 0.22 ns
-below it at the outputs. At the outputs the wrapper counts each budget from
+derate. Setup and hold through the models are then at or below the
+netlist's at every corner but one (``make check-views``, 33 of 35 items on
+run p2's views of both revisions): at the slow corner the input hold of the
+model is 0.0036 ns above the netlist's. Elsewhere behind a wrapper with the
+hand-off SDC they are up to 0.03 ns below the netlist's at the inputs and
+0.08 to 0.22 ns below it at the outputs. At the outputs the wrapper counts each budget from
 one clock arrival at the reference register, and so loses the pessimism that
 the netlist removes along the shared clock path. An input transition slower
 than the drivers' can make setup at that input optimistic.
 
 The register nearest the mean arrival of ``core_clk`` is not the same at
-every corner, so the hand-off SDCs take another reference register when the
-fast library is loaded. Time each corner in a session of its own.
+every corner, so the hand-off SDCs take another reference register for each
+corner's library (``make handoff-reference`` lists them). Time each corner in a session of its own.
 
 
 Changes in release 1.1
@@ -489,6 +492,31 @@ these runs unless they are marked as release 1.0's. Release 1.1 is not yet
 released: its release run from a fresh clone built a layout of its own, whose
 figures differ from the recorded ones, and revision B's fix stopped on it.
 
+Changes in release 1.2
+======================
+
+Release 1.2 mends four faults of release 1.1 and times two inputs that were
+untimed. Ports, register map and outline are unchanged.
+
+* A change requested just after the list search has placed its port waits
+  for its ``ADMIN_BASE`` like any other.
+* A stream times out only at a tick, so lowering ``LOSS_LIMIT`` while
+  ``LOSS_TICK`` is 0 no longer times streams out.
+* Round robin within a class holds while a higher class of the same port is
+  granted in between.
+* Each reset stays in its own clock domain. The other half of the bridge goes
+  down and comes up at its own clock edge, so an access cut by ``core_rst_n``
+  ends in ERROR unless the core had answered it, and a write cut by
+  ``hresetn`` takes effect whole or not at all.
+* ``hresetn`` is timed as an AHB-Lite input on ``hclk``, with recovery and
+  removal, and ``bist_mode`` against its 4.0 ns budget (see Port budgets).
+* The block has 84,581 cells after synthesis. Utilization is 62.9% and the
+  workload's power 65.56 mW.
+
+Revision A of release 1.2 (run p2) is signed off in its own run. Release 1.2
+is not released: revision B's sign-off fails one check, and the release run
+from a fresh clone has not been run.
+
 Open items
 ==========
 
@@ -499,16 +527,17 @@ revisions. Its figures equal those of the earlier sign-off runs so_j
 checked:
 
 * The sign-off DRC leaves out the kit's extra rule part (the maximal rule set,
-  latch-up included), as a release run does. It was run apart on release
-  1.0's final GDS of both revisions, with the whole deck, and found no marker
-  (runs deck_a and deck_b, about 5 hours each, flat on one thread). The kit's
-  SRAMs are black boxes there, not checked inside. Release 1.1's layouts have
-  no such run recorded yet.
+  latch-up included), as a release run does. It was run apart, with the whole
+  deck, on the final GDS of both revisions of release 1.0 and of release 1.1,
+  and found no marker (about 4 to 5 hours each, flat on one thread). The kit's
+  SRAMs are black boxes there, not checked inside. Release 1.2's layouts have
+  no such run.
 * The block has filler cells but no metal fill, so density rules are not
   checked.
-* The setup margin at the slow corner is 6.6 ps in revision A and 6.4 ps in
-  revision B. Release 1.0's margin rested on two useful-skew clock buffers,
-  and release 1.1's layout has none.
+* Revision B's comparison of its final netlist with the patched RTL fails:
+  the check's own synthesis keeps two state machines in binary where the
+  netlist has them one-hot, and the registers behind them find no partner.
+  Its equivalence with the flow's synthesis of the patched RTL passes.
 * In release 1.0, setup after placement missed the trial bound of -0.40 ns by
   0.03 ns (run e_free_expected). This figure is release 1.0's, and release
   1.1's sign-off runs do not measure it. The routed layouts meet timing.

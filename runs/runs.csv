@@ -38,3 +38,4 @@ n4,65790c1,same,40,final (metal-only ECO),0.006,0,0.250 slow / 0.054 fast,,0,,,"
 rel11,b7b00d2,release 1.1 (fresh clone),40,final (release run),0.101,0,0.280 slow / 0.048 fast,0,0,,,"make signoff in a fresh clone; synthesis 74 lines from m4's (build-path dependent); placement -0.086, tree -0.063, routed -0.539, +0.105 after two repair rounds; --release sign-off 29 passed, record failed (excepted_endpoints 14074 vs 14070); revision B's ECO stopped (misc_hit net at 8 loads); check-views 15 of 41"
 p1,b80f60d,issue 23's mends (search job mask, tick-qualified timeout, per-class round robin, bridge resets in their own domains),40,global route (stopped in detailed route),-1.113,-79.5,0.095 slow,0,,,,"placement -0.225 ideal clocks; tree -0.344; 207 calendar endpoints failing at global route, worst search_hand_value_q (entry compare ahead of a shared adder); slices to -0.51"
 p2,0d0525e,p1's RTL with the walk's steps and hand-off values formed apart,40,final,0.059,0,0.271 slow / 0.086 fast,0,0,2250737,,"placement -0.029 ideal clocks; tree +0.001; global route -0.807 (slice 2 expected_q, BIST data broadcast -0.60, calendar -0.57); routed -0.518, +0.082 after the first repair round; utilisation 62.9%; 227 spare clusters"
+p2_revb,b55e23f (eco.tcl) on p2's database,revision B patch,40,final (metal-only ECO),0.054,0,0.273 slow / 0.086 fast,,0,,,"credit fix takes A21O last gates too; SKIP_SEEN read ANDed into the data gate's host-data input (first try, A21O behind the gate: -0.027 at host_wdata[3]); 13 of 227 clusters; XOR below Metal1 identical; sign-off 29 passed, rtl failed (state machines recoded differently by the check's own synthesis)"

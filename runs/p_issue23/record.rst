@@ -59,3 +59,53 @@ The new stage ``5_6_electrical`` (``flow/scripts/electrical.tcl``) sizes up
 each one-x driver above 285 fF on the extracted wires and routes the changed
 nets again. On p2 it sized up that buffer alone, and setup and hold stayed as
 they were.
+
+Sign-off of revision A
+----------------------
+
+``signoff run signoff/oru.toml --record`` on p2 after the electrical stage
+(08:00 to 08:39 UTC) ended **SIGNOFF PASS**, 29 checks passed
+(``signoff_a.txt``)::
+
+  setup/func/slow_1p08V_125C  0.059499 ns, u_calendar.delta_q[1] to u_calendar.g_walker[6].base_bytes_q[7]
+  hold/func/fast_1p32V_m40C   0.085836 ns
+  setup/shift/slow_1p08V_125C 4.2091 ns
+  recovery/func/fast_1p32V_m40C 4.0537 ns, hresetn to u_ahb.state[2]
+  setup/bist/fast_1p32V_m40C  2.6494 ns, bist_mode to u_bist.bist_result[1]
+
+The own checks on p2 passed: floorplan 7 items with utilisation open (62.9%)
+and fault cases 7 of 7, scan shift on all 16 chains (fault cases 4 of 4),
+and the four-state reset check on ``6_final.v`` (fault cases 2 of 2).
+
+Revision B
+----------
+
+``make revb`` ran ``eco/revb/eco.tcl`` on p2's final database. The credit
+fix found two ports whose last credit gate synthesis had mapped as an A21O,
+which the script now takes as well. The first ECO ended at -0.027 ns on
+``u_regs.host_wdata[3]``: the SKIP_SEEN read entered the command word's next
+state through an A21O behind its last gate, on the late read-data path
+(0.30 ns). With the flag ANDed into that gate's input from the host data
+instead (b55e23f), the final stage read +0.054 ns slow and +0.086 ns hold
+fast. 13 of the 227 spare clusters are used, and the antenna repair took one
+round.
+
+``signoff run signoff/oru_revb.toml --record`` ran twice on revision B (08:50 to
+09:13 and 09:14 to 09:36 UTC, the second with nothing else on the machine)
+and ended **SIGNOFF FAIL** both times, with the same figures
+(``signoff_b.txt``): 29 checks passed, among them ``frozen`` (7 items, no
+change), ``equiv``, LVS, DRC, gate-level simulation and slack (setup
++0.0541 ns slow, hold +0.0855 ns fast), and ``rtl`` failed::
+
+  fail registers: 4909 of 10624 registers' next states differ from the RTL
+  note: 24 registers of the RTL have no partner: u_slice3.seq_state[0], ...
+  note: 42 registers of the final netlist have no partner: u_calendar._44659_,
+        u_calendar.cal_men[0], u_calendar.rr_q[1], ..., u_calendar.search_state_q[0..15]
+
+The check's own synthesis of the patched RTL kept the search's state in 4
+flops, where the flow's netlist (and revision A's ``rtl`` check) has 16
+one-hot flops, and every register behind the unpartnered ones then fails to
+match. The cause is not proven. The own checks on revision B passed: XOR of the 11
+layers below Metal1 identical (fault cases 4 of 4), floorplan 7 items with
+utilisation open, scan shift on all 16 chains and the four-state reset check
+on ``6_final.v``.
