@@ -109,3 +109,9 @@ match. The cause is not proven. The own checks on revision B passed: XOR of the 
 layers below Metal1 identical (fault cases 4 of 4), floorplan 7 items with
 utilisation open, scan shift on all 16 chains and the four-state reset check
 on ``6_final.v``.
+
+To test whether the sources' folder matters, revision A's configuration was
+copied outside the repository with its ``design.json`` naming a copy of
+``rtl/`` under ``build/exp`` and run with ``--only rtl`` (09:33 to 09:52
+UTC). It passed as revision A's own run did (10,702 of 10,706 registers
+proved), so the path is not the cause.

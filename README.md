@@ -113,9 +113,10 @@ Open:
   10,706 registers proved). Revision B's `equiv` check, which compares the final netlist
   with the flow's synthesis of the patched RTL, passes, and that synthesis recodes the
   state machines as revision A's does. The patch touches only `oru_pkg.sv` and
-  `oru_regs.sv`, so the likely cause is the check's own state-machine recoding, which
-  differs between the two copies of the sources; this is not proven. A run of revision A's
-  `rtl` check on a copy of the RTL under another folder was started to test it (PATHTEST).
+  `oru_regs.sv`. Revision A's `rtl` check with the RTL copied under another folder
+  (`build/exp`, 09:33 to 09:52 UTC) passed as before, so the sources' path is not the
+  cause; why the check's synthesis recodes these state machines differently for the
+  patched sources is not known.
   Next: hold the encodings of these state registers in the RTL
   (`fsm_encoding = "none"`), so that both syntheses keep them as written, and lay out
   again.
