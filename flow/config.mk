@@ -51,6 +51,15 @@ export SYNTH_HIERARCHICAL = 0
 export SYNTH_KEEP_MODULES = oru_calendar$$oru.u_calendar oru_slice$$oru.u_slice0 oru_slice$$oru.u_slice1 \
 	oru_slice$$oru.u_slice2 oru_slice$$oru.u_slice3 oru_matcher$$oru.u_matcher oru_regs$$oru.u_regs \
 	oru_ingress$$oru.u_ingress oru_release$$oru.u_release oru_ahb$$oru.u_ahb oru_bist$$oru.u_bist
+# Synthesis keeps every state register in the encoding that the RTL gives it
+# (no FSM recoding). The functional mode's case values sit on the BIST
+# controller's state flops and hold it in STATE_OFF only in that encoding,
+# revision B's metal fix reads state decodes by structure, and the sign-off
+# comparison with the RTL finds each register's partner by name. With the
+# recoding, run p2 held u_bist.state_q as seven one-hot flops, the first set at
+# reset, and revision B's comparison with the RTL left the recoded calendar and
+# slice 3 state machines without partners.
+export SYNTH_ARGS = -nofsm
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8000
 export REMOVE_ABC_BUFFERS = 1

@@ -483,7 +483,10 @@ foreach port {0 1 2 3 4 5 6 7} {
 # STATUS.SKIP_SEEN is set by any slice's skip event and cleared by a STATUS
 # write with bit 3 set, in the form of the integrity bit beside it. The
 # integrity bit's next state supplies the inverted STATUS write strobe, and
-# that strobe's gates give the address decode and the EXECUTE state bit.
+# that strobe's gates give the address decode and the EXECUTE state decode.
+# Synthesis keeps the register unit's state in its RTL encoding (IDLE 00,
+# EXECUTE 01, CALENDAR 10), so EXECUTE is state[0] and not state[1]: the
+# write enable is a NAND3 of host_write, state[0] and an inverter of state[1].
 set integrity_flop [cell "u_regs.integrity\$_DFF_PN0_"]
 set integrity_next [driver [pin_net $integrity_flop D]]
 expect_master $integrity_next sg13g2_nand2_*
@@ -502,9 +505,11 @@ set strobe_gate [driver $write_strobe_n]
 expect_master $strobe_gate sg13g2_nand2_*
 
 # Of the strobe NAND's inputs, the one from a NOR with a buffered
-# NAND(host_write, state) is the write enable with misc_hit, and the other is
-# the word decode.
+# NAND3(host_write, state[0], not state[1]) is the write enable with
+# misc_hit, and the other is the word decode.
 set host_write [pin_net [cell "u_regs.host_write\$_DFFE_PP_"] Q]
+set state_low [pin_net [cell "u_regs.state\\\[0\\\]\$_DFFE_PN0P_"] Q]
+set state_high [pin_net [cell "u_regs.state\\\[1\\\]\$_DFFE_PN0P_"] Q]
 set word_two {}
 set misc_n {}
 set execute {}
@@ -515,13 +520,16 @@ foreach pin {A B} {
   if {[string match sg13g2_nor2_* [[$inst getMaster] getName]]} {
     foreach {enable_pin other_pin} {A B B A} {
       set enable_gate [source_cell [pin_net $inst $enable_pin]]
-      if {![string match sg13g2_nand2_* [[$enable_gate getMaster] getName]]} continue
-      foreach {write_pin state_pin} {A B B A} {
-        if {[pin_net $enable_gate $write_pin] eq $host_write} {
-          set execute [pin_net $enable_gate $state_pin]
-          set misc_n [pin_net $inst $other_pin]
-          set found 1
-        }
+      if {![string match sg13g2_nand3_* [[$enable_gate getMaster] getName]]} continue
+      set inputs [lmap input {A B C} {source_net [pin_net $enable_gate $input]}]
+      set inverted [lmap net $inputs {
+        expr {[string match sg13g2_inv_* [[[driver $net] getMaster] getName]] ?
+          [source_net [pin_net [driver $net] A]] : [continue]}
+      }]
+      if {$host_write in $inputs && $state_low in $inputs && $inverted eq [list $state_high]} {
+        set execute $state_low
+        set misc_n [pin_net $inst $other_pin]
+        set found 1
       }
     }
   }
@@ -532,9 +540,8 @@ foreach pin {A B} {
 if {$word_two eq "" || $misc_n eq "" || $execute eq ""} {
   error "the STATUS write strobe's gates are not as expected"
 }
-expect_master [driver $execute] sg13g2_sdfrbpq_*
 puts "write strobe [$write_strobe_n getName], word decode [$word_two getName],\
-  misc_hit inverted [$misc_n getName], EXECUTE [$execute getName]"
+  misc_hit inverted [$misc_n getName], EXECUTE from [$state_low getName] and not [$state_high getName]"
 
 set events {}
 for {set bank 0} {$bank < 4} {incr bank} {
@@ -604,7 +611,7 @@ set write_data [cell "u_ahb.hrdata\\\[3\\\]\$_DFFE_PP_"]
 set request_load {}
 foreach iterm [$data_gate getITerms] {
   if {![$iterm isInputSignal]} continue
-  set inst [driver [$iterm getNet]]
+  set inst [source_cell [$iterm getNet]]
   switch -glob [[$inst getMaster] getName] {
     sg13g2_nand2_* {set pairs {A B B A}}
     sg13g2_a22oi_* {set pairs {A1 A2 A2 A1 B1 B2 B2 B1}}
@@ -622,11 +629,13 @@ if {$request_load eq ""} {
   error "no request load beside hrdata[3] in the command word's next state"
 }
 
-# Every net of the load's tree can be full, and the third cluster's first
-# inverter inverts the load, so the second cluster's inverters make the copy.
-set request_load [open_tap [buffer_tree $request_load] [cell ${third}_inv_a] $second]
+# The second cluster's NOR2 takes the load and state[1], and so gives
+# "no request load and not state[1]". Every net of either tree can be full,
+# so the second cluster's inverters make a copy where one is needed.
+set request_load [open_tap [buffer_tree $request_load] [cell ${second}_nor2] $second]
 puts "request load [$request_load getName]"
-set request_load_n [gate [cell ${third}_inv_a] Y revb_request_load_n [list A $request_load]]
+set state_high [open_tap [buffer_tree $state_high] [cell ${second}_nor2] $second]
+set idle_load_n [gate [cell ${second}_nor2] Y revb_request_load_n [list A $request_load B $state_high]]
 
 # Take the decode nets from their trees, where a net may already be full.
 set execute [open_tap [buffer_tree $execute] [cell ${third}_nand2] $third]
@@ -635,9 +644,10 @@ set misc_n [open_tap [buffer_tree $misc_n] [cell ${third}_nor2] $third]
 set execute_word_n [gate [cell ${third}_nand2] Y revb_status_execute_n [list A $execute B $word_two]]
 set status_execute [gate [cell ${third}_nor2] Y revb_status_execute [list A $execute_word_n B $misc_n]]
 
-# The A21O's B1 moves to the cluster's tie-low cell, which makes it an AND.
+# The A21O's B1 moves to the cluster's tie-low cell, which makes it an AND:
+# a STATUS read in EXECUTE (state[0] and not state[1]) with no request load.
 set status_read [gate [cell ${third}_a21o] X revb_status_read \
-  [list A1 $status_execute A2 $request_load_n B1 [$block findNet ${third}_low]]]
+  [list A1 $status_execute A2 $idle_load_n B1 [$block findNet ${third}_low]]]
 # The flag joins the command word's next state at the data gate's input from
 # the host data, which has slack to spare, and not behind the gate, where the
 # late read data would pass one more cell (0.3 ns). ORing the flag into a
