@@ -52,13 +52,13 @@ export SYNTH_KEEP_MODULES = oru_calendar$$oru.u_calendar oru_slice$$oru.u_slice0
 	oru_slice$$oru.u_slice2 oru_slice$$oru.u_slice3 oru_matcher$$oru.u_matcher oru_regs$$oru.u_regs \
 	oru_ingress$$oru.u_ingress oru_release$$oru.u_release oru_ahb$$oru.u_ahb oru_bist$$oru.u_bist
 # Synthesis keeps every state register in the encoding that the RTL gives it
-# (no FSM recoding). The functional mode's case values sit on the BIST
-# controller's state flops and hold it in STATE_OFF only in that encoding,
-# revision B's metal fix reads state decodes by structure, and the sign-off
-# comparison with the RTL finds each register's partner by name. With the
-# recoding, run p2 held u_bist.state_q as seven one-hot flops, the first set at
-# reset, and revision B's comparison with the RTL left the recoded calendar and
-# slice 3 state machines without partners.
+# (no FSM recoding), so that each flop of the netlist is a register bit of the
+# RTL. The sign-off comparison with the RTL finds each register's partner by
+# name, revision B's metal fix finds the register unit's EXECUTE decode by
+# structure, and functional mode's case values on the BIST controller's state
+# flops hold the RTL's STATE_OFF (all bits zero) bit for bit. With the
+# recoding, revision B's comparison with the RTL on run p2 left the recoded
+# calendar and slice 3 state machines without partners.
 export SYNTH_ARGS = -nofsm
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8000
