@@ -728,22 +728,63 @@ close $file
 # antennas
 # A diode would be a new cell, and jumpers put into the incremental global
 # routes broke three nets' connectivity in the detailed router (DRT-0206).
-# A net that breaks the rule takes instead a free input of a spare gate in
-# the cluster at its far end, whose gate area lowers the ratio, and is
-# routed again. The donor's output stays open.
+# A net that breaks the rule takes instead free inputs of spare gates, whose
+# gate area lowers the ratio, and is routed again: at a violating pin of a
+# spare, a free input of that cluster, and at any other pin, the inverters of
+# the free cluster nearest it. The donors' outputs stay open. Antennas left
+# after three rounds stop the fix.
 proc antenna_nets {report} {
   set file [open $report]
-  set nets {}
+  set found {}
   set net {}
+  set pin {}
   foreach line [split [read $file] \n] {
     if {[regexp {^Net:\s+(\S+)} $line -> name]} {
       set net $name
-    } elseif {[string match *VIOLATED* $line] && $net ne "" && $net ni $nets} {
-      lappend nets $net
+      set pin {}
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[string match *VIOLATED* $line] && $net ne "" && [list $net $pin] ni $found} {
+      lappend found [list $net $pin]
     }
   }
   close $file
-  return $nets
+  return $found
+}
+
+# The ratio is that of the wire which reaches the violating pin's gate before
+# it reaches the driver, so gate area added at another end of the net does
+# not lower it. A violating pin of a cell that is not a spare takes the two
+# inverters of the free cluster nearest it, within the fanout limit of 8.
+proc add_near_donor {net inst} {
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance Inf
+  foreach cluster $::free_clusters {
+    lassign $cluster prefix u v
+    set distance [expr {abs($u - $x) + abs($v - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $prefix
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  set added {}
+  foreach role {inv_a inv_b} {
+    if {[load_count $net] >= 8} break
+    set donor [[ord::get_db_block] findInst ${best}_$role]
+    connect_pin $donor A $net
+    lappend added [$donor getName]/A
+  }
+  if {![llength $added]} {
+    return 0
+  }
+  set ::free_clusters [lsearch -all -inline -not -index 0 $::free_clusters $best]
+  puts [format "  %s takes %s, %.1f um from %s" [$net getName] [join $added " and "] \
+    [ord::dbu_to_microns $best_distance] [$inst getName]]
+  return 1
 }
 
 # A net with no spare gate on it takes the second inverter of the free cluster
@@ -809,17 +850,24 @@ proc add_donor {net} {
 for {set round 1} {$round <= 3} {incr round} {
   set report [file join $reports eco_antennas_$round.rpt]
   check_antennas -report_file $report
-  set nets [antenna_nets $report]
-  puts "antenna round $round: [llength $nets] nets break the rule"
+  set violations [antenna_nets $report]
+  set nets [lsort -unique [lmap violation $violations {lindex $violation 0}]]
+  puts "antenna round $round: [llength $nets] nets break the rule at [llength $violations] pins"
   if {![llength $nets]} break
   if {$round == 3} {
-    puts "antennas left: $nets"
-    break
+    error "antennas left after three rounds: $violations"
   }
   global_route -start_incremental
   set ::touched {}
-  foreach name $nets {
-    if {![add_donor [$block findNet $name]] && ![add_far_donor [$block findNet $name]]} {
+  foreach violation $violations {
+    lassign $violation name pin
+    set net [$block findNet $name]
+    set inst [$block findInst [lindex [split $pin /] 0]]
+    if {$inst ne "NULL" && ![regexp {^spare_\d+_} [$inst getName]]} {
+      if {![add_near_donor $net $inst]} {
+        puts "  $name has no free cluster or fanout left near $pin"
+      }
+    } elseif {![add_donor $net] && ![add_far_donor $net]} {
       puts "  $name has no spare gate at its far end"
     }
   }
