@@ -105,8 +105,8 @@ figures below.
 The specification's static drop limit is 3% of 1.08 V (32.4 mV) on each
 rail, and it is shared between the block and the chip, since their drops add.
 The block's share is what it drops from the feed points to its cells. In
-revision A's sign-off on run p2 it was measured at the typical corner, with the
-power of the bench's sustained workload (65.56 mW):
+revision A's sign-off on run p3 it was measured at the typical corner, with the
+power of the bench's sustained workload (65.77 mW):
 
 .. list-table::
    :header-rows: 1
@@ -117,17 +117,17 @@ power of the bench's sustained workload (65.56 mW):
      - Of 1.2 V
      - Worst point
    * - ``VSS``
-     - 1.30 mV
+     - 1.33 mV
      - 0.11%
-     - ``u_slice3_expected_clock_2_buffer`` at (1274.64, 790.41) µm
+     - ``output39875`` at (2238.20, 850.29) µm
    * - ``VDD``
-     - 1.22 mV
-     - 0.10%
-     - ``place38725`` at (1292.71, 793.52) µm
+     - 1.12 mV
+     - 0.09%
+     - ``clkbuf_4_1_0_core_clk`` at (537.08, 589.23) µm
 
 Revision B's sign-off gives the same drops at the same points. The chip's
 grid, from its supplies to the TopMetal2 straps over the block, may therefore
-drop up to 31.1 mV on ``VSS`` and 31.2 mV on ``VDD``. The block's
+drop up to 31.0 mV on ``VSS`` and 31.2 mV on ``VDD``. The block's
 drop scales with its power, so a workload that draws more than the bench's
 leaves the chip less.
 
@@ -142,7 +142,7 @@ run at 25 MHz.
 
 Each clock has its own tree inside the block. The budgets of the next section
 count from the mean arrival of each clock at the block's registers, which
-comes this long after the edge at the clock pin (run p2):
+comes this long after the edge at the clock pin (run p3):
 
 .. list-table::
    :header-rows: 1
@@ -153,20 +153,20 @@ comes this long after the edge at the clock pin (run p2):
      - Typical (1.2 V, 25 °C)
      - Fast (1.32 V, -40 °C)
    * - ``core_clk``
-     - 2.015 ns
-     - 1.263 ns
-     - 0.836 ns
+     - 2.090 ns
+     - 1.326 ns
+     - 0.889 ns
    * - ``hclk``
-     - 0.429 ns
-     - 0.268 ns
-     - 0.179 ns
+     - 0.419 ns
+     - 0.262 ns
+     - 0.175 ns
 
 Revision B keeps revision A's clock tree, and its views give the same
 sign-off slack within 1 ps.
 
 Balance the chip's tree so that the block's registers are clocked together with
 their neighbours. That is, bring each clock to the block's pin earlier by the
-delay above. The registers at the ports are clocked within 0.42 ns of the mean
+delay above. The registers at the ports are clocked within 0.45 ns of the mean
 arrival. The timing models carry these delays in their arcs, so chip-level
 timing with them needs no correction.
 

@@ -33,19 +33,21 @@ set_load 0.020 [all_outputs]
 # The budgets count from the mean clock arrival at the registers. Each is set
 # against the clock pin of the register nearest that mean at the corner that
 # is loaded, as flow/scripts/handoff_reference.tcl finds it on the final
-# layout. On run p2's layout the mean arrival of core_clk is 2.015 ns after
-# the port at the slow corner, 1.263 ns at typical and 0.836 ns at fast, and
-# that of hclk 0.429, 0.268 and 0.179 ns. Where the block is timed by its
+# layout. On run p3's layout the mean arrival of core_clk is 2.090 ns after
+# the port at the slow corner, 1.326 ns at typical and 0.889 ns at fast, and
+# that of hclk 0.419, 0.262 and 0.175 ns. Where the block is timed by its
 # Liberty model, which has no inner pins, count the budgets from these
 # arrivals instead.
 if {[llength [get_libs -quiet sg13g2_stdcell_fast_*]]} {
-  set core_reference [get_pins {u_slice3.g_stream[0].g_present.expected_q[6]$_DFFE_PN0P_/CLK}]
+  set core_reference [get_pins {u_slice3.g_stream[0].g_present.head_q[10]$_DFFE_PP_/CLK}]
+  set host_reference [get_pins {u_ahb.req_toggle$_SDFFE_PN0P_/CLK}]
 } elseif {[llength [get_libs -quiet sg13g2_stdcell_typ_*]]} {
-  set core_reference [get_pins {u_slice3.g_stream[2].g_present.expected_q[13]$_DFFE_PN0P_/CLK}]
+  set core_reference [get_pins {u_slice3.g_stream[0].g_present.head_q[10]$_DFFE_PP_/CLK}]
+  set host_reference [get_pins {u_ahb.hrdata[10]$_DFFE_PP_/CLK}]
 } else {
-  set core_reference [get_pins {u_slice3.g_stream[9].g_present.expected_q[15]$_DFFE_PN0P_/CLK}]
+  set core_reference [get_pins {u_bank0.a_dout_q[25]$_DFF_P_/CLK}]
+  set host_reference [get_pins {u_ahb.hrdata[4]$_DFFE_PP_/CLK}]
 }
-set host_reference [get_pins {u_ahb.hrdata[1]$_DFFE_PP_/CLK}]
 
 # descriptors and free buffers
 set_input_delay -clock core_clk -reference_pin $core_reference -max 3.6 [get_ports {desc_valid desc_data[*] free_ready}]
