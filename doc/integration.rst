@@ -401,9 +401,8 @@ Revision B changes two things, only in metal:
 No cell is added or moved, and the clock tree and scan order are those of
 revision A. All layers below Metal1 must be identical, and a GDS XOR of the two
 revisions is the check (``make check-xor``): its 11 layers below Metal1 are
-identical. On run p2, revision B's sign-off passes 29 checks, with setup
-+0.054 ns at the slow corner and hold +0.086 ns at the fast corner, and fails
-its comparison of the final netlist with the patched RTL (see Open items).
+identical. On run p3, revision B's sign-off passes all 30 checks, with setup
++0.045 ns at the slow corner and hold +0.022 ns at the fast corner.
 
 
 Hand-off views
@@ -447,17 +446,21 @@ Each constraint of a model already holds the block's 5% derates, the slew of
 the hand-off SDC's input drivers and 5 ps for the clock pin. Apply the chip's ``-cell_delay`` derates to the block as to any cell,
 because they act on the model's clock-to-output arcs, and no ``-cell_check``
 derate. Setup and hold through the models are then at or below the
-netlist's at every corner but one (``make check-views``, 33 of 35 items on
-run p2's views of both revisions): at the slow corner the input hold of the
-model is 0.0036 ns above the netlist's. Elsewhere behind a wrapper with the
-hand-off SDC they are up to 0.03 ns below the netlist's at the inputs and
-0.08 to 0.22 ns below it at the outputs. At the outputs the wrapper counts each budget from
-one clock arrival at the reference register, and so loses the pessimism that
-the netlist removes along the shared clock path. An input transition slower
+netlist's at every corner (``make check-views``, 35 of 35 items on run p3's
+views of both revisions). Behind a wrapper with the hand-off SDC they are up
+to 0.011 ns below the netlist's at the inputs and 0.09 to 0.21 ns below it
+at the outputs. At the outputs the wrapper counts each budget from one clock
+arrival at the reference register, and so loses the pessimism that the
+netlist removes along the shared clock path. The 5 ps for the clock pin is
+a margin and not a bound. On run p2's views the slow model's input hold was
+0.0036 ns above the netlist's: there the chip's driver on the routed
+``core_clk`` input wire (0.15 pF) slowed the root clock buffer, and the
+model, written from an ideal edge at the pin, put the capture clock 0.020 ns
+early at that corner. An input transition slower
 than the drivers' can make setup at that input optimistic.
 
-The register nearest the mean arrival of ``core_clk`` is not the same at
-every corner, so the hand-off SDCs take another reference register for each
+The register nearest the mean arrival of each clock is not the same at
+every corner, so the hand-off SDCs take other reference registers for each
 corner's library (``make handoff-reference`` lists them). Time each corner in a session of its own.
 
 
@@ -487,8 +490,7 @@ connects to:
 
 Both revisions of release 1.1 are signed off in their own runs. Revision A's
 run so_m4 (commit d6537db) and revision B's run so_m4_revb2 (commit 65790c1)
-both ended in SIGNOFF PASS. The measured figures in this guide are those of
-these runs unless they are marked as release 1.0's. Release 1.1 is not yet
+both ended in SIGNOFF PASS. Release 1.1 was never
 released: its release run from a fresh clone built a layout of its own, whose
 figures differ from the recorded ones, and revision B's fix stopped on it.
 
@@ -510,12 +512,15 @@ untimed. Ports, register map and outline are unchanged.
   ``hresetn`` takes effect whole or not at all.
 * ``hresetn`` is timed as an AHB-Lite input on ``hclk``, with recovery and
   removal, and ``bist_mode`` against its 4.0 ns budget (see Port budgets).
-* The block has 84,581 cells after synthesis. Utilization is 62.9% and the
-  workload's power 65.56 mW.
+* Synthesis keeps every state machine in the encoding that the RTL gives it,
+  so each state register of the netlist is a bit of the RTL's.
+* The block has 84,471 cells after synthesis. Utilization is 63.0% and the
+  workload's power 65.77 mW.
 
-Revision A of release 1.2 (run p2) is signed off in its own run. Release 1.2
-is not released: revision B's sign-off fails one check, and the release run
-from a fresh clone has not been run.
+Both revisions of release 1.2's run p3 are signed off in their own runs
+(revision A in commit 433b4bc, revision B in 3e62058). The measured figures in this guide are those of run p3's sign-off
+runs unless they are marked as another release's. Release 1.2 is not
+released: the release run from a fresh clone has not been run.
 
 Open items
 ==========
@@ -534,10 +539,6 @@ checked:
   no such run.
 * The block has filler cells but no metal fill, so density rules are not
   checked.
-* Revision B's comparison of its final netlist with the patched RTL fails:
-  the check's own synthesis keeps two state machines in binary where the
-  netlist has them one-hot, and the registers behind them find no partner.
-  Its equivalence with the flow's synthesis of the patched RTL passes.
 * In release 1.0, setup after placement missed the trial bound of -0.40 ns by
   0.03 ns (run e_free_expected). This figure is release 1.0's, and release
   1.1's sign-off runs do not measure it. The routed layouts meet timing.

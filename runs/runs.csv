@@ -39,3 +39,5 @@ rel11,b7b00d2,release 1.1 (fresh clone),40,final (release run),0.101,0,0.280 slo
 p1,b80f60d,issue 23's mends (search job mask, tick-qualified timeout, per-class round robin, bridge resets in their own domains),40,global route (stopped in detailed route),-1.113,-79.5,0.095 slow,0,,,,"placement -0.225 ideal clocks; tree -0.344; 207 calendar endpoints failing at global route, worst search_hand_value_q (entry compare ahead of a shared adder); slices to -0.51"
 p2,0d0525e,p1's RTL with the walk's steps and hand-off values formed apart,40,final,0.059,0,0.271 slow / 0.086 fast,0,0,2250737,,"placement -0.029 ideal clocks; tree +0.001; global route -0.807 (slice 2 expected_q, BIST data broadcast -0.60, calendar -0.57); routed -0.518, +0.082 after the first repair round; utilisation 62.9%; 227 spare clusters"
 p2_revb,b55e23f (eco.tcl) on p2's database,revision B patch,40,final (metal-only ECO),0.054,0,0.273 slow / 0.086 fast,,0,,,"credit fix takes A21O last gates too; SKIP_SEEN read ANDed into the data gate's host-data input (first try, A21O behind the gate: -0.027 at host_wdata[3]); 13 of 227 clusters; XOR below Metal1 identical; sign-off 29 passed, rtl failed (state machines recoded differently by the check's own synthesis)"
+p3,c3a5968,p2's RTL (0d0525e) with synthesis keeping the RTL's state encodings (-nofsm),40,final,0.101,0,0.192 slow / 0.022 fast,0,0,2252506,,"placement -0.160 ideal clocks (slice expected_q from binary seq_state); tree +0.005; global route -0.823; routed -0.753, +0.102 after the repair rounds; utilisation 63.0%; 227 spare clusters; sign-off SIGNOFF PASS, 29 passed, setup +0.1011, hold +0.0219 fast"
+p3_revb,e3e86c1 (eco.tcl) on p3's database,revision B patch,40,final (metal-only ECO),0.045,0,0.192 slow / 0.022 fast,,0,,,"EXECUTE decoded from state[0] and not state[1]; antenna on the command word's bit 3 mended by donors near the violating pin (round 2); 14 of 227 clusters; XOR below Metal1 identical; sign-off SIGNOFF PASS, 30 passed, rtl included"

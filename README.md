@@ -6,17 +6,15 @@ build), returns duplicates and out-of-window handles, and releases each head on 
 inside the port's IEEE 802.1Qbv gate windows. It is one flat block in IHP SG13G2 at 125 MHz
 with six SRAMs.
 
-![Routed layout, run p2](runs/p_issue23/final_small.png)
+![Routed layout, run p3](runs/q_encodings/final_small.png)
 
 ## Status
 
 **Release 1.2 is not released.** Its candidate is release 1.1's RTL with four faults
-mended, laid out anew as run p2 (`runs/p_issue23`). Revision A ends in SIGNOFF PASS in its
-own sign-off run. Revision B passes 29 of sign-off's checks and fails one, `rtl`, whose own
-synthesis of the patched RTL recodes the calendar's and slice 3's state machines
-differently from the flow's netlist (see Open). Its release run, `make signoff` in a fresh
-clone with an empty build folder, has not been run. Release 1.0 (commit 31e08ee) remains
-the released state, and release 1.1 (commit b7b00d2) was never released.
+mended, laid out anew as run p3 (`runs/q_encodings`). Revision A and revision B each end in
+SIGNOFF PASS in their own sign-off runs. The release run, `make signoff` in a fresh clone with
+an empty build folder, has not been run. Release 1.0 (commit 31e08ee) remains the released
+state, and release 1.1 (commit b7b00d2) was never released.
 
 The four faults, each with a bench item that fails on release 1.1's RTL (review rows 30
 to 33):
@@ -35,23 +33,30 @@ to 33):
 With them, `hresetn` is timed as an AHB input on `hclk` (5.0 ns budget, recovery and
 removal checked, and carried as such in the timing models), `bist_mode` is timed against its
 4.0 ns budget in every mode, and revision A's four-state reset check runs on its final
-netlist. Synthesis now gives the same netlist in any build folder. Ports, register map and
-outline are those of release 1.0.
+netlist. Synthesis now gives the same netlist in any build folder, and keeps every state
+register in the encoding that the RTL gives it (`SYNTH_ARGS = -nofsm`): with the one-hot
+recoding of run p2, revision B's comparison of its final netlist with the RTL (`rtl`) found
+no partner for the recoded registers (`runs/q_encodings`). Ports, register map and outline
+are those of release 1.0.
 
-- Revision A is run p2 (RTL of 0d0525e, flow of bef315a). Its sign-off
-  (`signoff run signoff/oru.toml --record`, recorded in commit 19b67d9) ended **SIGNOFF
+- Revision A is run p3 (RTL of 0d0525e, flow of c3a5968; b89afcc after it changes a comment
+  only). Its sign-off
+  (`signoff run signoff/oru.toml --record`, recorded in commit 433b4bc) ended **SIGNOFF
   PASS**, 29 checks passed.
-- Revision B is the metal-only fix of `eco/revb/eco.tcl` (commit b55e23f) on p2's routed
-  database. Its sign-off (`signoff run signoff/oru_revb.toml --record`, run twice, at
-  b55e23f and after it) ended **SIGNOFF FAIL** both times: 29 checks passed, with the
-  frozen items, equivalence with the patched RTL's synthesised netlist, LVS, DRC,
-  gate-level simulation and slack, and `rtl` failed. The XOR of the layers below Metal1
-  (`make check-xor`) is clean.
+- Revision B is the metal-only fix of `eco/revb/eco.tcl` (commit e3e86c1) on p3's routed
+  database. Its sign-off (`signoff run signoff/oru_revb.toml --record`, recorded in commit
+  3e62058) ended **SIGNOFF PASS**, 30 checks passed, among them `rtl`, `equiv` and
+  `frozen` (no change to placement, layers below Metal1, clock tree, ports, pins or
+  outline). The XOR of the layers below Metal1 (`make check-xor`) is
+  clean (11 layers identical).
 - The project's own checks pass on both layouts: floorplan (7 items, utilisation open),
   scan shift through all 16 chains, four-state reset on the final netlists, and every
   check's fault cases.
+- Run p2 (`runs/p_issue23`, flow of bef315a, and `eco/revb/eco.tcl` at b55e23f for its
+  revision B) is superseded: its revision A passed sign-off, and its revision B failed
+  `rtl` only.
 
-| Target | Specification | Revision A (release 1.2, run p2) | Revision B (release 1.2) |
+| Target | Specification | Revision A (release 1.2, run p3) | Revision B (release 1.2) |
 |---|---|---|---|
 | Ingress rate | 100 per 100 cycles | 100 | 100 |
 | Release peak | 4 a cycle | 4 | 4 |
@@ -59,25 +64,25 @@ outline are those of release 1.0.
 | Bench | every run passes | 16 of 16 items; bridge reset bench 3 of 3 | 16 of 16 items, with the two-credit rule and SKIP_SEEN; bridge reset bench 3 of 3 |
 | Mutants | 85% of all, 70% of control | 93.3% (28 of 30) and 100% (20 of 20) | 93.3% (28 of 30) and 100% (20 of 20) |
 | Coverage | 90% of lines and branches | 98.55% lines, 97.77% branches | 98.41% lines, 97.62% branches |
-| Cells | about 32,000 | 84,581 synthesised at `NUM_STREAMS` 40, buffers and ties included | the same cells, 13 of its 227 spare clusters rewired |
+| Cells | about 32,000 | 84,471 synthesised at `NUM_STREAMS` 40, buffers and ties included | the same cells, 14 of its 227 spare clusters rewired |
 | Die area (goal at RTL freeze) | at most 3,660,000 um2 | 3,659,153 um2 (2256.48 x 1621.62 um) | same outline (frozen passes) |
-| Setup, placed, slow corner | at least -0.40 ns (trial bound) | -0.029 ns with ideal clocks | revision A's placement |
-| Setup, routed, every mode and corner | 0 | +0.0595 ns slow in func and bist; shift +4.209 ns | +0.0541 ns slow in func and bist; shift +4.209 ns |
-| Hold, routed | 0 | +0.0858 ns fast, +0.273 ns slow | +0.0855 ns fast, +0.273 ns slow |
-| `hresetn` recovery and removal on `hclk` | 0 | recovery +4.05 ns, removal +0.252 ns (fast) | recovery +4.05 ns, removal +0.252 ns (fast) |
-| Utilisation | 56% (floorplan check: 50% to 60%) | 62.9% (open, see below) | 62.9% |
+| Setup, placed, slow corner | at least -0.40 ns (trial bound) | -0.160 ns with ideal clocks | revision A's placement |
+| Setup, routed, every mode and corner | 0 | +0.1011 ns slow in func and bist; shift +4.412 ns | +0.0450 ns slow in func and bist; shift +4.412 ns |
+| Hold, routed | 0 | +0.0219 ns fast, +0.192 ns slow | +0.0219 ns fast, +0.192 ns slow |
+| `hresetn` recovery and removal on `hclk` | 0 | recovery +4.395 ns, removal +0.181 ns (fast) | recovery +4.395 ns, removal +0.181 ns (fast) |
+| Utilisation | 56% (floorplan check: 50% to 60%) | 63.0% (open, see below) | 63.0% |
 | Global route overflow | 0 | 0 | incremental, 0 router violations |
 | Detailed route, antenna | no violation | 0; routing and antenna pass | 0; routing and antenna pass |
-| DRC | no violation | the main deck passes (the whole deck was not run on p2) | the main deck passes |
-| IR drop | at most 3% | 0.108% | 0.108% |
-| Power (sustained workload) | | 65.56 mW | 65.56 mW |
+| DRC | no violation | the main deck passes (the whole deck was not run on p3) | the main deck passes |
+| IR drop | at most 3% | 0.111% | 0.111% |
+| Power (sustained workload) | | 65.77 mW | 65.77 mW |
 | LVS, grid, macros, equivalence, gate-level simulation, crossings, structure, clocks, electrical | pass | pass | pass |
-| RTL against the final netlist (`rtl`) | pass | pass | **fails** (see Open) |
-| Metal-only change | cells, clock tree, scan order, pins and layers below Metal1 unchanged | | frozen passes; XOR of 11 layers below Metal1 clean |
-| Spares | about 2%, every cell within 120 um | 227 clusters, 2.05%, farthest cell 105.7 um | 13 of 227 clusters used |
-| Scan | 16 chains, 0 to 14 on core_clk, 15 on hclk | 723 or 724 flops a chain on core_clk, 62 on hclk; shift simulation passes | same chains; shift simulation passes |
+| RTL against the final netlist (`rtl`) | pass | pass (4 of 33,981 points on random cycles) | pass (4 of 33,984 points on random cycles) |
+| Metal-only change | cells, clock tree, scan order, pins and layers below Metal1 unchanged | | frozen passes, 0 changes; XOR of 11 layers below Metal1 clean |
+| Spares | about 2%, every cell within 120 um | 227 clusters, 2.05%, farthest cell 100.3 um | 14 of 227 clusters used |
+| Scan | 16 chains, 0 to 14 on core_clk, 15 on hclk | 720 or 721 flops a chain on core_clk, 60 on hclk; shift simulation passes | same chains; shift simulation passes |
 
-Utilisation is 62.9% after routing, above the floorplan check's 60% ceiling and the 56%
+Utilisation is 63.0% after routing, above the floorplan check's 60% ceiling and the 56%
 target, so it is listed in `signoff/pending` (`floorplan_utilisation`). The outline was
 fixed at RTL freeze from the area of that time: the first routed pass (run c_first_route)
 had 1,999,664 um2 of cells and SRAMs, 55.9% of the 2236.32 x 1598.94 um core, and release
@@ -88,8 +93,8 @@ round-robin positions and loss-timer flags add about 28,000 um2.
 ## Closed and open
 
 Closed:
-- Release 1.0, both revisions, and release 1.2's revision A in its own sign-off run
-  (above).
+- Release 1.0, both revisions, and both revisions of release 1.2's run p3, each in its own
+  sign-off run (above).
 - The specification, interface and review table, the Murphi models, the full RTL at
   `NUM_STREAMS` 40 with a passing bench, mutants and coverage, the bridge reset bench, and
   the calendar's sequential equivalence check between RTL steps (`make check-equiv`).
@@ -103,34 +108,21 @@ Closed:
   not checked.
 
 Open:
-- Revision B's `rtl` check fails on p2's layout: "4909 of 10624 registers' next states
-  differ from the RTL", with 42 registers of the final netlist and 24 of the RTL left
-  without a partner. The unpartnered ones are the state registers of the calendar's search
-  (`search_state_q`, 16 one-hot flops in the netlist, 4 in the check's own synthesis of the
-  patched RTL), slice 3's sequencer (`seq_state`, `wait_count`) and the matcher's
-  `bank_grant_valid`, and every register in their fan-out then fails to match. Revision A's
-  `rtl` check on p2's netlist before the fix, with the same calendar and slice source, passes (10,702 of
-  10,706 registers proved). Revision B's `equiv` check, which compares the final netlist
-  with the flow's synthesis of the patched RTL, passes, and that synthesis recodes the
-  state machines as revision A's does. The patch touches only `oru_pkg.sv` and
-  `oru_regs.sv`. Revision A's `rtl` check with the RTL copied under another folder
-  (`build/exp`, 09:33 to 09:52 UTC) passed as before, so the sources' path is not the
-  cause; why the check's synthesis recodes these state machines differently for the
-  patched sources is not known.
-  Next: hold the encodings of these state registers in the RTL
-  (`fsm_encoding = "none"`), so that both syntheses keep them as written, and lay out
-  again.
-- The hand-off views of both revisions (`make views`, `make revb-views`), read back by
-  `make check-views` on p2 and its fix: 33 of 35 items pass, with the views equal to
-  sign-off's slack within 0.001 ns in every mode and corner and the fault cases 5 of 5. The
-  slow timing model's input hold is 0.0036 ns above the netlist's in both revisions
-  (0.3353 against 0.3317 ns), so the model is optimistic there by that much.
+- The hand-off views of both revisions (`make views`, `make revb-views`) pass `make
+  check-views` on run p3, 35 of 35 items, with the views equal to sign-off's slack within
+  0.001 ns in every mode and corner and the fault cases 5 of 5. The timing models' 5 ps
+  for the clock pin is a margin and not a bound: on run p2's views the slow model's input
+  hold was 0.0036 ns above the netlist's, since the chip's driver on the routed `core_clk`
+  input wire (0.15 pF) slowed the root clock buffer and the model, written from an ideal
+  edge at the pin, put the capture clock 0.020 ns early at that corner.
 - Release 1.2's release run has not been run. Synthesis no longer depends on the build
   folder's path (two folders of different path lengths gave identical netlists, c9521ad),
   which had kept release 1.1's release run from reproducing its record.
-- The whole DRC deck with its extra part has not been run on p2's layouts (about 4 h 15 min
+- The whole DRC deck with its extra part has not been run on p3's layouts (about 4 h 15 min
   each). The main deck passes in both sign-off runs.
-- Utilisation 62.9% against the 60% ceiling and the 56% target (above).
+- Utilisation 63.0% against the 60% ceiling and the 56% target (above).
+- Hold at the fast corner is met by 0.022 ns only (`u_slice2.desc_seq[5]` to the data
+  input of bank 2's SRAM), against 0.086 ns on run p2.
 - Two calendar faults older than release 1.2, found while mending the list search and not
   mended: a large step within 12 ns of a multiple of 4,096 ns can go undetected for a cycle
   when the base subtractor is busy, so ports release one cycle on the old schedule; and a
