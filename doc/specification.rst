@@ -1751,7 +1751,9 @@ testbench compares the design against it in the runs below.
        every entry before its scan has finished, a step back past a pending
        change, a step during back-to-back host accesses to the lists, a step in
        the first cycle after a core reset ends, a change requested around the
-       moment the search places its port
+       moment the search places its port, a step back to before a passed base
+       while its change time is computed, steps within 12 ns of a multiple of
+       4,096 ns with and without changes pending
    * - base
      - A change whose base is 0 and one whose base lies some cycles and a
        fraction in the past, with ``time_ns`` near today's TAI value, on ports

@@ -57,7 +57,7 @@ module oru_calendar
   // base distance in ns, signed and saturated
   localparam int GAP_W = 28;
 
-  // virtual time step per cycle, and the bits of time_ns that show a step
+  // virtual time step per cycle, and the low bits of time_ns whose increment shows a step
   localparam int DELTA_W = 4;
   localparam int STEADY_W = 12;
   localparam int LOW_W = 8;
@@ -134,7 +134,12 @@ module oru_calendar
   logic               active;
   logic               synced_d;
   logic [STEADY_W-1:0] time_low_q;
+  logic [63:STEADY_W] time_high_q;
+  logic [63:STEADY_W] time_high_next_q;
   logic [STEADY_W-1:0] time_step;
+  logic               time_wrap;
+  logic               high_same;
+  logic               high_next;
   logic               steady;
   logic               synced_q;
   logic               synced_walk_q;
@@ -394,13 +399,20 @@ module oru_calendar
   always_ff @(posedge clk) begin
     time_q <= time_ns;
     time_low_q <= time_q[STEADY_W-1:0];
+    time_high_q <= time_q[63:STEADY_W];
+    time_high_next_q <= time_q[63:STEADY_W] + 1'b1;
   end
 
-  // The lag measurement is two cycles old and can be older, so a step of
-  // time_ns is also caught in the low bits of its increment. Such a step
-  // clears the measured nearness until the next measurement.
+  // The lag measurement is two cycles old and can be older, so every step of
+  // time_ns is also caught in its increment. Such a step clears the measured
+  // nearness until the next measurement. The upper bits must equal the
+  // previous sample's, or its prepared increment when the low bits wrap, so
+  // that a step by a multiple of 4,096 ns is not taken for a normal one.
   assign time_step = time_q[STEADY_W-1:0] - time_low_q;
-  assign steady = time_step <= STEADY_W'(DELTA_MAX);
+  assign time_wrap = time_q[STEADY_W-1:0] < time_low_q;
+  assign high_same = time_q[63:STEADY_W] == time_high_q;
+  assign high_next = time_q[63:STEADY_W] == time_high_next_q;
+  assign steady = (time_step <= STEADY_W'(DELTA_MAX)) & (time_wrap ? high_next : high_same);
 
   // Virtual time follows time_ns by at most 12 ns a cycle and never goes
   // back, so the walkers can fetch their entries after a forward step and keep
@@ -710,10 +722,11 @@ module oru_calendar
 
         // A placing check that finds the base passed leaves the change time to
         // the search, and the walker goes on in the old list meanwhile. A
-        // fixed change time found passed takes effect through a search.
+        // fixed change time found passed takes effect through a search. A jump
+        // drops the job, because the check must run again at the new time.
         if (passed_here & ~fixed_q) begin
           late_q <= 1'b1;
-        end else if (search_timed[p]) begin
+        end else if (search_timed[p] | jump) begin
           late_q <= 1'b0;
         end
         lost_q <= (jump & (valid_q | pending_q)) | (passed_here & fixed_q) | (lost_q & ~searched & ~search_none[p]);
@@ -1063,7 +1076,8 @@ module oru_calendar
   assign host_error = host_error_q;
   assign host_rdata = cal_dout_q[host_side3_q];
 
-  // carry the engine pipeline
+  // Carry the engine pipeline. A search result handed over in the cycle of a
+  // jump holds the entry at the old time, so it is dropped with the job.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid_q <= 1'b0;
@@ -1079,12 +1093,12 @@ module oru_calendar
       s1_valid_q <= issue_valid_q & ~kill[issue_port_q];
       s2_valid_q <= s1_valid_q & ~kill[s1_port_q];
       s3_valid_q <= s2_valid_q & ~kill[s2_port_q];
-      s4_valid_q <= (s3_valid_q & ~kill[s3_port_q]) | search_inject;
+      s4_valid_q <= (s3_valid_q & ~kill[s3_port_q]) | (search_inject & ~search_abort);
       s1_search_q <= issue_search_q & ~search_abort & ~search_found;
       s2_search_q <= s1_search_q & ~search_abort & ~search_found;
       s3_search_q <= s2_search_q & ~search_abort & ~search_found;
       search_word_q <= s3_search_q & ~search_abort & ~search_found;
-      s4_search_q <= search_inject;
+      s4_search_q <= search_inject & ~search_abort;
     end
   end
 

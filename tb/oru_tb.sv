@@ -3922,16 +3922,178 @@ module oru_tb;
       placing_request(offset, placed, 1);
   endtask
 
+  // Use up a port's credits on its second stream, which leaves it one credit short of a
+  // grant, then queue a frame on its first stream, which waits for the missing credit.
+  task automatic hold_for_credit(int port, int class_id, int length);
+    return_credits[port] = 0;
+    enable_stream(port + NUM_PORTS);
+    spend_credits(port, port + NUM_PORTS);
+    enable_stream(port);
+    send(port, model.streams[port].expected, length, class_id);
+    wait_sent();
+    note($sformatf("steps: port %0d holds a %0d-byte class %0d frame, one credit short", port, length, class_id));
+  endtask
+
+  // the edge at which the frame of a stream left, or 0
+  function automatic longint release_edge_of(int stream, output longint time_at);
+    foreach (release_log[i])
+      if (release_log[i].item.stream == stream) begin
+        time_at = release_log[i].time_ns;
+        return release_log[i].cycle;
+      end
+    time_at = 0;
+    return 0;
+  endfunction
+
+  // Port 2's list, 39 us long, with class 0 open in every entry
+  localparam longint JOB_CYCLE_NS = 39_000;
+
+  function automatic void job_list(output logic [31:0] words[$]);
+    words = '{gate_word(8'h01, 3000), gate_word(8'h03, 5000), gate_word(8'h05, 7000), gate_word(8'h09, 11000),
+              gate_word(8'h11, 13000)};
+  endfunction
+
+  // Request port 2's list again with a base 2 us in the past, and step time_ns back to
+  // distance ns before that base at the 10th edge after the write, while the search works
+  // out the change time. The step comes before the change time is fixed, so the base lies
+  // ahead when the check runs again and is the change time. The frame's credit comes at
+  // the 7th edge after the step.
+  task automatic step_back_during_job(longint distance);
+    logic [31:0] words[$];
+    longint request_ns[8];
+    longint base;
+    longint okay_cycle;
+    longint released;
+    longint released_ns;
+    string what = $sformatf("steps: %0d ns back before a passed base, during its change-time job", distance);
+    start_item(what);
+    hold_for_credit(2, 0, 64);
+    job_list(words);
+    program_list(2, words, now_ns() + 4000);
+    wait_change(2, 2000);
+    wait_cycles(200);
+
+    // request with a base in the past
+    write_admin(2, words);
+    base = now_ns() - 2000;
+    request_list(2, words.size() - 1, base);
+    okay_cycle = cycle;
+
+    // step back at the 10th edge after the write
+    while (cycle < okay_cycle + 8)
+      @(negedge core_clk);
+    step_absolute = 1;
+    step_target = base - distance;
+    step_waiting = 1;
+    while (step_waiting)
+      @(negedge core_clk);
+    request_ns[2] = stepped_ns;
+    note($sformatf("%s: time_ns stepped to ADMIN_BASE - %0d ns at edge %0d after the write", what, distance,
+                   step_edge - okay_cycle));
+
+    // give the missing credit at the 7th edge after the step
+    release_log.delete();
+    log_releases = 1;
+    while (cycle < step_edge + 5)
+      @(negedge core_clk);
+    credits_forced[2] = 1;
+    wait_cycles(COMPENSATION_CYCLES);
+    measure_changes(8'b100, request_ns, what, int'((distance + 2 * JOB_CYCLE_NS) / NS_PER_CYCLE) + 2000);
+    wait_drained(2000);
+    log_releases = 0;
+    released = release_edge_of(2, released_ns);
+    if (released == 0)
+      report_error($sformatf("%s: port 2 did not release its frame", what));
+    else
+      note($sformatf("%s: frame released at edge %0d after the step, %0d ns before ADMIN_BASE", what,
+                     released - step_edge, base - released_ns));
+    check_gate_state(2, {what, ": after the change"});
+    check_entry(2, what);
+  endtask
+
+  // Port 1 opens class 1 in entry 0 and class 0 in entry 1, 4,096 ns each.
+  localparam longint BLOCK_NS = 4096;
+
+  // Step time_ns forward by a multiple of 4,096 ns and a few ns, so that the low 12 bits
+  // of the increment look normal. The sample before the step puts the decision phase ns
+  // into entry 0, and the stepped sample puts it into entry 1. The frame's missing credit
+  // comes at the first edge after the step. From the first decision on the stepped sample
+  // the port must stay closed until the search has placed it, and the frame then leaves
+  // in entry 0 of the aligned schedule. With pending, every other port waits for a change
+  // a second ahead.
+  task automatic step_near_4096(longint increment, longint phase, bit pending);
+    logic [31:0] words[$];
+    longint base;
+    longint released;
+    longint released_ns;
+    longint offset;
+    string what = $sformatf("steps: time_ns up by %0d ns (%0d x 4096 + %0d) in one cycle, from %0d ns into entry 0",
+                            increment, increment / BLOCK_NS, increment % BLOCK_NS, phase);
+    if (pending)
+      what = {what, ", changes pending on the other ports"};
+    start_item(what);
+    hold_for_credit(1, 1, 64);
+    words = '{gate_word(8'h02, int'(BLOCK_NS)), gate_word(8'h01, int'(BLOCK_NS))};
+    program_list(1, words, now_ns() + 4000);
+    wait_change(1, 2000);
+
+    // request changes on the other ports
+    if (pending) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (p == 1)
+          continue;
+        write_admin(p, words);
+        request_list(p, 1, now_ns() + 64'd1_000_000_000);
+      end
+      wait_cycles(CHANGE_SETTLE_CYCLES + 100);
+    end
+
+    // wait for the phase, then step
+    base = model.calendars[1].oper_base;
+    do
+      @(negedge core_clk);
+    while (((driven_time + COMPENSATION_CYCLES * NS_PER_CYCLE - base) % (2 * BLOCK_NS) + 2 * BLOCK_NS) % (2 * BLOCK_NS)
+           / NS_PER_CYCLE != phase / NS_PER_CYCLE);
+    release_log.delete();
+    log_releases = 1;
+    step_absolute = 0;
+    step_increment = increment;
+    step_waiting = 1;
+    while (step_waiting)
+      @(negedge core_clk);
+    credits_forced[1] = 1;
+    note($sformatf("%s: time_ns stepped at edge %0d, credit at the next edge", what, step_edge));
+
+    // check that the frame leaves in class 1's entry
+    wait_drained(SEARCH_ONCE_CYCLES);
+    log_releases = 0;
+    released = release_edge_of(1, released_ns);
+    offset = ((released_ns - base) % (2 * BLOCK_NS) + 2 * BLOCK_NS) % (2 * BLOCK_NS);
+    if (released == 0)
+      report_error($sformatf("%s: port 1 did not release its frame", what));
+    else if (released >= step_edge + COMPENSATION_CYCLES && offset >= BLOCK_NS)
+      report_error($sformatf("%s: frame released at edge %0d after the step, %0d ns into the cycle, with class 1 closed",
+                             what, released - step_edge, offset));
+    else
+      note($sformatf("%s: frame released at edge %0d after the step, %0d ns into the cycle", what,
+                     released - step_edge, offset));
+    check_entry(1, what);
+  endtask
+
   task automatic test_steps();
     string items[$] = '{"forward_1s", "forward_1us", "forward_cycle", "forward_cycles", "back_entry", "back_cycles",
-                        "small", "pending", "reset", "eight", "crossed_open", "placing"};
+                        "small", "pending", "reset", "eight", "crossed_open", "placing", "back_during_job",
+                        "near_4096", "near_4096_pending"};
     string titles[$] = '{"1 s forward", "1 us forward", "just over one cycle time forward",
                          "seven cycle times forward", "back by less than one entry",
                          "back by several cycles, to before the bases", "small steps both ways",
                          "steps around pending changes", "a step in the first cycle after a core reset ends",
                          "all eight ports stepping in one cycle",
                          "a step across a change whose list opens class 7 in every entry",
-                         "a change requested around the moment the search places its port"};
+                         "a change requested around the moment the search places its port",
+                         "a step back during the change-time job of a passed base",
+                         "a step within 12 ns of a multiple of 4,096 ns",
+                         "a step within 12 ns of a multiple of 4,096 ns with changes pending"};
 
     measure_idle_list_access("steps");
     foreach (items[i]) begin
@@ -3956,6 +4118,17 @@ module oru_tb;
         "eight": step_eight();
         "crossed_open": step_crossed_open();
         "placing": step_placing();
+        "back_during_job": begin
+          longint distances[4] = '{1700, 3100, 4600, 5000};
+          foreach (distances[d])
+            step_back_during_job(distances[d]);
+        end
+        "near_4096": begin
+          longint phases[3] = '{800, 1600, 2392};
+          foreach (phases[k])
+            step_near_4096(61 * BLOCK_NS + 7, phases[k], 0);
+        end
+        "near_4096_pending": step_near_4096(63 * BLOCK_NS + 5, 1600, 1);
         default: ;
       endcase
       wait_cycles(2 * STEP_CYCLE_NS / NS_PER_CYCLE);
