@@ -500,7 +500,7 @@ fixes.
        so the core half sees that half down before the toggle restarts. An
        access cut by a core reset ends in ERROR unless the core had answered
        it, and a write cut by an AHB reset takes effect whole or not at all.
-     - Bridge reset bench (``make bench-bridge``), items 1 and 2 (a read cut by
+     - Bridge reset bench (``make bench-bridge``), items 2 and 3 (a read cut by
        a core reset and a write cut by an AHB reset, at five phases of the
        other clock's cycle). On the RTL of release 1.1's signed-off layout (m4) it
        fails.

@@ -1058,12 +1058,13 @@ toggle changes. The core half keeps its response toggle through a core reset and
 holds it at 0 only while it sees the ``hclk`` half down, so that half never
 takes a reset for an answer. After a core reset the core half comes up only
 once it has seen the ``hclk`` half down, and it starts work two edges after it
-sees that half up again. A core reset therefore ends an access in progress in
-ERROR unless the core had answered it, and after an ``hclk`` reset a write in
-progress has taken effect completely or not at all. An access in the first
-cycle after ``hresetn`` rises reaches the slave and ends in ERROR until the
-bridge is up. In general an AHB access ends in ERROR until both halves of the
-bridge and the core domain are up.
+sees that half up again. Until then it takes no request, because while ``hclk``
+is stopped the request toggle keeps its power-up value. A core reset therefore
+ends an access in progress in ERROR unless the core had answered it, and after
+an ``hclk`` reset a write in progress has taken effect completely or not at all.
+An access in the first cycle after ``hresetn`` rises reaches the slave and ends
+in ERROR until the bridge is up. In general an AHB access ends in ERROR until
+both halves of the bridge and the core domain are up.
 
 A core reset alone clears all stream state, configuration, counters, credits
 and list state, and forgets the handles that the block held. The buffer manager and
@@ -1781,7 +1782,10 @@ A separate bench (``make bench-bridge``) forces the bridge's flops inside the
 design, which the sign-off bench may not do. It asserts each reset alone at five
 phases of the other clock's cycle during an access, and checks that the other
 half enters reset only at its own clock edge, that a cut read ends in ERROR and
-that a cut write takes effect whole or not at all.
+that a cut write takes effect whole or not at all. It also offers refused
+descriptors while ``hclk`` is stopped and ``hresetn`` is low, from power-up and
+after a core reset, with the request toggle forced to each value, and checks
+``CNT_REFUSED`` and ``CNT_FREED`` once the bridge is up.
 
 .. list-table::
    :header-rows: 1

@@ -227,10 +227,12 @@ module oru_regs
     .q(req_toggle_sync)
   );
 
+  // Take a request only while the bridge is up, because with hclk stopped
+  // req_toggle keeps its power-up value and can differ from resp_toggle.
   // A calendar access left behind by a bridge reset keeps host_req high until
   // its acknowledge. The next request waits for it, so that acknowledge is
   // never taken for a new access.
-  assign request = (req_toggle_sync != resp_toggle) & ~host_req;
+  assign request = bridge_up & (req_toggle_sync != resp_toggle) & ~host_req;
 
   // sequence the access
   // The hclk half going down ends an access at a core_clk edge, so a write in
