@@ -32,20 +32,20 @@ set_load 0.020 [all_outputs]
 # The budgets count from the mean clock arrival at the registers. Each is set
 # against the clock pin of the register nearest that mean at the corner that
 # is loaded, as flow/scripts/handoff_reference.tcl finds it on the final
-# layout. On run p3's layout the mean arrival of core_clk is 2.090 ns after
-# the port at the slow corner, 1.326 ns at typical and 0.889 ns at fast, and
-# that of hclk 0.419, 0.262 and 0.175 ns. Where the block is timed by its
+# layout. On run p4's layout the mean arrival of core_clk is 2.023 ns after
+# the port at the slow corner, 1.278 ns at typical and 0.853 ns at fast, and
+# that of hclk 0.457, 0.285 and 0.189 ns. Where the block is timed by its
 # Liberty model, which has no inner pins, count the budgets from these
 # arrivals instead.
 if {[llength [get_libs -quiet sg13g2_stdcell_fast_*]]} {
-  set core_reference [get_pins {u_slice3.g_stream[0].g_present.head_q[10]$_DFFE_PP_/CLK}]
-  set host_reference [get_pins {u_ahb.req_toggle$_SDFFE_PN0P_/CLK}]
+  set core_reference [get_pins {u_slice3.g_stream[3].g_present.head_q[9]$_DFFE_PP_/CLK}]
+  set host_reference [get_pins {u_ahb.hrdata[16]$_DFFE_PP_/CLK}]
 } elseif {[llength [get_libs -quiet sg13g2_stdcell_typ_*]]} {
-  set core_reference [get_pins {u_slice3.g_stream[0].g_present.head_q[10]$_DFFE_PP_/CLK}]
-  set host_reference [get_pins {u_ahb.hrdata[10]$_DFFE_PP_/CLK}]
+  set core_reference [get_pins {u_slice3.g_stream[3].g_present.head_q[9]$_DFFE_PP_/CLK}]
+  set host_reference [get_pins {u_ahb.req_write$_DFFE_PP_/CLK}]
 } else {
-  set core_reference [get_pins {u_bank0.a_dout_q[25]$_DFF_P_/CLK}]
-  set host_reference [get_pins {u_ahb.hrdata[4]$_DFFE_PP_/CLK}]
+  set core_reference [get_pins {u_slice3.g_stream[3].g_present.head_q[9]$_DFFE_PP_/CLK}]
+  set host_reference [get_pins {u_ahb.req_write$_DFFE_PP_/CLK}]
 }
 
 # descriptors and free buffers
