@@ -254,8 +254,9 @@ global_route -start_incremental
 # D inputs of the port's credit counter.
 #
 # Revision A's last gate on credit_ok is a NAND whose one input is a NAND2
-# of the inverted grant g' and b0, and whose other inputs give credits_next
-# >= 2 from b1 to b5, or an A21O with g' and b0 on its AND:
+# of the inverted grant g' and b0 (or an A21OI that also takes one of b2 to
+# b5), and whose other inputs give credits_next >= 2 from b1 to b5, or an
+# A21O with g' and b0 on its AND:
 #
 #   ok = (g' & b0) | (credits_next >= 2)
 #
@@ -324,6 +325,17 @@ for {set port 0} {$port < 8} {incr port} {
         }
       }
     }
+
+    # An A21OI may take the grant and b0 on its AND, with one of b2 to b5 on
+    # B1. That bit alone means credits_next >= 4, so it stays in the new rule.
+    if {$pin ne "A_N" && $inst ne "" && [string match sg13g2_a21oi_* [[$inst getMaster] getName]] &&
+        [pin_net $inst B1] in [lrange $bits 2 5]} {
+      foreach {data other} {A1 A2 A2 A1} {
+        if {[pin_net $inst $data] eq [lindex $bits 0] && [pin_net $inst $other] ni $bits} {
+          set bit_pin $data
+        }
+      }
+    }
     if {$bit_pin ne "" && $grant_gate eq ""} {
       set grant_gate [list $inst $bit_pin]
     } else {
@@ -331,9 +343,9 @@ for {set port 0} {$port < 8} {incr port} {
     }
   }
   if {$grant_gate eq ""} {
-    error "credit_ok_q\[$port\]'s last gate [$old_gate getName] has no NAND2 of b0 and the grant"
+    error "credit_ok_q\[$port\]'s last gate [$old_gate getName] has no NAND2 or A21OI of b0 and the grant"
   }
-  puts "port $port: credit_ok from [$old_gate getName] ($master), grant NAND2\
+  puts "port $port: credit_ok from [$old_gate getName] ($master), grant gate\
     [[lindex $grant_gate 0] getName] (b0 on [lindex $grant_gate 1]), other inputs [join $others {, }]"
   dict set ports $port [list $ok_flop $bits $ok_net $old_gate $grant_gate $others nand]
 }
@@ -421,10 +433,16 @@ proc take_roles {keys} {
   return $taken
 }
 
+# Rank b2 to b5 of each port by revision A's slack, least first, since the
+# NOR2 of the compare below is one stage shorter than its MUX2 and inverter.
 set compares {}
+set upper_bits {}
 foreach port {0 1 2 3 4 5 6 7} {
   lassign [dict get $ports $port] ok_flop bits ok_net old_gate
-  lappend compares [list $port [tcl::mathfunc::min {*}[lmap bit $bits {output_slack [driver $bit]}]]]
+  set slacks [lmap bit $bits {output_slack [driver $bit]}]
+  lappend compares [list $port [tcl::mathfunc::min {*}$slacks]]
+  set ranked [lsort -real -index 1 [lmap bit [lrange $bits 2 5] slack [lrange $slacks 2 5] {list $bit $slack}]]
+  dict set upper_bits $port [lmap entry $ranked {lindex $entry 0}]
 }
 set compares [lsort -real -index 1 $compares]
 puts "compares by slack: [join [lmap role $compares {format {%d %.2f} {*}$role}] {, }]"
@@ -449,18 +467,20 @@ foreach port {0 1 2 3 4 5 6 7} {
   puts [format "  port %d compare %s: %.1f um from the farthest counter gate (%.1f um in all), %.1f um from %s" \
     $port $compare [tcl::mathfunc::max {*}$gates] [tcl::mathop::+ {*}$gates] \
     [cell_distance [cell ${compare}_nand2] $old_gate] [$old_gate getName]]
-  lassign $bits bit0 bit1 bit2 bit3 bit4 bit5
+  lassign $bits bit0 bit1
   set prefix revb_credit_$port
 
-  # credits_next >= 3 = b2 | b3 | b4 | b5 | (b1 & b0). The MUX2's A1 stays
-  # on the tie-high cell, so that it gives b2 | b3.
-  set none_4_5 [gate [cell ${compare}_nor2] Y ${prefix}_none_4_5 [list A $bit4 B $bit5]]
-  set any_2_3 [gate [cell ${compare}_mux2] X ${prefix}_any_2_3 [list A0 $bit2 S $bit3]]
-  set none_2_3 [gate [cell ${compare}_inv_a] Y ${prefix}_none_2_3 [list A $any_2_3]]
-  set at_least_4 [gate [cell ${compare}_nand2] Y ${prefix}_at_least_4 [list A $none_4_5 B $none_2_3]]
+  # credits_next >= 3 = b2 | b3 | b4 | b5 | (b1 & b0). The two latest of b2
+  # to b5 take the NOR2 and the other two the MUX2, whose A1 stays on the
+  # tie-high cell, so that it gives their OR.
+  lassign [dict get $upper_bits $port] late_a late_b early_a early_b
+  set none_late [gate [cell ${compare}_nor2] Y ${prefix}_none_late [list A $late_a B $late_b]]
+  set any_early [gate [cell ${compare}_mux2] X ${prefix}_any_early [list A0 $early_a S $early_b]]
+  set none_early [gate [cell ${compare}_inv_a] Y ${prefix}_none_early [list A $any_early]]
+  set at_least_4 [gate [cell ${compare}_nand2] Y ${prefix}_at_least_4 [list A $none_late B $none_early]]
   set at_least_3 [gate [cell ${compare}_a21o] X ${prefix}_at_least_3 [list A1 $bit1 A2 $bit0 B1 $at_least_4]]
 
-  # The grant NAND2 takes b1 in place of b0.
+  # The grant gate takes b1 in place of b0.
   lassign $grant_gate grant_nand bit_pin
   connect_pin $grant_nand $bit_pin $bit1
 
@@ -485,8 +505,7 @@ foreach port {0 1 2 3 4 5 6 7} {
 # integrity bit's next state supplies the inverted STATUS write strobe, and
 # that strobe's gates give the address decode and the EXECUTE state decode.
 # Synthesis keeps the register unit's state in its RTL encoding (IDLE 00,
-# EXECUTE 01, CALENDAR 10), so EXECUTE is state[0] and not state[1]: the
-# write enable is a NAND3 of host_write, state[0] and an inverter of state[1].
+# EXECUTE 01, CALENDAR 10), so EXECUTE is state[0] and not state[1].
 set integrity_flop [cell "u_regs.integrity\$_DFF_PN0_"]
 set integrity_next [driver [pin_net $integrity_flop D]]
 expect_master $integrity_next sg13g2_nand2_*
@@ -504,9 +523,57 @@ set write_strobe_n [pin_net $hold_gate A2]
 set strobe_gate [driver $write_strobe_n]
 expect_master $strobe_gate sg13g2_nand2_*
 
-# Of the strobe NAND's inputs, the one from a NOR with a buffered
-# NAND3(host_write, state[0], not state[1]) is the write enable with
-# misc_hit, and the other is the word decode.
+# The signal before an inverter, or nothing
+proc inverted_net {net} {
+  set inst [source_cell $net]
+  if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+    return {}
+  }
+  return [source_net [pin_net $inst A]]
+}
+
+# Whether a net is the inverted write enable in EXECUTE, either a
+# NAND3(host_write, state[0], not state[1]) or an inverter of
+# NOR2(not host_write, not NOR2(state[1], not state[0])).
+proc write_enable_n {net host_write state_low state_high} {
+  set gate [source_cell $net]
+  set master [[$gate getMaster] getName]
+  if {[string match sg13g2_nand3_* $master]} {
+    set inputs [lmap input {A B C} {source_net [pin_net $gate $input]}]
+    set inverted [lmap input $inputs {
+      set before [inverted_net $input]
+      if {$before eq ""} continue
+      set before
+    }]
+    return [expr {$host_write in $inputs && $state_low in $inputs && $inverted eq [list $state_high]}]
+  }
+  if {![string match sg13g2_inv_* $master]} {
+    return 0
+  }
+  set nor [source_cell [pin_net $gate A]]
+  if {![string match sg13g2_nor2_* [[$nor getMaster] getName]]} {
+    return 0
+  }
+  set inputs [lmap input {A B} {inverted_net [pin_net $nor $input]}]
+  if {[lsearch -exact $inputs $host_write] < 0} {
+    return 0
+  }
+  set state_n [lindex [lsearch -all -inline -not -exact $inputs $host_write] 0]
+  if {$state_n eq ""} {
+    return 0
+  }
+  set state_nor [source_cell $state_n]
+  if {![string match sg13g2_nor2_* [[$state_nor getMaster] getName]]} {
+    return 0
+  }
+  set state_inputs [lmap input {A B} {source_net [pin_net $state_nor $input]}]
+  set state_inverted [lmap input {A B} {inverted_net [pin_net $state_nor $input]}]
+  return [expr {$state_high in $state_inputs && $state_low in $state_inverted}]
+}
+
+# Of the strobe NAND's inputs, the one from a NOR with the buffered inverted
+# write enable in EXECUTE is the write enable with misc_hit, and the other is
+# the word decode.
 set host_write [pin_net [cell "u_regs.host_write\$_DFFE_PP_"] Q]
 set state_low [pin_net [cell "u_regs.state\\\[0\\\]\$_DFFE_PN0P_"] Q]
 set state_high [pin_net [cell "u_regs.state\\\[1\\\]\$_DFFE_PN0P_"] Q]
@@ -519,14 +586,7 @@ foreach pin {A B} {
   set found 0
   if {[string match sg13g2_nor2_* [[$inst getMaster] getName]]} {
     foreach {enable_pin other_pin} {A B B A} {
-      set enable_gate [source_cell [pin_net $inst $enable_pin]]
-      if {![string match sg13g2_nand3_* [[$enable_gate getMaster] getName]]} continue
-      set inputs [lmap input {A B C} {source_net [pin_net $enable_gate $input]}]
-      set inverted [lmap net $inputs {
-        expr {[string match sg13g2_inv_* [[[driver $net] getMaster] getName]] ?
-          [source_net [pin_net [driver $net] A]] : [continue]}
-      }]
-      if {$host_write in $inputs && $state_low in $inputs && $inverted eq [list $state_high]} {
+      if {[write_enable_n [pin_net $inst $enable_pin] $host_write $state_low $state_high]} {
         set execute $state_low
         set misc_n [pin_net $inst $other_pin]
         set found 1
