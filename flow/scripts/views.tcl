@@ -165,9 +165,12 @@ proc drive_data_inputs {args} {
 # SDC's derates add to its paths, alone and with the SDC's data drivers, so
 # that the chip's own derates, which only scale the model's delay arcs, give
 # the netlist's slack or less. A chip also sees the clock pin as a lumped
-# load where the block's clock net is wired, which put the capture edge up
-# to 3 ps late behind a wrapper, so every constraint gets 5 ps more.
-set clock_pin_margin 0.005
+# load where the block's clock net is wired. Its driver into the routed
+# core_clk input wire slows the root buffer, which the model, counted from an
+# ideal edge at the pin, leaves out: the capture edge came 0.020 ns early
+# through the slow model of run p2 and 0.011 ns early through that of p4. So
+# every constraint gets 20 ps more.
+set clock_pin_margin 0.020
 unset_timing_derate
 set plain [required_times $arcs]
 foreach line $derates {
