@@ -504,3 +504,60 @@ fixes.
        a core reset and a write cut by an AHB reset, at five phases of the
        other clock's cycle). On the RTL of release 1.1's signed-off layout (m4) it
        fails.
+
+Found on release 1.2's candidate
+================================
+
+Cases run against the RTL of release 1.2's first signed-off layout (run p3)
+showed three more faults. The specification carries their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 34
+     - Port 2 runs a five-entry list of 39,000 ns, and its admin list is
+       requested again with ``ADMIN_BASE`` 2,000 ns in the past. While the
+       search works out the change time, ``time_ns`` steps back to 1,700 to
+       4,600 ns before ``ADMIN_BASE``. The search places the port, and then
+       runs the change-time job that the passed base had asked for, from the
+       stepped time. The change takes effect at ``ADMIN_BASE`` + 39,000 ns,
+       one cycle time late.
+     - Moderate
+     - A large step drops a change-time job that is not yet fixed, so the
+       placing check runs again at the new time once the port is placed. A
+       search result that reaches a walker in the cycle of a step is dropped
+       as well, and the port is searched again.
+     - Run steps, item ``back_during_job`` (steps of 1,700, 3,100, 4,600 and
+       5,000 ns back). On the RTL of run p3 it fails.
+   * - 35
+     - Port 1 opens class 1 and class 0 for 4,096 ns each, and a class 1 frame
+       waits for its last credit. ``time_ns`` rises by 249,863 ns (61 x 4,096
+       + 7) in one cycle, from a sample in class 1's entry to one in class
+       0's. The increment's low 12 bits look normal, so the first decisions on
+       the stepped sample use the old schedule, and the frame is released with
+       class 1 closed.
+     - Serious
+     - Each sample's upper bits are compared with the previous sample's, or
+       with that value plus one where the low bits wrapped, so every step of
+       the full width is caught on its first sample. Both comparisons start at
+       registers.
+     - Run steps, items ``near_4096`` and ``near_4096_pending`` (with changes
+       pending on the other seven ports). On the RTL of run p3 they fail.
+   * - 36
+     - From power-up ``hresetn`` is low and ``hclk`` stopped, while the core
+       takes 2,064 descriptors, all refused. The request toggle keeps its
+       power-up value, so the core half sees a request while the ``hclk``
+       half is down, and the counters' rotation holds the shared incrementer
+       on one address. ``CNT_REFUSED`` reads 48 once the bridge is up.
+     - Serious
+     - The core half takes no request, and captures no request field, while
+       it sees the ``hclk`` half down.
+     - Bridge reset bench (``make bench-bridge``), item 1 (the request toggle
+       forced to 1 and 0 while ``hclk`` is stopped). On the RTL of run p3 it
+       fails.

@@ -105,8 +105,8 @@ figures below.
 The specification's static drop limit is 3% of 1.08 V (32.4 mV) on each
 rail, and it is shared between the block and the chip, since their drops add.
 The block's share is what it drops from the feed points to its cells. In
-revision A's sign-off on run p3 it was measured at the typical corner, with the
-power of the bench's sustained workload (65.77 mW):
+revision A's sign-off on run p4 it was measured at the typical corner, with the
+power of the bench's sustained workload (66.61 mW):
 
 .. list-table::
    :header-rows: 1
@@ -117,17 +117,17 @@ power of the bench's sustained workload (65.77 mW):
      - Of 1.2 V
      - Worst point
    * - ``VSS``
-     - 1.33 mV
-     - 0.11%
-     - ``output39875`` at (2238.20, 850.29) µm
+     - 1.58 mV
+     - 0.13%
+     - ``hold41740`` at (2237.96, 525.21) µm
    * - ``VDD``
-     - 1.12 mV
-     - 0.09%
-     - ``clkbuf_4_1_0_core_clk`` at (537.08, 589.23) µm
+     - 1.24 mV
+     - 0.10%
+     - ``clkbuf_7_30_0_core_clk`` at (1251.80, 786.69) µm
 
 Revision B's sign-off gives the same drops at the same points. The chip's
 grid, from its supplies to the TopMetal2 straps over the block, may therefore
-drop up to 31.0 mV on ``VSS`` and 31.2 mV on ``VDD``. The block's
+drop up to 30.8 mV on ``VSS`` and 31.1 mV on ``VDD``. The block's
 drop scales with its power, so a workload that draws more than the bench's
 leaves the chip less.
 
@@ -142,7 +142,7 @@ run at 25 MHz.
 
 Each clock has its own tree inside the block. The budgets of the next section
 count from the mean arrival of each clock at the block's registers, which
-comes this long after the edge at the clock pin (run p3):
+comes this long after the edge at the clock pin (run p4):
 
 .. list-table::
    :header-rows: 1
@@ -153,13 +153,13 @@ comes this long after the edge at the clock pin (run p3):
      - Typical (1.2 V, 25 °C)
      - Fast (1.32 V, -40 °C)
    * - ``core_clk``
-     - 2.090 ns
-     - 1.326 ns
-     - 0.889 ns
+     - 2.023 ns
+     - 1.278 ns
+     - 0.853 ns
    * - ``hclk``
-     - 0.419 ns
-     - 0.262 ns
-     - 0.175 ns
+     - 0.457 ns
+     - 0.285 ns
+     - 0.189 ns
 
 Revision B keeps revision A's clock tree, and its views give the same
 sign-off slack within 1 ps.
@@ -401,8 +401,8 @@ Revision B changes two things, only in metal:
 No cell is added or moved, and the clock tree and scan order are those of
 revision A. All layers below Metal1 must be identical, and a GDS XOR of the two
 revisions is the check (``make check-xor``): its 11 layers below Metal1 are
-identical. On run p3, revision B's sign-off passes all 30 checks, with setup
-+0.045 ns at the slow corner and hold +0.022 ns at the fast corner.
+identical. On run p4, revision B's sign-off passes all 30 checks, with setup
++0.036 ns at the slow corner and hold +0.037 ns at the fast corner.
 
 
 Hand-off views
@@ -443,20 +443,21 @@ own: the chip's driver at a pin is counted once, through the model's input
 transition.
 
 Each constraint of a model already holds the block's 5% derates, the slew of
-the hand-off SDC's input drivers and 5 ps for the clock pin. Apply the chip's ``-cell_delay`` derates to the block as to any cell,
-because they act on the model's clock-to-output arcs, and no ``-cell_check``
-derate. Setup and hold through the models are then at or below the
-netlist's at every corner (``make check-views``, 35 of 35 items on run p3's
-views of both revisions). Behind a wrapper with the hand-off SDC they are up
-to 0.011 ns below the netlist's at the inputs and 0.09 to 0.21 ns below it
-at the outputs. At the outputs the wrapper counts each budget from one clock
-arrival at the reference register, and so loses the pessimism that the
-netlist removes along the shared clock path. The 5 ps for the clock pin is
-a margin and not a bound. On run p2's views the slow model's input hold was
-0.0036 ns above the netlist's: there the chip's driver on the routed
-``core_clk`` input wire (0.15 pF) slowed the root clock buffer, and the
-model, written from an ideal edge at the pin, put the capture clock 0.020 ns
-early at that corner. An input transition slower
+the hand-off SDC's input drivers and 20 ps for the clock pin. Apply the chip's
+``-cell_delay`` derates to the block as to any cell, because they act on the
+model's clock-to-output arcs, and no ``-cell_check`` derate. Setup and hold
+through the models are then at or below the netlist's at every corner (``make
+check-views``, 35 of 35 items on run p4's views of both revisions). Behind a
+wrapper with the hand-off SDC they are 0.009 to 0.036 ns below the netlist's
+at the inputs and 0.085 to 0.22 ns below it at the outputs. At the outputs the
+wrapper counts each budget from one clock arrival at the reference register,
+and so loses the pessimism that the netlist removes along the shared clock
+path. The 20 ps for the clock pin is a margin and not a bound. The chip's
+driver on the routed ``core_clk`` input wire (0.15 pF) slows the block's root
+clock buffer, which the model, written from an ideal edge at the pin, leaves
+out. At the slow corner this put the capture clock 0.020 ns early through run
+p2's model and 0.011 ns early through run p4's, and a driver weaker than the
+hand-off SDC's can give more. An input transition slower
 than the drivers' can make setup at that input optimistic.
 
 The register nearest the mean arrival of each clock is not the same at
@@ -497,7 +498,7 @@ figures differ from the recorded ones, and revision B's fix stopped on it.
 Changes in release 1.2
 ======================
 
-Release 1.2 mends four faults of release 1.1 and times two inputs that were
+Release 1.2 mends seven faults of release 1.1 and times two inputs that were
 untimed. Ports, register map and outline are unchanged.
 
 * A change requested just after the list search has placed its port waits
@@ -510,15 +511,22 @@ untimed. Ports, register map and outline are unchanged.
   down and comes up at its own clock edge, so an access cut by ``core_rst_n``
   ends in ERROR unless the core had answered it, and a write cut by
   ``hresetn`` takes effect whole or not at all.
+* A large step of ``time_ns`` before a change time is fixed drops the
+  change-time job, and the base is checked again at the new time, so a base
+  that then lies ahead is the change time.
+* Every step of ``time_ns``, a multiple of 4,096 ns included, closes the gates
+  from the first decision made on the stepped sample.
+* While ``hclk`` is stopped and ``hresetn`` low, the core half of the bridge
+  takes no request, so the counters keep counting.
 * ``hresetn`` is timed as an AHB-Lite input on ``hclk``, with recovery and
   removal, and ``bist_mode`` against its 4.0 ns budget (see Port budgets).
 * Synthesis keeps every state machine in the encoding that the RTL gives it,
   so each state register of the netlist is a bit of the RTL's.
-* The block has 84,471 cells after synthesis. Utilization is 63.0% and the
-  workload's power 65.77 mW.
+* The block has 85,371 cells after synthesis. Utilization is 63.3% and the
+  workload's power 66.61 mW.
 
-Both revisions of release 1.2's run p3 are signed off in their own runs
-(revision A in commit 433b4bc, revision B in 3e62058). The measured figures in this guide are those of run p3's sign-off
+Both revisions of release 1.2's run p4 are signed off in their own runs
+(revision A in commit 4bdf489, revision B in 3e0b13b). The measured figures in this guide are those of run p4's sign-off
 runs unless they are marked as another release's. Release 1.2 is not
 released: the release run from a fresh clone has not been run.
 

@@ -41,3 +41,5 @@ p2,0d0525e,p1's RTL with the walk's steps and hand-off values formed apart,40,fi
 p2_revb,b55e23f (eco.tcl) on p2's database,revision B patch,40,final (metal-only ECO),0.054,0,0.273 slow / 0.086 fast,,0,,,"credit fix takes A21O last gates too; SKIP_SEEN read ANDed into the data gate's host-data input (first try, A21O behind the gate: -0.027 at host_wdata[3]); 13 of 227 clusters; XOR below Metal1 identical; sign-off 29 passed, rtl failed (state machines recoded differently by the check's own synthesis)"
 p3,c3a5968,p2's RTL (0d0525e) with synthesis keeping the RTL's state encodings (-nofsm),40,final,0.101,0,0.192 slow / 0.022 fast,0,0,2252506,,"placement -0.160 ideal clocks (slice expected_q from binary seq_state); tree +0.005; global route -0.823; routed -0.753, +0.102 after the repair rounds; utilisation 63.0%; 227 spare clusters; sign-off SIGNOFF PASS, 29 passed, setup +0.1011, hold +0.0219 fast"
 p3_revb,e3e86c1 (eco.tcl) on p3's database,revision B patch,40,final (metal-only ECO),0.045,0,0.192 slow / 0.022 fast,,0,,,"EXECUTE decoded from state[0] and not state[1]; antenna on the command word's bit 3 mended by donors near the violating pin (round 2); 14 of 227 clusters; XOR below Metal1 identical; sign-off SIGNOFF PASS, 30 passed, rtl included"
+p4,c3a5968,"b652623: p3's RTL with the full-width time-step check, a jump dropping an unfixed change-time job and no host request while the hclk half is down",40,final,0.052,0,0.261 slow / 0.037 fast,0,0,2264387,,"placement -0.036 ideal clocks; tree -0.008; global route -0.772; routed -0.495, -0.050 after the repair rounds (step check's incrementer), +0.052 after useful skew; utilisation 63.3%; 230 spare clusters; sign-off SIGNOFF PASS, 29 passed, setup +0.0521, hold +0.0373 fast"
+p4_revb,5620614 (eco.tcl) on p4's database,revision B patch,40,final (metal-only ECO),0.036,0,0.260 slow / 0.037 fast,,0,,,"A21OI grant gate on port 6 and NOR2 form of the EXECUTE write enable recognised; each compare's two latest counter bits on its NOR2 (try 3 had -0.056 at credit_ok_q[6]); 13 of 230 clusters; XOR below Metal1 identical; sign-off SIGNOFF PASS, 30 passed, rtl included"
