@@ -145,6 +145,11 @@ Open:
 - Functional mode's case value for `bist_mode` sits on the BIST controller's state flops
   (all low at reset), so a remapping of those flops to set flops would go unseen by the
   constraints' own check.
+- Of the last three mends, the search result dropped in the cycle of a step was found by
+  reading the calendar and has no bench item of its own. The new items were run at
+  `NUM_STREAMS` 40 only. The bridge reset bench has no target for revision B's patched
+  copy; it was run there by hand (4 of 4 items, and 4 errors on p3's RTL). The `steps` test
+  now runs 335,174 cycles against the bench's 400,000-cycle watchdog.
 - The DRC deck's metal density rules are not checked: the block has no metal fill.
 - The RTL bench fails for some seeds (3, 7, 8 and 9 on release 1.1; not run again) when
   Verilator starts every flop at a random value (`+verilator+rand+reset+2`): the slice's
@@ -166,7 +171,7 @@ path started at a stream's `expected_q` behind its clock gate. The RTL is frozen
 817650f; later changes need a reason from a report, a review or a failing test. Release
 1.1 changed the gate calendar for review rows 21 to 29, and its list search's wide sums in
 ea1766a for the setup misses of run m1. Release 1.2 mends the faults of review rows 30 to
-33, and forms the list search's steps and hand-off values apart (0d0525e) for the setup
+36, and forms the list search's steps and hand-off values apart (0d0525e) for the setup
 misses of run p1. At the
 first routed pass's area of 1,999,664 um2 (cells and SRAMs), 56% utilisation at about 1.4:1
 gives a core of 2236.32 x 1598.94 um and a die of 2256.48 x 1621.62 um, which the floorplan
